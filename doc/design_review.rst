@@ -1,0 +1,185 @@
+Kemenche-GDM design review
+==========================
+
+The plan was reviewed before any design work by reading it against the
+block requirements, and again later for cases that the first pass missed.
+Each row gives a failing case that the reviewers worked through, its
+severity, the fix that went into the specification, and the test or run
+that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The resize test must fit in 40,000 core cycles, about 30 OTU4
+       frames, but the JC and LCR overhead of a slot recur once per
+       80-frame multiframe, so the 80-slot JC is never seen.
+     - high
+     - ``GMP_PERIOD`` shortens the OPU4 multiframe and the GMP period to
+       ``P`` frames and puts the ODTU's JC and LCR overhead in every
+       frame at ``P < 80``. The specification budgets the resize in
+       periods.
+     - bench run ``resize`` at ``P = 1``, which prints the cycle count;
+       run ``standard`` at ``P = 80``
+   * - R2
+     - MFAS is covered by the OTU scrambler with key byte ``FF``. A lane
+       that reads the logical lane number from the raw byte takes lane
+       ``L`` for ``3 - L`` and never locks.
+     - high
+     - The lane receiver inverts the MFAS byte before taking bits 1:0.
+       The bench's source scrambles every byte after the FAS.
+     - every bench run, since each needs lock
+   * - R3
+     - A core reset alone clears the core's toggle after a completed
+       ring write, and the core replays the write after the reset. A
+       ring reset alone replays the last access or shifts every later
+       answer.
+     - high
+     - Level request and acknowledge with a four-phase handshake,
+       ``core_ready`` crossing to the ring, and errors for accesses
+       while the core is not ready (second review, case 2).
+     - bench runs ``reset_core`` and ``reset_ring``, each with an access
+       in the first cycle after the reset and a readback of the
+       registers
+   * - R4
+     - Each lane sees the FAS only every fourth frame, so a phase
+       counter started at the lane's own marker starts lane 3 1,530
+       words after lane 0 and overflows the FIFO. A start request that
+       reaches one lane after its phase 0 leaves it 2,040 words behind.
+     - high
+     - The phase counter loads ``510 * L`` at lock, so phase 0 is common.
+       The deskew compares the write pointers and realigns above 48
+       words of spread.
+     - bench runs ``skew_plus`` and ``skew_minus``; run ``standard``
+       with a start request between two lanes' phase 0
+   * - R5
+     - A lane reset clears the Gray write pointer of an empty FIFO in
+       several bits at once, and the deskew, which still sees the lane
+       ready, reads a stale entry into the frame.
+     - medium
+     - Pointers are never cleared by the plain reset. A side drops its
+       ready at once and clears its pointer only when the far side no
+       longer uses it.
+     - bench run ``reset_lane``; an assertion in ``lane_rx`` and
+       ``lane_deskew`` that a Gray pointer changes by at most one bit a
+       clock
+   * - R6
+     - Lanes at +100 and -100 ppm cannot be carried without a lane
+       valid, because the fast lane gains a word every 5,000.
+     - medium
+     - The lanes share one long-term rate up to 100 ppm from nominal,
+       with per-lane phase, skew and wander. Overflow raises an alarm
+       and realigns.
+     - bench runs ``skew_plus`` and ``skew_minus``; run ``standard`` with
+       a forced overflow
+   * - R7
+     - The north row did not fit: a 40 um west column and four bank
+       pairs with 12 um channels are 221.8 um of 228, with no room for
+       halos or for the two 256x32 macros.
+     - high
+     - A west column of about 30 um, 2 um halos, the 256x32 macros at the
+       east end of the south band, banks in MX and R180 with their pins
+       toward the logic. Derived again from the first synthesis.
+     - the floorplan run with the project's floorplan check and the
+       committed layout picture
+   * - R8
+     - About 1,500 macro inputs need about 50 ps of hold at every
+       corner, plus scan hold buffers, so a netlist of 50,000 cells
+       places at 55,000 to 60,000 and the channel blockages leave the
+       buffers no room.
+     - medium
+     - ``NUM_QUEUES`` is set against the placed count with the expected
+       buffers. The pin strip of each channel stays open. SRAM clock
+       pins hang on the register tree.
+     - the first placement and clock tree run, with cells by kind in
+       runs/, and fast-corner hold in the first full pass
+   * - R9
+     - The 720 ps logic budget ignored the 5% late derate, so a stage
+       built to it misses by about 50 ps.
+     - low
+     - About 665 ps of nominal SS logic a stage.
+     - placed timing at SS in the trial netlist, within 44 ps of the
+       period
+   * - R10
+     - Insertion delay from a south-centre pin to sinks 240 um away is
+       estimated at 340 to 400 ps against 350 ps.
+     - low
+     - Trunk on wide upper metal with LVT buffers, SRAM pins on the
+       register tree, insertion checked after the first tree.
+     - the project's skew and insertion script after the first clock
+       tree, at both corners
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The core is released while lane 0's clock is stopped. It sees the
+       lane not ready, clears its pointer and raises ready. The lane then
+       starts in reset, may clear its pointer only after the core's ready
+       falls, and the core has no reason to drop it, so the lane waits
+       forever.
+     - high
+     - A ``using`` level each way, high only while the far ready is seen
+       high. A side clears its pointer once the far ``using`` is low,
+       whatever the far ready.
+     - bench run ``standard`` with every release order of the core and
+       lane resets, one with a stopped lane clock
+   * - 2
+     - Ring toggles that follow each other during a ring reset circulate
+       and repeat accesses. A core reset with a request pending makes the
+       ring see a write that never happened.
+     - high
+     - Level request and acknowledge reset to 0, a new access only with
+       acknowledge low, ``core_ready`` low after a core reset until the
+       request has been seen low, and an error for an access in flight
+       when ``core_ready`` falls.
+     - bench runs ``reset_core`` and ``reset_ring``
+   * - 3
+     - The output of a reset synchronizer with an asynchronous reset falls
+       at any point in the cycle and reaches the D logic of control
+       registers untimed, so ``pt_out_ctrl`` can show a word that was
+       never sent.
+     - medium
+     - ``reset_sync`` adds two plain flops after the asynchronous pair,
+       so both edges of the reset are synchronous and timed. Scan shift
+       takes the port directly.
+     - timing of the reset paths in ``func``; bench run ``reset_core``
+       checks ``pt_out_ctrl``
+   * - 4
+     - A predicted Cm cannot stand in for an errored JC, because GMP needs
+       the exact Cm. A ramp of 12.5 entities a period predicted one too
+       high shifts the ODUflex by 80 bytes and loses the packets in
+       flight.
+     - high
+     - The demapper corrects a single-bit JC error from the CRC-8
+       syndrome and uses the exact Cm. The prediction is only a
+       plausibility check and a fallback for an uncorrectable JC, after
+       which alignment is lost and regained.
+     - bench run ``framer`` with a single-bit JC error in a ramp and an
+       uncorrectable one
+   * - 5
+     - BWR overhead comes once per ODUflex frame of 15,296 bytes, about
+       8 OTU4 frames at 10 slots, so the BWR steps alone take about
+       31,700 cycles of the 40,000.
+     - high
+     - At ``P < 80`` the ODUflex frame is compressed to 4 rows of 480
+       columns, and the specification budgets every step in periods.
+     - bench run ``resize``

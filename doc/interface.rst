@@ -1,0 +1,311 @@
+Kemenche-GDM interface
+======================
+
+This document gives what is seen at the ports and registers of
+``kemenche_gdm``. Formats of the OTU4, ODUflex and GFP layers, which the
+lane inputs carry, are in the Kemenche-GDM specification.
+
+Ports
+-----
+
+=====================  ====  =====  ===========  ==========================================
+Port                   Dir   Width  Clock        Function
+=====================  ====  =====  ===========  ==========================================
+rx_clk0 to rx_clk3     in    1                   lane clocks, 436.8 MHz
+rx_rst_n0 to 3         in    1      async        lane resets, active low
+rx_data0 to rx_data3   in    64     rx_clkN      lane words, byte 0 in bits 63:56
+core_clk               in    1                   core clock, 1.125 GHz
+core_rst_n             in    1      async        core reset, active low
+ring_clk               in    1                   ring clock, 100 MHz
+ring_rst_n             in    1      async        ring reset, active low
+ring_in                in    16     ring_clk     ring words in
+ring_in_frame          in    1      ring_clk     first word of a command
+ring_out               out   16     ring_clk     ring words out
+ring_out_frame         out   1      ring_clk     first word of a command
+pt_in_data             in    256    core_clk     pass-through data in
+pt_in_ctrl             in    8      core_clk     pass-through control in
+pt_out_data            out   256    core_clk     pass-through data out
+pt_out_ctrl            out   8      core_clk     pass-through control out
+pkt_data               out   128    core_clk     packet word, byte 0 in bits 127:120
+pkt_valid              out   1      core_clk     word valid
+pkt_sop                out   1      core_clk     first word of a packet
+pkt_eop                out   1      core_clk     last word of a packet
+pkt_empty              out   4      core_clk     unused bytes in the last word
+pkt_ready              in    1      core_clk     the receiver takes the word
+test_mode              in    1      static       1 in scan shift
+scan_en                in    1      static       scan enable
+scan_in                in    20     per chain    scan chain inputs
+scan_out               out   20     per chain    scan chain outputs
+=====================  ====  =====  ===========  ==========================================
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0.
+
+Pass-through
+~~~~~~~~~~~~
+
+``pt_out_data`` and ``pt_out_ctrl`` are ``pt_in_data`` and ``pt_in_ctrl``
+of exactly two core cycles earlier. While the core is in reset
+``pt_out_ctrl`` is 0, and it follows ``pt_in_ctrl`` again two cycles after
+the reset ends. ``pt_out_data`` is not cleared.
+
+Packet stream
+~~~~~~~~~~~~~
+
+A word is transferred in a cycle where ``pkt_valid`` and ``pkt_ready`` are
+both 1. Once ``pkt_valid`` is 1 it stays 1, with the word unchanged, until
+the word is transferred. ``pkt_sop`` marks the first word of a packet,
+``pkt_eop`` the last, and ``pkt_empty`` (0 to 15) counts the unused bytes at
+the end of the last word. It is 0 on other words. A packet is sent only
+after it has been stored whole, and its words follow each other with no
+idle cycle while ``pkt_ready`` is 1. Packets of one queue leave in the
+order they arrived. ``pkt_valid`` is 0 while the core is in reset.
+
+Lanes
+~~~~~
+
+``rx_dataN`` is sampled at every rising edge of ``rx_clkN``. There is no
+valid flag. The four lanes must have the same long-term rate, up to 100
+ppm from nominal, with up to 40 words of skew between them and up to 2
+words of wander on each.
+
+Register ring
+-------------
+
+Every node registers the ring: ``ring_out`` and ``ring_out_frame`` are
+``ring_in`` and ``ring_in_frame`` one ``ring_clk`` cycle later, changed only
+as below. A command is four consecutive words, and ``ring_in_frame`` is 1 on
+the first word (W0) only.
+
+====  =======  ================================================================
+Word  Bits     Meaning
+====  =======  ================================================================
+W0    15:14    op: 0 none, 1 write, 2 read, 3 poll
+W0    13       taken, set by the addressed node
+W0    12:8     reserved, passed unchanged
+W0    7:0      hop count
+W1    15:0     register address
+W2    15:0     write data; in a poll, replaced by the last read data
+W3    15:0     status, replaced by the addressed node
+====  =======  ================================================================
+
+A node that receives W0 with taken 0 and hop count 0 is addressed. It
+forwards W0 with taken set, and acts on the command. With taken 0 and a
+non-zero hop count it forwards the hop count less one. With taken 1 it
+forwards W0 as it came. Words of a command addressed elsewhere pass
+unchanged. The addressed node writes W3 in every command, including op 0,
+which starts nothing:
+
+===  ====================================================================
+Bit  Status
+===  ====================================================================
+0    accepted: the write or read was taken and will be performed
+1    busy: an earlier access is still in flight, the command was refused
+2    error: the core is not ready (command refused), or in a poll, the last access failed
+3    done: the last accepted access has completed
+===  ====================================================================
+
+Bits 15 to 4 are 0. A poll starts nothing. In a poll W2 returns the read
+data of the last completed access, 0 after a write. The last access failed
+when its address is not mapped or when the core went into reset before it
+completed. An access takes at most 12 ring cycles from its W0 to its
+completion, so a poll sent 16 cycles after a command sees it done.
+
+A write is performed exactly once, and a read returns the register's value
+at one core cycle between the command and its completion. While the core is
+in reset, and until the core has come back and seen the ring's request
+level low, the node answers every write or read with error and accepts
+nothing. An access in flight when the core goes into reset completes with
+error.
+
+Register map
+------------
+
+Addresses are 16-bit register numbers. Every register is 16 bits, and
+unused bits read 0. A read or write of an address that is not listed
+completes with error and changes nothing. RO registers ignore writes
+without error. Counters are 16 bits, stop at 0xFFFF and are cleared by a
+write of any value. Per-queue packet counters are 32 bits: reading the low
+half copies the high half into a holding register that the read of the
+high half returns, and writing the low half clears both. They wrap at 2^32.
+
+Global
+~~~~~~
+
+=======  ================  ====  =======  ==============================================
+Address  Name              Acc   Reset    Fields
+=======  ================  ====  =======  ==============================================
+0x0000   ID                RO    0x4B47   block identifier
+0x0001   VERSION           RO    0x0100   register map version
+0x0002   CONTROL           RW    0        bit 0 realign: write 1 to realign the lanes, reads 0;
+                                          bit 1 apply_mask: write 1 to apply TS_MASK_NEW at the
+                                          next period boundary, reads 1 until applied
+0x0003   NUM_QUEUES        RO    8        the number of queues
+0x0004   SCRATCH           RW    0        no function
+=======  ================  ====  =======  ==============================================
+
+Lanes
+~~~~~
+
+=======  ================  ====  =======  ==============================================
+Address  Name              Acc   Reset    Fields
+=======  ================  ====  =======  ==============================================
+0x0010   LANE_STATUS       RO    0        bits 3:0 lane locked; bits 7:4 lane writing
+                                          (``wr_ready`` seen); bit 8 aligned (the deskew reads)
+0x0011   LANE_ALARMS       W1C   0        bits 3:0 lane order; bits 7:4 overflow; bits 11:8
+                                          loss of lock; bit 12 spread above 48 words; bit 13
+                                          a lane stopped while aligned
+0x0012   REALIGN_COUNT     CNT   0        realignments started
+0x0013   LANE_SPREAD       RO    0        bits 6:0 last spread of the write pointers, words
+=======  ================  ====  =======  ==============================================
+
+W1C bits are set by their event and cleared by writing 1. Lane status and
+alarms are seen in the core domain through synchronizers, a few cycles
+after the event.
+
+Framer, GMP and resize
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ================  ====  =======  ==============================================
+Address  Name              Acc   Reset    Fields
+=======  ================  ====  =======  ==============================================
+0x0020   FRAMER_STATUS     RO    0x0003   bit 0 OOF; bit 1 LOF; bit 2 OOM; bits 15:8 MFAS
+0x0021   FRAMER_ALARMS     W1C   0        bit 0 OOF seen; bit 1 LOF seen; bit 2 OOM seen
+0x0022   OMFI              RO    0        bits 6:0 OMFI of the last frame
+0x0030   GMP_PERIOD        RW    80       bits 6:0 P, 1 to 80; other values are ignored
+0x0031   TS_MASK_NEW0      RW    0        slots 1 to 16 (bit 0 is slot 1)
+0x0032   TS_MASK_NEW1      RW    0        slots 17 to 32
+0x0033   TS_MASK_NEW2      RW    0        slots 33 to 48
+0x0034   TS_MASK_NEW3      RW    0        slots 49 to 64
+0x0035   TS_MASK_NEW4      RW    0        slots 65 to 80
+0x0036   TS_MASK_ACTIVE0   RO    0        active slots 1 to 16
+0x0037   TS_MASK_ACTIVE1   RO    0        active slots 17 to 32
+0x0038   TS_MASK_ACTIVE2   RO    0        active slots 33 to 48
+0x0039   TS_MASK_ACTIVE3   RO    0        active slots 49 to 64
+0x003A   TS_MASK_ACTIVE4   RO    0        active slots 65 to 80
+0x003B   CM_CURRENT        RO    0        bits 13:0 Cm of the present period
+0x003C   CM_PREDICTED      RO    0        bits 13:0 the loop's prediction for the next
+0x003D   CM_STEP_MAX       RW    32       bits 13:0 alarm bound on the prediction error
+0x003E   JC_CORRECTED      CNT   0        JC with a corrected single-bit error
+0x003F   JC_UNCORRECTABLE  CNT   0        JC that could not be corrected
+0x0040   CM_ALARM          CNT   0        Cm further than CM_STEP_MAX from the prediction
+0x0041   PERIOD_COUNT      CNT   0        GMP periods completed
+0x0050   RESIZE_STATE      RO    0        bits 3:0 state; bits 5:4 last LCR CTRL; bit 6 last BWR_IND
+0x0051   RESIZE_TPID       RW    0        bits 6:0 the TPID that the sink follows
+0x0052   RESIZE_ALARM      CNT   0        unexpected LCR or BWR messages
+0x0053   LCR_CRC_ERRORS    CNT   0        LCR overhead with a CRC error
+0x0054   BWR_CRC_ERRORS    CNT   0        BWR overhead with a CRC error
+0x0055   RESIZE_COUNT      CNT   0        slot-set switches made
+=======  ================  ====  =======  ==============================================
+
+The resize states are numbered IDLE 0, ADD 1, SWITCH_UP 2, WAIT_RAMP_UP 3,
+RAMP_UP 4, WAIT_IDLE 5, RAMP_DOWN 6, WAIT_REMOVE 7, REMOVE 8 and
+SWITCH_DOWN 9.
+
+ODUflex and GFP
+~~~~~~~~~~~~~~~
+
+=======  ================  ====  =======  ==============================================
+Address  Name              Acc   Reset    Fields
+=======  ================  ====  =======  ==============================================
+0x0060   ODU_STATUS        RO    0        bit 0 in frame; bit 1 PT mismatch; bits 15:8 PT
+0x0061   ODU_OOF_COUNT     CNT   0        losses of ODUflex frame
+0x0070   GFP_STATUS        RO    0        bits 1:0 state: 0 HUNT, 1 PRESYNC, 2 SYNC
+0x0071   GFP_CHEC_ERRORS   CNT   0        errored core headers in PRESYNC and SYNC
+0x0072   GFP_THEC_ERRORS   CNT   0        frames dropped for an errored tHEC
+0x0073   GFP_PFCS_ERRORS   CNT   0        frames dropped for a failed pFCS
+0x0074   GFP_TYPE_DROPS    CNT   0        control frames, other types and oversize frames
+0x0075   GFP_MGMT_FRAMES   CNT   0        client management frames removed
+0x0076   GFP_SYNC_LOSS     CNT   0        returns from SYNC to HUNT
+0x0077   GFP_PACKETS       CNT   0        client data frames passed to the queues
+=======  ================  ====  =======  ==============================================
+
+Queues
+~~~~~~
+
+=======  ================  ====  =======  ==============================================
+Address  Name              Acc   Reset    Fields
+=======  ================  ====  =======  ==============================================
+0x0080   FREE_PAGES        RO    256      bits 8:0 pages on the free list
+0x0081   ERROR_DROPS       CNT   0        packets dropped because they ended with error
+0x0082   NO_PAGE_DROPS     CNT   0        packets dropped for lack of a free page
+=======  ================  ====  =======  ==============================================
+
+Queue ``q`` (0 to ``NUM_QUEUES - 1``) has 16 addresses from ``0x0100 + 16q``:
+
+======  ================  ====  =======  ==============================================
+Offset  Name              Acc   Reset    Fields
+======  ================  ====  =======  ==============================================
+0       PAGE_LIMIT        RW    256      bits 8:0 most pages the queue may hold
+1       PAGES             RO    0        bits 8:0 pages the queue holds
+2       PACKETS           RO    0        bits 8:0 packets the queue holds
+3       RX_PACKETS_LO     CNT   0        packets queued, low half
+4       RX_PACKETS_HI     RO    0        high half, as copied by the low half's read
+5       DROP_PACKETS_LO   CNT   0        packets dropped by the page limit, low half
+6       DROP_PACKETS_HI   RO    0        high half
+7       TX_PACKETS_LO     CNT   0        packets sent, low half
+8       TX_PACKETS_HI     RO    0        high half
+======  ================  ====  =======  ==============================================
+
+Requests that meet
+------------------
+
+==============================================  ================================================
+Case                                            Outcome
+==============================================  ================================================
+reader and writer on one bank in one cycle      the reader goes first, the writer's word waits
+                                                in the staging FIFO, nothing is lost
+reader and writer on the link or descriptor     served one at a time in a fixed round-robin
+macro in one cycle                              order; the outcome does not depend on the order
+a page freed and a page taken in one cycle      both happen; FREE_PAGES counts both
+a counter read in the cycle of its increment    the read returns the value before the increment
+a counter write in the cycle of its increment   the counter is cleared and then counts, reads 1
+a W1C write in the cycle of an alarm event      the bit stays set
+GMP_PERIOD, TS_MASK_NEW or CONTROL.apply_mask   take effect at a period boundary that begins at
+written near a period boundary                  least 4 cycles after the write; never in the
+                                                middle of a period
+a ring access while the core is in reset        refused with error; nothing is performed
+two ring commands to one node while an access   the second is refused with busy
+is in flight
+==============================================  ================================================
+
+Resets
+------
+
+Each domain has its own reset, and any reset can come alone at any time.
+A reset reaches its domain's logic three or four cycles of that domain's
+clock after its port falls, and leaves it three or four cycles after the
+port rises, because both edges pass through the domain's reset
+synchronizer. "During the reset" below means that interval. A reset must
+be held for at least eight cycles of its domain's clock.
+
+=============  ===================================================================================
+Reset          Effect
+=============  ===================================================================================
+core_rst_n     The data path, the queues and every register return to their reset values, and
+               the stored packets are lost. ``pkt_valid`` and ``pt_out_ctrl`` are 0 during the
+               reset. The lanes see ``rd_ready`` fall, stop writing and wait. After the reset
+               the core clears its read pointers, raises ``rd_ready`` and the lanes start again at
+               their next phase 0. The ring node answers accesses with error until the core is
+               ready again.
+rx_rst_nN      Lane N drops lock and ``wr_ready`` and hunts again. The deskew drops alignment of
+               all lanes and realigns once lane N locks again. Packets cut by this are dropped
+               and counted, and packets already stored still leave. Registers are unchanged.
+ring_rst_n     The ring node forwards zeros during the reset and commands in transit are lost.
+               Registers and traffic are unchanged. An access in flight is performed once by the
+               core and its result is not reported.
+=============  ===================================================================================
+
+The first cycle after a reset ends:
+
+=============  ===================================================================================
+Reset          An access or transfer in the first cycle after it ends
+=============  ===================================================================================
+core_rst_n     A ring command addressed to the block is refused with error, because the core
+               becomes ready only after the request level has been seen low and synchronized
+               back. ``pkt_ready`` is ignored, because ``pkt_valid`` is 0. ``pt_in`` words are
+               carried normally.
+rx_rst_nN      The lane word is taken by the marker hunt. Nothing is written to the FIFO before
+               lock.
+ring_rst_n     A ring command is handled normally: it is accepted if the core is ready and its
+               acknowledge has returned low, and answered busy otherwise.
+=============  ===================================================================================

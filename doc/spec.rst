@@ -1,0 +1,665 @@
+Kemenche-GDM specification
+==========================
+
+Kemenche-GDM receives one OTU4 from the coherent DSP die on four 64-bit
+lanes, extracts one ODUflex of up to 80 tributary slots by GMP, delineates
+the GFP-F frames that the ODUflex carries and writes the Ethernet packets
+into priority queues that drain on a 128-bit valid/ready stream. The
+container can be resized hitlessly under the LCR and BWR protocols of
+ITU-T G.7044. A 264-bit bus from the traffic manager to the mapper passes
+through the block in two flop stages. Configuration and status travel on a
+16-bit register ring. The block is one flat level, ``kemenche_gdm``, in
+ASAP7, with 14 SRAM macros and about 50,000 placed cells.
+
+Ports, registers and the behaviour seen at them are given in the interface
+document (Kemenche-GDM interface). This document gives the formats, the
+units, the clocking and the physical plan.
+
+Conventions
+-----------
+
+Byte 0 of any bus is the first byte in time and sits in the most
+significant bits of the bus (``[W-1:W-8]``). Within a byte, bit 7 is sent
+first. Columns and rows of OTU and ODU frames are counted from 1, as in
+ITU-T G.709. A byte of an OTU4 frame has the index
+``b = 4080 * (row - 1) + (column - 1)``, from 0 to 16,319.
+
+Data flow and rates
+-------------------
+
+==========================  ==============  ============  =========================================
+Point                       Width           Clock         Rate
+==========================  ==============  ============  =========================================
+Lane input, each lane       64 b            rx_clkN       one word every cycle, no valid
+Lane FIFO read (all four)   4 x 64 b        core_clk      at most one read in two cycles, 0.388 mean
+Framer and GMP input        256 b           core_clk      as above
+GMP output, ODUflex bytes   128 b           core_clk      at most one word a cycle, 0.72 at 80 slots
+GFP output, queue input     128 b + flags   core_clk      at most one word a cycle
+Packet stream output        128 b + flags   core_clk      one word a cycle while ``pkt_ready`` is 1
+==========================  ==============  ============  =========================================
+
+One OTU4 frame (16,320 bytes, 510 words of 32 bytes) arrives every
+510 / 0.3883 = 1,313.6 core cycles. The lane clock is 436.8 MHz nominal
+and the lanes may run up to 100 ppm from nominal, all at one long-term
+rate (see `Lanes`_).
+
+Lanes
+-----
+
+Striping
+~~~~~~~~
+
+Frame word ``w`` (bytes ``32w`` to ``32w + 31``) is made of the lane words
+``4w + j`` for ``j`` = 0 to 3, lane word ``4w + j`` holding bytes
+``32w + 8j`` to ``32w + 8j + 7``. In a frame whose MFAS is ``f`` (mod 4),
+lane word ``4w + j`` travels on lane ``(j + f) mod 4``. The lane that
+carries the FAS word therefore changes every frame, and lane ``L`` sees the
+FAS in frames with ``MFAS mod 4 = L``, every 2,040 of its own words. This is
+a simplification of the OTL4.4 lane structure of ITU-T G.709, Annex C, with
+64-bit rather than 16-byte rotation. Lanes must be connected in logical
+order. A lane whose logical number differs from its index raises the lane
+order alarm and never locks, because lane reordering is not supported.
+
+The DSP die delivers lane words aligned on 8-byte boundaries, so a marker
+always starts at byte 0 of a lane word.
+
+Marker lock
+~~~~~~~~~~~
+
+A lane word is a marker when its bytes 0 to 5 are ``F6 F6 F6 28 28 28``.
+Byte 6 is the MFAS, which the OTU scrambler covers with key byte ``FF``
+(see `OTU4 frame`_), so the logical lane number is bits 1:0 of the inverted
+byte 6.
+
+The lane receiver hunts for a marker in every word. On the first marker
+whose logical lane number equals the lane index ``L`` it loads its phase
+counter with ``510 * L`` for that word. The phase counter counts 0 to 2,039
+and wraps. Phase 0 is the first word of a frame with ``MFAS mod 4 = 0`` on
+every lane, so the lanes' phase counters differ only by their skew. The
+lane is locked when the next marker arrives exactly at its expected phase.
+A locked lane loses lock after 5 consecutive expected markers that do not
+match, and then hunts again. A marker with the wrong logical number sets
+the lane order alarm and keeps the lane hunting.
+
+FIFO handshake
+~~~~~~~~~~~~~~
+
+Each lane writes a ``fakeregfile_64x64`` two-clock macro. Both pointers are
+7 bits (64 entries and a wrap bit) and cross as Gray code through two-flop
+synchronizers. Four levels cross for each lane:
+
+==============  =========  ================================================
+Level           From       Meaning
+==============  =========  ================================================
+``wr_ready``    lane       the write pointer is valid and the lane writes
+``wr_using``    lane       the lane sees ``rd_ready`` high and reads the read pointer
+``rd_ready``    core       the read pointer is valid and the core may read
+``rd_using``    core       the core sees ``wr_ready`` high and reads the write pointer
+==============  =========  ================================================
+
+Each side sets its ``using`` level to the synchronized ``ready`` of the far
+side, and uses the far pointer only while that ``ready`` is seen high. A
+side that enters reset, loses lock or realigns drops its ``ready`` at once.
+It clears its pointer only when it sees the far side's ``using`` low, and
+raises ``ready`` again after that. The plain reset never clears a pointer,
+because a pointer that jumps in several bits would cross as a false Gray
+value. The ``using`` level, rather than the far ``ready``, gates the clear,
+so that a side that never saw the far side ready (a lane clock that starts
+late, or a core released last) cannot wait forever: its own low ``ready``
+always brings the far ``using`` down.
+
+The lane starts writing at its first phase 0 after all of these hold: it is
+locked, its pointer is cleared and it sees ``rd_ready`` high. It then
+raises ``wr_ready``. The lane stops writing, drops ``wr_ready`` and waits to
+clear its pointer when it loses lock, when it sees ``rd_ready`` fall, or
+when the FIFO would overflow (64 words ahead of the synchronized read
+pointer). Overflow also sets the lane's overflow alarm.
+
+Deskew
+~~~~~~
+
+The core clears its four read pointers and raises ``rd_ready`` once it
+sees every lane's ``wr_using`` low after its reset. When it sees
+``wr_ready`` high on all four lanes and every FIFO non-empty, it reads all
+four FIFOs in the same cycle, at most once in two cycles. The read data is
+registered next to the macros. The deskew counts the reads from 0 to 2,039
+(the common phase) and puts lane word ``(j + f) mod 4`` at bytes ``8j`` to
+``8j + 7`` of the frame word, where ``f`` is the read count divided by 510.
+Read 0 of each 510 marks a frame start.
+
+The deskew compares the four synchronized write pointers while reading. If
+they spread by more than 48 words it requests a new alignment, because a
+lane that saw ``rd_ready`` rise after its phase 0 lags by 2,040 words. A
+realignment drops ``rd_ready`` on all four lanes, which makes each lane
+stop, clear and start again at its next phase 0. The deskew also realigns
+when a lane drops ``wr_ready`` while reading, when the framer reports loss
+of frame, and when the register ``CONTROL.realign`` is written with 1.
+
+FIFO depth
+~~~~~~~~~~
+
+The lanes carry up to 40 words of skew against each other, and the bench
+adds up to 2 words of wander on each lane. The read starts when the last
+lane has written its first word, so the earliest lane holds its skew, at
+most 42 words, plus the synchronizer latency of the write pointer into the
+core domain (2 to 3 core cycles, under 2 lane words) and one word in the
+read pipeline. Its level stays under 46 words. The lane sees the read
+pointer 2 to 3 of its own cycles late, so it declares overflow at 61 real
+words at the earliest. That leaves 15 words of margin. The spread
+threshold of 48 words lies above 42 words of skew and wander plus 2 words
+of sampling offset between the four pointer synchronizers, and far below
+the 2,040 words of a missed phase 0.
+
+OTU4 frame
+----------
+
+The OTU4 frame has 4 rows of 4,080 columns. The block uses these fields
+(ITU-T G.709, clauses 15 and 19):
+
+=====================  =========================  =================================================
+Field                  Place                      Use
+=====================  =========================  =================================================
+FAS                    row 1, columns 1 to 6      ``F6 F6 F6 28 28 28``, not scrambled
+MFAS                   row 1, column 7            frame count mod 256
+OTU and ODU overhead   columns 8 to 14            ignored
+TSOH (JC1 to JC3)      rows 1 to 3, column 16     justification control of the ODTU
+TSOH (RC1 to RC3)      rows 1 to 3, column 15     LCR overhead of the ODTU
+PSI                    row 4, column 15           ignored
+OMFI                   row 4, column 16           OPU4 multiframe indicator, 0 to P - 1
+Tributary slots        columns 17 to 3,816        80 slots, byte interleaved
+Fixed stuff            columns 3,817 to 3,824     ignored
+FEC                    columns 3,825 to 4,080     skipped, not decoded
+=====================  =========================  =================================================
+
+Every bit after the FAS, from the first bit of the MFAS to the last FEC
+bit, is added to the key of the frame synchronous scrambler of ITU-T G.709,
+clause 11.2. The key ``k`` starts at the first bit of the MFAS and follows
+``k[n] = 1`` for ``n < 16`` and ``k[n] = k[n-1] xor k[n-3] xor k[n-12] xor
+k[n-16]`` after that, from the generator ``1 + x + x^3 + x^12 + x^16``.
+Its first two bytes are therefore ``FF FF``.
+
+Framer
+~~~~~~
+
+The deskew gives the framer aligned frame words, so the framer does not
+hunt. It checks the FAS in word 0 of every frame. Five consecutive frames
+with an errored FAS declare out-of-frame (OOF), and two consecutive good
+ones clear it. OOF that lasts 24 frames declares loss of frame (LOF), which
+clears after 24 frames in frame. The LOF time is shortened from the 3 ms of
+ITU-T G.798 so that a test can reach it. On OOF the framer requests a
+realignment from the deskew and marks its output as not in frame.
+
+The descrambled MFAS must count up by one from frame to frame. Five
+consecutive frames out of sequence declare out-of-multiframe (OOM), and two
+in sequence clear it. The OMFI must equal the previous frame's plus one,
+modulo ``P``, with the same five and two rules, and its mismatches count in
+the OOM figure as well.
+
+GMP period and compressed format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register ``GMP_PERIOD`` holds ``P``, from 1 to 80, reset 80. The OPU4
+multiframe is ``P`` frames long, so OMFI counts 0 to ``P - 1``, and the GMP
+period is those ``P`` frames. At ``P = 80`` this is the standard format:
+the JC and LCR overhead of the ODTU are read from the TSOH of the frame
+with OMFI equal to the highest active tributary slot minus one. At
+``P < 80`` every frame's TSOH carries the ODTU's JC and LCR overhead, and
+the sink reads them in the last frame of each period (OMFI = ``P - 1``).
+At ``P < 80`` the ODUflex frame is compressed as well (see `ODUflex`_).
+The compressed format exists so that a complete resize fits into a short
+simulation. It is a test format and not part of any standard.
+
+GMP demapper
+------------
+
+Tributary slots and entities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3,800 columns of tributary slots carry 15,200 bytes in every frame.
+Counting these bytes row by row from 0, byte ``k`` belongs to tributary slot
+``(k mod 80) + 1``. This byte interleave is a simplification of the OPU4
+slot structure of ITU-T G.709, clause 19.3, that keeps every slot at 190
+bytes a frame. The active slot set is an 80-bit mask (bit ``i - 1`` for slot
+``i``) with ``ts`` bits set.
+
+Each group of 80 bytes that starts at a multiple of 80 holds one byte of
+every slot. Its ``ts`` active bytes form one GMP entity of ``M = ts`` bytes,
+taken in ascending slot order. A frame holds 190 entities and a period of
+``P`` frames holds ``Pserver = 190 * P`` entities, numbered ``j`` from 1.
+Entity ``j`` carries data when ``(j * Cm) mod Pserver < Cm`` (ITU-T G.709,
+Annex D) and stuff otherwise. The demapper keeps ``(j * Cm) mod Pserver``
+as a running sum that adds ``Cm`` and subtracts ``Pserver`` when it
+overflows. The ODUflex byte stream is the data entities' bytes in order.
+
+Justification control
+~~~~~~~~~~~~~~~~~~~~~
+
+JC1 holds ``Cm[13:6]``, JC2 holds ``Cm[5:0]`` followed by the II and DI
+bits, and JC3 holds the CRC-8 of JC1 and JC2 with generator ``x^8 + x^3 +
+x^2 + 1``, initial value 0, most significant bit first. The sink ignores II
+and DI and always uses the whole ``Cm``, which the source sends complete in
+every period. Cm read in period ``n`` applies to period ``n + 1``.
+
+The CRC-8 gives each of the 24 single-bit errors of JC1 to JC3 its own
+non-zero syndrome. The demapper corrects a single-bit error and uses the
+corrected Cm, and counts it in ``JC_CORRECTED``. For any other non-zero
+syndrome it counts ``JC_UNCORRECTABLE`` and uses the predicted Cm of the
+rate loop for that period. Any error in Cm shifts the ODUflex stream, so
+after an uncorrectable JC the ODUflex deframer and the GFP delineator are
+expected to lose and regain alignment, and a packet cut by that is dropped
+and counted by the queue writer. A Cm above ``Pserver`` is treated as
+uncorrectable.
+
+Rate loop
+~~~~~~~~~
+
+The resize controller predicts the next period's Cm as ``Cm(n) + (Cm(n) -
+Cm(n-1))``, a first-order loop on the change of Cm. When the received Cm
+departs from the prediction by more than ``CM_STEP_MAX`` (reset 32), the
+``CM_ALARM`` counter counts one. The loop restarts at each switch of the
+slot set and at the end of a reset, so the first two periods after either
+raise no alarm. The prediction serves only for this check and for a period
+whose JC is uncorrectable.
+
+Output
+~~~~~~
+
+The demapper drops the bytes of inactive slots and of stuff entities,
+packs the rest into 128-bit words and sends each word with a valid flag.
+The slot mask and ``P`` that it uses change only at a period boundary. It
+takes them from the resize controller one period before they apply.
+
+Resize
+------
+
+The sink follows the resize protocols of ITU-T G.7044. The source of the
+LCR protocol is upstream of the OTU4, and the block has no return path, so
+the sink never answers and only follows.
+
+LCR overhead
+~~~~~~~~~~~~
+
+RC1 holds CTRL (2 bits) and TPID bits 6 to 1, RC2 holds TPID bit 0 and TSGS
+followed by six zero bits, and RC3 holds the CRC-8 of RC1 and RC2, with the
+generator of the JC. An LCR overhead with a non-zero syndrome is ignored
+for that period and counted in ``LCR_CRC_ERRORS``. CTRL is 0 for IDLE, 1
+for ADD, 2 for REMOVE and 3 for NORM. An overhead whose TPID differs from
+``RESIZE_TPID`` is ignored.
+
+BWR overhead
+~~~~~~~~~~~~
+
+The BWR overhead is in the OPUflex overhead of every ODUflex frame (see
+`ODUflex`_): BW1 holds RP, TSCC, NCS, TSGS and BWR_IND in bits 7 to 3,
+with bits 2 to 0 zero, BW2 is zero, and BW3 holds the CRC-8 of BW1 and BW2.
+An errored BWR overhead is ignored and counted in ``BWR_CRC_ERRORS``.
+
+Sink states
+~~~~~~~~~~~
+
+==============  ========================================  ================
+State           Leaves on                                 To
+==============  ========================================  ================
+IDLE            LCR ADD                                   ADD
+IDLE            BWR_IND = 1                               RAMP_DOWN
+ADD             LCR NORM                                  SWITCH_UP
+SWITCH_UP       the next period boundary                  WAIT_RAMP_UP
+WAIT_RAMP_UP    BWR_IND = 1                               RAMP_UP
+RAMP_UP         BWR_IND = 0                               WAIT_IDLE
+WAIT_IDLE       LCR IDLE                                  IDLE
+RAMP_DOWN       BWR_IND = 0                               WAIT_REMOVE
+WAIT_REMOVE     LCR REMOVE                                REMOVE
+REMOVE          LCR NORM                                  SWITCH_DOWN
+SWITCH_DOWN     the next period boundary                  WAIT_IDLE
+==============  ========================================  ================
+
+LCR and BWR messages repeat in every period and every ODUflex frame, so a
+message that keeps the present state (ADD in ADD, for example) is
+expected. Any other message, such as NORM in IDLE or REMOVE in RAMP_UP,
+is unexpected. It counts in ``RESIZE_ALARM``, leaves the slot set as it
+is, and returns the controller to IDLE.
+
+At the LCR NORM that ends ADD or REMOVE, the controller takes
+``TS_MASK_NEW`` as the slot set of the period that follows the one in
+which NORM arrived, the same period to which the Cm of that overhead
+applies. It hands the new mask to the demapper at the boundary where the
+demapper also takes the new Cm. A write to ``CONTROL.apply_mask`` does the
+same outside a resize, at the next boundary, for the first set-up.
+
+Pipeline to the demapper
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller sees the JC and LCR overhead of period ``n`` a few cycles
+after the demapper has read them, and must have the mask of period
+``n + 1`` ready before that period's first slot byte. The JC frame is at
+the latest the last frame of the period, and the overhead sits in rows 1
+to 3 while the last slot byte of the frame is in row 4, so there are more
+than 600 cycles between the two (row 3 of column 16 is byte 8,175 and the last slot byte is byte 16,055). The controller writes a pending mask and
+a pending flag. The demapper copies the pending mask into its active mask
+at its own period boundary when the flag is set, and clears the flag with
+the same cycle's acknowledge. A new pending mask can't be written while the
+flag is set. The models in model/ check that the demapper never applies a
+mask one period early or late and that a mask is never lost.
+
+Compressed resize budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At ``P = 1`` a period is one OTU4 frame of 1,313.6 cycles, and the resize
+test must fit in 40,000 cycles, or 30 periods. At 10 slots with Cm near
+``Pserver`` the ODUflex carries about 1,800 bytes a period, so a full
+ODUflex frame of 15,296 bytes would take more than 8 periods, and the BWR
+steps alone would use the budget. The compressed ODUflex frame of 1,920
+bytes comes about once a period at 10 slots and 7 times a period at 80.
+The bench's source uses this schedule (periods):
+
+=================================================  ==========
+Step                                               Periods
+=================================================  ==========
+LCR ADD                                            1
+LCR NORM, new slot set at the next boundary        1
+BWR_IND = 1 seen in an ODUflex frame               1
+ramp from 10 to 80 slots' worth of Cm              6
+BWR_IND = 0                                        1
+LCR IDLE                                           1
+BWR_IND = 1                                        1
+ramp back down                                     6
+BWR_IND = 0, seen at the 10-slot rate              2
+LCR REMOVE                                         1
+LCR NORM, old slot set at the next boundary        1
+LCR IDLE                                           1
+Total                                              23
+=================================================  ==========
+
+23 periods are 30,213 cycles. The 9,787 cycles left cover the distance
+between the request and the period boundaries.
+
+ODUflex
+-------
+
+The ODUflex frame has 4 rows of 3,824 columns in the standard format, and 4
+rows of 480 columns in the compressed format (``P < 80``). Both row lengths
+are multiples of 16 bytes (239 and 30 words), so once found, the frame start
+stays at one byte offset of the 128-bit stream.
+
+================  ==========================  ========================================
+Field             Place                       Use
+================  ==========================  ========================================
+FAS               row 1, columns 1 to 6       ``F6 F6 F6 28 28 28``
+MFAS              row 1, column 7             ignored
+ODU overhead      columns 8 to 14             ignored
+BW1 to BW3        rows 1 to 3, column 15      BWR overhead
+PSI               row 4, column 15            byte 0 (at MFAS 0) is PT, 0x05 for GFP
+reserved          rows 1 to 4, column 16      ignored
+Payload           columns 17 to the end       GFP stream
+================  ==========================  ========================================
+
+The ODUflex is not scrambled. The deframer hunts for the FAS at all 16 byte
+offsets of each word. It is in frame once a second FAS follows the first
+at exactly one frame's distance, and out of frame after 5 consecutive
+errored FAS. The first 16 bytes of each row, columns 1 to 16, are overhead,
+and the rest of the row is payload, so after alignment the deframer drops
+one whole word in each row and passes every other word. It reports a PT
+other than 0x05 as a payload mismatch, and passes the BWR overhead of each
+frame to the resize controller. While out of frame it passes nothing, and
+the GFP delineator returns to HUNT.
+
+GFP-F
+-----
+
+The delineator follows ITU-T G.7041, clause 6.3.
+
+Core header: PLI (2 bytes) and cHEC (2 bytes), sent XORed with
+``B6 AB 31 E0``. The cHEC is the CRC-16 of the PLI with generator ``x^16 +
+x^12 + x^5 + 1``, initial value 0. A PLI of 0 marks an idle frame of 4
+bytes. PLI 1 to 3 are control frames, which are counted as errors and
+skipped. Otherwise the payload area of PLI bytes follows.
+
+States: in HUNT the delineator checks the cHEC at all 16 byte offsets of
+each word. A correct one moves it to PRESYNC at that header, and the next
+header is expected ``4 + PLI`` bytes later. A correct cHEC there moves it to
+SYNC (DELTA = 1), an errored one back to HUNT, which starts again one byte
+after the header that was found. In SYNC an errored cHEC returns it to
+HUNT. Single-bit correction of the core header is not done.
+
+The next-header pointer must pass through up to four idle headers in one
+word, and a new header can start in every cycle. The delineator therefore
+computes one pipeline stage ahead, for each of the 16 entry offsets, the
+exit offset after chaining through the headers of the word, the header mask
+and whether every cHEC in the chain held. The one-cycle loop keeps only a
+16-way select of these and the count of bytes to the next header.
+
+Payload area: the payload area of every frame is scrambled by the
+self-synchronous ``x^43 + 1`` scrambler, which runs over the payload areas
+only and keeps its state across frames: each payload bit is the received
+bit XOR the received payload bit 43 places earlier. Its first 4 bytes are
+the type header: PTI (3 bits), PFI, EXI (4 bits), UPI (8 bits) and tHEC,
+the CRC-16 of the first two bytes with the cHEC's generator. The payload
+information that follows is the Ethernet frame from the destination
+address to the FCS. With PFI = 1, the last 4 bytes are the pFCS, the CRC-32
+of the payload information as ITU-T G.7041 defines it, which the
+delineator checks and removes.
+
+Frames are passed as packets when PTI is 0, EXI is 0 and UPI is 0x01.
+Client management frames (PTI = 4) are removed and counted. Frames with an
+errored tHEC, another type, or a failed pFCS are removed and counted, as
+are frames longer than 9,600 bytes of payload information. Idle frames are
+removed.
+
+Packet words to the queue writer are 128 bits, with byte 0 of the packet
+in the first word's most significant byte, ``sop`` and ``eop`` flags, an
+``empty`` count of unused bytes in the ``eop`` word and an ``error`` flag on
+the ``eop`` word. A packet that is cut by loss of alignment ends with
+``eop`` and ``error``, and the queue writer drops it. The delineator's output
+has no back-pressure.
+
+Queues
+------
+
+Classification
+~~~~~~~~~~~~~~
+
+A packet with ``81 00`` in bytes 12 and 13 is tagged, and its priority is
+bits 7 to 5 of byte 14 (the PCP of IEEE 802.1Q). An untagged packet has
+priority 0. With ``NUM_QUEUES`` queues the packet goes to queue
+``priority * NUM_QUEUES / 8``. The queue of the highest number is served
+first.
+
+Buffer
+~~~~~~
+
+The buffer holds 256 pages of 128 bytes. Word ``i`` (0 to 7) of page ``p``
+is row ``p`` of bank ``i``, so a packet's words sweep the banks in order. A
+packet takes whole pages, chained by the link macro, which holds the
+next-page number of every page. The free pages form a list threaded through
+the same macro. The descriptor macro holds one 32-bit descriptor per packet
+at the address of the packet's first page: the packet's length in bytes,
+and the first page of the next packet in the same queue. Each queue is a
+list of descriptors with head and tail registers.
+
+A packet is stored whole before it is queued. Pages are taken from the free
+list as the packet's words arrive. The packet is dropped, its pages
+returned and the drop counted when the free list runs out, when the
+queue's page count would pass ``QUEUE_PAGE_LIMIT``, or when the packet ends
+with ``error``. Packets of up to 9,600 bytes (75 pages) are accepted.
+
+Bank and macro sharing
+~~~~~~~~~~~~~~~~~~~~~~
+
+A bank reads or writes one word a cycle. When the reader and the writer
+want one bank in the same cycle the reader goes first and the writer waits
+a cycle. A staging FIFO of a few words ahead of the banks absorbs the
+writer's waits, so no word is lost. The order between the reader's and the
+writer's accesses to the link and descriptor macros is fixed by a
+round-robin arbiter inside the queue logic. Their outcomes do not depend on
+that order, because a page is never on the free list and in a packet at
+once, and a descriptor is never read before it is written.
+
+Reader
+~~~~~~
+
+The reader picks the highest queue that holds a whole packet, prefetches
+the descriptor of the next packet while the present one streams, and sends
+one word a cycle while ``pkt_ready`` is 1. It returns each page to the free
+list after its last word has been read. Back-to-back 64-byte packets leave
+with no idle cycle between them.
+
+Register ring
+-------------
+
+The register ring and the register map are in the interface document. The
+ring engine runs on ``ring_clk``. Each access crosses to the core as held
+address, data and write flag, qualified by a four-phase handshake of
+request and acknowledge levels, each through a two-flop synchronizer.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==========================  ===============  =====================
+Clock          Source, pin edge            Period           Setup / hold margin
+=============  ==========================  ===============  =====================
+core_clk       chip PLL, south centre      888.8 ps         26.7 ps / 8 ps
+rx_clk0 to 3   lane CDRs, west             2,289.3 ps       68.7 ps / 8 ps
+ring_clk       ring, south                 10,000 ps        300 ps / 8 ps
+every clock    mode ``shift``              10,000 ps        300 ps / 8 ps
+=============  ==========================  ===============  =====================
+
+All six clocks are asynchronous to each other. Resets are ``core_rst_n``,
+``rx_rst_n0`` to ``rx_rst_n3`` and ``ring_rst_n``, active low and
+asynchronous, one for each domain. Each passes through a ``reset_sync``
+that asserts and releases its output synchronously: two flops with an
+asynchronous reset are followed by two plain flops, so that neither edge
+of the reset reaches the domain's logic untimed. In ``shift`` the reset
+comes straight from its port.
+
+The modes are ``func`` and ``shift``. In ``shift`` ``test_mode`` and
+``scan_en`` are 1, every clock runs at 100 MHz, the resets come from their
+ports and the clock gates are open. Scan chains never cross a domain: chains
+0 to 3 are the lanes' and start and end on the west edge, chain 4 is the
+ring's and chains 5 to 19 are the core's, on the south edge. No chain holds
+more than 1,200 flops, and none ends on a synchronizer's first stage.
+
+Crossings
+~~~~~~~~~
+
+=============  ==========  =======================================  ============================================
+From           To          Signals                                  Scheme
+=============  ==========  =======================================  ============================================
+rx_clkN        core_clk    write pointer, 7-bit Gray                two-flop synchronizer, at most 700 ps, skew 120 ps
+core_clk       rx_clkN     read pointer, 7-bit Gray                 as above
+rx_clkN        core_clk    wr_ready, wr_using, lock, alarms         two-flop synchronizer
+core_clk       rx_clkN     rd_ready, rd_using                       two-flop synchronizer
+ring_clk       core_clk    request level                            two-flop synchronizer
+ring_clk       core_clk    address, write data, write flag (held)   qualified by the synchronized request
+core_clk       ring_clk    acknowledge level, core_ready            two-flop synchronizer
+core_clk       ring_clk    read data and error (held)               qualified by the synchronized acknowledge
+=============  ==========  =======================================  ============================================
+
+The eight Gray pointer buses each have a ``set_max_delay`` of 700 ps with
+the hold check cut, and the project's Gray bus report gives each bit's
+skew and delay at the slow and fast corners. The sending register, the
+FIFO macro and both synchronizers of each lane are placed together in the
+west column.
+
+Floorplan
+---------
+
+The core area is the standard-cell area after scan replacement plus the
+12,874 um2 of the macros, divided by 0.53. With about 5,500 um2 of cells
+this is about 34,700 um2, or 228 x 152 um at 3:2 with the long side east to
+west. The flow computes the outline from the synthesized area and prints
+it. The figures of the frozen netlist are given in `Outline`_.
+
+=====================  ============================================================
+Region                 Content
+=====================  ============================================================
+West column, ~30 um    lanes 0 (north) to 3 (south), each ``fakeregfile_64x64``
+                       mirrored with its pins to the east, deskew and synchronizers
+North row              eight ``fakeram_256x128`` in four facing pairs (MX and R180),
+                       each pair's pins on a shared 12 um channel, pairs back to back
+South band, east end   two ``fakeram7_256x32`` side by side, pins to the west
+South band, ~64 um     framer, GMP, ODUflex deframer, GFP and resize controller from
+                       west to east, then the queue logic under the banks
+Mid-height rows        pass-through stage 1 under the bank row, stage 2 beside it
+=====================  ============================================================
+
+Four bank pairs of 2 x 16.72 um with a 12 um channel are 181.8 um wide.
+With 2 um halos between the pairs and at the west end the row needs about
+190 um, which leaves a west column of about 30 um in 228 um. The 84 um row
+and its halo leave a south band of about 64 um in 152 um. Macros keep a
+halo of at least 2 um. The channels carry soft blockages, except for the
+strip along the pins, which stays open for the hold buffers of the macro
+inputs (about 50 ps at each corner, three to five buffers on each of about
+1,500 inputs).
+
+The pass-through crosses the bank row on M5 and M7 and the lane-to-queue
+data runs east on M4 and M6. Each pass-through flop spans about half the
+outline: 888.8 - 490 - 26.7 ps leaves about 350 ps from the north pins
+over 84 um of banks to stage 1, and 888.8 - 445 - 26.7 ps leaves about 380
+ps from stage 2 to the south pins. Signals route on M2 to M7.
+
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze from the synthesized area of the frozen
+netlist. Until then it follows each synthesis.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's
+supply pins. The banks' M4 supply pins are reached by M5 straps over them.
+Static IR drop may not exceed 3% of the supply on each rail, with 3 mW per
+bank, 1.5 mW per lane FIFO macro and 1 mW per 256x32 macro added to the
+cells' power. The analysis feeds the grid only where the chip's M8 straps
+cross the block's M7 straps, at a pitch of 40 um in both directions. Since
+the drops of the chip grid and the block grid add, the block takes the
+whole 3% of the specification's limit only if the chip grid is counted
+separately; the chip's share is outside this block.
+
+Clock trees
+~~~~~~~~~~~
+
+The core tree is rooted at the south edge and reaches the west column, the
+14 macro clock pins and every core register. Its farthest sinks are about
+240 um from the pin, so the trunk runs on wide upper-metal wires with LVT
+buffers. The SRAM clock pins are taken off before clock tree synthesis and
+hung on the register tree after it, so that macros and flops are balanced.
+Each lane tree is local to its lane. Skew within each domain is at most 80
+ps and insertion delay at most 350 ps, by the project's own script.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 C the core period leaves about 720 ps after
+uncertainty, clock-to-output and setup, and the 5% late derate on data and
+the clock derate on unshared branches bring that to about 665 ps of nominal
+logic a stage. The RTL pipelines these paths: the GMP slot mask and
+compaction (two to three stages), the GFP exit-offset tables ahead of the
+loop, the bank read (read data registered at the foot of the channel), the
+lane FIFO read (registered next to the macros) and the per-queue counters
+(split into halves with a registered carry). The SRAM views are typical
+only and carry a 10% derate, so SRAM timing figures are estimates. SLVT
+cells may make up at most 32% of the cells.
+
+Size
+----
+
+``NUM_QUEUES`` (4 to 8, 8 planned) is the sizing parameter. It is set after
+the first synthesis to come nearest 50,000 placed cells, counting the hold,
+clock tree and scan shift buffers that placement and repair add.
+
+Simplifications
+---------------
+
+- Lanes must arrive in logical order, and the lane rotation is by 64-bit
+  words.
+- FEC columns are skipped and not decoded. OTU and ODU overhead other than
+  FAS, MFAS, OMFI, TSOH and the OPUflex overhead are ignored.
+- Tributary slots are byte interleaved, 190 bytes of each slot in each
+  frame, and an entity is one 80-byte round.
+- II and DI are ignored, and Cm is always taken whole.
+- LCR overhead is read only from the frame that carries the JC.
+- LOF is declared after 24 frames of OOF.
+- The compressed format (``GMP_PERIOD`` below 80) shortens the OPU4
+  multiframe and the ODUflex frame, for testing only.
+- Core headers are not corrected.
