@@ -119,7 +119,17 @@ Deskew
 ~~~~~~
 
 The core clears its four read pointers and raises ``rd_ready`` once it
-sees every lane's ``wr_using`` low after its reset. When it sees
+sees every lane's ``wr_using`` and ``wr_ready`` low, and no earlier than 15
+cycles after it dropped ``rd_ready``. Waiting for ``wr_ready`` as well keeps
+a stale ``wr_ready`` from starting a read of an empty FIFO after the clear.
+A lane likewise waits 6 of its own cycles after dropping ``wr_ready`` before
+it looks at ``rd_using``, which covers an edge still in the synchronizer.
+A lane that locks on its own phase-0 marker starts at the following phase 0.
+While the deskew waits for the last lane, a lane that has started may fill
+its FIFO, stop with the overflow alarm and start again at its next phase 0.
+The overflow alarm can therefore be set during an alignment, but never
+while the deskew reads. A realignment request that arrives while one is
+under way is ignored and not counted. When it sees
 ``wr_ready`` high on all four lanes and every FIFO non-empty, it reads all
 four FIFOs in the same cycle, at most once in two cycles. The read data is
 registered next to the macros. The deskew counts the reads from 0 to 2,039
@@ -127,8 +137,9 @@ registered next to the macros. The deskew counts the reads from 0 to 2,039
 ``8j + 7`` of the frame word, where ``f`` is the read count divided by 510.
 Read 0 of each 510 marks a frame start.
 
-The deskew compares the four synchronized write pointers while reading. If
-they spread by more than 48 words it requests a new alignment, because a
+The deskew compares the four synchronized write pointers while reading,
+each taken relative to lane 0 as a 7-bit signed offset. If they spread
+(largest less smallest) by more than 48 words it requests a new alignment, because a
 lane that saw ``rd_ready`` rise after its phase 0 lags by 2,040 words. A
 realignment drops ``rd_ready`` on all four lanes, which makes each lane
 stop, clear and start again at its next phase 0. The deskew also realigns
