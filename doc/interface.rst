@@ -138,7 +138,8 @@ Address  Name              Acc   Reset    Fields
 0x0001   VERSION           RO    0x0100   register map version
 0x0002   CONTROL           RW    0        bit 0 realign: write 1 to realign the lanes, reads 0;
                                           bit 1 apply_mask: write 1 to apply TS_MASK_NEW at the
-                                          next period boundary, reads 1 until applied
+                                          next period boundary in IDLE (held during a resize),
+                                          reads 1 from the cycle after the write until applied
 0x0003   NUM_QUEUES        RO    8        the number of queues
 0x0004   SCRATCH           RW    0        no function
 =======  ================  ====  =======  ==============================================

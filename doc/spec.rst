@@ -267,9 +267,12 @@ Rate loop
 The resize controller predicts the next period's Cm as ``Cm(n) + (Cm(n) -
 Cm(n-1))``, a first-order loop on the change of Cm. When the received Cm
 departs from the prediction by more than ``CM_STEP_MAX`` (reset 32), the
-``CM_ALARM`` counter counts one. The loop restarts at each switch of the
-slot set and at the end of a reset, so the first two periods after either
-raise no alarm. The prediction serves only for this check and for a period
+``CM_ALARM`` counter counts one. The loop restarts when a new slot set is handed to the demapper, and
+the Cm received with NORM is the first sample of the new loop. With one
+sample the prediction is that sample. The first two Cm values after a
+restart or a reset raise no alarm. The prediction is limited to 0 to
+16,383, and an alarm is raised when the absolute error is greater than
+``CM_STEP_MAX``. The prediction serves only for this check and for a period
 whose JC is uncorrectable.
 
 Output
@@ -325,17 +328,35 @@ SWITCH_DOWN     the next period boundary                  WAIT_IDLE
 ==============  ========================================  ================
 
 LCR and BWR messages repeat in every period and every ODUflex frame, so a
-message that keeps the present state (ADD in ADD, for example) is
-expected. Any other message, such as NORM in IDLE or REMOVE in RAMP_UP,
-is unexpected. It counts in ``RESIZE_ALARM``, leaves the slot set as it
-is, and returns the controller to IDLE.
+message that keeps the present state is expected. The LCR messages that
+keep a state are IDLE in IDLE, RAMP_DOWN and WAIT_REMOVE, ADD in ADD,
+REMOVE in REMOVE, and NORM in every other state. BWR_IND is 1 in RAMP_UP
+and RAMP_DOWN and 0 in every other state. Any other message, such as NORM
+in IDLE or REMOVE in RAMP_UP, is unexpected. It counts in
+``RESIZE_ALARM``, leaves the slot set as it is, and returns the controller
+to IDLE. An unexpected message in SWITCH_UP or SWITCH_DOWN does not cancel
+the switch, because the Cm of the NORM period already applies to the new
+slot set. An LCR and a BWR message that reach the controller in one cycle
+are taken in that order, the BWR one a cycle later, and a message in the
+cycle of a switch is judged in the state after it.
+
+The source must keep to G.7044's order with these timings, which the
+models assume: the LCR overhead reaches the controller at least 2 cycles
+before the boundary of its period, each change of BWR_IND is carried by
+at least one ODUflex frame before the source's next step, and a frame's
+BWR overhead arrives before the next period's LCR overhead.
 
 At the LCR NORM that ends ADD or REMOVE, the controller takes
 ``TS_MASK_NEW`` as the slot set of the period that follows the one in
 which NORM arrived, the same period to which the Cm of that overhead
 applies. It hands the new mask to the demapper at the boundary where the
-demapper also takes the new Cm. A write to ``CONTROL.apply_mask`` does the
-same outside a resize, at the next boundary, for the first set-up.
+demapper also takes the new Cm. ``TS_MASK_NEW`` is copied when NORM is
+accepted, so a later write does not change a pending switch. A write to
+``CONTROL.apply_mask`` does the same outside a resize, at the next
+boundary, for the first set-up. It is taken only while the controller is
+in IDLE. Written during a resize, it is held and applied at the first
+boundary after the return to IDLE. ``RESIZE_COUNT`` counts every switch,
+including those made by ``apply_mask``.
 
 Pipeline to the demapper
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,7 +370,8 @@ than 600 cycles between the two (row 3 of column 16 is byte 8,175 and the last s
 a pending flag. The demapper copies the pending mask into its active mask
 at its own period boundary when the flag is set, and clears the flag with
 the same cycle's acknowledge. A new pending mask can't be written while the
-flag is set. The models in model/ check that the demapper never applies a
+flag is set. The demapper acknowledges one cycle after its copy, so the
+flag falls two cycles after the copy. The models in model/ check that the demapper never applies a
 mask one period early or late and that a mask is never lost.
 
 Compressed resize budget
@@ -396,7 +418,7 @@ stays at one byte offset of the 128-bit stream.
 Field             Place                       Use
 ================  ==========================  ========================================
 FAS               row 1, columns 1 to 6       ``F6 F6 F6 28 28 28``
-MFAS              row 1, column 7             ignored
+MFAS              row 1, column 7             selects the PSI byte
 ODU overhead      columns 8 to 14             ignored
 BW1 to BW3        rows 1 to 3, column 15      BWR overhead
 PSI               row 4, column 15            byte 0 (at MFAS 0) is PT, 0x05 for GFP
@@ -405,9 +427,14 @@ Payload           columns 17 to the end       GFP stream
 ================  ==========================  ========================================
 
 The ODUflex is not scrambled. The deframer hunts for the FAS at all 16 byte
-offsets of each word. It is in frame once a second FAS follows the first
-at exactly one frame's distance, and out of frame after 5 consecutive
-errored FAS. The first 16 bytes of each row, columns 1 to 16, are overhead,
+offsets of each word, and a FAS must match all six bytes. It is in frame
+once a second FAS follows the first at exactly one frame's distance, and
+out of frame after 5 consecutive errored FAS. It reads the BWR overhead
+from the frame whose FAS confirms alignment onward, and does not check
+the reserved bits of BW1 and BW2. A change of the frame size while in
+frame costs an out-of-frame. The MFAS sequence is not checked, and
+``pt_mismatch`` stays 0 until a PT has been read, which happens once every
+256 ODUflex frames. The first 16 bytes of each row, columns 1 to 16, are overhead,
 and the rest of the row is payload, so after alignment the deframer drops
 one whole word in each row and passes every other word. It reports a PT
 other than 0x05 as a payload mismatch, and passes the BWR overhead of each
