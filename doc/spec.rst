@@ -195,16 +195,25 @@ Framer
 The deskew gives the framer aligned frame words, so the framer does not
 hunt. It checks the FAS in word 0 of every frame. Five consecutive frames
 with an errored FAS declare out-of-frame (OOF), and two consecutive good
-ones clear it. OOF that lasts 24 frames declares loss of frame (LOF), which
-clears after 24 frames in frame. The LOF time is shortened from the 3 ms of
-ITU-T G.798 so that a test can reach it. On OOF the framer requests a
-realignment from the deskew and marks its output as not in frame.
+ones clear it. LOF is declared at the 24th consecutive frame in OOF,
+counting the frame that declared OOF, and cleared at the 24th
+consecutive frame in frame, counting the frame that cleared OOF. Frames
+are counted only as they arrive. The LOF time is shortened from the 3 ms of
+ITU-T G.798 so that a test can reach it. The framer requests a realignment from the deskew once, in the frame in
+which OOF is declared, and marks its output as not in frame. Words of a
+frame that is not in frame are not demapped and give no period boundary
+and no JC, so ``PERIOD_COUNT`` stops while OOF.
 
-The descrambled MFAS must count up by one from frame to frame. Five
-consecutive frames out of sequence declare out-of-multiframe (OOM), and two
-in sequence clear it. The OMFI must equal the previous frame's plus one,
-modulo ``P``, with the same five and two rules, and its mismatches count in
-the OOM figure as well.
+The descrambled MFAS must equal the previous frame's received MFAS plus
+one, and the OMFI the previous frame's received OMFI plus one, modulo
+``P``. A frame with either mismatch is one errored frame, and only frames
+in frame are counted. Five consecutive errored frames declare
+out-of-multiframe (OOM), and two good ones clear it. The expected OMFI
+that the framer passes to the demapper counts on by itself each frame and
+takes the received value plus one after two received values in sequence,
+so one errored OMFI moves no period boundary. The first frame after a
+reset is taken as a multiframe start, and ``P`` is sampled from
+``GMP_PERIOD`` at each multiframe start.
 
 GMP period and compressed format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -213,7 +222,8 @@ The register ``GMP_PERIOD`` holds ``P``, from 1 to 80, reset 80. The OPU4
 multiframe is ``P`` frames long, so OMFI counts 0 to ``P - 1``, and the GMP
 period is those ``P`` frames. At ``P = 80`` this is the standard format:
 the JC and LCR overhead of the ODTU are read from the TSOH of the frame
-with OMFI equal to the highest active tributary slot minus one. At
+with OMFI equal to the highest active tributary slot minus one, or 79
+when no slot is active. At
 ``P < 80`` every frame's TSOH carries the ODTU's JC and LCR overhead, and
 the sink reads them in the last frame of each period (OMFI = ``P - 1``).
 At ``P < 80`` the ODUflex frame is compressed as well (see `ODUflex`_).
@@ -258,8 +268,11 @@ syndrome it counts ``JC_UNCORRECTABLE`` and uses the predicted Cm of the
 rate loop for that period. Any error in Cm shifts the ODUflex stream, so
 after an uncorrectable JC the ODUflex deframer and the GFP delineator are
 expected to lose and regain alignment, and a packet cut by that is dropped
-and counted by the queue writer. A Cm above ``Pserver`` is treated as
-uncorrectable.
+and counted by the queue writer. A Cm above ``190 * P`` of the period in which it is read is treated as
+uncorrectable, so the first Cm after ``GMP_PERIOD`` is raised can be
+flagged wrongly (a case of the test format only). A period in which no JC
+is read keeps the previous Cm. A prediction above ``Pserver`` corrupts
+the period in which it is used, as any wrong Cm does.
 
 Rate loop
 ~~~~~~~~~
