@@ -238,12 +238,12 @@ Offset  Name              Acc   Reset    Fields
 ======  ================  ====  =======  ==============================================
 0       PAGE_LIMIT        RW    256      bits 8:0 most pages the queue may hold
 1       PAGES             RO    0        bits 8:0 pages the queue holds
-2       PACKETS           RO    0        bits 8:0 packets the queue holds
+2       PACKETS           RO    0        bits 8:0 packets stored and not yet sent completely
 3       RX_PACKETS_LO     CNT   0        packets queued, low half
 4       RX_PACKETS_HI     RO    0        high half, as copied by the low half's read
 5       DROP_PACKETS_LO   CNT   0        packets dropped by the page limit, low half
 6       DROP_PACKETS_HI   RO    0        high half
-7       TX_PACKETS_LO     CNT   0        packets sent, low half
+7       TX_PACKETS_LO     CNT   0        packets sent (at the eop transfer), low half
 8       TX_PACKETS_HI     RO    0        high half
 ======  ================  ====  =======  ==============================================
 

@@ -531,7 +531,12 @@ A packet is stored whole before it is queued. Pages are taken from the free
 list as the packet's words arrive. The packet is dropped, its pages
 returned and the drop counted when the free list runs out, when the
 queue's page count would pass ``QUEUE_PAGE_LIMIT``, or when the packet ends
-with ``error``. Packets of up to 9,600 bytes (75 pages) are accepted.
+with ``error``. Packets of up to 9,600 bytes (75 pages) are accepted. A packet that needs
+more than 75 pages is dropped and counted in ``NO_PAGE_DROPS``. A dropped
+packet is counted once, by the first reason that applies. A packet whose
+first word holds fewer than 15 bytes is taken as untagged. The descriptor
+holds the length in bits 29:16 and the next packet's first page in bits
+7:0, and a link entry holds the next page in bits 7:0.
 
 Bank and macro sharing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -539,7 +544,14 @@ Bank and macro sharing
 A bank reads or writes one word a cycle. When the reader and the writer
 want one bank in the same cycle the reader goes first and the writer waits
 a cycle. A staging FIFO of a few words ahead of the banks absorbs the
-writer's waits, so no word is lost. The order between the reader's and the
+writer's waits, so no word is lost. While the head word of the staging
+FIFO waits for its bank, the next word of the same page may be written to
+its own bank, so that a reader that reads every other cycle cannot hold
+the writer to its own rate. The writer keeps up with its input for
+packets of 64 bytes or more at the GFP rate. Shorter packets arriving
+faster than about one every three cycles can fill the staging FIFO, and a
+packet that loses a word to a full FIFO is dropped and counted in
+``ERROR_DROPS``. The order between the reader's and the
 writer's accesses to the link and descriptor macros is fixed by a
 round-robin arbiter inside the queue logic. Their outcomes do not depend on
 that order, because a page is never on the free list and in a packet at
@@ -551,8 +563,13 @@ Reader
 The reader picks the highest queue that holds a whole packet, prefetches
 the descriptor of the next packet while the present one streams, and sends
 one word a cycle while ``pkt_ready`` is 1. It returns each page to the free
-list after its last word has been read. Back-to-back 64-byte packets leave
-with no idle cycle between them.
+list after its last word has been read. Back-to-back 64-byte packets leave with no idle cycle between them. One
+word a cycle holds for packets of 64 bytes or more once the reader holds a
+stored packet. The first word of a packet that arrives at an empty buffer
+leaves about 10 cycles after its last word arrives. Packets shorter than
+64 bytes may leave with idle cycles between them. The read data of each
+bank pair (banks ``2k`` and ``2k + 1``, which share a channel) is
+registered once at the foot of the channel.
 
 Register ring
 -------------
@@ -626,7 +643,8 @@ Region                 Content
 West column, ~30 um    lanes 0 (north) to 3 (south), each ``fakeregfile_64x64``
                        mirrored with its pins to the east, deskew and synchronizers
 North row              eight ``fakeram_256x128`` in four facing pairs (MX and R180),
-                       each pair's pins on a shared 12 um channel, pairs back to back
+                       each pair's pins on a shared 12 um channel, pairs back to back;
+                       pair ``k`` holds banks ``2k`` and ``2k + 1``, pair 0 at the west
 South band, east end   two ``fakeram7_256x32`` side by side, pins to the west
 South band, ~64 um     framer, GMP, ODUflex deframer, GFP and resize controller from
                        west to east, then the queue logic under the banks
