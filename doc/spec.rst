@@ -194,8 +194,8 @@ Framer
 
 The deskew gives the framer aligned frame words, so the framer does not
 hunt. It checks the FAS in word 0 of every frame. Five consecutive frames
-with an errored FAS declare out-of-frame (OOF), and two consecutive good
-ones clear it. LOF is declared at the 24th consecutive frame in OOF,
+with an errored FAS declare out-of-frame (OOF), and two consecutive good ones clear it at the FAS of the second, which
+is in frame. LOF is declared at the 24th consecutive frame in OOF,
 counting the frame that declared OOF, and cleared at the 24th
 consecutive frame in frame, counting the frame that cleared OOF. Frames
 are counted only as they arrive. The LOF time is shortened from the 3 ms of
@@ -222,8 +222,8 @@ The register ``GMP_PERIOD`` holds ``P``, from 1 to 80, reset 80. The OPU4
 multiframe is ``P`` frames long, so OMFI counts 0 to ``P - 1``, and the GMP
 period is those ``P`` frames. At ``P = 80`` this is the standard format:
 the JC and LCR overhead of the ODTU are read from the TSOH of the frame
-with OMFI equal to the highest active tributary slot minus one, or 79
-when no slot is active. At
+with OMFI equal to the highest slot of the slot set active in that
+period minus one, or 79 when no slot is active. At
 ``P < 80`` every frame's TSOH carries the ODTU's JC and LCR overhead, and
 the sink reads them in the last frame of each period (OMFI = ``P - 1``).
 At ``P < 80`` the ODUflex frame is compressed as well (see `ODUflex`_).
@@ -267,11 +267,13 @@ corrected Cm, and counts it in ``JC_CORRECTED``. For any other non-zero
 syndrome it counts ``JC_UNCORRECTABLE`` and uses the predicted Cm of the
 rate loop for that period. Any error in Cm shifts the ODUflex stream, so
 after an uncorrectable JC the ODUflex deframer and the GFP delineator are
-expected to lose and regain alignment, and a packet cut by that is dropped
-and counted by the queue writer. A Cm above ``190 * P`` of the period in which it is read is treated as
+expected to lose and regain alignment, and a packet cut by that is
+dropped and counted by the queue writer. A packet that the shift corrupts
+without cutting it is passed unless its frame carries a pFCS, because the
+Ethernet FCS is not checked. A Cm above ``190 * P`` of the period in which it is read is treated as
 uncorrectable, so the first Cm after ``GMP_PERIOD`` is raised can be
-flagged wrongly (a case of the test format only). A period in which no JC
-is read keeps the previous Cm. A prediction above ``Pserver`` corrupts
+flagged wrongly (a case of the test format only). Cm is 0 after a reset, and a period in which no JC is read keeps the
+previous Cm. A prediction above ``Pserver`` corrupts
 the period in which it is used, as any wrong Cm does.
 
 Rate loop
@@ -281,8 +283,9 @@ The resize controller predicts the next period's Cm as ``Cm(n) + (Cm(n) -
 Cm(n-1))``, a first-order loop on the change of Cm. When the received Cm
 departs from the prediction by more than ``CM_STEP_MAX`` (reset 32), the
 ``CM_ALARM`` counter counts one. The loop restarts when a new slot set is handed to the demapper, and
-the Cm received with NORM is the first sample of the new loop. With one
-sample the prediction is that sample. The first two Cm values after a
+the Cm received with NORM is the first sample of the new loop. At the switch the loop clears its history. With one sample the
+prediction is that sample, and with none it is 0. The alarm is checked
+only when two samples precede the received Cm. The first two Cm values after a
 restart or a reset raise no alarm. The prediction is limited to 0 to
 16,383, and an alarm is raised when the absolute error is greater than
 ``CM_STEP_MAX``. The prediction serves only for this check and for a period
@@ -416,6 +419,9 @@ LCR IDLE                                           1
 Total                                              23
 =================================================  ==========
 
+The source may start each ramp in the period in which BWR_IND rises and
+hold the end rate for a period instead, which also takes 23 periods.
+
 23 periods are 30,213 cycles. The 9,787 cycles left cover the distance
 between the request and the period boundaries.
 
@@ -446,8 +452,10 @@ out of frame after 5 consecutive errored FAS. It reads the BWR overhead
 from the frame whose FAS confirms alignment onward, and does not check
 the reserved bits of BW1 and BW2. A change of the frame size while in
 frame costs an out-of-frame. The MFAS sequence is not checked, and
-``pt_mismatch`` stays 0 until a PT has been read, which happens once every
-256 ODUflex frames. The first 16 bytes of each row, columns 1 to 16, are overhead,
+``pt_mismatch`` stays 0 until a PT has been read. PT is read only in frames
+with MFAS 0, once in 256 frames in normal operation. Because the MFAS
+sequence is not checked, a test source may send MFAS 0 in every frame to
+have PT read in each. The first 16 bytes of each row, columns 1 to 16, are overhead,
 and the rest of the row is payload, so after alignment the deframer drops
 one whole word in each row and passes every other word. It reports a PT
 other than 0x05 as a payload mismatch, and passes the BWR overhead of each
@@ -462,14 +470,16 @@ The delineator follows ITU-T G.7041, clause 6.3.
 Core header: PLI (2 bytes) and cHEC (2 bytes), sent XORed with
 ``B6 AB 31 E0``. The cHEC is the CRC-16 of the PLI with generator ``x^16 +
 x^12 + x^5 + 1``, initial value 0. A PLI of 0 marks an idle frame of 4
-bytes. PLI 1 to 3 are control frames, which are counted as errors and
-skipped. Otherwise the payload area of PLI bytes follows.
+bytes. PLI 1 to 3 are control frames, which are counted as errors and skipped.
+The payload descrambler also runs over the PLI bytes of a control frame. Otherwise the payload area of PLI bytes follows.
 
 States: in HUNT the delineator checks the cHEC at all 16 byte offsets of
 each word. A correct one moves it to PRESYNC at that header, and the next
 header is expected ``4 + PLI`` bytes later. A correct cHEC there moves it to
 SYNC (DELTA = 1), an errored one back to HUNT, which starts again one byte
-after the header that was found. In SYNC an errored cHEC returns it to
+after the header that was found. The frame whose header was found in HUNT
+is not passed. Frames are passed from the header that moves the
+delineator to SYNC. In SYNC an errored cHEC returns it to
 HUNT. Single-bit correction of the core header is not done.
 
 The next-header pointer must pass through up to four idle headers in one
@@ -491,9 +501,10 @@ of the payload information as ITU-T G.7041 defines it, which the
 delineator checks and removes.
 
 Frames are passed as packets when PTI is 0, EXI is 0 and UPI is 0x01.
-Client management frames (PTI = 4) are removed and counted. Frames with an
-errored tHEC, another type, or a failed pFCS are removed and counted, as
-are frames longer than 9,600 bytes of payload information. Idle frames are
+Client management frames (PTI = 4) are removed and counted. Frames with an errored tHEC, another type, or a failed pFCS are removed and
+counted, as are frames whose payload information, without the pFCS, is
+longer than 9,600 bytes. The checks are made in the order tHEC, type,
+size and pFCS, and the first that fails decides the counter. Idle frames are
 removed.
 
 Packet words to the queue writer are 128 bits, with byte 0 of the packet
