@@ -476,10 +476,13 @@ The payload descrambler also runs over the PLI bytes of a control frame. Otherwi
 States: in HUNT the delineator checks the cHEC at all 16 byte offsets of
 each word. A correct one moves it to PRESYNC at that header, and the next
 header is expected ``4 + PLI`` bytes later. A correct cHEC there moves it to
-SYNC (DELTA = 1), an errored one back to HUNT, which starts again one byte
-after the header that was found. The frame whose header was found in HUNT
-is not passed. Frames are passed from the header that moves the
-delineator to SYNC. In SYNC an errored cHEC returns it to
+SYNC (DELTA = 1), an errored one back to HUNT. An errored cHEC in PRESYNC
+or SYNC returns the delineator to HUNT, which resumes the search at the
+byte after the errored header rather than after the header found first,
+so that no stream buffer is needed. The frame whose header was found in
+HUNT is not passed, but its payload area feeds the descrambler. Frames
+are passed from the header that moves the delineator to SYNC.
+``GFP_SYNC_LOSS`` also counts ``pay_in_frame`` falling in SYNC. In SYNC an errored cHEC returns it to
 HUNT. Single-bit correction of the core header is not done.
 
 The next-header pointer must pass through up to four idle headers in one
@@ -492,7 +495,11 @@ and whether every cHEC in the chain held. The one-cycle loop keeps only a
 Payload area: the payload area of every frame is scrambled by the
 self-synchronous ``x^43 + 1`` scrambler, which runs over the payload areas
 only and keeps its state across frames: each payload bit is the received
-bit XOR the received payload bit 43 places earlier. Its first 4 bytes are
+bit XOR the received payload bit 43 places earlier. The descrambler's
+history is zero after a reset and is fed only with payload-area bytes of
+frames in PRESYNC and SYNC. It is kept through HUNT and through loss of
+``pay_in_frame``, so after a loss of sync the first type header can fail
+and be counted as a tHEC error. Its first 4 bytes are
 the type header: PTI (3 bits), PFI, EXI (4 bits), UPI (8 bits) and tHEC,
 the CRC-16 of the first two bytes with the cHEC's generator. The payload
 information that follows is the Ethernet frame from the destination
@@ -502,17 +509,22 @@ delineator checks and removes.
 
 Frames are passed as packets when PTI is 0, EXI is 0 and UPI is 0x01.
 Client management frames (PTI = 4) are removed and counted. Frames with an errored tHEC, another type, or a failed pFCS are removed and
-counted, as are frames whose payload information, without the pFCS, is
-longer than 9,600 bytes. The checks are made in the order tHEC, type,
-size and pFCS, and the first that fails decides the counter. Idle frames are
+counted, as are client data frames whose payload information, without
+the pFCS, is shorter than 8 or longer than 9,600 bytes (both counted in
+``GFP_TYPE_DROPS``). The checks are made in the order tHEC, type, size
+and pFCS, and the first that fails decides the counter. PTI 4 counts as a
+management frame whatever EXI is. The 8-byte floor keeps at most one
+packet start and one packet end in a word. Idle frames are
 removed.
 
 Packet words to the queue writer are 128 bits, with byte 0 of the packet
 in the first word's most significant byte, ``sop`` and ``eop`` flags, an
 ``empty`` count of unused bytes in the ``eop`` word and an ``error`` flag on
 the ``eop`` word. A packet that is cut by loss of alignment ends with
-``eop`` and ``error``, and the queue writer drops it. The delineator's output
-has no back-pressure.
+``eop`` and ``error``, and the queue writer drops it. The delineator's output has no back-pressure. It sustains any packet
+length of 8 bytes or more at an input average below 0.78 words a cycle,
+through a four-word output queue. A packet whose last byte is among the
+last three bytes before ``pay_in_frame`` falls is treated as cut.
 
 Queues
 ------
