@@ -104,7 +104,8 @@ Bit  Status
 3    done: the last accepted access has completed
 ===  ====================================================================
 
-Bits 15 to 4 are 0. A poll starts nothing. In a poll W2 returns the read
+Bits 15 to 4 are 0. A poll starts nothing. An op 0 command addressed to
+the node returns the poll's status in W3 and leaves W2 unchanged. In a poll W2 returns the read
 data of the last completed access, 0 after a write. The last access failed
 when its address is not mapped or when the core went into reset before it
 completed. An access takes at most 12 ring cycles from its W0 to its
@@ -273,11 +274,14 @@ Resets
 ------
 
 Each domain has its own reset, and any reset can come alone at any time.
-A reset reaches its domain's logic three or four cycles of that domain's
-clock after its port falls, and leaves it three or four cycles after the
-port rises, because both edges pass through the domain's reset
-synchronizer. "During the reset" below means that interval. A reset must
-be held for at least eight cycles of its domain's clock.
+Both edges of a reset pass through the domain's reset synchronizer. The
+domain's logic enters reset at the third rising edge of its clock after
+the port falls, and leaves it at the fourth rising edge after the port
+rises. The reset of a domain ends at that fourth edge, and "during the
+reset" below means the interval between the two edges. The first cycle
+after a reset ends is the one that ends at the fifth rising edge after the
+port rises. A reset must be held for at least eight cycles of its
+domain's clock.
 
 =============  ===================================================================================
 Reset          Effect
@@ -291,7 +295,8 @@ core_rst_n     The data path, the queues and every register return to their rese
 rx_rst_nN      Lane N drops lock and ``wr_ready`` and hunts again. The deskew drops alignment of
                all lanes and realigns once lane N locks again. Packets cut by this are dropped
                and counted, and packets already stored still leave. Registers are unchanged.
-ring_rst_n     The ring node forwards zeros during the reset and commands in transit are lost.
+ring_rst_n     ``ring_out_frame`` is 0 during the reset, so commands in transit are lost,
+               including one whose first word arrives before the reset ends.
                Registers and traffic are unchanged. An access in flight is performed once by the
                core and its result is not reported.
 =============  ===================================================================================
@@ -301,10 +306,11 @@ The first cycle after a reset ends:
 =============  ===================================================================================
 Reset          An access or transfer in the first cycle after it ends
 =============  ===================================================================================
-core_rst_n     A ring command addressed to the block is refused with error, because the core
-               becomes ready only after the request level has been seen low and synchronized
-               back. ``pkt_ready`` is ignored, because ``pkt_valid`` is 0. ``pt_in`` words are
-               carried normally.
+core_rst_n     A ring command addressed to the block is refused with error. The core keeps
+               ``core_ready`` low for 48 core cycles after its reset ends and until it has seen
+               the request level low, so the ring node sees it low during and after every core
+               reset, however short. ``pkt_ready`` is ignored, because ``pkt_valid`` is 0.
+               ``pt_in`` words are carried normally.
 rx_rst_nN      The lane word is taken by the marker hunt. Nothing is written to the FIFO before
                lock.
 ring_rst_n     A ring command is handled normally: it is accepted if the core is ready and its

@@ -387,7 +387,7 @@ module gfp_delineator (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) $onehot(header_select_q));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) $onehot(header_select_q));
 
   assign state = sync_state_q;
 
@@ -1177,10 +1177,10 @@ module gfp_delineator (
 
   // the input averages under 0.8 words a cycle, so four words cover the
   // extra eop word of each short packet
-  assert property (@(posedge clk) disable iff (!reset_n) fifo_fill_next <= 3'(FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) fifo_fill_next <= 3'(FIFO_DEPTH));
 
   // a new packet may start only in the word where the previous one ends
-  assert property (@(posedge clk) disable iff (!reset_n) type_valid_q && follow_start |-> run_done);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) type_valid_q && follow_start |-> run_done);
 
   // pFCS check and output
   // The CRC runs in two steps: the term of the data word alone, then the

@@ -235,7 +235,7 @@ module gmp_demap (
     half_data_q <= lower_pending_q ? otu_data[127:0] : otu_data[255:128];
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) otu_valid |=> !otu_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) otu_valid |=> !otu_valid);
 
   // byte selection
   // Byte i of the half is element 15 - i of the vectors from here on. A new

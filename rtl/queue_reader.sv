@@ -342,11 +342,11 @@ module queue_reader #(
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (!reset_n) ~(skid_push & (skid_level == 3'(OUT_DEPTH))));
-  assert property (@(posedge clk) disable iff (!reset_n) credit_count <= 3'(CREDITS));
-  assert property (@(posedge clk) disable iff (!reset_n) ~(free_push & free_full & ~free_grant));
-  assert property (@(posedge clk) disable iff (!reset_n) ~free_grant | free_request);
-  assert property (@(posedge clk) disable iff (!reset_n) ~take_grant | take_request);
-  assert property (@(posedge clk) disable iff (!reset_n) ~link_read_grant | link_read_request);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~(skid_push & (skid_level == 3'(OUT_DEPTH))));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) credit_count <= 3'(CREDITS));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~(free_push & free_full & ~free_grant));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~free_grant | free_request);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~take_grant | take_request);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~link_read_grant | link_read_request);
 
 endmodule

@@ -611,15 +611,15 @@ module queue_writer #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) page_total == 10'd256);
-  assert property (@(posedge clk) disable iff (!reset_n) ~(stage_push & stage_full));
-  assert property (@(posedge clk) disable iff (!reset_n) ~take_grant | take_queue_waiting);
-  assert property (@(posedge clk) disable iff (!reset_n) ~take_grant | ~take_advance | (take_queue != take_advance_queue));
-  assert property (@(posedge clk) disable iff (!reset_n) 10'(ahead_count) + 10'(prefetch_wait) + 10'(free_count != 9'd0) <= 10'(free_count));
-  assert property (@(posedge clk) disable iff (!reset_n) ~page_wait | prefetch_wait | prefetch_request);
-  assert property (@(posedge clk) disable iff (!reset_n) ~free_grant | (free_count < 9'd256));
-  assert property (@(posedge clk) disable iff (!reset_n) ~page_pop | (free_count != 9'd0));
-  assert property (@(posedge clk) disable iff (!reset_n) ~(head_valid & ~head_sop) | packet_open);
-  assert property (@(posedge clk) disable iff (!reset_n) error_backlog != 3'd7);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) page_total == 10'd256);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~(stage_push & stage_full));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~take_grant | take_queue_waiting);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~take_grant | ~take_advance | (take_queue != take_advance_queue));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 10'(ahead_count) + 10'(prefetch_wait) + 10'(free_count != 9'd0) <= 10'(free_count));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~page_wait | prefetch_wait | prefetch_request);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~free_grant | (free_count < 9'd256));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~page_pop | (free_count != 9'd0));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~(head_valid & ~head_sop) | packet_open);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) error_backlog != 3'd7);
 
 endmodule

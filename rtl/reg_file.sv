@@ -115,6 +115,7 @@ module reg_file #(
   logic        request_sync;
   logic        request_seen_q;
   logic        ready_q;
+  logic [5:0]  ready_delay_q;
   logic        capture_q;
   logic        perform_q;
   logic        write_q;
@@ -165,10 +166,20 @@ module reg_file #(
 
   // The core becomes ready only after it has seen the request level low, so
   // that a request raised before a core reset is never performed afterwards.
+  // It also stays low for 48 cycles after the reset, so that the ring sees
+  // every core reset, however short, on its synchronized core_ready.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_delay_q <= 6'd0;
+    end else if (ready_delay_q != 6'd47) begin
+      ready_delay_q <= ready_delay_q + 6'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (!request_sync && ready_delay_q == 6'd47) begin
       ready_q <= 1'b1;
     end
   end

@@ -100,6 +100,9 @@ module reg_ring (
     if (own_word3 & poll_op) begin
       forward_word = poll_status;
     end
+    if (own_word3 & (command_op == 2'd0)) begin
+      forward_word = {12'd0, last_done, last_done & last_error, 2'b00};
+    end
   end
 
   // ring register
