@@ -195,11 +195,14 @@ Framer
 The deskew gives the framer aligned frame words, so the framer does not
 hunt. It checks the FAS in word 0 of every frame. Five consecutive frames
 with an errored FAS declare out-of-frame (OOF), and two consecutive good ones clear it at the FAS of the second, which
-is in frame. LOF is declared at the 24th consecutive frame in OOF,
-counting the frame that declared OOF, and cleared at the 24th
-consecutive frame in frame, counting the frame that cleared OOF. Frames
-are counted only as they arrive. The LOF time is shortened from the 3 ms of
-ITU-T G.798 so that a test can reach it. The framer requests a realignment from the deskew once, in the frame in
+is in frame. The framer also declares OOF when no frame start arrives for two frame
+periods (2,628 cycles), as happens while the lanes realign. LOF is
+declared when OOF has lasted 24 frame periods and cleared when the framer
+has been in frame for 24 frame periods. A frame period is timed by a
+counter of 1,314 core cycles, whether frames arrive or not, so that LOF
+can be reached while the lanes have lost lock. The 24 frame periods
+(about 28 us) stand in for the 3 ms of ITU-T G.798 so that a test can
+reach LOF. The framer requests a realignment from the deskew once, in the frame in
 which OOF is declared, and marks its output as not in frame. Words of a
 frame that is not in frame are not demapped and give no period boundary
 and no JC, so ``PERIOD_COUNT`` stops while OOF.
@@ -751,7 +754,7 @@ Simplifications
   frame, and an entity is one 80-byte round.
 - II and DI are ignored, and Cm is always taken whole.
 - LCR overhead is read only from the frame that carries the JC.
-- LOF is declared after 24 frames of OOF.
+- LOF is declared after 24 frame periods of OOF.
 - The compressed format (``GMP_PERIOD`` below 80) shortens the OPU4
   multiframe and the ODUflex frame, for testing only.
 - Core headers are not corrected.
