@@ -460,10 +460,15 @@ with MFAS 0, once in 256 frames in normal operation. Because the MFAS
 sequence is not checked, a test source may send MFAS 0 in every frame to
 have PT read in each. The first 16 bytes of each row, columns 1 to 16, are overhead,
 and the rest of the row is payload, so after alignment the deframer drops
-one whole word in each row and passes every other word. It reports a PT
-other than 0x05 as a payload mismatch, and passes the BWR overhead of each
-frame to the resize controller. While out of frame it passes nothing, and
-the GFP delineator returns to HUNT.
+one whole word in each row and passes every other word. It reports a PT other than 0x05 as a payload mismatch, and passes the BWR
+overhead of each frame to the resize controller. While out of frame it
+passes nothing, and the GFP delineator returns to HUNT. A realignment of
+the lanes or an OOF of the framer leaves a gap in the ODUflex stream, so
+the deframer leaves SYNC at once when the deskew drops alignment or the
+framer is out of frame, counts the loss in ``ODU_OOF_COUNT``, and hunts
+again. ``pay_in_frame`` therefore falls, and the GFP delineator ends a
+packet in progress with eop and error, which the queue writer drops and
+counts in ``ERROR_DROPS``.
 
 GFP-F
 -----
@@ -588,8 +593,23 @@ Reader
 
 The reader picks the highest queue that holds a whole packet, prefetches
 the descriptor of the next packet while the present one streams, and sends
-one word a cycle while ``pkt_ready`` is 1. It returns each page to the free
-list after its last word has been read. Back-to-back 64-byte packets leave with no idle cycle between them. One
+one word a cycle while ``pkt_ready`` is 1. A page returns to the free list
+when its last word is read from its bank into the reader's output buffer,
+which holds up to five words not yet transferred. With ``pkt_ready`` at 0
+the block therefore stores 256 pages of packets plus up to five words in
+that buffer, for example 257 packets of 64 bytes. A packet in the output
+buffer counts in ``PACKETS`` until its eop transfer, but no longer in
+``PAGES`` or against ``FREE_PAGES``.
+
+The reader commits to a packet when it takes the packet's descriptor from
+its queue, and sends the packets it has taken in the order taken. It takes
+a descriptor whenever its prefetch register is free, also while
+``pkt_ready`` is 0, so strict priority orders only packets not yet taken.
+With ``pkt_ready`` at 0 the reader holds the packets with words in its
+output buffer, the packet it is reading and one prefetched descriptor, so
+a packet that becomes whole in a higher queue after that can follow up to
+three packets of 64 bytes from lower queues. Holding back the prefetch
+would put idle cycles between back-to-back 64-byte packets. Back-to-back 64-byte packets leave with no idle cycle between them. One
 word a cycle holds for packets of 64 bytes or more once the reader holds a
 stored packet. The first word of a packet that arrives at an empty buffer
 leaves about 10 cycles after its last word arrives. Packets shorter than

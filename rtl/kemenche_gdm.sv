@@ -138,6 +138,7 @@ module kemenche_gdm #(
   logic         switch_event;
 
   // oduflex
+  logic         odu_break;
   logic [127:0] pay_data;
   logic         pay_valid;
   logic         pay_in_frame;
@@ -539,12 +540,16 @@ module kemenche_gdm #(
   );
 
   // oduflex and gfp
+  // A realignment or loss of OTU4 frame leaves a gap in the ODUflex stream.
+  assign odu_break = !aligned || !otu_in_frame;
+
   odu_deframer u_deframer (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
     .odu_data       (odu_data),
     .odu_valid      (odu_valid),
     .odu_compressed (odu_compressed),
+    .odu_break      (odu_break),
     .pay_data       (pay_data),
     .pay_valid      (pay_valid),
     .pay_in_frame   (pay_in_frame),

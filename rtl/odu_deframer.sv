@@ -4,6 +4,7 @@ module odu_deframer (
   input  logic [127:0] odu_data,
   input  logic         odu_valid,
   input  logic         odu_compressed,
+  input  logic         odu_break,
   output logic [127:0] pay_data,
   output logic         pay_valid,
   output logic         pay_in_frame,
@@ -138,6 +139,12 @@ module odu_deframer (
       row_q <= 2'd0;
       misses_q <= 3'd0;
       oof_event <= 1'b0;
+    end else if (odu_break) begin
+      // The OTU4 stream was cut upstream, so the ODUflex stream has a gap.
+      // Hunt again at once, so that a packet across the gap is cut.
+      state_q <= HUNT;
+      misses_q <= 3'd0;
+      oof_event <= state_q == SYNC;
     end else begin
       oof_event <= 1'b0;
       if (valid_q & primed_q) begin

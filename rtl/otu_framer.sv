@@ -27,6 +27,9 @@ module otu_framer (
   localparam logic [8:0]  LAST_WORD = 9'd509;
   localparam logic [8:0]  OMFI_WORD = 9'd382;
   localparam logic [6:0]  FULL_PERIOD = 7'd80;
+  localparam logic [11:0] LAST_GAP_CYCLE = 12'd2627;
+  localparam logic [10:0] LAST_PERIOD_CYCLE = 11'd1313;
+  localparam logic [4:0]  LAST_LOF_PERIOD = 5'd23;
 
   // The key of word 0 is taken to start 48 bits ahead of the MFAS, over the
   // unscrambled FAS, so that every word advances it by 256 bits. The value is
@@ -67,11 +70,15 @@ module otu_framer (
 
   logic         fas_error;
   logic [2:0]   fas_run_q;
-  logic [4:0]   lof_run_q;
   logic         oof_next;
   logic [2:0]   fas_run_next;
-  logic [4:0]   lof_run_next;
-  logic         lof_next;
+  logic         frame_seen;
+  logic [11:0]  frame_gap_q;
+  logic         frame_timeout;
+  logic [10:0]  period_cycle_q;
+  logic [4:0]   period_count_q;
+  logic         period_end;
+  logic         lof_change;
 
   logic [6:0]   next_omfi_q;
   logic [6:0]   next_omfi_start;
@@ -129,6 +136,7 @@ module otu_framer (
 
   // frame alignment
   assign fas_error = frame_data[255:208] != FAS;
+  assign frame_seen = frame_valid & first_word;
 
   always_comb begin
     oof_next = oof;
@@ -148,40 +156,71 @@ module otu_framer (
     end
   end
 
-  always_comb begin
-    lof_next = lof;
-    lof_run_next = 5'd0;
-    if (oof_next != lof) begin
-      lof_run_next = lof_run_q + 5'd1;
-      if (lof_run_q == 5'd23) begin
-        lof_next = oof_next;
-        lof_run_next = 5'd0;
-      end
-    end
-  end
+  // missing frame starts
+  assign frame_timeout = !frame_seen && frame_gap_q == LAST_GAP_CYCLE;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      oof <= 1'b1;
-      lof <= 1'b1;
-      fas_run_q <= 3'd0;
-      lof_run_q <= 5'd0;
-      oof_event <= 1'b0;
-      lof_event <= 1'b0;
-    end else if (frame_valid && first_word) begin
-      oof <= oof_next;
-      lof <= lof_next;
-      fas_run_q <= fas_run_next;
-      lof_run_q <= lof_run_next;
-      oof_event <= oof_next && !oof;
-      lof_event <= lof_next && !lof;
+      frame_gap_q <= 12'd0;
+    end else if (frame_seen || frame_timeout) begin
+      frame_gap_q <= 12'd0;
     end else begin
-      oof_event <= 1'b0;
-      lof_event <= 1'b0;
+      frame_gap_q <= frame_gap_q + 12'd1;
     end
   end
 
-  assign framer_realign = oof_event;
+  // The deskew is already realigning when frames stop, so an OOF taken on a
+  // missing frame start requests no realignment of its own.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      oof <= 1'b1;
+      fas_run_q <= 3'd0;
+      oof_event <= 1'b0;
+      framer_realign <= 1'b0;
+    end else if (frame_seen) begin
+      oof <= oof_next;
+      fas_run_q <= fas_run_next;
+      oof_event <= oof_next && !oof;
+      framer_realign <= oof_next && !oof;
+    end else if (frame_timeout) begin
+      oof <= 1'b1;
+      fas_run_q <= 3'd0;
+      oof_event <= !oof;
+      framer_realign <= 1'b0;
+    end else begin
+      oof_event <= 1'b0;
+      framer_realign <= 1'b0;
+    end
+  end
+
+  // loss of frame timer
+  assign period_end = period_cycle_q == LAST_PERIOD_CYCLE;
+  assign lof_change = period_end && period_count_q == LAST_LOF_PERIOD;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      period_cycle_q <= 11'd0;
+      period_count_q <= 5'd0;
+      lof <= 1'b1;
+      lof_event <= 1'b0;
+    end else if (oof == lof) begin
+      period_cycle_q <= 11'd0;
+      period_count_q <= 5'd0;
+      lof_event <= 1'b0;
+    end else if (lof_change) begin
+      period_cycle_q <= 11'd0;
+      period_count_q <= 5'd0;
+      lof <= oof;
+      lof_event <= oof;
+    end else if (period_end) begin
+      period_cycle_q <= 11'd0;
+      period_count_q <= period_count_q + 5'd1;
+      lof_event <= 1'b0;
+    end else begin
+      period_cycle_q <= period_cycle_q + 11'd1;
+      lof_event <= 1'b0;
+    end
+  end
 
   // word tags, held between valid words
   assign next_omfi_start = omfi_increment({1'b0, next_omfi_q}, frame_period);
