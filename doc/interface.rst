@@ -104,8 +104,9 @@ Bit  Status
 3    done: the last accepted access has completed
 ===  ====================================================================
 
-Bits 15 to 4 are 0. A poll starts nothing. An op 0 command addressed to
-the node returns the poll's status in W3 and leaves W2 unchanged. In a poll W2 returns the read
+Bits 15 to 4 are 0. A poll starts nothing. An op 0 command addressed to the node returns the poll's status in W3 and
+leaves W2 unchanged. A poll or an op 0 command is never refused, and its
+status bit 1 is 0. In a poll W2 returns the read
 data of the last completed access, 0 after a write. The last access failed
 when its address is not mapped or when the core went into reset before it
 completed. An access takes at most 12 ring cycles from its W0 to its
@@ -276,7 +277,7 @@ Resets
 Each domain has its own reset, and any reset can come alone at any time.
 Both edges of a reset pass through the domain's reset synchronizer. The
 domain's logic enters reset at the third rising edge of its clock after
-the port falls, and leaves it at the fourth rising edge after the port
+the port falls, and its outputs take their reset values after that edge, and leaves it at the fourth rising edge after the port
 rises. The reset of a domain ends at that fourth edge, and "during the
 reset" below means the interval between the two edges. The first cycle
 after a reset ends is the one that ends at the fifth rising edge after the
@@ -292,7 +293,8 @@ core_rst_n     The data path, the queues and every register return to their rese
                the core clears its read pointers, raises ``rd_ready`` and the lanes start again at
                their next phase 0. The ring node answers accesses with error until the core is
                ready again.
-rx_rst_nN      Lane N drops lock and ``wr_ready`` and hunts again. The deskew drops alignment of
+rx_rst_nN      Lane N drops lock, which sets its loss-of-lock alarm, drops ``wr_ready`` and
+               hunts again. The deskew drops alignment of
                all lanes and realigns once lane N locks again. Packets cut by this are dropped
                and counted, and packets already stored still leave. Registers are unchanged.
 ring_rst_n     ``ring_out_frame`` is 0 during the reset, so commands in transit are lost,

@@ -196,9 +196,9 @@ The deskew gives the framer aligned frame words, so the framer does not
 hunt. It checks the FAS in word 0 of every frame. Five consecutive frames
 with an errored FAS declare out-of-frame (OOF), and two consecutive good ones clear it at the FAS of the second, which
 is in frame. The framer also declares OOF when no frame start arrives for two frame
-periods (2,628 cycles), as happens while the lanes realign. LOF is
-declared when OOF has lasted 24 frame periods and cleared when the framer
-has been in frame for 24 frame periods. A frame period is timed by a
+periods (2,628 cycles), as happens while the lanes realign. LOF is declared when the frame-period counter, which starts again
+whenever OOF changes, has wrapped 24 times since OOF was declared, that is
+31,536 cycles later, and cleared after 24 wraps in frame. A frame period is timed by a
 counter of 1,314 core cycles, whether frames arrive or not, so that LOF
 can be reached while the lanes have lost lock. The 24 frame periods
 (about 28 us) stand in for the 3 ms of ITU-T G.798 so that a test can
