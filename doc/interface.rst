@@ -142,7 +142,7 @@ Address  Name              Acc   Reset    Fields
                                           bit 1 apply_mask: write 1 to apply TS_MASK_NEW at the
                                           next period boundary in IDLE (held during a resize),
                                           reads 1 from the cycle after the write until applied
-0x0003   NUM_QUEUES        RO    8        the number of queues
+0x0003   NUM_QUEUES        RO    4        the number of queues
 0x0004   SCRATCH           RW    0        no function
 =======  ================  ====  =======  ==============================================
 

@@ -763,6 +763,21 @@ Size
 the first synthesis to come nearest 50,000 placed cells, counting the hold,
 clock tree and scan shift buffers that placement and repair add.
 
+==========  =================  ====================================
+Queues      Synthesized cells  Placed and routed cells (estimated)
+==========  =================  ====================================
+8           50,629             58,222 (measured on the first route)
+4           46,920             about 54,500
+==========  =================  ====================================
+
+The first route added about 7,600 cells to the synthesized netlist of eight
+queues: 2,200 hold buffers, 2,100 repair buffers, 500 clock tree cells and
+340 ties. The same growth on four queues gives about 54,500, the nearest
+that the parameter reaches, so ``NUM_QUEUES`` is 4 and the planned size is
+corrected to about 54,500 placed cells. Most of the rest is in the GFP
+delineator (about 18,000 cells, a quarter of them flops that carry the
+per-offset tables through its pipeline). Tap cells are not counted.
+
 Simplifications
 ---------------
 

@@ -1,5 +1,5 @@
 module kemenche_gdm #(
-  parameter int NUM_QUEUES = 8,
+  parameter int NUM_QUEUES = 4,
   parameter int SCAN_CHAINS = 20
 ) (
   // lanes
