@@ -9,6 +9,12 @@ OTU_BYTES = 16320
 FRAME_WORDS = 510
 LANE_CYCLE = 2040
 SPREAD_LIMIT = 48
+LOCK_LOSS_MARKERS = 5
+# one OTU4 frame is 510 lane words at 436.8 MHz, counted in core cycles of 888.8 ps
+FRAME_CYCLES = FRAME_WORDS / (436.8e6 * 888.8e-12)
+FRAME_PERIOD_CYCLES = 1314
+OOF_TIMEOUT_CYCLES = 2 * FRAME_PERIOD_CYCLES
+LOF_PERIODS = 24
 SLOT_COLUMNS = 3800
 SLOT_AREA_BYTES = 15200
 SLOTS = 80
@@ -20,6 +26,13 @@ ODU_COLUMNS_COMPRESSED = 480
 ODU_OVERHEAD_COLUMNS = 16
 MAX_PAYLOAD_INFORMATION = 9600
 PT_GFP = 0x05
+MIN_PAYLOAD_INFORMATION = 8
+NUM_QUEUES = 4
+PAGES = 256
+PAGE_BYTES = 128
+WORD_BYTES = 16
+MAX_PACKET_PAGES = 75
+OUTPUT_BUFFER_WORDS = 5
 
 FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
 CORE_HEADER_MASK = bytes([0xB6, 0xAB, 0x31, 0xE0])
@@ -512,96 +525,196 @@ def lane_number(marker_byte):
     return (~int(marker_byte)) & 3
 
 
-def lock_lane(lane, index):
-    markers = np.nonzero(np.all(lane[:, :6] == np.frombuffer(FAS, dtype=np.uint8), axis=1))[0]
+def is_marker(lane, position, index):
+    return (0 <= position < len(lane) and bytes(lane[position, :6]) == FAS
+            and lane_number(lane[position, 6]) == index)
+
+
+def lock_lane(lane, index, begin=0):
+    markers = np.nonzero(np.all(lane[begin:, :6] == np.frombuffer(FAS, dtype=np.uint8), axis=1))[0] + begin
     marker_set = set(markers.tolist())
     order_alarm = False
     for position in markers:
         if lane_number(lane[position, 6]) != index:
             order_alarm = True
             continue
-        expected = position + LANE_CYCLE
+        expected = int(position) + LANE_CYCLE
         if expected in marker_set and lane_number(lane[expected, 6]) == index:
-            # phase 0 is 510 L words before each marker of this lane
-            first = expected - FRAME_WORDS * index
-            while first < expected:
-                first += LANE_CYCLE
-            return first, order_alarm
+            return expected, order_alarm
     return None, order_alarm
 
 
-def deskew_lanes(lanes):
-    starts = []
-    alarms = []
-    for index, lane in enumerate(lanes):
-        start, alarm = lock_lane(lane, index)
-        alarms.append(alarm)
-        starts.append(start)
-    if None in starts:
-        return None, starts, alarms
+class Deskew:
+    # The lane data never slips, so the phase of every lane is fixed by its markers and only
+    # the lock of each lane and the points where the deskew reads change. Slot s holds frame
+    # word 0 of every lane at base + 510 s.
+    def __init__(self, lanes):
+        self.lanes = lanes
+        self.length = min(len(lane) for lane in lanes)
+        self.order_alarm = [False] * 4
+        self.lock_lost = [False] * 4
+        self.locked_at = [None] * 4
+        self.misses = [0] * 4
+        self.base = None
+        self.reading = False
+        self.stopped_at = None
+        self.realignments = 0
+        self.spread = None
 
-    # a lane that started one lane cycle late is caught by the spread and realigned
-    while max(starts) - min(starts) > SPREAD_LIMIT:
-        earliest = starts.index(min(starts))
-        starts[earliest] += LANE_CYCLE
-    count = min((len(lane) - start) // FRAME_WORDS for lane, start in zip(lanes, starts))
-    frames = []
-    for number in range(count):
-        rotation = number % 4
+    def lock(self):
+        for index, lane in enumerate(self.lanes):
+            self.locked_at[index], self.order_alarm[index] = lock_lane(lane, index)
+        if None in self.locked_at:
+            return False
+
+        # phase 0 is 510 L words before each marker of lane L
+        phase = [position - FRAME_WORDS * index for index, position in enumerate(self.locked_at)]
+        reference = max(phase)
+        self.base = [value + LANE_CYCLE * round((reference - value) / LANE_CYCLE) for value in phase]
+        self.spread = max(self.base) - min(self.base)
+        return self.spread <= SPREAD_LIMIT
+
+    def slots(self):
+        first = -(-max(-value for value in self.base) // FRAME_WORDS)
+        last = (self.length - max(self.base)) // FRAME_WORDS
+        return range(first, last)
+
+    def position(self, slot):
+        return min(self.base) + FRAME_WORDS * slot
+
+    def stop(self, slot):
+        if self.reading:
+            self.reading = False
+            self.stopped_at = slot
+            self.realignments += 1
+
+    def can_start(self, slot):
+        # each lane starts at a phase 0 after the one at or before its lock, and the deskew
+        # reads once all four write
+        if slot % 4 or (self.stopped_at is not None and slot <= self.stopped_at):
+            return False
+        return all(locked is not None and base + FRAME_WORDS * slot > locked
+                   for base, locked in zip(self.base, self.locked_at))
+
+    def check_markers(self, slot):
+        index = slot % 4
+        position = self.base[index] + FRAME_WORDS * slot
+        locked = self.locked_at[index]
+        if locked is None or position <= locked:
+            return
+        if is_marker(self.lanes[index], position, index):
+            self.misses[index] = 0
+            return
+        self.misses[index] += 1
+        if self.misses[index] >= LOCK_LOSS_MARKERS:
+            self.misses[index] = 0
+            self.lock_lost[index] = True
+            self.locked_at[index], alarm = lock_lane(self.lanes[index], index, position + 1)
+            self.order_alarm[index] |= alarm
+            self.stop(slot)
+
+    def read(self, slot):
+        self.check_markers(slot)
+        if not self.reading and self.can_start(slot):
+            self.reading = True
+        if not self.reading:
+            return None
         words = np.zeros((FRAME_WORDS, 4, 8), dtype=np.uint8)
         for j in range(4):
-            lane = (j + rotation) % 4
-            first = starts[lane] + FRAME_WORDS * number
-            words[:, j, :] = lanes[lane][first:first + FRAME_WORDS]
-        frames.append(words.reshape(-1))
-    return frames, starts, alarms
+            lane = (j + slot) % 4
+            first = self.base[lane] + FRAME_WORDS * slot
+            words[:, j, :] = self.lanes[lane][first:first + FRAME_WORDS]
+        return words.reshape(-1)
 
 
 # sink: OTU4 framer
+
+def omfi_increment(value, period):
+    return 0 if value + 1 >= period else value + 1
+
 
 class OtuFramer:
     def __init__(self, period):
         self.period = period
         self.oof = True
-        self.oom = True
-        self.good = 0
-        self.errored = 0
-        self.in_sequence = 0
-        self.out_of_sequence = 0
-        self.last_mfas = None
-        self.last_omfi = None
+        self.lof = True
+        self.oom = False
+        self.fas_run = 0
+        self.oom_run = 0
+        self.last_start = None
+        self.changed = 0.0
+        self.expected_omfi = 0
+        self.follow_omfi = 0
+        self.last_mfas = 0
         self.oof_count = 0
+        self.lof_count = 0
+        self.oom_count = 0
+        self.events = []
 
-    def frame(self, data):
-        if bytes(data[:6]) == FAS:
-            self.errored = 0
-            self.good += 1
-            if self.oof and self.good >= 2:
-                self.oof = False
-        else:
-            self.good = 0
-            self.errored += 1
-            if not self.oof and self.errored >= 5:
-                self.oof = True
+    def set_oof(self, value, time):
+        if value != self.oof:
+            self.oof = value
+            self.changed = time
+            self.events.append((time, "OOF" if value else "in frame"))
+            if value:
                 self.oof_count += 1
-        plain = data ^ OTU_KEY
-        mfas = int(plain[6])
-        omfi = int(plain[OTU_COLUMNS * 3 + 15])
-        ok = (self.last_mfas is not None and mfas == (self.last_mfas + 1) & 0xFF
-              and omfi == (self.last_omfi + 1) % self.period)
-        if ok:
-            self.out_of_sequence = 0
-            self.in_sequence += 1
-            if self.in_sequence >= 2:
-                self.oom = False
+
+    # timers that run whether frames arrive or not
+    def advance(self, time):
+        if not self.oof and self.last_start is not None and time - self.last_start > OOF_TIMEOUT_CYCLES:
+            self.set_oof(True, self.last_start + OOF_TIMEOUT_CYCLES)
+            self.fas_run = 0
+        if self.oof != self.lof and time >= self.changed + LOF_PERIODS * FRAME_PERIOD_CYCLES:
+            self.lof = self.oof
+            self.events.append((self.changed + LOF_PERIODS * FRAME_PERIOD_CYCLES, "LOF" if self.lof else "LOF cleared"))
+            if self.lof:
+                self.lof_count += 1
+
+    def frame(self, data, time):
+        self.advance(time)
+        self.last_start = time
+        realign = False
+        fas_error = bytes(data[:6]) != FAS
+        if self.oof and not fas_error:
+            self.fas_run += 1
+            if self.fas_run == 2:
+                self.fas_run = 0
+                self.set_oof(False, time)
+        elif not self.oof and fas_error:
+            self.fas_run += 1
+            if self.fas_run == 5:
+                self.fas_run = 0
+                self.set_oof(True, time)
+                realign = True
         else:
-            self.in_sequence = 0
-            self.out_of_sequence += 1
-            if self.out_of_sequence >= 5:
-                self.oom = True
+            self.fas_run = 0
+
+        # The expected OMFI runs on by itself and follows the received one after two in sequence.
+        plain = data ^ OTU_KEY
+        omfi = self.expected_omfi
+        self.expected_omfi = omfi_increment(omfi, self.period)
+        received = int(plain[OTU_COLUMNS * 3 + 15])
+        omfi_in_sequence = received == self.follow_omfi
+        self.follow_omfi = omfi_increment(received, self.period)
+        if omfi_in_sequence:
+            self.expected_omfi = self.follow_omfi
+        mfas = int(plain[6])
+        errored = mfas != (self.last_mfas + 1) & 0xFF or not omfi_in_sequence
         self.last_mfas = mfas
-        self.last_omfi = omfi
-        return None if self.oof else plain
+
+        if not self.oof:
+            if self.oom == errored:
+                self.oom_run = 0
+            elif self.oom and self.oom_run == 1:
+                self.oom = False
+                self.oom_run = 0
+            elif not self.oom and self.oom_run == 4:
+                self.oom = True
+                self.oom_run = 0
+                self.oom_count += 1
+            else:
+                self.oom_run += 1
+        return (None if self.oof else plain), omfi, realign
 
 
 # sink: resize controller
@@ -716,8 +829,7 @@ class GmpDemapper:
         self.cm_next = None
         self.counters = dict(JC_CORRECTED=0, JC_UNCORRECTABLE=0, PERIOD_COUNT=0)
 
-    def frame(self, plain):
-        omfi = int(plain[OTU_COLUMNS * 3 + 15])
+    def frame(self, plain, omfi):
         if omfi == 0:
             self.counters["PERIOD_COUNT"] += 1
             if self.cm_next is not None:
@@ -773,6 +885,14 @@ class OduDeframer:
         self.pt_seen = set()
         self.counters = dict(ODU_OOF_COUNT=0)
         self.frames = 0
+
+    def lose(self):
+        self.pending.clear()
+        self.overhead.clear()
+        if self.in_frame:
+            self.in_frame = False
+            self.counters["ODU_OOF_COUNT"] += 1
+        self.gfp.lose()
 
     def push(self, data):
         self.pending += data
@@ -860,41 +980,62 @@ def header_pli(buffer, position):
 
 
 class GfpDelineator:
-    def __init__(self, num_queues=8):
+    def __init__(self, num_queues=NUM_QUEUES):
         self.num_queues = num_queues
         self.state = HUNT
         self.buffer = bytearray()
+        self.offset = 0
         self.scan = 0
         self.head = 0
         self.found = 0
         self.frame_length = None
         self.history = np.zeros(43, dtype=np.uint8)
         self.packets = []
+        self.packet_end = None
         self.counters = dict(GFP_CHEC_ERRORS=0, GFP_THEC_ERRORS=0, GFP_PFCS_ERRORS=0, GFP_TYPE_DROPS=0,
                              GFP_MGMT_FRAMES=0, GFP_SYNC_LOSS=0, GFP_PACKETS=0, ERROR_DROPS=0)
 
+    # pay_in_frame falls
     def lose(self):
-        if self.state == SYNC and self.frame_length is not None and self.frame_length >= 4:
-            self.counters["ERROR_DROPS"] += 1
+        received = self.offset + len(self.buffer)
         if self.state == SYNC:
             self.counters["GFP_SYNC_LOSS"] += 1
+            if self.packet_end is not None and received - self.packet_end < 3:
+                # a packet that ended in the last three bytes is still cut in the pipeline
+                self.packets.pop()
+                self.counters["GFP_PACKETS"] -= 1
+                self.counters["ERROR_DROPS"] += 1
+            elif self.frame_length is not None:
+                start = self.head + 4
+                area, self.history = descramble_x43(self.buffer[start:start + self.frame_length], self.history)
+                if self.packet_started(area):
+                    self.counters["ERROR_DROPS"] += 1
+        elif self.state == PRESYNC and self.frame_length is not None:
+            start = self.head + 4
+            _, self.history = descramble_x43(self.buffer[start:start + self.frame_length], self.history)
         self.state = HUNT
+        self.offset = received
         self.buffer.clear()
         self.scan = 0
+        self.head = 0
+        self.found = 0
         self.frame_length = None
+        self.packet_end = None
+
+    def packet_started(self, area):
+        if len(area) <= 4 or crc16(area[:2]) != int.from_bytes(area[2:4], "big"):
+            return False
+        pfi = (area[0] >> 4) & 1
+        size = self.frame_length - 4 - 4 * pfi
+        return (area[0] & 0xEF) == 0 and area[1] == 0x01 and MIN_PAYLOAD_INFORMATION <= size <= MAX_PAYLOAD_INFORMATION
 
     def push(self, data):
         self.buffer += data
         while self.advance():
             pass
-        # PRESYNC keeps the bytes from the header it found, where a failed check resumes the hunt
-        if self.state == HUNT:
-            consumed = self.scan
-        elif self.state == PRESYNC:
-            consumed = self.found
-        else:
-            consumed = self.head
+        consumed = self.scan if self.state == HUNT else self.head
         del self.buffer[:consumed]
+        self.offset += consumed
         self.scan -= consumed
         self.found -= consumed
         self.head -= consumed
@@ -917,12 +1058,11 @@ class GfpDelineator:
                 return False
             pli = header_pli(self.buffer, self.head)
             if pli is None:
+                # the hunt resumes after the errored header, in PRESYNC as in SYNC
                 self.counters["GFP_CHEC_ERRORS"] += 1
                 if self.state == SYNC:
                     self.counters["GFP_SYNC_LOSS"] += 1
-                    self.scan = self.head + 1
-                else:
-                    self.scan = self.found + 1
+                self.scan = self.head + 1
                 self.state = HUNT
                 return True
             if self.head != self.found and self.state == PRESYNC:
@@ -933,8 +1073,8 @@ class GfpDelineator:
             return False
         if self.frame_length:
             area, self.history = descramble_x43(self.buffer[self.head + 4:end], self.history)
-            if self.state == SYNC:
-                self.frame(area)
+            if self.state == SYNC and self.frame(area):
+                self.packet_end = self.offset + end
         self.head = end
         self.frame_length = None
         return True
@@ -943,10 +1083,10 @@ class GfpDelineator:
         counters = self.counters
         if len(area) < 4:
             counters["GFP_TYPE_DROPS"] += 1
-            return
+            return False
         if crc16(area[:2]) != int.from_bytes(area[2:4], "big"):
             counters["GFP_THEC_ERRORS"] += 1
-            return
+            return False
         pti = area[0] >> 5
         pfi = (area[0] >> 4) & 1
         exi = area[0] & 0x0F
@@ -954,26 +1094,112 @@ class GfpDelineator:
         information = area[4:]
         if pti == 4:
             counters["GFP_MGMT_FRAMES"] += 1
-            return
-        if pti != 0 or exi != 0 or upi != 0x01 or (pfi and len(information) < 4):
+            return False
+        if pti != 0 or exi != 0 or upi != 0x01:
             counters["GFP_TYPE_DROPS"] += 1
-            return
+            return False
+        size = len(information) - 4 * pfi
+        if size < MIN_PAYLOAD_INFORMATION or size > MAX_PAYLOAD_INFORMATION:
+            counters["GFP_TYPE_DROPS"] += 1
+            return False
         if pfi:
             information, fcs = information[:-4], information[-4:]
-        if len(information) > MAX_PAYLOAD_INFORMATION:
-            counters["GFP_TYPE_DROPS"] += 1
-            return
-        if pfi and crc32_gfp(information) != int.from_bytes(fcs, "big"):
-            counters["GFP_PFCS_ERRORS"] += 1
-            return
+            if crc32_gfp(information) != int.from_bytes(fcs, "big"):
+                counters["GFP_PFCS_ERRORS"] += 1
+                return False
         counters["GFP_PACKETS"] += 1
         self.packets.append((packet_queue(information, self.num_queues), information))
+        return True
+
+
+# queue buffer and reader, word by word and without cycles
+
+class PacketBuffer:
+    def __init__(self, num_queues=NUM_QUEUES):
+        self.num_queues = num_queues
+        self.free = PAGES
+        self.page_limit = [PAGES] * num_queues
+        self.pages = [0] * num_queues
+        self.packets = [0] * num_queues
+        self.queues = [deque() for _ in range(num_queues)]
+        self.prefetched = None
+        self.reading = None
+        self.words_read = 0
+        self.output = deque()
+        self.sent = []
+        self.counters = dict(ERROR_DROPS=0, NO_PAGE_DROPS=0)
+        self.queue_counters = [dict(RX_PACKETS=0, DROP_PACKETS=0, TX_PACKETS=0) for _ in range(num_queues)]
+
+    # pages are taken as the words arrive, so the first reason met decides the counter
+    def store(self, packet, error=False):
+        queue = packet_queue(packet, self.num_queues)
+        needed = -(-len(packet) // PAGE_BYTES)
+        for page in range(1, needed + 1):
+            if page > MAX_PACKET_PAGES or page > self.free:
+                self.counters["NO_PAGE_DROPS"] += 1
+                return False
+            if self.pages[queue] + page > self.page_limit[queue]:
+                self.queue_counters[queue]["DROP_PACKETS"] += 1
+                return False
+        if error:
+            self.counters["ERROR_DROPS"] += 1
+            return False
+        self.free -= needed
+        self.pages[queue] += needed
+        self.packets[queue] += 1
+        self.queue_counters[queue]["RX_PACKETS"] += 1
+        self.queues[queue].append(packet)
+        self.serve()
+        return True
+
+    # The reader commits to a packet when it takes its descriptor, and does so whenever the
+    # prefetch register is free, also while pkt_ready is 0.
+    def serve(self):
+        while True:
+            if self.prefetched is None:
+                for queue in reversed(range(self.num_queues)):
+                    if self.queues[queue]:
+                        self.prefetched = (queue, self.queues[queue].popleft())
+                        break
+            if self.reading is None:
+                if self.prefetched is None:
+                    return
+                self.reading, self.prefetched = self.prefetched, None
+                self.words_read = 0
+                continue
+            if len(self.output) >= OUTPUT_BUFFER_WORDS:
+                return
+            queue, packet = self.reading
+            words = -(-len(packet) // WORD_BYTES)
+            self.words_read += 1
+            last = self.words_read == words
+            if last or self.words_read % (PAGE_BYTES // WORD_BYTES) == 0:
+                self.free += 1
+                self.pages[queue] -= 1
+            self.output.append((queue, packet, last))
+            if last:
+                self.reading = None
+
+    def transfer(self, words=1):
+        for _ in range(words):
+            if not self.output:
+                break
+            queue, packet, last = self.output.popleft()
+            if last:
+                self.packets[queue] -= 1
+                self.queue_counters[queue]["TX_PACKETS"] += 1
+                self.sent.append(packet)
+            self.serve()
+
+    def drain(self):
+        while self.output:
+            self.transfer()
 
 
 # sink: the whole path from lanes to packets
 
 class Sink:
-    def __init__(self, period, mask, num_queues=8, tpid=0x15, cm_step_max=32, pt_every_frame=False):
+    def __init__(self, period, mask, num_queues=NUM_QUEUES, tpid=0x15, cm_step_max=32, pt_every_frame=False):
         self.framer = OtuFramer(period)
         self.resize = ResizeController(tpid, cm_step_max)
         self.resize.ts_mask_new = mask
@@ -981,15 +1207,23 @@ class Sink:
         self.gfp = GfpDelineator(num_queues)
         columns = ODU_COLUMNS_COMPRESSED if period < FULL_PERIOD else ODU_COLUMNS_STANDARD
         self.odu = OduDeframer(columns, self.gfp, self.resize, pt_every_frame)
+        self.deskew = None
         self.trace = []
+        self.position = None
         self.lane_starts = None
-        self.lane_alarms = None
 
-    def frame(self, words):
-        plain = self.framer.frame(words)
+    # The deframer leaves SYNC when the deskew drops alignment or the framer is out of frame.
+    def gap(self):
+        self.odu.lose()
+
+    def frame(self, words, time):
+        plain, omfi, realign = self.framer.frame(words, time)
+        if realign:
+            self.deskew.stop(self.slot)
         if plain is None:
+            self.gap()
             return
-        before, overhead, after, used = self.gmp.frame(plain)
+        before, overhead, after, used = self.gmp.frame(plain, omfi)
         self.odu.push(before)
         if overhead is not None:
             self.gmp.decode(overhead)
@@ -997,11 +1231,21 @@ class Sink:
         self.trace.append((int(plain[6]), used[0], used[1], self.resize.state))
 
     def run(self, lanes, hook=None):
-        frames, self.lane_starts, self.lane_alarms = deskew_lanes(lanes)
-        if frames is None:
+        self.deskew = Deskew(lanes)
+        self.lane_starts = self.deskew.locked_at
+        if not self.deskew.lock():
             return False
-        for words in frames:
-            self.frame(words)
+        self.lane_starts = self.deskew.base
+        for self.slot in self.deskew.slots():
+            # position counts source frames, time core cycles
+            self.position = self.deskew.position(self.slot) // FRAME_WORDS
+            time = (max(self.deskew.base) + FRAME_WORDS * self.slot) * FRAME_CYCLES / FRAME_WORDS
+            words = self.deskew.read(self.slot)
+            if words is None:
+                self.framer.advance(time)
+                self.gap()
+            else:
+                self.frame(words, time)
             if hook:
                 hook(self)
         return True
@@ -1010,5 +1254,6 @@ class Sink:
         result = {}
         for part in (self.resize, self.gmp, self.odu, self.gfp):
             result.update(part.counters)
-        result["OOF_COUNT"] = self.framer.oof_count
+        result.update(OOF_COUNT=self.framer.oof_count, LOF_COUNT=self.framer.lof_count, OOM_COUNT=self.framer.oom_count,
+                      REALIGN_COUNT=self.deskew.realignments if self.deskew else 0)
         return result

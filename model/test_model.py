@@ -15,6 +15,10 @@ ALL_SLOTS = km.slot_mask(1, 80)
 TEN_SLOTS = km.slot_mask(1, 10)
 SKEWS = [0, 13, 27, 40]
 
+# Lane 0 locks on its own phase-0 marker and starts at the next one, four frames later, so
+# every test's frames are counted from there.
+LEAD = 4
+
 
 class CheckFailed(Exception):
     pass
@@ -29,7 +33,8 @@ def expect(condition, message):
 
 class Run:
     def __init__(self, period, mask, rate, first_omfi=0, seed=7):
-        self.source = km.OtuSource(period, mask, rate, first_mfas=201, first_omfi=first_omfi, seed=seed)
+        self.source = km.OtuSource(period, mask, rate, first_mfas=201, first_omfi=(first_omfi - LEAD) % period,
+                                   seed=seed)
         self.sink = km.Sink(period, mask)
         self.rng = random.Random(seed)
         self.number = 0
@@ -43,9 +48,10 @@ class Run:
             self.number += 1
 
     def at(self, frame, action):
-        self.events.setdefault(frame, []).append(action)
+        self.events.setdefault(frame + LEAD, []).append(action)
 
     def run(self, frames, skews=SKEWS, hook=None):
+        frames += LEAD
         parts = []
         for index in range(frames):
             for action in self.events.get(index, []):
@@ -76,7 +82,7 @@ class Run:
             cursor = index + 1
         lost += sent[cursor:]
         missing = [frame for frame in lost if frame.must_arrive()
-                   and not any(first <= frame.sent_frame <= last for first, last in may_drop)]
+                   and not any(first + LEAD <= frame.sent_frame <= last + LEAD for first, last in may_drop)]
         expect(not missing, f"{len(missing)} packets lost, first {km.packet_number(missing[0].payload)}"
                f" sent in frame {missing[0].sent_frame}" if missing else "")
         return len(received), len(lost)
@@ -138,7 +144,8 @@ def test_80_slots_standard():
     frames = run.check_trace()
     expect(counters["PERIOD_COUNT"] == 2, f"PERIOD_COUNT {counters['PERIOD_COUNT']}")
     expect(received == 1500 and lost == 0, f"{received} of 1500 packets")
-    return f"{received} packets, {frames} frames demapped, Cm {run.source.trace[11][2]} then {run.source.trace[91][2]}"
+    cm = [run.source.trace[frame + LEAD][2] for frame in (11, 91)]
+    return f"{received} packets, {frames} frames demapped, Cm {cm[0]} then {cm[1]}"
 
 
 def test_10_slots_standard():
@@ -257,6 +264,76 @@ def test_gfp_errors():
     return f"{received} packets, " + summary(counters, list(expected) + ["GFP_CHEC_ERRORS", "ERROR_DROPS"])
 
 
+def test_otu_oof():
+    # an OOF of the framer realigns the lanes, and the deframer must cut the packet in flight
+    run = Run(1, ALL_SLOTS, 15196.96)
+    run.at(12, lambda: run.packets(60, (1500, 1500)))
+
+    def fas_errors():
+        run.source.fas_error_frames = 6
+        run.packets(80, (1500, 1500))
+
+    run.at(20, fas_errors)
+    counters = run.run(40)
+    received, lost = run.compare(may_drop=[(19, 34)])
+    for name, value in dict(OOF_COUNT=1, REALIGN_COUNT=1, ODU_OOF_COUNT=1, LOF_COUNT=0).items():
+        expect(counters[name] == value, f"{name} {counters[name]}, expected {value}")
+    expect(counters["ERROR_DROPS"] >= 1, "no packet cut by the OOF")
+    expect(run.sink.gfp.state == km.SYNC and not run.sink.framer.oof, "alignment not regained")
+    return f"{received} packets, {lost} lost, " + summary(counters, ["OOF_COUNT", "REALIGN_COUNT", "ODU_OOF_COUNT",
+                                                                    "GFP_SYNC_LOSS", "ERROR_DROPS"])
+
+
+def test_lof():
+    # 32 errored FAS: the lanes lose lock and frames stop, so LOF must come by time alone
+    run = Run(1, ALL_SLOTS, 15196.96)
+    run.at(36, lambda: run.packets(40))
+    # LOF from the reset clears about 24 frames after the first frame in frame
+    run.at(44, lambda: setattr(run.source, "fas_error_frames", 32))
+    run.at(116, lambda: run.packets(40))
+    counters = run.run(128)
+    received, lost = run.compare(may_drop=[(43, 100)])
+    events = run.sink.framer.events
+    times = {name: [time for time, event in events if event == name]
+             for name in ("OOF", "in frame", "LOF", "LOF cleared")}
+    expect(all(run.sink.deskew.lock_lost), f"loss of lock {run.sink.deskew.lock_lost}")
+    expect(len(times["LOF"]) == 1 and len(times["LOF cleared"]) == 2, f"framer events {events}")
+    declared = times["LOF"][0] - max(time for time in times["OOF"] if time < times["LOF"][0])
+    cleared = times["LOF cleared"][0] - max(time for time in times["in frame"] if time < times["LOF cleared"][0])
+    expect(declared == cleared == 24 * km.FRAME_PERIOD_CYCLES,
+           f"LOF {declared:.0f} and {cleared:.0f} cycles after OOF changed")
+    expect(not run.sink.framer.lof and run.sink.gfp.state == km.SYNC, "alignment not regained after LOF")
+    return (f"{received} packets, LOF {declared:.0f} cycles after OOF and cleared {cleared:.0f} after, "
+            + summary(counters, ["OOF_COUNT", "REALIGN_COUNT", "ODU_OOF_COUNT", "ERROR_DROPS"]))
+
+
+def test_buffer():
+    low = [km.make_packet(number, 64) for number in range(257)]
+    buffer = km.PacketBuffer()
+    for packet in low:
+        expect(buffer.store(packet), f"packet {km.packet_number(packet)} dropped with pages free")
+    expect(buffer.free == 0, f"FREE_PAGES {buffer.free} after 257 packets of 64 bytes")
+    expect(not buffer.store(km.make_packet(300, 64)) and buffer.counters["NO_PAGE_DROPS"] == 1, "258th packet stored")
+    buffer.drain()
+    expect(buffer.sent == low, "the stored packets did not leave in order")
+
+    # a packet of the highest queue follows the three that the reader has taken
+    buffer = km.PacketBuffer()
+    for packet in low[:10]:
+        buffer.store(packet)
+    urgent = km.make_packet(400, 64, priority=7)
+    buffer.store(urgent)
+    buffer.drain()
+    expect(buffer.sent.index(urgent) == 3, f"the queue 3 packet left as number {buffer.sent.index(urgent) + 1}")
+    expect(buffer.free == km.PAGES and sum(buffer.packets) == 0, "pages or packets left after draining")
+    limit = km.PacketBuffer()
+    limit.page_limit[0] = 2
+    stored = sum(limit.store(packet) for packet in low[:3])
+    expect(stored == 3 and limit.queue_counters[0]["DROP_PACKETS"] == 0,
+           "the reader's buffer did not relieve the page limit")
+    return "257 packets of 64 bytes fill 256 pages, the queue 3 packet leaves fourth"
+
+
 TESTS = [
     ("known values", test_known_values),
     ("80 slots, P = 80", test_80_slots_standard),
@@ -264,6 +341,9 @@ TESTS = [
     ("resize 10 to 80 to 10 slots, P = 1", test_resize_compressed),
     ("JC errors, P = 1", test_jc_errors),
     ("GFP errors, P = 1", test_gfp_errors),
+    ("OTU4 OOF in long packets, P = 1", test_otu_oof),
+    ("LOF by time, P = 1", test_lof),
+    ("packet buffer and reader", test_buffer),
 ]
 
 
@@ -277,7 +357,12 @@ def fault_jc_generator():
     km.jc_syndrome = lambda jc1, jc2, jc3: km.crc8([jc1, jc2], generator=0x07) ^ jc3
 
 
+def fault_oof_not_cut():
+    km.Sink.gap = lambda sink: None
+
+
 FAULTS = {
+    "oof-not-cut": fault_oof_not_cut,
     "mfas-not-inverted": fault_mfas_not_inverted,
     "jc-generator": fault_jc_generator,
 }

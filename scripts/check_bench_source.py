@@ -22,17 +22,20 @@ FATE_MUST_ARRIVE = 0
 FATE_MUST_DROP = 2
 
 # Each case drives the bench's own otu_source the way the bench test of the same name does.
-# frames: frames dumped; traffic: frames in which packets are fed; windows: frames whose
-# packets a deliberate disturbance may cut.
+# frames: frames dumped; traffic: frames in which packets are fed; warm: the first frame whose
+# packets must arrive; windows: frames whose packets a deliberate disturbance may cut. At
+# P = 1 lane 0 locks on its own phase-0 marker in frame 7 and starts at the next one, in
+# frame 11. The sink is in sync from frame 14 at 80 slots, and two frames later at 10 slots,
+# where an ODUflex frame takes about one OTU4 frame.
 CASES = {
-    "resize": dict(period=1, mask=TEN_SLOTS, rate=1899.62, first_omfi=0, frames=60, traffic=(12, 44), resize=True,
-                   windows=[], expect=dict(RESIZE_COUNT=2, RESIZE_ALARM=0, CM_ALARM=0, LCR_CRC_ERRORS=0,
+    "resize": dict(period=1, warm=16, mask=TEN_SLOTS, rate=1899.62, first_omfi=0, frames=60, traffic=(12, 44),
+                   resize=True, windows=[], expect=dict(RESIZE_COUNT=2, RESIZE_ALARM=0, CM_ALARM=0, LCR_CRC_ERRORS=0,
                                            BWR_CRC_ERRORS=0, JC_UNCORRECTABLE=0, ODU_OOF_COUNT=0,
                                            GFP_SYNC_LOSS=0)),
-    "gfp": dict(period=1, mask=ALL_SLOTS, rate=15196.96, first_omfi=0, frames=36, traffic=(12, 30),
+    "gfp": dict(period=1, warm=14, mask=ALL_SLOTS, rate=15196.96, first_omfi=0, frames=36, traffic=(12, 30),
                 windows=[(18, 19), (22, 24)], expect=dict(GFP_THEC_ERRORS=1, GFP_PFCS_ERRORS=1, GFP_MGMT_FRAMES=2,
                                                           GFP_TYPE_DROPS=3, GFP_SYNC_LOSS=2, ODU_OOF_COUNT=1)),
-    "framer": dict(period=1, mask=ALL_SLOTS, rate=15196.96, first_omfi=0, frames=50, traffic=(12, 44),
+    "framer": dict(period=1, warm=14, mask=ALL_SLOTS, rate=15196.96, first_omfi=0, frames=50, traffic=(12, 44),
                    windows=[(29, 45)], expect=dict(JC_CORRECTED=2, JC_UNCORRECTABLE=1, CM_ALARM=0)),
     "standard": dict(period=80, mask=FORTY_SLOTS, rate=7599.0, first_omfi=48, frames=72, traffic=(40, 66),
                      windows=[], expect=dict(RESIZE_ALARM=0, JC_UNCORRECTABLE=0, ODU_OOF_COUNT=0,
@@ -133,8 +136,15 @@ module source_dump;
           add(p);
         end
         if (n == 22) source.odu_fas_error_frames = 6;
-        if (n == 26) source.payload_type = 8'h06;
-        if (n == 28) source.payload_type = 8'h05;
+        // as the bench does, the ODUflex MFAS is forced so that MFAS 0, where PT is read, follows soon
+        if (n == 26) begin
+          source.payload_type = 8'h06;
+          source.odu_mfas = 8'hFE;
+        end
+        if (n == 28) begin
+          source.payload_type = 8'h05;
+          source.odu_mfas = 8'hFE;
+        end
       end
       "framer": begin
         if (n == 12) begin
@@ -286,18 +296,21 @@ def decode(case, lanes):
             marks["remove"] = frame
         if state == km.IDLE and "remove" in marks and "end" not in marks:
             marks["end"] = frame
+            marks["position"] = sink.position
+            marks["counters"] = sink.counters()
+            marks["unexpected"] = list(sink.resize.unexpected)
+            marks["packets"] = len(sink.gfp.packets)
 
     locked = sink.run(lanes, registers)
     return sink, locked, marks
 
 
-def compare(case, sink, sent):
+def compare(case, received, sent, last_frame):
     findings = []
     data = [entry for entry in sent if entry["kind"] == KIND_DATA]
-    received = [packet for _, packet in sink.gfp.packets]
     position = {entry["data"]: index for index, entry in enumerate(data)}
     in_window = lambda entry: any(first <= entry["frame"] <= last for first, last in case["windows"])
-    warm = case["traffic"][0]
+    warm = case.get("warm", case["traffic"][0])
     cursor = 0
     unknown = 0
     delivered = set()
@@ -312,7 +325,7 @@ def compare(case, sink, sent):
         delivered.add(index)
     lost = [entry for index, entry in enumerate(data) if index not in delivered
             and entry["fate"] == FATE_MUST_ARRIVE and entry["frame"] >= warm and not in_window(entry)
-            and entry["frame"] <= case["frames"] - 4]
+            and entry["frame"] <= last_frame - 4]
     wrongly = [entry for index, entry in enumerate(data) if index in delivered and entry["fate"] == FATE_MUST_DROP]
     if lost:
         findings.append(f"{len(lost)} packets that the bench expects to arrive are not decoded by the model,"
@@ -338,15 +351,35 @@ def check_case(name, case, dump):
     if not locked:
         return findings + [f"the model could not lock the lanes (phase 0 at {sink.lane_starts})"], {}
     counters = sink.counters()
+    unexpected = sink.resize.unexpected
+    packets = [packet for _, packet in sink.gfp.packets]
+    last_frame = min(case["frames"], len(lanes[0]) // km.FRAME_WORDS)
+    notes = []
+
+    # The bench's resize run goes on with a deliberate NORM in IDLE and a step of Cm, which
+    # the model flags as it must, so only the resize itself is compared.
+    if case.get("resize_only"):
+        if "counters" not in marks:
+            return findings + ["the model never returned to IDLE after the resize"], {}
+        after = {name: value - marks["counters"][name] for name, value in counters.items()
+                 if value != marks["counters"][name] and name not in ("PERIOD_COUNT", "GFP_PACKETS")}
+        notes.append(f"after the resize (frame {marks['position']}): counters {after}, messages "
+                     f"{unexpected[len(marks['unexpected']):]}")
+        counters = marks["counters"]
+        unexpected = marks["unexpected"]
+        packets = packets[:marks["packets"]]
+        last_frame = marks["position"]
+
     for counter, value in case["expect"].items():
         if counters[counter] != value:
             findings.append(f"{counter} {counters[counter]} in the model, the bench expects {value}")
-    if sink.resize.unexpected:
-        findings.append(f"unexpected resize messages {sink.resize.unexpected}")
-    packet_findings, received, corrupted = compare(case, sink, sent)
+    if unexpected:
+        findings.append(f"unexpected resize messages {unexpected}")
+    packet_findings, received, corrupted = compare(case, packets, sent, last_frame)
     findings += packet_findings
-    result = dict(received=received, corrupted=corrupted, sent=sum(1 for entry in sent if entry["kind"] == KIND_DATA),
-                  pt_seen=sorted(sink.odu.pt_seen), counters=counters)
+    result = dict(received=received, corrupted=corrupted, notes=notes, pt_seen=sorted(sink.odu.pt_seen),
+                  sent=sum(1 for entry in sent if entry["kind"] == KIND_DATA and entry["frame"] <= last_frame),
+                  counters=counters)
     if name == "resize":
         periods = marks.get("end", 0) - marks.get("add", 0) + 1
         result["periods"] = periods
@@ -355,8 +388,9 @@ def check_case(name, case, dump):
         if sink.resize.states_seen != set(range(10)):
             findings.append(f"resize states seen {sorted(sink.resize.states_seen)}")
     if name == "gfp" and 0x06 not in sink.odu.pt_seen:
-        findings.append("PT 0x06 never read: the PSI is read at ODUflex MFAS 0 only, and no such frame fell in"
-                        " the two frames of PT 0x06")
+        findings.append("PT 0x06 never read: the PSI is read at ODUflex MFAS 0 only")
+    if name == "gfp" and (sink.odu.payload_type != km.PT_GFP or sink.odu.pt_mismatch):
+        findings.append(f"PT {sink.odu.payload_type:02X} read last, the source went back to 05")
     return findings, result
 
 
@@ -418,6 +452,8 @@ def bench_mode(arguments, folder):
         # the bench's own start of traffic and resize follow its register polling, so only
         # the outcome that needs no timing is compared
         case["traffic"] = (0, case["frames"])
+        case["warm"] = 0
+        case["resize_only"] = bool(case.get("resize"))
         findings, result = check_case(name, case, dump)
         report(name, findings, result)
         failures += bool(findings)
@@ -434,6 +470,8 @@ def report(name, findings, result):
         selected = {key: value for key, value in result["counters"].items() if value and key != "PERIOD_COUNT"}
         line += f", PT read {['%02X' % value for value in result['pt_seen']]}, counters {selected}"
         print(f"  {name}: {line}")
+        for note in result["notes"]:
+            print(f"  {name}: {note}")
     for finding in findings:
         print(f"  {name}: {finding}")
     print(f"{'FAIL' if findings else 'PASS'} {name}")
