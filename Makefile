@@ -1,0 +1,103 @@
+DESIGN := kemenche_gdm
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FUNC := constraints/$(DESIGN).func.sdc
+SDC_SHIFT := constraints/$(DESIGN).shift.sdc
+PYTHON ?= python3
+
+export FLOW_THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+.PHONY: all ci
+all: flow
+ci: flow-ci equiv-ci
+
+# layout flow
+# Each stage is redone when the content of its inputs changes: build/STAGE/inputs.sha256 is rewritten only when the
+# hashes differ, and the checkpoint depends on it alone.
+
+FLOW_COMMON := flow/open.tcl flow/settings.tcl $(SDC_FUNC)
+
+synth_inputs := tools/synth.tcl $(SDC_FUNC) $(RTL_FILES)
+floorplan_inputs := build/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON)
+macros_inputs := build/floorplan/floorplan.odb flow/macros.tcl $(FLOW_COMMON)
+pins_inputs := build/macros/macros.odb flow/pins.tcl $(FLOW_COMMON)
+pdn_inputs := build/pins/pins.odb flow/pdn.tcl $(FLOW_COMMON)
+scan_swap_inputs := build/pdn/pdn.odb flow/scan.tcl $(FLOW_COMMON)
+global_place_inputs := build/scan_swap/scan_swap.odb flow/place.tcl $(FLOW_COMMON)
+scan_stitch_inputs := build/global_place/global_place.odb flow/scan.tcl $(FLOW_COMMON)
+detail_place_inputs := build/scan_stitch/scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
+
+.SECONDEXPANSION:
+build/%/inputs.sha256: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@test -n "$(word 3,$($*_inputs))" || { echo "$*: no inputs (is the RTL in rtl/?)"; exit 1; }
+	@next=$@.$$$$; sha256sum $($*_inputs) > $$next; if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
+
+build/synth/$(DESIGN).v: build/synth/inputs.sha256
+	$(SYNTHESIZE)
+
+build/floorplan/floorplan.odb: build/floorplan/inputs.sha256
+	$(call LAYOUT,floorplan,build/synth/$(DESIGN).v)
+
+build/macros/macros.odb: build/macros/inputs.sha256
+	$(call LAYOUT,macros,build/floorplan/floorplan.odb)
+
+build/pins/pins.odb: build/pins/inputs.sha256
+	$(call LAYOUT,pins,build/macros/macros.odb)
+
+build/pdn/pdn.odb: build/pdn/inputs.sha256
+	$(call LAYOUT,pdn,build/pins/pins.odb)
+
+build/scan_swap/scan_swap.odb: build/scan_swap/inputs.sha256
+	$(call LAYOUT,scan,build/pdn/pdn.odb,swap)
+
+build/global_place/global_place.odb: build/global_place/inputs.sha256
+	$(call LAYOUT,place,build/scan_swap/scan_swap.odb,global)
+
+build/scan_stitch/scan_stitch.odb: build/scan_stitch/inputs.sha256
+	$(call LAYOUT,scan,build/global_place/global_place.odb,stitch)
+
+build/detail_place/detail_place.odb: build/detail_place/inputs.sha256
+	$(call LAYOUT,place,build/scan_stitch/scan_stitch.odb,detail)
+
+.PHONY: synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place flow
+synth: build/synth/$(DESIGN).v
+floorplan macros pins pdn scan_swap global_place scan_stitch detail_place: build/$$@/$$@.odb
+flow: detail_place
+
+# checks
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
+
+.PHONY: check-floorplan check-floorplan-test flow-ci equiv-ci picture
+check-floorplan: build/detail_place/detail_place.odb
+	$(CHECK_FLOORPLAN) --outline build/floorplan/outline.txt build/detail_place/detail_place.def
+
+# The checker must refuse a known bad placement: a copy of a placed DEF excerpt with faults written in.
+check-floorplan-test:
+	@mkdir -p build
+	@for case in tests/cases/floorplan_*.def; do \
+		$(CHECK_FLOORPLAN) --outline $${case%.def}.outline $$case > build/check_floorplan_test.log 2>&1; status=$$?; \
+		sed 's/^/  /' build/check_floorplan_test.log; \
+		if [ $$status -ne 1 ]; then echo "$$case: exit $$status, where the checker must refuse it with 1"; exit 1; fi; \
+		echo "$$case: refused as it must be"; \
+	done
+
+# The flow itself runs on the functional constraints, so the shift constraints are read on its last checkpoint.
+shift_check_inputs := build/detail_place/detail_place.odb flow/check_constraints.tcl flow/open.tcl flow/settings.tcl $(SDC_SHIFT)
+
+build/shift_check/timing.txt: build/shift_check/inputs.sha256
+	$(call LAYOUT,check_constraints,build/detail_place/detail_place.odb,,$(SDC_SHIFT))
+
+flow-ci: build/detail_place/detail_place.odb build/shift_check/timing.txt check-floorplan check-floorplan-test
+
+equiv-ci: build/detail_place/detail_place.odb
+	$(call EQUIVALENCE,build/equiv,build/detail_place/detail_place.functional.v,build/synth/stages)
+
+picture: build/detail_place/detail_place.odb
+	QT_QPA_PLATFORM=offscreen FLOW_IN=build/detail_place/detail_place.def FLOW_OUT=build/detail_place \
+		openroad -exit -no_init flow/picture.tcl > build/detail_place/picture.log 2>&1
+
+.PHONY: FORCE
+FORCE:

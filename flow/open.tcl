@@ -1,0 +1,67 @@
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+# libraries
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            read_liberty -corner $corner [lindex [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] end]
+        }
+        read_liberty -corner $corner [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
+    }
+    foreach macro $ADDITIONAL_MACROS {
+        read_liberty -corner $corner $PLATFORM_DIR/lib/NLDM/$macro.lib
+    }
+}
+
+# design
+if {[file extension $::env(FLOW_IN)] eq ".odb"} {
+    read_db $::env(FLOW_IN)
+} else {
+    read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $ADDITIONAL_MACROS {
+        read_lef $PLATFORM_DIR/lef/$macro.lef
+    }
+    read_verilog $::env(FLOW_IN)
+    link_design $DESIGN_NAME
+}
+
+if {![info exists read_constraints] || $read_constraints} {
+    read_sdc $::env(FLOW_SDC)
+}
+source $PLATFORM_DIR/setRC.tcl
+set_dont_use $DONT_USE_CELLS
+
+set block [ord::get_db_block]
+set stage_dir $::env(FLOW_OUT)
+file mkdir $stage_dir
+
+proc save_stage {name} {
+    global stage_dir
+    write_db $stage_dir/$name.odb
+    write_def $stage_dir/$name.def
+}
+
+# Until the cells are legalized their rails do not meet the grid, so only their connections are checked then.
+proc check_supplies {{with_grid 1}} {
+    if {$with_grid} {
+        foreach net {VDD VSS} {
+            check_power_grid -net $net
+        }
+    }
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend open [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] supply pins unconnected, first [lrange $open 0 4]"
+    }
+}

@@ -1,0 +1,173 @@
+set step $::env(FLOW_STEP)
+
+# The constraints name flops that the swap makes anew, so they are read once it is done.
+set read_constraints [expr {$step ne "swap"}]
+source [file dirname [info script]]/open.tcl
+set db [ord::get_db]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# The clock port that reaches a register, through buffers, inverters and clock gates.
+proc clock_source {net} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            error "clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set input ""
+        foreach name {CLK A} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && $iterm ne ""} {
+                set input $iterm
+                break
+            }
+        }
+        if {$input eq ""} {
+            error "clock net [$net getName] is driven by [$inst getName], which passes no clock"
+        }
+        set net [$input getNet]
+    }
+}
+
+if {$step eq "swap"} {
+
+    # swap
+    # Every plain flop has a scan twin of the same size and threshold with the same D, CLK and QN pins. The twin has two
+    # pins more, which swapMaster refuses, so each flop is made anew under its own name.
+    set scan_enable [$block findNet scan_en]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge size vt]} continue
+        set twin [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+        set name [$inst getName]
+        set nets [lmap pin {D CLK QN} { [$inst findITerm $pin] getNet }]
+        odb::dbInst_destroy $inst
+        set scan_flop [odb::dbInst_create $block $twin $name]
+        foreach pin {D CLK QN} net $nets {
+            if {$net ne "NULL"} {
+                [$scan_flop findITerm $pin] connect $net
+            }
+        }
+        [$scan_flop findITerm SE] connect $scan_enable
+        incr swapped
+    }
+    set plain [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { $inst getName } else continue }]
+    puts "scan: $swapped flops swapped, [llength $plain] left without a scan twin"
+    global_connect
+    read_sdc $::env(FLOW_SDC)
+    save_stage scan_swap
+
+} elseif {$step eq "stitch"} {
+
+    # chain members by domain
+    # A synchronizer's two stages stay next to each other in a chain, so the first stage feeds only the second and no
+    # chain ends on it.
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {[string match *stage2_q* $name]} continue
+        set members [list $inst]
+        if {[string match *stage1_q* $name]} {
+            set partner [$block findInst [string map {stage1_q stage2_q} $name]]
+            if {$partner eq "NULL" || ![string match SDF* [[$partner getMaster] getName]]} {
+                error "synchronizer stage $name has no scan second stage"
+            }
+            lappend members $partner
+        }
+        set clock [clock_source [[$inst findITerm CLK] getNet]]
+        lassign [$inst getLocation] x y
+        dict lappend domains $clock [list $x $y $members]
+    }
+
+    # chains per domain, as in the port table
+    set chain_domains {0 rx_clk0 1 rx_clk1 2 rx_clk2 3 rx_clk3 4 ring_clk}
+    for {set chain 5} {$chain < 20} {incr chain} {
+        dict set chain_domains $chain core_clk
+    }
+    if {[lsort [dict keys $domains]] ne [lsort -unique [dict values $chain_domains]]} {
+        error "scan flops are clocked by [dict keys $domains], not by the chains' clocks"
+    }
+
+    set report [open $stage_dir/chains.txt w]
+    dict for {clock units} $domains {
+        set chains [lsort -integer [dict keys [dict filter $chain_domains value $clock]]]
+        set count [llength $chains]
+
+        # Units are cut into strips of equal count, one strip a chain, and each strip is walked out along one half and
+        # back along the other, so the chain starts and ends at the edge where its ports are: the south edge for the
+        # core and ring chains, in vertical strips, and the west edge for a lane, along its own rows.
+        set across [expr {$clock in {core_clk ring_clk} ? 0 : 1}]
+        set along [expr {1 - $across}]
+        set units [lsort -real -index $across $units]
+        set per_chain [expr {int(ceil(double([llength $units]) / $count))}]
+        foreach chain $chains {
+            set strip [lrange $units 0 [expr {$per_chain - 1}]]
+            set units [lrange $units $per_chain end]
+            set half [expr {[llength $strip] / 2}]
+            set outward [lsort -real -index $along [lrange $strip 0 [expr {$half - 1}]]]
+            set back [lsort -real -decreasing -index $along [lrange $strip $half end]]
+            set order [concat $outward $back]
+
+            set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set length 0
+            set first ""
+            foreach unit $order {
+                foreach member [lindex $unit 2] {
+                    [$member findITerm SI] connect $previous
+                    set previous [[$member findITerm QN] getNet]
+                    if {$first eq ""} {
+                        set first [$member getName]
+                    }
+                    set last [$member getName]
+                    incr length
+                }
+            }
+            if {$length > $SCAN_MAX_CHAIN_LENGTH} {
+                error "chain $chain holds $length flops, over $SCAN_MAX_CHAIN_LENGTH"
+            }
+
+            # The port is driven by a buffer from the RTL's tie-off, which now takes the last flop instead.
+            set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+            set driver [driver_of $out_net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                error "scan_out\[$chain\] is not driven by a buffer"
+            }
+            [[$driver getInst] findITerm A] connect $previous
+            puts $report "$chain $clock $length $first $last"
+        }
+    }
+    close $report
+    puts [read [open $stage_dir/chains.txt]]
+
+    # tie-offs that drove the scan outputs
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+            }
+        }
+        if {!$loads} {
+            odb::dbInst_destroy $inst
+        }
+    }
+
+    save_stage scan_stitch
+
+} else {
+    error "scan.tcl: FLOW_STEP must be swap or stitch"
+}

@@ -1,0 +1,124 @@
+Runs
+====
+
+Each row is one run of the layout flow on the full design, from synthesis to the stage it reached. Timing is at the
+slow corner (SS, 0.63 V, 100 C) in mode ``func``, with ideal clocks, 5% OCV, 3% setup uncertainty and wires estimated
+from placement. Hold is read with ideal clocks before any tree or hold repair, at the fast corner. SRAM timing rests
+on typical-only views with a 10% derate, so every figure that crosses a macro is an estimate. Overflow and DRC count
+are blank until the router runs. Area is the standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells by kind
+     - Record
+   * - 1
+     - detailed placement
+     - +38.0
+     - 0
+     - -10.4
+     -
+     -
+     - 9,089
+     - logic 39,275, buffers 1,460, flops 12, scan 13,609, hold 27, clock 1
+     - Run 1: first placement of the full design
+   * - 2
+     - detailed placement
+     - +48.2
+     - 0
+     - -4.2
+     -
+     -
+     - 9,194
+     - logic 39,331, buffers 2,647, flops 12, scan 13,609, hold 8, clock 1
+     - Run 2: port buffers
+   * - 3
+     - equivalence of run 2
+     -
+     -
+     -
+     -
+     -
+     -
+     - equivalent (exit 0) with ``golden_x: dont_care``
+     - Run 3: equivalence of the placed netlist
+   * - 4
+     - detailed placement, equivalence
+     - +38.6
+     - 0
+     - -5.0
+     -
+     -
+     - 8,523
+     - logic 36,419, buffers 2,089, flops 12, scan 12,771, hold 7, clock 1
+     - Run 4: four queues, the CI flow from a clean build
+   * - 5
+     - detailed placement, equivalence
+     - +39.1
+     - 0
+     - -4.2
+     -
+     -
+     - 8,514
+     - logic 36,422, buffers 2,038, flops 12, scan 12,771, hold 10, clock 1
+     - Run 5: stacked pass-through pins
+   * - 6
+     - clock trees, four ways of joining the macro clock pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - core_clk skew 40.5 ps (slow) with a BUFx8 at each macro clock pin, against 58.7 ps on the nearest leaf net
+     - Run 6: macro clock pins on the register tree
+   * - 7
+     - detailed route (eight queues), three tries at a congested gcell
+     - +79.1
+     - 0
+     - +2.8
+     - 0 (2 over derated)
+     - 0
+     - 9,349
+     - logic 39,655, buffers 1,324, flops 12, scan 13,609, hold 2,019, clock 551
+     - Run 7: global route congestion at the GFP CRC
+   * - 8
+     - hand-off views (eight queues)
+     - +35.9
+     - 0
+     - +12.3
+     - 0 (3 over derated)
+     - 0
+     - 9,420
+     - logic 39,367, buffers 2,172, flops 12, scan 13,609, hold 2,214, clock 506
+     - Run 8: first routed block
+   * - 9
+     - hand-off views (four queues)
+     - +71.9
+     - 0
+     - +12.5
+     - 0 (11 over derated)
+     - 0
+     - 8,854
+     - logic 36,746, buffers 2,025, flops 12, scan 12,771, hold 2,414, clock 358
+     - Run 9: four queues, routed
+
+Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
+pass-through interface do not hold, and the placements themselves could not be routed.
+
+Synthesis of runs 1 and 2 (eight queues) gave 50,540 cells: logic 36,826, buffers 90, flops 13,621, clock gates 1,
+ties 2 and 14 macros, with 1.6% of the cells in SLVT. With four queues (run 4) it gave 46,920 cells: logic 34,049, buffers 85,
+flops 12,783, clock gates 1, ties 2 and 14 macros, with 1.7% in SLVT. Placed counts leave out 5,513 to 5,568 tap
+cells and 343 ties, most of which the resizer adds for the lane FIFOs' write masks.
+
+From run 7 on, timing is read on the extracted routed layout with propagated clocks, in runs 8 and 9 after the hold
+ECO. Overflow counts the gcell edges short of tracks, with those over the router's derated capacity in brackets. The
+DRC count is the router's violations after detailed routing.
