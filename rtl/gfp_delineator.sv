@@ -1062,7 +1062,7 @@ module gfp_delineator (
     run_packet = gear_active_q ? gear_packet_q : {1'b0, type_bytes_q};
 
     for (int j = 0; j < 16; j++) begin
-      rotated[127 - 8 * j -: 8] = type_data_q[127 - 8 * ((j + int'(run_offset)) % 16) -: 8];
+      rotated[127 - 8 * j -: 8] = type_data_q[127 - 8 * int'(4'(4'(j) + run_offset)) -: 8];
       joined[127 - 8 * j -: 8] = (j < 16 - int'(run_offset)) ? gear_hold_q[127 - 8 * j -: 8] : rotated[127 - 8 * j -: 8];
     end
 

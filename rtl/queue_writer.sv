@@ -53,13 +53,13 @@ module queue_writer #(
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  localparam int STAGE_DEPTH = 6;
+  localparam int STAGE_DEPTH = 8;
   localparam int STAGE_BITS = $clog2(STAGE_DEPTH);
   localparam logic [6:0] MAX_PACKET_PAGES = 7'd75;
 
   // staging pointer step
-  function automatic logic [STAGE_BITS-1:0] stage_step(input logic [STAGE_BITS-1:0] ptr, input int steps);
-    return STAGE_BITS'((32'(ptr) + steps) % STAGE_DEPTH);
+  function automatic logic [STAGE_BITS-1:0] stage_step(input logic [STAGE_BITS-1:0] ptr, input logic [STAGE_BITS-1:0] steps);
+    return ptr + steps;
   endfunction
 
   // 802.1Q priority to queue
@@ -201,7 +201,7 @@ module queue_writer #(
   assign stage_push = input_take & ~stage_full;
   assign stage_truncate = input_take & stage_full & ~gfp_sop;
   assign input_loss = input_take & stage_full & gfp_sop;
-  assign stage_last_ptr = stage_step(stage_write_ptr, STAGE_DEPTH - 1);
+  assign stage_last_ptr = stage_step(stage_write_ptr, STAGE_BITS'(STAGE_DEPTH - 1));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -235,9 +235,9 @@ module queue_writer #(
       stage_count <= '0;
     end else begin
       if (stage_push) begin
-        stage_write_ptr <= stage_step(stage_write_ptr, 1);
+        stage_write_ptr <= stage_step(stage_write_ptr, STAGE_BITS'(1));
       end
-      stage_read_ptr <= stage_step(stage_read_ptr, 32'(stage_pops));
+      stage_read_ptr <= stage_step(stage_read_ptr, STAGE_BITS'(stage_pops));
       stage_count <= stage_count + (STAGE_BITS + 1)'(stage_push) - stage_pops;
     end
   end
@@ -249,7 +249,7 @@ module queue_writer #(
   assign head_error = stage_error[stage_read_ptr];
   assign head_empty = stage_empty[stage_read_ptr];
   assign head_queue = stage_queue[stage_read_ptr];
-  assign second_ptr = stage_step(stage_read_ptr, 1);
+  assign second_ptr = stage_step(stage_read_ptr, STAGE_BITS'(1));
   assign second_valid = stage_count > (STAGE_BITS + 1)'(1);
   assign bank_write_data = write_ahead ? stage_data[second_ptr] : stage_data[stage_read_ptr];
 
