@@ -715,8 +715,15 @@ ps from stage 2 to the south pins. Signals route on M2 to M7.
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze from the synthesized area of the frozen
-netlist. Until then it follows each synthesis.
+The first synthesis at four queues gives 8,178 um2 of standard cells after
+scan replacement. With 12,874 um2 of macros at 53% this is 39,721 um2,
+and at 3:2 a core of 244.08 x 162.81 um, which the flow computes from each
+synthesis and prints. The bank row of four pairs (2 x 16.72 um and a 12 um
+channel each) with 2 um between pairs is 187.8 um wide, so the west column
+is 56.3 um wide rather than the plan's 30 um, and the 84 um banks leave a
+south band of about 77 um. Both grew with the cell area, which is about
+half as large again as the plan's estimate. The outline is fixed at RTL
+freeze from the frozen netlist's area.
 
 Power grid
 ~~~~~~~~~~
