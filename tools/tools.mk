@@ -59,3 +59,9 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# simulation: $(call SIMULATE,bench top), to which the calling script adds -f FILES and plusargs
+# A netlist runs on the kit's cell models with their timing blocks off, in zero delay.
+SIMULATION_THREADS = 4
+SIMULATE = $(POPPY) sim --threads $(SIMULATION_THREADS) --seed 1 --top $(1)
+SIMULATE_NETLIST = $(POPPY) sim -nospecify --threads $(SIMULATION_THREADS) --seed 1 --top $(1)
