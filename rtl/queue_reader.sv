@@ -323,10 +323,21 @@ module queue_reader #(
   always_ff @(posedge clk) begin
     if (out_free) begin
       pkt_data <= skid_has ? skid_data[skid_read_ptr] : channel_word;
-      pkt_sop <= skid_has ? skid_sop[skid_read_ptr] : channel_sop;
-      pkt_eop <= skid_has ? skid_eop[skid_read_ptr] : channel_eop;
-      pkt_empty <= skid_has ? skid_empty[skid_read_ptr] : channel_empty;
       pkt_queue <= skid_has ? skid_queue[skid_read_ptr] : channel_queue;
+    end
+  end
+
+  // The word flags are control outputs, so they are cleared by reset and
+  // stay 0 while no word is presented.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pkt_sop <= 1'b0;
+      pkt_eop <= 1'b0;
+      pkt_empty <= 4'd0;
+    end else if (out_free) begin
+      pkt_sop <= skid_has ? skid_sop[skid_read_ptr] : channel_valid & channel_sop;
+      pkt_eop <= skid_has ? skid_eop[skid_read_ptr] : channel_valid & channel_eop;
+      pkt_empty <= skid_has ? skid_empty[skid_read_ptr] : (channel_valid ? channel_empty : 4'd0);
     end
   end
 
