@@ -99,5 +99,43 @@ picture: build/detail_place/detail_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_IN=build/detail_place/detail_place.def FLOW_OUT=build/detail_place \
 		openroad -exit -no_init flow/picture.tcl > build/detail_place/picture.log 2>&1
 
+# scan flush and four-state reset checks
+CHECK_DIR ?= build/checks
+SCAN_FLUSH = $(PYTHON) scripts/scan_flush.py --simulator '$(call SIMULATE_NETLIST,scan_flush_tb)'
+RESET_X = $(PYTHON) scripts/reset_x.py --simulator '$(call SIMULATE,reset_x_tb)'
+
+.PHONY: scan-flush scan-flush-test reset-x reset-x-test
+scan-flush: build/detail_place/detail_place.odb
+	$(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush --flow-report build/scan_stitch/chains.txt build/detail_place/detail_place.v
+
+# The check must refuse chain 7 with one flop's scan enable tied low (the simulation finds it) and with two flops'
+# scan inputs exchanged (the trace finds it).
+scan-flush-test: build/detail_place/detail_place.odb
+	@mkdir -p $(CHECK_DIR)/scan_flush_test
+	@for fault in enable swap; do \
+		case=$(CHECK_DIR)/scan_flush_test/$$fault; \
+		$(PYTHON) tests/break_scan_chain.py build/detail_place/detail_place.v $$case.v --chain 7 --fault $$fault || exit 1; \
+		$(SCAN_FLUSH) --work $$case --flow-report build/scan_stitch/chains.txt $$case.v > $$case.log 2>&1; status=$$?; \
+		sed 's/^/  /' $$case.log; \
+		if [ $$status -ne 1 ] || ! grep -q '^scan flush: chain 7: ' $$case.log; then \
+			echo "$$fault: exit $$status, where the check must refuse chain 7 with 1"; exit 1; \
+		fi; \
+		echo "$$fault: refused as it must be"; \
+	done
+
+reset-x:
+	$(RESET_X) --work $(CHECK_DIR)/reset_x
+
+# The check must find pkt_valid unknown in a copy of the RTL whose skid buffer level has lost its reset.
+reset-x-test:
+	@rm -rf $(CHECK_DIR)/reset_x_test && mkdir -p $(CHECK_DIR)/reset_x_test && cp -r rtl $(CHECK_DIR)/reset_x_test/
+	@patch -s -p1 -d $(CHECK_DIR)/reset_x_test < tests/cases/reset_x_skid_level.patch
+	@$(RESET_X) --work $(CHECK_DIR)/reset_x_test --rtl-root $(CHECK_DIR)/reset_x_test > $(CHECK_DIR)/reset_x_test/check.log 2>&1; \
+		status=$$?; sed 's/^/  /' $(CHECK_DIR)/reset_x_test/check.log; \
+		if [ $$status -ne 1 ] || ! grep -q '^reset x: pkt_valid: unknown' $(CHECK_DIR)/reset_x_test/check.log; then \
+			echo "reset-x-test: exit $$status, where the check must find pkt_valid unknown and exit 1"; exit 1; \
+		fi; \
+		echo "reset-x-test: refused as it must be"
+
 .PHONY: FORCE
 FORCE:
