@@ -65,3 +65,7 @@ comma := ,
 SIMULATION_THREADS = 4
 SIMULATE = $(POPPY) sim --threads $(SIMULATION_THREADS) --seed 1 --top $(1)
 SIMULATE_NETLIST = $(POPPY) sim -nospecify --threads $(SIMULATION_THREADS) --seed 1 --top $(1)
+
+# report on the final layout with its parasitics: $(call LAYOUT_REPORT,script,output folder)
+LAYOUT_REPORT = FLOW_IN=build/final/$(DESIGN).odb FLOW_OUT=$(2) FLOW_SDC=$(SDC_FUNC) \
+	SPEF_SLOW=build/final/$(DESIGN).slow.spef SPEF_FAST=build/final/$(DESIGN).fast.spef $(LAYPNR) -exit $(1)
