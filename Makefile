@@ -28,6 +28,11 @@ scan_swap_inputs := build/pdn/pdn.odb flow/scan.tcl $(FLOW_COMMON)
 global_place_inputs := build/scan_swap/scan_swap.odb flow/place.tcl $(FLOW_COMMON)
 scan_stitch_inputs := build/global_place/global_place.odb flow/scan.tcl $(FLOW_COMMON)
 detail_place_inputs := build/scan_stitch/scan_stitch.odb flow/place.tcl $(FLOW_COMMON)
+cts_inputs := build/detail_place/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
+global_route_inputs := build/cts/cts.odb flow/route.tcl $(FLOW_COMMON)
+detail_route_inputs := build/global_route/global_route.odb flow/route.tcl $(FLOW_COMMON)
+eco_inputs := build/detail_route/detail_route.odb flow/eco.tcl $(FLOW_COMMON)
+final_inputs := build/eco/eco.odb flow/finish.tcl $(FLOW_COMMON)
 
 .SECONDEXPANSION:
 build/%/inputs.sha256: $$($$*_inputs) FORCE
@@ -61,6 +66,47 @@ build/scan_stitch/scan_stitch.odb: build/scan_stitch/inputs.sha256
 
 build/detail_place/detail_place.odb: build/detail_place/inputs.sha256
 	$(call LAYOUT,place,build/scan_stitch/scan_stitch.odb,detail)
+
+build/cts/cts.odb: build/cts/inputs.sha256
+	$(call LAYOUT,cts,build/detail_place/detail_place.odb)
+
+build/global_route/global_route.odb: build/global_route/inputs.sha256
+	$(call LAYOUT,route,build/cts/cts.odb,global)
+
+build/detail_route/detail_route.odb: build/detail_route/inputs.sha256
+	$(call LAYOUT,route,build/global_route/global_route.odb,detail)
+
+build/eco/eco.odb: build/eco/inputs.sha256
+	$(call LAYOUT,eco,build/detail_route/detail_route.odb)
+
+build/final/$(DESIGN).odb: build/final/inputs.sha256
+	$(call LAYOUT,finish,build/eco/eco.odb,views)
+
+# Each corner's timing model is written in a session of its own.
+build/final/slow/$(DESIGN)_slow.lib: build/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	FLOW_CORNER=slow $(call LAYOUT,finish,build/final/$(DESIGN).odb,model)
+
+build/final/fast/$(DESIGN)_fast.lib: build/final/$(DESIGN).odb
+	@mkdir -p $(@D)
+	FLOW_CORNER=fast $(call LAYOUT,finish,build/final/$(DESIGN).odb,model)
+
+build/final/$(DESIGN).gds: build/final/$(DESIGN).odb scripts/gds_merge.py
+	$(PYTHON) scripts/gds_merge.py --def build/final/$(DESIGN).def --out $@ > build/final/gds.log 2>&1 \
+		|| { tail -20 build/final/gds.log; exit 1; }
+
+signoff/$(DESIGN).sources.toml: build/final/$(DESIGN).odb scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py build/final/$(DESIGN).def -o $@
+
+.PHONY: cts global_route detail_route eco final views final-picture
+cts global_route detail_route eco: build/$$@/$$@.odb
+final: build/final/$(DESIGN).odb
+views: build/final/$(DESIGN).gds build/final/slow/$(DESIGN)_slow.lib build/final/fast/$(DESIGN)_fast.lib \
+	signoff/$(DESIGN).sources.toml
+
+final-picture: build/final/$(DESIGN).odb
+	QT_QPA_PLATFORM=offscreen FLOW_IN=build/final/$(DESIGN).def FLOW_OUT=build/final \
+		openroad -exit -no_init flow/picture.tcl > build/final/picture.log 2>&1
 
 .PHONY: synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place flow
 synth: build/synth/$(DESIGN).v
@@ -98,6 +144,38 @@ equiv-ci: build/detail_place/detail_place.odb
 picture: build/detail_place/detail_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_IN=build/detail_place/detail_place.def FLOW_OUT=build/detail_place \
 		openroad -exit -no_init flow/picture.tcl > build/detail_place/picture.log 2>&1
+
+.PHONY: clock-report gray-report slvt-share backend-checks backend-checks-test
+backend-checks: clock-report gray-report slvt-share
+
+clock-report: build/final/$(DESIGN).odb
+	$(call LAYOUT_REPORT,scripts/clock_report.tcl,build/final) > build/final/clock_report.log 2>&1 \
+		|| { cat build/final/clock_report.txt; exit 1; }
+	cat build/final/clock_report.txt
+
+gray-report: build/final/$(DESIGN).odb
+	$(call LAYOUT_REPORT,scripts/gray_report.tcl,build/final) > build/final/gray_report.log 2>&1 \
+		|| { cat build/final/gray_report.txt; exit 1; }
+	cat build/final/gray_report.txt
+
+slvt-share: build/final/$(DESIGN).odb
+	$(PYTHON) scripts/slvt_share.py build/final/$(DESIGN).def
+
+# Each report must refuse a bound that no layout meets, and the share check a DEF that is mostly SLVT.
+backend-checks-test: build/final/$(DESIGN).odb
+	@mkdir -p build/final/test
+	@CLOCK_MAX_SKEW_PS=1 $(call LAYOUT_REPORT,scripts/clock_report.tcl,build/final/test) > build/final/test/clock.log 2>&1; \
+		status=$$?; if [ $$status -ne 1 ] || ! grep -q 'rows miss a bound' build/final/test/clock.log; then \
+		echo "clock report: exit $$status with a 1 ps skew bound, where it must refuse"; exit 1; fi; \
+		echo "clock report: refused a 1 ps skew bound as it must"
+	@GRAY_MAX_SKEW_PS=1 $(call LAYOUT_REPORT,scripts/gray_report.tcl,build/final/test) > build/final/test/gray.log 2>&1; \
+		status=$$?; if [ $$status -ne 1 ] || ! grep -q '^gray_report: [0-9]* misses' build/final/test/gray.log; then \
+		echo "gray report: exit $$status with a 1 ps skew bound, where it must refuse"; exit 1; fi; \
+		echo "gray report: refused a 1 ps skew bound as it must"
+	@$(PYTHON) scripts/slvt_share.py tests/cases/slvt_over.def > build/final/test/slvt.log 2>&1; \
+		status=$$?; if [ $$status -ne 1 ] || ! grep -q '^FAIL' build/final/test/slvt.log; then \
+		echo "slvt share: exit $$status on a DEF with half its cells in SLVT, where it must refuse"; exit 1; fi; \
+		echo "slvt share: refused tests/cases/slvt_over.def as it must"
 
 # scan flush and four-state reset checks
 CHECK_DIR ?= build/checks

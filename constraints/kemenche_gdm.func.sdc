@@ -36,37 +36,38 @@ foreach macro {fakeregfile_64x64 fakeram_256x128 fakeram7_256x32} {
 
 source /opt/signoff/sdc.tcl
 
+# Each budget counts from the mean clock arrival at the block's registers, looked up once for each clock.
+foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
+    set outside($clock) [at_mean_arrival $clock]
+}
+
 # lane inputs
 foreach lane {0 1 2 3} {
-    set outside [at_mean_arrival rx_clk$lane]
-    set_input_delay {*}$outside -max 920 [get_ports rx_data$lane*]
-    set_input_delay {*}$outside -min 0 [get_ports rx_data$lane*]
+    set_input_delay {*}$outside(rx_clk$lane) -max 920 [get_ports rx_data$lane*]
+    set_input_delay {*}$outside(rx_clk$lane) -min 0 [get_ports rx_data$lane*]
 }
 
 # pass-through bus
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 490 [get_ports {pt_in_data* pt_in_ctrl*}]
-set_input_delay {*}$outside -min 0 [get_ports {pt_in_data* pt_in_ctrl*}]
-set_output_delay {*}$outside -max 445 [get_ports {pt_out_data* pt_out_ctrl*}]
-set_output_delay {*}$outside -min 0 [get_ports {pt_out_data* pt_out_ctrl*}]
+set_input_delay {*}$outside(core_clk) -max 490 [get_ports {pt_in_data* pt_in_ctrl*}]
+set_input_delay {*}$outside(core_clk) -min 0 [get_ports {pt_in_data* pt_in_ctrl*}]
+set_output_delay {*}$outside(core_clk) -max 445 [get_ports {pt_out_data* pt_out_ctrl*}]
+set_output_delay {*}$outside(core_clk) -min 0 [get_ports {pt_out_data* pt_out_ctrl*}]
 
 # packet stream
-set_input_delay {*}$outside -max 400 [get_ports pkt_ready]
-set_input_delay {*}$outside -min 0 [get_ports pkt_ready]
-set_output_delay {*}$outside -max 400 [get_ports {pkt_data* pkt_valid pkt_sop pkt_eop pkt_empty*}]
-set_output_delay {*}$outside -min 0 [get_ports {pkt_data* pkt_valid pkt_sop pkt_eop pkt_empty*}]
+set_input_delay {*}$outside(core_clk) -max 400 [get_ports pkt_ready]
+set_input_delay {*}$outside(core_clk) -min 0 [get_ports pkt_ready]
+set_output_delay {*}$outside(core_clk) -max 400 [get_ports {pkt_data* pkt_valid pkt_sop pkt_eop pkt_empty*}]
+set_output_delay {*}$outside(core_clk) -min 0 [get_ports {pkt_data* pkt_valid pkt_sop pkt_eop pkt_empty*}]
 
 # register ring
-set outside [at_mean_arrival ring_clk]
-set_input_delay {*}$outside -max 4000 [get_ports {ring_in* ring_in_frame}]
-set_input_delay {*}$outside -min 0 [get_ports {ring_in* ring_in_frame}]
-set_output_delay {*}$outside -max 4000 [get_ports {ring_out* ring_out_frame}]
-set_output_delay {*}$outside -min 0 [get_ports {ring_out* ring_out_frame}]
+set_input_delay {*}$outside(ring_clk) -max 4000 [get_ports {ring_in* ring_in_frame}]
+set_input_delay {*}$outside(ring_clk) -min 0 [get_ports {ring_in* ring_in_frame}]
+set_output_delay {*}$outside(ring_clk) -max 4000 [get_ports {ring_out* ring_out_frame}]
+set_output_delay {*}$outside(ring_clk) -min 0 [get_ports {ring_out* ring_out_frame}]
 
 # test ports, at a fifth of the period of each chain's clock
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max 177.76 [get_ports {test_mode scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside(core_clk) -max 177.76 [get_ports {test_mode scan_en}]
+set_input_delay {*}$outside(core_clk) -min 0 [get_ports {test_mode scan_en}]
 
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
     if {$chain < 4} {
@@ -79,11 +80,10 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
         set clock core_clk
         set budget 177.76
     }
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max $budget [get_ports scan_in\[$chain\]]
-    set_input_delay {*}$outside -min 0 [get_ports scan_in\[$chain\]]
-    set_output_delay {*}$outside -max $budget [get_ports scan_out\[$chain\]]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out\[$chain\]]
+    set_input_delay {*}$outside($clock) -max $budget [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$outside($clock) -min 0 [get_ports scan_in\[$chain\]]
+    set_output_delay {*}$outside($clock) -max $budget [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$outside($clock) -min 0 [get_ports scan_out\[$chain\]]
 }
 
 # asynchronous resets
@@ -122,10 +122,10 @@ foreach lane {0 1 2 3} {
 }
 
 # register ring
-# Request and acknowledge are toggles behind two-flop synchronizers, and the held address, data and status are sampled only
-# after the toggle has been seen, so every path between the two domains is bounded for skew alone.
+# Request and acknowledge are levels behind two-flop synchronizers, and the held address, data and status are sampled only
+# after the level has been seen, so every path between the two domains is bounded for skew alone.
 set_max_delay 700 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# The core samples the request toggle and the held access asynchronously, with no hold relation.
+# The core samples the request level and the held access asynchronously, with no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Read data, status, acknowledge and core_ready return to the ring the same way, bounded for skew alone.
 set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]

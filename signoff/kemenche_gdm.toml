@@ -1,4 +1,4 @@
-include = "signoff/kemenche_gdm.limits.toml"
+include = ["signoff/kemenche_gdm.limits.toml", "signoff/kemenche_gdm.sources.toml"]
 design = "design.json"
 
 [files]
