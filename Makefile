@@ -9,9 +9,57 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: all ci
+.PHONY: all ci signoff
 all: flow
-ci: flow-ci equiv-ci
+
+# CI: the sign-off command on the sources (lock, design, bench, mutants) beside the flow through placement, its
+# equivalence with the RTL, the early sign-off on the placed DEF and the project's own quick checks.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 6
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+.PHONY: ci-function ci-layout early-ci check-model
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+
+ci-layout: flow-ci equiv-ci early-ci scan-flush scan-flush-test reset-x reset-x-test check-model
+
+early-ci: build/detail_place/detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
+
+check-model:
+	@mkdir -p build/model
+	$(PYTHON) model/test_model.py
+	@for fault in mfas-not-inverted jc-generator oof-not-cut; do \
+		if $(PYTHON) model/test_model.py --fault $$fault > build/model/fault_$$fault.log 2>&1; then \
+			echo "check-model: the self-check missed fault $$fault"; exit 1; fi; \
+		echo "check-model: fault $$fault refused as it must be"; \
+	done
+
+# Sign-off: every stage to GDS and the hand-off views, the whole sign-off run, and the project's own checks of what
+# the command does not measure.
+signoff: views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+
+.PHONY: scan-flush-final model
+scan-flush-final: build/final/$(DESIGN).odb
+	$(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush_final --flow-report build/scan_stitch/chains.txt build/final/$(DESIGN).v
+
+# Murphi models of the resize handshake and pipeline, outside CI (Debian package rumur).
+MODEL_BUILD ?= build/model
+MODELS := resize_messages resize_pipeline
+
+model:
+	mkdir -p $(MODEL_BUILD)
+	for name in $(MODELS); do \
+		rumur --threads 2 --output $(MODEL_BUILD)/$$name.c model/$$name.m || exit 1; \
+		cc -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
+		timeout 300 $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || { tail -40 $(MODEL_BUILD)/$$name.log; exit 1; }; \
+		grep -q "No error found" $(MODEL_BUILD)/$$name.log || exit 1; \
+		grep -A2 "State Space Explored" $(MODEL_BUILD)/$$name.log | tail -1; \
+	done
 
 # layout flow
 # Each stage is redone when the content of its inputs changes: build/STAGE/inputs.sha256 is rewritten only when the
