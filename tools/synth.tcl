@@ -31,6 +31,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The reset synchronizer keeps its own output mux, so that case analysis on test_mode cuts the port reset from the
+# domain's logic in functional mode.
+set_keep_hierarchy reset_sync
+
 read_rtl -top $top {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
