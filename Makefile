@@ -156,6 +156,11 @@ final-picture: build/final/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen FLOW_IN=build/final/$(DESIGN).def FLOW_OUT=build/final \
 		openroad -exit -no_init flow/picture.tcl > build/final/picture.log 2>&1
 
+# the README's small picture, made from the final layout picture
+doc/layout.png: build/final/$(DESIGN).odb
+	$(MAKE) final-picture
+	convert build/final/layout.png -resize 640x -colors 64 $@
+
 .PHONY: synth floorplan macros pins pdn scan_swap global_place scan_stitch detail_place flow
 synth: build/synth/$(DESIGN).v
 floorplan macros pins pdn scan_swap global_place scan_stitch detail_place: build/$$@/$$@.odb

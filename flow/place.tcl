@@ -91,6 +91,25 @@ if {$step eq "global"} {
     # Every switching port gets its own buffer, which sign-off asks for and which gives the long pt_out wires a slew
     # limit to be repaired against.
     buffer_ports
+
+    # buffer_ports leaves out the asynchronous resets, which have no input delay, so each input that still meets
+    # logic gets its buffer here. Every input net is then held, so that repair never hangs a cell on a port.
+    set clock_ports {core_clk ring_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+            continue
+        }
+        set loads [$net getITerms]
+        set bare [lmap iterm $loads { if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue else { set iterm } }]
+        if {[llength $loads] > 1 || [llength $bare]} {
+            insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+                -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
+            puts "place: input [$bterm getName] buffered, [llength $loads] loads behind it"
+        }
+        set_dont_touch [$net getName]
+    }
+
     estimate_parasitics -placement
     repair_design
     detailed_placement
