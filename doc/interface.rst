@@ -106,8 +106,8 @@ Bit  Status
 
 Bits 15 to 4 are 0. A poll starts nothing. An op 0 command addressed to the node returns the poll's status in W3 and
 leaves W2 unchanged. A poll or an op 0 command is never refused, and its
-status bit 1 is 0. In a poll W2 returns the read
-data of the last completed access, 0 after a write. The last access failed
+status bit 1 is 0. In a poll W2 returns the read data of the last access once it has
+completed, 0 after a write, and 0 while the access is in flight. The last access failed
 when its address is not mapped or when the core went into reset before it
 completed. An access takes at most 12 ring cycles from its W0 to its
 completion, so a poll sent 16 cycles after a command sees it done.
@@ -233,7 +233,9 @@ Address  Name              Acc   Reset    Fields
 0x0082   NO_PAGE_DROPS     CNT   0        packets dropped for lack of a free page
 =======  ================  ====  =======  ==============================================
 
-Queue ``q`` (0 to ``NUM_QUEUES - 1``) has 16 addresses from ``0x0100 + 16q``:
+Queue ``q`` (0 to ``NUM_QUEUES - 1``) has the nine registers below at
+``0x0100 + 16q`` plus the offset. Offsets 9 to 15, and the blocks of queues
+``NUM_QUEUES`` to 7, are not mapped.
 
 ======  ================  ====  =======  ==============================================
 Offset  Name              Acc   Reset    Fields

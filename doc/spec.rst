@@ -128,8 +128,10 @@ A lane that locks on its own phase-0 marker starts at the following phase 0.
 While the deskew waits for the last lane, a lane that has started may fill
 its FIFO, stop with the overflow alarm and start again at its next phase 0.
 The overflow alarm can therefore be set during an alignment, but never
-while the deskew reads. A realignment request that arrives while one is
-under way is ignored and not counted. When it sees
+while the deskew reads. A realignment request that arrives after the deskew has stopped and
+before it clears its read pointers (about 30 cycles) is ignored and not
+counted. One that arrives while the deskew waits for the lanes to start
+again starts a new realignment and is counted. When it sees
 ``wr_ready`` high on all four lanes and every FIFO non-empty, it reads all
 four FIFOs in the same cycle, at most once in two cycles. The read data is
 registered next to the macros. The deskew counts the reads from 0 to 2,039
