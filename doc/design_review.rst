@@ -28,8 +28,8 @@ First review
        ``P`` frames and puts the ODTU's JC and LCR overhead in every
        frame at ``P < 80``. The specification budgets the resize in
        periods.
-     - bench run ``resize`` at ``P = 1``, which prints the cycle count;
-       run ``standard`` at ``P = 80``
+     - bench run ``resize`` (30,468 cycles) at ``P = 1`` (30,468 cycles, nothing lost or
+       reordered); run ``standard`` at ``P = 80`` with 40 slots
    * - R2
      - MFAS is covered by the OTU scrambler with key byte ``FF``. A lane
        that reads the logical lane number from the raw byte takes lane
@@ -37,7 +37,8 @@ First review
      - high
      - The lane receiver inverts the MFAS byte before taking bits 1:0.
        The bench's source scrambles every byte after the FAS.
-     - every bench run, since each needs lock
+     - every bench run, since each needs lock; the model's self-check
+       fails with the inversion removed (``--fault mfas-not-inverted``)
    * - R3
      - A core reset alone clears the core's toggle after a completed
        ring write, and the core replays the write after the reset. A
@@ -47,7 +48,7 @@ First review
      - Level request and acknowledge with a four-phase handshake,
        ``core_ready`` crossing to the ring, and errors for accesses
        while the core is not ready (second review, case 2).
-     - bench runs ``reset_core`` and ``reset_ring``, each with an access
+     - bench runs ``core_reset`` and ``ring_reset``, each with an access
        in the first cycle after the reset and a readback of the
        registers
    * - R4
@@ -59,8 +60,8 @@ First review
      - The phase counter loads ``510 * L`` at lock, so phase 0 is common.
        The deskew compares the write pointers and realigns above 48
        words of spread.
-     - bench runs ``skew_plus`` and ``skew_minus``; run ``standard``
-       with a start request between two lanes' phase 0
+     - bench runs ``skew_lane0_first`` and ``skew_lane3_first``; run
+       ``core_reset`` with the start request between two lanes' phase 0
    * - R5
      - A lane reset clears the Gray write pointer of an empty FIFO in
        several bits at once, and the deskew, which still sees the lane
@@ -69,9 +70,9 @@ First review
      - Pointers are never cleared by the plain reset. A side drops its
        ready at once and clears its pointer only when the far side no
        longer uses it.
-     - bench run ``reset_lane``; an assertion in ``lane_rx`` and
-       ``lane_deskew`` that a Gray pointer changes by at most one bit a
-       clock
+     - bench run ``lane_reset`` (each lane reset alone, no corrupted
+       packet delivered); an assertion in ``lane_rx`` and ``lane_deskew``
+       that a Gray pointer changes by at most one bit a clock
    * - R6
      - Lanes at +100 and -100 ppm cannot be carried without a lane
        valid, because the fast lane gains a word every 5,000.
@@ -79,8 +80,9 @@ First review
      - The lanes share one long-term rate up to 100 ppm from nominal,
        with per-lane phase, skew and wander. Overflow raises an alarm
        and realigns.
-     - bench runs ``skew_plus`` and ``skew_minus``; run ``standard`` with
-       a forced overflow
+     - bench runs ``skew_lane0_first`` (+100 ppm) and
+       ``skew_lane3_first`` (-100 ppm), both with wander; run
+       ``lane_reset`` with a forced overflow
    * - R7
      - The north row did not fit: a 40 um west column and four bank
        pairs with 12 um channels are 221.8 um of 228, with no room for
@@ -89,8 +91,8 @@ First review
      - A west column of about 30 um, 2 um halos, the 256x32 macros at the
        east end of the south band, banks in MX and R180 with their pins
        toward the logic. Derived again from the first synthesis.
-     - the floorplan run with the project's floorplan check and the
-       committed layout picture
+     - ``make check-floorplan`` on every placed run (it refuses a
+       known bad placement), and doc/layout.png
    * - R8
      - About 1,500 macro inputs need about 50 ps of hold at every
        corner, plus scan hold buffers, so a netlist of 50,000 cells
@@ -100,23 +102,22 @@ First review
      - ``NUM_QUEUES`` is set against the placed count with the expected
        buffers. The pin strip of each channel stays open. SRAM clock
        pins hang on the register tree.
-     - the first placement and clock tree run, with cells by kind in
-       runs/, and fast-corner hold in the first full pass
+     - runs 1 to 9 in runs/ with cells by kind: 2,414 hold and 358 clock
+       cells on the routed block of four queues, hold +12.5 ps at the
+       fast corner
    * - R9
      - The 720 ps logic budget ignored the 5% late derate, so a stage
        built to it misses by about 50 ps.
      - low
      - About 665 ps of nominal SS logic a stage.
-     - placed timing at SS in the trial netlist, within 44 ps of the
-       period
+     - placed timing at SS: +39.1 ps (run 5), routed +43.8 ps
    * - R10
      - Insertion delay from a south-centre pin to sinks 240 um away is
        estimated at 340 to 400 ps against 350 ps.
      - low
      - Trunk on wide upper metal with LVT buffers, SRAM pins on the
        register tree, insertion checked after the first tree.
-     - the project's skew and insertion script after the first clock
-       tree, at both corners
+     - ``make clock-report``: core insertion 227 ps at SS, skew 36 ps
 
 Second review
 -------------
@@ -140,8 +141,9 @@ Second review
      - A ``using`` level each way, high only while the far ready is seen
        high. A side clears its pointer once the far ``using`` is low,
        whatever the far ready.
-     - bench run ``standard`` with every release order of the core and
-       lane resets, one with a stopped lane clock
+     - bench run ``skew_lane3_first``, which releases the core first
+       with lane 2's clock stopped; the lane units' own bench ran all
+       120 release orders of the five resets
    * - 2
      - Ring toggles that follow each other during a ring reset circulate
        and repeat accesses. A core reset with a request pending makes the
@@ -151,7 +153,7 @@ Second review
        acknowledge low, ``core_ready`` low after a core reset until the
        request has been seen low, and an error for an access in flight
        when ``core_ready`` falls.
-     - bench runs ``reset_core`` and ``reset_ring``
+     - bench runs ``core_reset``, ``ring_reset`` and ``registers``
    * - 3
      - The output of a reset synchronizer with an asynchronous reset falls
        at any point in the cycle and reaches the D logic of control
@@ -161,8 +163,9 @@ Second review
      - ``reset_sync`` adds two plain flops after the asynchronous pair,
        so both edges of the reset are synchronous and timed. Scan shift
        takes the port directly.
-     - timing of the reset paths in ``func``; bench run ``reset_core``
-       checks ``pt_out_ctrl``
+     - timing of the reset paths in ``func`` (sign-off slack check); bench
+       run ``core_reset`` checks ``pt_out_ctrl``; the four-state reset
+       check (``make reset-x``)
    * - 4
      - A predicted Cm cannot stand in for an errored JC, because GMP needs
        the exact Cm. A ramp of 12.5 entities a period predicted one too
@@ -173,8 +176,9 @@ Second review
        syndrome and uses the exact Cm. The prediction is only a
        plausibility check and a fallback for an uncorrectable JC, after
        which alignment is lost and regained.
-     - bench run ``framer`` with a single-bit JC error in a ramp and an
-       uncorrectable one
+     - bench run ``framer`` with single-bit JC errors in a ramp (no
+       packet lost) and an uncorrectable one (counted, alignment
+       regained)
    * - 5
      - BWR overhead comes once per ODUflex frame of 15,296 bytes, about
        8 OTU4 frames at 10 slots, so the BWR steps alone take about
@@ -182,4 +186,4 @@ Second review
      - high
      - At ``P < 80`` the ODUflex frame is compressed to 4 rows of 480
        columns, and the specification budgets every step in periods.
-     - bench run ``resize``
+     - bench run ``resize`` (30,468 cycles)
