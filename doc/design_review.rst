@@ -142,8 +142,9 @@ Second review
        high. A side clears its pointer once the far ``using`` is low,
        whatever the far ready.
      - bench run ``skew_lane3_first``, which releases the core first
-       with lane 2's clock stopped; the lane units' own bench ran all
-       120 release orders of the five resets
+       with lane 2's clock stopped. The other release orders ran only in
+       a unit bench of the lane receivers that is not kept in the
+       project, so the top-level bench covers one order of the 120
    * - 2
      - Ring toggles that follow each other during a ring reset circulate
        and repeat accesses. A core reset with a request pending makes the
