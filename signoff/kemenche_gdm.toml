@@ -1,10 +1,13 @@
 include = ["signoff/kemenche_gdm.limits.toml", "signoff/kemenche_gdm.sources.toml"]
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/kemenche_gdm.v"
-def = "build/final/kemenche_gdm.def"
-gds = "build/final/kemenche_gdm.gds"
+synth = "$build/synth/kemenche_gdm.v"
+def = "$build/final/kemenche_gdm.def"
+gds = "$build/final/kemenche_gdm.gds"
 
 [[mode]]
 name = "func"
