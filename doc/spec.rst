@@ -706,7 +706,11 @@ and its halo leave a south band of about 64 um in 152 um. Macros keep a
 halo of at least 2 um. The channels carry soft blockages, except for the
 strip along the pins, which stays open for the hold buffers of the macro
 inputs (about 50 ps at each corner, three to five buffers on each of about
-1,500 inputs).
+1,500 inputs). A soft blockage one channel wide keeps the rows west of the
+westmost bank clear, because logic there reaches the first channel only
+across the bank's north end, and the pass-through input buffers are
+placed beside stage 1 rather than at their ports, so that the north strip
+above the banks is not filled by their nets.
 
 The pass-through crosses the bank row on M5 and M7 and the lane-to-queue
 data runs east on M4 and M6. Each pass-through flop spans about half the

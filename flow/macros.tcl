@@ -113,4 +113,14 @@ foreach pair $channels {
     $blockage setSoft
 }
 
+# west end of the row
+# The west bank has no pins on its west side, and logic placed against it there reaches the first channel only across
+# the bank's north end, where M6 and the strip above the row are the only east-west tracks. A soft blockage as wide as
+# a channel keeps that side clear during global placement.
+set west_box [[lindex $banks 0] getBBox]
+set edge [expr {[$west_box xMin] - [ord::microns_to_dbu $MACRO_PLACE_HALO]}]
+set blockage [odb::dbBlockage_create $block [expr {$edge - [ord::microns_to_dbu $MACRO_CHANNEL]}] [$west_box yMin] \
+    $edge [$west_box yMax]]
+$blockage setSoft
+
 save_stage macros

@@ -92,6 +92,32 @@ if {$step eq "global"} {
     # limit to be repaired against.
     buffer_ports
 
+    # pass-through input buffers
+    # buffer_ports leaves each buffer at its port. For the north ports the nearest free rows are the tops of the bank
+    # channels, and the pt_in nets would crowd the strip above the banks to reach them. Each buffer is moved beside the
+    # registers it feeds instead, and its port net runs straight down over the banks on M5.
+    foreach bterm [$block getBTerms] {
+        if {![string match pt_in_* [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            set buffer [$iterm getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]]} continue
+            set output [lindex [lmap term [$buffer getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
+            set x 0
+            set y 0
+            set count 0
+            foreach load [[$output getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                lassign [$load getAvgXY] found load_x load_y
+                incr x $load_x
+                incr y $load_y
+                incr count
+            }
+            if {$count} {
+                $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+            }
+        }
+    }
+
     # buffer_ports leaves out the asynchronous resets, which have no input delay, so each input that still meets
     # logic gets its buffer here. Every input net is then held, so that repair never hangs a cell on a port.
     set clock_ports {core_clk ring_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}

@@ -44,8 +44,8 @@ if {$step eq "global"} {
     puts "route: $trunks clock trunk nets at double width and spacing"
 
     # global route
-    # The router stops on any gcell edge short of tracks. Edges over the derated capacity that still have free tracks
-    # are listed in the congestion report and counted in the log.
+    # The router itself stops only on a gcell edge short of tracks. Edges over the derated capacity are listed in the
+    # congestion report, and the stage stops on them once the repaired cells are legalized.
     global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 
     # repair on global routes
@@ -57,6 +57,7 @@ if {$step eq "global"} {
     # legalization, with the moved cells' nets routed again
     global_route -start_incremental
     detailed_placement
+    file delete $stage_dir/congestion.rpt
     global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
     check_placement -verbose
     global_connect
@@ -64,11 +65,21 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     report_timing_summary global_route
 
+    # overflow
+    # The router writes the report only when some edge is over its derated capacity. A report in which no entry can be
+    # read stops the stage as well.
     set derated 0
     if {[file exists $stage_dir/congestion.rpt]} {
         set derated [llength [regexp -all -inline -line {^violation type:} [read [open $stage_dir/congestion.rpt]]]]
+        if {!$derated} {
+            error "congestion.rpt holds no entry that this script can read"
+        }
     }
-    puts "route: $derated gcell edges over their derated capacity, none short of tracks"
+    puts "route: $derated gcell edges over their derated capacity"
+    if {$derated} {
+        write_db $stage_dir/global_route_overflow.odb
+        error "global route left $derated gcell edges over their derated capacity (congestion.rpt)"
+    }
 
     save_stage global_route
     write_guides $stage_dir/global_route.guide

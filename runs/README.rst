@@ -110,6 +110,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,854
      - logic 36,746, buffers 2,025, flops 12, scan 12,771, hold 2,414, clock 358
      - Run 9: four queues, routed
+   * - 10
+     - hand-off views (four queues)
+     - +42.3
+     - 0
+     - +12.3
+     - 0 (0 over derated)
+     - 0
+     - 8,997
+     - logic 37,344, buffers 2,127, flops 12, scan 13,047, hold 2,751, clock 409
+     - Run 10: overflow at the north edge of the bank row
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
