@@ -12,7 +12,7 @@ include tools/tools.mk
 .PHONY: all ci signoff
 all: flow
 
-# CI: the sign-off command on the sources (lock, design, bench, mutants) beside the flow through placement, its
+# CI: the sign-off command on the sources (lock, design, bench, mutants, coverage) beside the flow through placement, its
 # equivalence with the RTL, the early sign-off on the placed DEF and the project's own quick checks.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 6
@@ -22,7 +22,7 @@ ci:
 
 .PHONY: ci-function ci-layout early-ci check-model
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-layout: flow-ci equiv-ci early-ci scan-flush scan-flush-test reset-x reset-x-test check-model
 
