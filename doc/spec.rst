@@ -728,8 +728,15 @@ synthesis and prints. The bank row of four pairs (2 x 16.72 um and a 12 um
 channel each) with 2 um between pairs is 187.8 um wide, so the west column
 is 56.3 um wide rather than the plan's 30 um, and the 84 um banks leave a
 south band of about 77 um. Both grew with the cell area, which is about
-half as large again as the plan's estimate. The outline is fixed at RTL
-freeze from the frozen netlist's area.
+half as large again as the plan's estimate.
+
+The RTL was frozen at commit adc5edd. Its synthesis gives 48,048 cells and
+8,308.6 um2 of standard cells after scan replacement, so at 53% with the
+macros the core is 244.836 x 163.350 um (39,994 um2, 52.98% used) and the
+die, with a margin of 1.08 um on each side, is 246.996 x 165.510 um
+(40,880 um2). These figures are fixed in the flow's settings. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
 Power grid
 ~~~~~~~~~~

@@ -30,6 +30,15 @@ puts [format "outline: cells %.1f um2 after scan replacement, macros %.1f um2, c
     $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
+if {[info exists CORE_WIDTH]} {
+    puts [format "outline: fixed at %.3f x %.3f um, utilization %.2f%%" $CORE_WIDTH $CORE_HEIGHT \
+        [expr {100.0 * ($cell_area + $macro_area) / ($CORE_WIDTH * $CORE_HEIGHT)}]]
+    set core_width $CORE_WIDTH
+    set core_height $CORE_HEIGHT
+    set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
+    set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
+}
+
 initialize_floorplan -site $PLACE_SITE \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]

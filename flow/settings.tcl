@@ -5,6 +5,11 @@ set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # floorplan
 set CORE_UTILIZATION 53
+
+# The outline was fixed at RTL freeze from the frozen netlist at 53% (8,308.6 um2 of cells after scan replacement and
+# 12,874.4 um2 of macros). The floorplan stage still computes the outline from each synthesis and prints both.
+set CORE_WIDTH 244.836
+set CORE_HEIGHT 163.350
 set CORE_ASPECT_RATIO 0.6667
 set CORE_MARGIN 1.08
 set PLACE_SITE asap7sc7p5t
