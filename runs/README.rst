@@ -120,6 +120,26 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,997
      - logic 37,344, buffers 2,127, flops 12, scan 13,047, hold 2,751, clock 409
      - Run 10: overflow at the north edge of the bank row
+   * - 11
+     - whole sign-off of run 10's layout
+     - +42.3
+     - 0
+     - +12.3
+     - 0 (0 over derated)
+     - 0
+     - 8,997
+     - every check passed but ir (5.17% VDD, 6.83% VSS, from the first whole run)
+     - Run 11: first whole sign-off runs
+   * - 12
+     - hand-off views, grid trial (previous outline)
+     - +34.1
+     - 0
+     - +12.2
+     - 0 (3 over derated on M6 with the present scripts)
+     - 0
+     - 
+     - IR drop 2.32% VDD and 2.48% VSS; not taken, because global route then overflows
+     - Run 12: static IR drop
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -132,3 +152,7 @@ cells and 343 ties, most of which the resizer adds for the lane FIFOs' write mas
 From run 7 on, timing is read on the extracted routed layout with propagated clocks, in runs 8 and 9 after the hold
 ECO. Overflow counts the gcell edges short of tracks, with those over the router's derated capacity in brackets. The
 DRC count is the router's violations after detailed routing.
+
+Runs 1 to 10 are at the commits that carry their records. Run 11 is the
+whole sign-off run of commit 536267a. Run 12 is a grid trial that was not
+taken into the flow.
