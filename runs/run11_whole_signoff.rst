@@ -62,7 +62,7 @@ Second run
      - pass
    * - ir
      - fail (5.17% VDD, 6.83% VSS)
-     - see runs/README.rst
+     - open (5.11% VDD, 6.75% VSS)
    * - all other checks
      - pass or not applicable
      - pass or not applicable
@@ -70,3 +70,13 @@ Second run
 Not judged by the command: the project's own reports (clock, Gray buses,
 SLVT share, floorplan, scan flush, four-state reset check), which ran from
 ``make signoff`` on the same layout and passed.
+
+The second run ended::
+
+    SIGNOFF OPEN kemenche_gdm (not signed off): 27 passed; open: ir; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+Its main figures, written to runs/signoff.csv: setup slack +47.3 ps in
+``func`` and +14.2 ps in ``shift`` at SS, hold +12.1 ps at FF, power
+111.5 mW on the workload at TT, 56,034 placed cells. It took 45 minutes on
+8 cores.
