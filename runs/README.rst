@@ -140,6 +140,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 
      - IR drop 2.32% VDD and 2.48% VSS; not taken, because global route then overflows
      - Run 12: static IR drop
+   * - 13
+     - hand-off views, grid trial (frozen outline)
+     - +66.5
+     - 0
+     - +12.2
+     - 0 (0 over derated)
+     - 0
+     - 
+     - IR drop 6.40% VDD and 6.45% VSS; not taken
+     - Run 13: dense grid outside the bank row
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -154,5 +164,5 @@ ECO. Overflow counts the gcell edges short of tracks, with those over the router
 DRC count is the router's violations after detailed routing.
 
 Runs 1 to 10 are at the commits that carry their records. Run 11 is the
-whole sign-off run of commit 536267a. Run 12 is a grid trial that was not
-taken into the flow.
+whole sign-off run of commit 536267a. Runs 12 and 13 are grid trials that
+were not taken into the flow.
