@@ -239,8 +239,8 @@ RESET_X = $(PYTHON) scripts/reset_x.py --simulator '$(call SIMULATE,reset_x_tb)'
 scan-flush: build/detail_place/detail_place.odb
 	$(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush --flow-report build/scan_stitch/chains.txt build/detail_place/detail_place.v
 
-# The check must refuse chain 7 with one flop's scan enable tied low (the simulation finds it) and with two flops'
-# scan inputs exchanged (the trace finds it).
+# The check must refuse chain 7 with one flop's scan enable tied low (the simulation finds it), with two flops' scan
+# inputs exchanged (the trace finds it), and a core reset pulse in the middle of shift (the reset monitor finds it).
 scan-flush-test: build/detail_place/detail_place.odb
 	@mkdir -p $(CHECK_DIR)/scan_flush_test
 	@for fault in enable swap; do \
@@ -253,6 +253,13 @@ scan-flush-test: build/detail_place/detail_place.odb
 		fi; \
 		echo "$$fault: refused as it must be"; \
 	done
+	@case=$(CHECK_DIR)/scan_flush_test/reset; \
+		$(SCAN_FLUSH) --work $$case --flow-report build/scan_stitch/chains.txt --plusarg +reset_pulse_ns=200 \
+		build/detail_place/detail_place.v > $$case.log 2>&1; status=$$?; sed 's/^/  /' $$case.log; \
+		if [ $$status -ne 1 ] || ! grep -q '^scan flush: reset asserted during shift' $$case.log; then \
+			echo "reset: exit $$status, where the check must refuse a reset pulse during shift with 1"; exit 1; \
+		fi; \
+		echo "reset: refused as it must be"
 
 reset-x:
 	$(RESET_X) --work $(CHECK_DIR)/reset_x

@@ -15,6 +15,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en high, so every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset inactive for the whole of shift, so the test_mode bypass carries a constant and the resets
+# have no timing in this mode. The scan flush bench fails if a reset is asserted while it shifts.
+set_case_analysis 1 [get_ports {core_rst_n ring_rst_n rx_rst_n*}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -69,12 +72,6 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19} {
     set_output_delay {*}$outside($clock) -max 2000 [get_ports scan_out\[$chain\]]
     set_output_delay {*}$outside($clock) -min 0 [get_ports scan_out\[$chain\]]
 }
-
-# asynchronous resets
-# In shift the resets pass straight from their ports, but they still switch without a clock, so they keep only the crossing bound.
-set_max_delay 700 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n rx_rst_n*}]
-# An asynchronous reset has no hold relation to any clock.
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n rx_rst_n*}]
 
 # lane crossings
 foreach lane {0 1 2 3} {

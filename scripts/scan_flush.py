@@ -250,12 +250,15 @@ def judge(log, expected):
     """Reads one result line a chain and the bench's verdict; anything missing fails."""
     line_format = re.compile(r"^chain (\d+) length (\d+) invert (\d) measured (-?\d+) errors (\d+) (PASS|FAIL)$")
     results = {}
+    resets = []
     verdict = None
     for line in Path(log).read_text().splitlines():
         match = line_format.match(line.strip())
         if match:
             chain, length, _, measured, errors, outcome = match.groups()
             results[int(chain)] = (int(length), int(measured), int(errors), outcome)
+        elif line.startswith("reset asserted during shift"):
+            resets.append(line.strip())
         elif line.strip() in ("BENCH PASS", "BENCH FAIL"):
             verdict = line.strip()
     problems = []
@@ -266,6 +269,7 @@ def judge(log, expected):
         length, measured, errors, outcome = results[chain]
         if length != expected[chain] or measured != length or errors or outcome != "PASS":
             problems.append(f"chain {chain}: length {length}, measured {measured}, {errors} errors")
+    problems += resets
     if verdict != "BENCH PASS":
         problems.append(f"bench verdict: {verdict or 'none'}")
     return results, problems
@@ -316,6 +320,7 @@ def check(args):
     plusargs = []
     for chain, (members, inversions) in chains.items():
         plusargs += [f"+length{chain}={len(members)}", f"+invert{chain}={inversions % 2}"]
+    plusargs += args.plusarg
     log = work / "simulation.log"
     status = run_simulation(args.simulator, files, plusargs, log, args.timeout)
     if status is None:
@@ -347,6 +352,7 @@ def main():
     parser.add_argument("--flow-report", help="the stitcher's chain list, compared with the trace")
     parser.add_argument("--max-length", type=int, default=1200, help="the specification's longest chain")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra bench plusarg, for the check's own test")
     args = parser.parse_args()
     try:
         return check(args)

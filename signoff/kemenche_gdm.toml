@@ -66,4 +66,4 @@ reason = "each asynchronous reset enters only its domain's reset synchronizer in
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
 modes = ["shift"]
-reason = "in scan shift the resets bypass their synchronizers by the test_mode mux and are held inactive while shifting"
+reason = "in scan shift the tester holds every reset inactive (case analysis in the shift constraints), and the test_mode mux passes that constant past the synchronizers"

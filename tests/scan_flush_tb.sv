@@ -71,6 +71,31 @@ module scan_flush_tb;
     start = 1'b1;
   end
 
+  // A test input only: +reset_pulse_ns=N pulls core_rst_n low for one shift period N ns after shift starts, which the
+  // monitor below must refuse.
+  int reset_pulse_ns;
+
+  initial begin
+    if ($value$plusargs("reset_pulse_ns=%d", reset_pulse_ns)) begin
+      wait (start);
+      #(reset_pulse_ns);
+      core_rst_n = 1'b0;
+      #(2 * HALF_PERIOD_NS);
+      core_rst_n = 1'b1;
+    end
+  end
+
+  // The shift constraints hold every reset inactive, so a reset seen asserted while the chains shift fails the flush.
+  int reset_errors = 0;
+
+  always @(core_rst_n or ring_rst_n or rx_rst_n) begin
+    if (start && finished < CHAINS && !(core_rst_n && ring_rst_n && &rx_rst_n)) begin
+      $display("reset asserted during shift at %0t: core_rst_n %b ring_rst_n %b rx_rst_n %b", $time, core_rst_n,
+               ring_rst_n, rx_rst_n);
+      reset_errors++;
+    end
+  end
+
   // one shifter and checker a chain
   // The chain is first filled with 0011 repeated, then a lone one follows after FILL_GAP zeros. The last one seen at
   // scan_out gives the measured length whatever the expected one.
@@ -142,8 +167,8 @@ module scan_flush_tb;
       $display("chain %0d length %0d invert %0d measured %0d errors %0d %s", chain, length[chain], invert[chain],
                measured[chain], errors[chain], passed ? "PASS" : "FAIL");
     end
-    if (failed != 0) begin
-      $error("%0d chains failed to shift", failed);
+    if (failed != 0 || reset_errors != 0) begin
+      $error("%0d chains failed to shift, %0d reset assertions during shift", failed, reset_errors);
       $display("BENCH FAIL");
     end else begin
       $display("BENCH PASS");
