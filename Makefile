@@ -156,7 +156,15 @@ final-picture: build/final/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen FLOW_IN=build/final/$(DESIGN).def FLOW_OUT=build/final \
 		openroad -exit -no_init flow/picture.tcl > build/final/picture.log 2>&1
 
-# the README's small picture, made from the final layout picture
+# the README's floorplan picture: macros, placement by unit, pins by edge and faint supply straps
+MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+doc/floorplan.png: build/final/$(DESIGN).odb scripts/floorplan_picture.py
+	$(PYTHON) scripts/floorplan_picture.py build/final/$(DESIGN).def $(foreach lef,$(MACRO_LEFS),--lef $(lef)) \
+		--title "Kemenche-GDM, 247.0 x 165.5 um" -o build/final/floorplan.svg
+	convert build/final/floorplan.svg -colors 128 $@
+
+# the routed picture beside it, every wire drawn
 doc/layout.png: build/final/$(DESIGN).odb
 	$(MAKE) final-picture
 	convert build/final/layout.png -resize 640x -colors 64 $@
