@@ -38,7 +38,8 @@ scan_in                in    20     per chain    scan chain inputs
 scan_out               out   20     per chain    scan chain outputs
 =====================  ====  =====  ===========  ==========================================
 
-In functional mode ``test_mode`` and ``scan_en`` must be 0.
+In functional mode ``test_mode`` and ``scan_en`` must be 0. In scan
+shift both are 1 and every reset port must be held at 1.
 
 Pass-through
 ~~~~~~~~~~~~

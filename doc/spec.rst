@@ -645,11 +645,13 @@ asynchronous, one for each domain. Each passes through a ``reset_sync``
 that asserts and releases its output synchronously: two flops with an
 asynchronous reset are followed by two plain flops, so that neither edge
 of the reset reaches the domain's logic untimed. In ``shift`` the reset
-comes straight from its port.
+comes straight from its port, and the tester holds it inactive.
 
 The modes are ``func`` and ``shift``. In ``shift`` ``test_mode`` and
-``scan_en`` are 1, every clock runs at 100 MHz, the resets come from their
-ports and the clock gates are open. Scan chains never cross a domain: chains
+``scan_en`` are 1, every clock runs at 100 MHz, every reset is held
+inactive and the clock gates are open. The shift constraints therefore set
+the resets as constants and give them no timing, and the scan flush bench
+fails if a reset is asserted while it shifts. Scan chains never cross a domain: chains
 0 to 3 are the lanes' and start and end on the west edge, chain 4 is the
 ring's and chains 5 to 19 are the core's, on the south edge. No chain holds
 more than 1,200 flops, and none ends on a synchronizer's first stage.
