@@ -24,7 +24,8 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
-ci-layout: flow-ci equiv-ci early-ci scan-flush scan-flush-test reset-x reset-x-test check-model
+ci-layout: flow-ci equiv-ci early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo lane-fifo-test \
+	check-model
 
 early-ci: build/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
@@ -282,6 +283,28 @@ reset-x-test:
 			echo "reset-x-test: exit $$status, where the check must find pkt_valid unknown and exit 1"; exit 1; \
 		fi; \
 		echo "reset-x-test: refused as it must be"
+
+# lane FIFO handshake bench of one lane and the core
+LANE_FIFO = $(PYTHON) scripts/lane_fifo.py --simulator '$(call SIMULATE,lane_fifo_tb)'
+
+.PHONY: lane-fifo lane-fifo-test
+lane-fifo:
+	$(LANE_FIFO) --work $(CHECK_DIR)/lane_fifo
+
+# The bench must fail on each copy of the RTL with a deliberate fault, with the message that the patch names.
+lane-fifo-test:
+	@for case in tests/cases/lane_fifo_*.patch; do \
+		name=$$(basename $$case .patch); work=$(CHECK_DIR)/lane_fifo_test/$$name; \
+		expected=$$(sed -n 's/^Expected: //p' $$case); \
+		test -n "$$expected" || { echo "$$case: no Expected line"; exit 1; }; \
+		rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/ && patch -s -p1 -d $$work < $$case || exit 1; \
+		$(LANE_FIFO) --work $$work --rtl-root $$work --seeds 1 > $$work/check.log 2>&1; status=$$?; \
+		sed -n '1,8s/^/  /p' $$work/check.log; \
+		if [ $$status -ne 1 ] || ! grep -q -F -- "$$expected" $$work/check.log; then \
+			echo "$$name: exit $$status, where the bench must fail with: $$expected"; exit 1; \
+		fi; \
+		echo "$$name: failed as it must"; \
+	done
 
 .PHONY: FORCE
 FORCE:

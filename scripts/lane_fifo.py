@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Lane FIFO handshake bench of one lane and the core, judged from the bench's log over several seeds."""
+
+import argparse
+import re
+import shlex
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = ROOT / "tests" / "lane_fifo_tb.sv"
+MACRO = ROOT / "tb" / "macros" / "fakeregfile_64x64.v"
+RTL_FILES = ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/sram_2c_64x64.sv", "rtl/lane_rx.sv", "rtl/lane_deskew.sv"]
+
+CASE_LINE = re.compile(r"^case (\S+) (PASS|FAIL)\b(.*)$")
+MESSAGE_LINE = re.compile(r"^lane fifo: \S+: [\d.]+ ns: ")
+
+
+def run_seed(args, files, seed):
+    """Run one seed and return the list of problems found in its log."""
+    log = Path(args.work) / f"seed_{seed}.log"
+    problems = []
+    command = shlex.split(args.simulator) + ["-f", str(files), f"+seed={seed}"]
+    with open(log, "w") as out:
+        try:
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+            problems.append(f"seed {seed}: simulation timed out after {args.timeout} s")
+        except OSError as error:
+            status = None
+            problems.append(f"seed {seed}: cannot start the simulator: {error}")
+    if status not in (0, None):
+        problems.append(f"seed {seed}: simulator exit {status} (log {log})")
+
+    planned = None
+    results = {}
+    messages = []
+    verdict = None
+    for line in log.read_text(errors="replace").splitlines():
+        line = line.strip()
+        match = CASE_LINE.match(line)
+        if line.startswith("plan"):
+            planned = line.split()[1:]
+        elif match:
+            results[match.group(1)] = (match.group(2), match.group(3).strip())
+        elif MESSAGE_LINE.match(line):
+            messages.append(line)
+        elif line in ("BENCH PASS", "BENCH FAIL"):
+            verdict = line
+
+    if not planned:
+        problems.append(f"seed {seed}: no plan line in the log")
+        planned = []
+    passed = sum(1 for name in planned if results.get(name, ("",))[0] == "PASS")
+    print(f"seed {seed}: {passed} of {len(planned)} cases passed, {verdict or 'no verdict'}")
+    for name in planned:
+        if name not in results:
+            problems.append(f"seed {seed}: case {name}: no result")
+        elif results[name][0] != "PASS":
+            problems.append(f"seed {seed}: case {name}: FAIL {results[name][1]}")
+    for name in results:
+        if name not in planned:
+            problems.append(f"seed {seed}: case {name} is not in the plan")
+    if verdict != "BENCH PASS":
+        problems.append(f"seed {seed}: bench verdict {verdict or 'none'}")
+    if problems:
+        for message in messages:
+            print(f"  {message}")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", required=True, help="build folder of this check")
+    parser.add_argument("--simulator", required=True, help="simulator command, to which -f FILES and +seed=N are added")
+    parser.add_argument("--rtl-root", default=str(ROOT), help="folder that holds rtl/")
+    parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 9)), help="bench seeds")
+    parser.add_argument("--timeout", type=int, default=120, help="seconds for each seed")
+    args = parser.parse_args()
+
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    sources = [Path(args.rtl_root).resolve() / name for name in RTL_FILES] + [MACRO, BENCH]
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        print(f"lane fifo: missing {', '.join(missing)}")
+        print("LANE FIFO FAIL")
+        return 1
+    files = work / "files.f"
+    files.write_text("\n".join(str(source) for source in sources) + "\n")
+
+    problems = []
+    for seed in args.seeds:
+        problems += run_seed(args, files, seed)
+    for problem in problems:
+        print(f"lane fifo: {problem}")
+    print("LANE FIFO FAIL" if problems else "LANE FIFO PASS")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
