@@ -142,9 +142,9 @@ Second review
        high. A side clears its pointer once the far ``using`` is low,
        whatever the far ready.
      - bench run ``skew_lane3_first``, which releases the core first
-       with lane 2's clock stopped. The other release orders ran only in
-       a unit bench of the lane receivers that is not kept in the
-       project, so the top-level bench covers one order of the 120
+       with lane 2's clock stopped, and the lane FIFO bench
+       (``make lane-fifo``), which runs every order of the lane reset,
+       the core reset and the lane clock start for one lane and the core
    * - 2
      - Ring toggles that follow each other during a ring reset circulate
        and repeat accesses. A core reset with a request pending makes the
