@@ -743,15 +743,33 @@ test.
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's
-supply pins. The banks' M4 supply pins are reached by M5 straps over them.
+M1 and M2 rails, M5 straps every 5.4 um, M6 straps of 0.288 um every
+5.4 um and M7 straps of 0.544 um every 3.6 um. The M7 straps are the
+block's supply pins. The SRAMs' M4 supply stripes are reached by M5 straps
+laid over each macro, at the core pitch over the banks, which leaves M5
+tracks for the pass-through nets, and at half that pitch over the lane
+FIFOs and the 256x32 macros, with one strap on each macro's centre line.
+These narrow macros draw two to three times the cells' current density.
+
 Static IR drop may not exceed 3% of the supply on each rail, with 3 mW per
 bank, 1.5 mW per lane FIFO macro and 1 mW per 256x32 macro added to the
-cells' power. The analysis feeds the grid only where the chip's M8 straps
-cross the block's M7 straps, at a pitch of 40 um in both directions. Since
-the drops of the chip grid and the block grid add, the block takes the
-whole 3% of the specification's limit only if the chip grid is counted
-separately; the chip's share is outside this block.
+macros' own Liberty power and the cells' power. The block is fed only from
+the chip grid, which is assumed as follows:
+
+- M8 straps run east to west, one VDD and one VSS strap every 40 um, with
+  the VDD and VSS straps 20 um apart.
+- Each instance is placed with its centre line midway between a VDD strap
+  10 um below it and a VSS strap 10 um above it, so that VDD straps lie at
+  y = 32.755, 72.755, 112.755 and 152.755 um from the block's origin and
+  VSS straps at y = 12.755, 52.755, 92.755 and 132.755 um.
+- The chip drops a via stack at every crossing of an M8 strap with a
+  block M7 strap of its own net, so each of the 68 M7 straps of a net is
+  fed at every row of that net that it crosses.
+- The drop of the chip grid down to M7 is the chip's share. The 3% of the
+  specification's limit is the block's drop from its M7 pins.
+
+The feed points are generated from the final DEF (``make
+signoff/kemenche_gdm.sources.toml``).
 
 Clock trees
 ~~~~~~~~~~~

@@ -21,14 +21,25 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default M6 to M7 via arrays put cuts 34 nm apart, under the kit's 45 nm spacing, so the cut pitch is set.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $PDN_M67_CUT_PITCH
 
-# macro grid
-# The SRAM supplies are M4 stripes across each macro, reached by M5 straps laid over the macro.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $ADDITIONAL_MACROS \
+# macro grids
+# The SRAM supplies are M4 stripes across each macro, reached by M5 straps laid over the macro. The banks keep the
+# core pitch, which leaves M5 tracks for the pass-through nets over them.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 -halo {0 0 0 0}
+add_pdn_stripe -grid banks -layer M5 -width $PDN_M5_WIDTH -spacing 0.072 -pitch $PDN_M5_PITCH -offset 1.0
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch $PDN_M67_CUT_PITCH
+
+# The lane FIFOs and the 256x32 macros draw two to three times the cells' current density through 8.36 um wide
+# macros, and the IR analysis draws each macro's current at its centre, so they get M5 straps at half the pitch with
+# one on the centre line.
+define_pdn_grid -name narrow_macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram7_256x32} \
     -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width $PDN_M5_WIDTH -spacing 0.072 -pitch $PDN_M5_PITCH -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $PDN_M67_CUT_PITCH
+add_pdn_stripe -grid narrow_macros -layer M5 -width $PDN_M5_WIDTH -spacing 0.072 \
+    -pitch $PDN_NARROW_MACRO_M5_PITCH -offset $PDN_NARROW_MACRO_M5_OFFSET
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
+add_pdn_connect -grid narrow_macros -layers {M6 M7} -cut_pitch $PDN_M67_CUT_PITCH
 
 pdngen
 

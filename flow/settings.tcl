@@ -52,7 +52,12 @@ set PDN_M5_PITCH 5.4
 set PDN_M6_WIDTH 0.288
 set PDN_M6_PITCH 5.4
 set PDN_M7_WIDTH 0.544
-set PDN_M7_PITCH 10.8
+
+# The chip feeds the block where its M8 straps cross these M7 straps, so a third of the old 10.8 um pitch gives three
+# times the feed points and a third of the M7 path to them. The pass-through nets still find M7 tracks between pairs.
+set PDN_M7_PITCH 3.6
+set PDN_NARROW_MACRO_M5_PITCH 2.7
+set PDN_NARROW_MACRO_M5_OFFSET 1.288
 set PDN_M67_CUT_PITCH 0.078
 
 # scan

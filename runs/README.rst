@@ -150,6 +150,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 
      - IR drop 6.40% VDD and 6.45% VSS; not taken
      - Run 13: dense grid outside the bank row
+   * - 14
+     - hand-off views, third grid (taken)
+     - +41.1
+     - 0
+     - +11.9
+     - 0 (0 over derated)
+     - 0
+     - 
+     - IR drop 1.47% VDD and 1.39% VSS, fed at every M8 crossing
+     - Run 14: IR feed model and the third grid attempt
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -165,4 +175,5 @@ DRC count is the router's violations after detailed routing.
 
 Runs 1 to 10 are at the commits that carry their records. Run 11 is the
 whole sign-off run of commit 536267a. Runs 12 and 13 are grid trials that
-were not taken into the flow.
+were not taken into the flow. Run 14 is at the commit that carries its
+record, and its grid is the flow's from then on.
