@@ -25,7 +25,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-layout: flow-ci equiv-ci early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo lane-fifo-test \
-	check-model
+	reset-runs reset-runs-test check-model
 
 early-ci: build/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
@@ -305,6 +305,39 @@ lane-fifo-test:
 		fi; \
 		echo "$$name: failed as it must"; \
 	done
+
+# The bench's reset runs again in four states, where an unknown output fails them. A run passes only with exit 0, a
+# BENCH PASS line and no BENCH FAIL line: $(call RESET_RUN,rtl folder,run,log).
+RESET_RUN_NAMES := lane_reset core_reset ring_reset
+RESET_RUN_BENCH := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_64x64.v tb/macros/fakeram_256x128.v \
+	tb/macros/fakeram7_256x32.v tb/kemenche_tb_pkg.sv tb/kemenche_gdm_tb.sv
+RESET_RUN = { timeout 300 $(call SIMULATE,kemenche_gdm_tb) $(addprefix $(1)/,$(notdir $(RTL_FILES))) $(RESET_RUN_BENCH) \
+	+test=$(2) > $(3) 2>&1 && grep -qx 'BENCH PASS' $(3) && ! grep -q 'BENCH FAIL' $(3); }
+
+.PHONY: reset-runs reset-runs-test
+reset-runs:
+	@mkdir -p $(CHECK_DIR)/reset_runs
+	@for run in $(RESET_RUN_NAMES); do \
+		log=$(CHECK_DIR)/reset_runs/$$run.log; \
+		if ! $(call RESET_RUN,rtl,$$run,$$log); then \
+			grep 'BENCH FAIL' $$log | head -5; echo "reset run $$run failed, log $$log"; exit 1; \
+		fi; \
+		echo "reset run $$run: pass in four states"; \
+	done
+
+# The runs must fail on a copy of the RTL whose skid buffer level resets to one, which presents unknown flags.
+reset-runs-test:
+	@rm -rf $(CHECK_DIR)/reset_runs_test && mkdir -p $(CHECK_DIR)/reset_runs_test && cp -r rtl $(CHECK_DIR)/reset_runs_test/
+	@patch -s -p1 -d $(CHECK_DIR)/reset_runs_test < tests/cases/reset_runs_skid_unknown.patch
+	@log=$(CHECK_DIR)/reset_runs_test/ring_reset.log; \
+		if $(call RESET_RUN,$(CHECK_DIR)/reset_runs_test/rtl,ring_reset,$$log); then \
+			echo "reset-runs-test: ring_reset passed, where an unknown output must fail it"; exit 1; \
+		fi; \
+		grep 'BENCH FAIL' $$log | head -3 | sed 's/^/  /'; \
+		if ! grep -q 'BENCH FAIL core output unknown' $$log; then \
+			echo "reset-runs-test: ring_reset failed without finding the unknown output"; exit 1; \
+		fi; \
+		echo "reset-runs-test: refused as it must be"
 
 .PHONY: FORCE
 FORCE:
