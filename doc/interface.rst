@@ -255,24 +255,72 @@ Offset  Name              Acc   Reset    Fields
 Requests that meet
 ------------------
 
-==============================================  ================================================
-Case                                            Outcome
-==============================================  ================================================
-reader and writer on one bank in one cycle      the reader goes first, the writer's word waits
-                                                in the staging FIFO, nothing is lost
-reader and writer on the link or descriptor     served one at a time in a fixed round-robin
-macro in one cycle                              order; the outcome does not depend on the order
-a page freed and a page taken in one cycle      both happen; FREE_PAGES counts both
-a counter read in the cycle of its increment    the read returns the value before the increment
-a counter write in the cycle of its increment   the counter is cleared and then counts, reads 1
-a W1C write in the cycle of an alarm event      the bit stays set
-GMP_PERIOD, TS_MASK_NEW or CONTROL.apply_mask   take effect at a period boundary that begins at
-written near a period boundary                  least 4 cycles after the write; never in the
-                                                middle of a period
-a ring access while the core is in reset        refused with error; nothing is performed
-two ring commands to one node while an access   the second is refused with busy
-is in flight
-==============================================  ================================================
+Where two requests meet on one register, counter, memory, page or
+handshake, the outcome is the one given below. Where the order is free, no
+result seen at a port or register depends on it.
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case
+     - Outcome
+   * - A counter read in the cycle of its increment
+     - The read returns the value before the increment.
+   * - A counter written in the cycle of its increment
+     - The counter is cleared and counts the event, so it reads 1.
+   * - A W1C write in the cycle of an alarm event
+     - The bit stays set.
+
+Configuration and operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case
+     - Outcome
+   * - ``GMP_PERIOD``, ``TS_MASK_NEW`` or ``CONTROL.apply_mask`` written
+       near a period boundary
+     - They take effect at a period boundary that begins at least 4
+       cycles after the write, and never in the middle of a period.
+
+Register ring
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case
+     - Outcome
+   * - A ring access while the core is in reset
+     - The access is refused with error, and nothing is performed.
+   * - Two ring commands to one node while an access is in flight
+     - The second is refused with busy.
+
+Queues
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case
+     - Outcome
+   * - The reader and the writer on one bank in one cycle
+     - The reader goes first. The writer's word waits in the staging FIFO,
+       and nothing is lost.
+   * - The reader and the writer on the link or descriptor macro in one
+       cycle
+     - They are served one at a time in a fixed round-robin order. The
+       outcome does not depend on the order.
+   * - A page freed and a page taken in one cycle
+     - Both happen, and ``FREE_PAGES`` counts both.
 
 Resets
 ------
