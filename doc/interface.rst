@@ -130,6 +130,7 @@ without error. Counters are 16 bits, stop at 0xFFFF and are cleared by a
 write of any value. Per-queue packet counters are 32 bits: reading the low
 half copies the high half into a holding register that the read of the
 high half returns, and writing the low half clears both. They wrap at 2^32.
+No register changes on a read, except for this copy.
 
 Global
 ~~~~~~
@@ -272,8 +273,35 @@ Registers and counters
      - The read returns the value before the increment.
    * - A counter written in the cycle of its increment
      - The counter is cleared and counts the event, so it reads 1.
+   * - Several events of one counter in one cycle
+     - ``ERROR_DROPS`` counts both of two drops that fall in one cycle, the
+       second a cycle later. ``GFP_CHEC_ERRORS``, ``GFP_THEC_ERRORS``,
+       ``GFP_TYPE_DROPS``, ``GFP_MGMT_FRAMES`` and ``GFP_SYNC_LOSS`` put the
+       events of a cycle into a backlog and count one a cycle from it. The
+       backlog holds 7 events, and an event that finds it full is not
+       counted. It fills only while GFP frames shorter than 12 bytes
+       follow each other, for example client management frames of 8 bytes.
+   * - A counter written while events wait in its backlog
+     - The waiting events are counted after the clear.
    * - A W1C write in the cycle of an alarm event
      - The bit stays set.
+   * - A W1C bit cleared while its condition lasts, such as a lane held in
+       lane order alarm or the framer in OOF
+     - The bit stays 0 until the condition ends and begins again, because
+       the bits are set by events and not by levels.
+   * - The low half of a 32-bit counter read in the cycle that it wraps
+     - The low half that is read and the high half that is copied are the
+       counter's value in that cycle.
+   * - A high half read with no read of its low half since the low half
+       was written
+     - The read returns the copy made by the last read of the low half,
+       which the write does not clear. After a core reset the copy is 0.
+   * - Registers read in separate accesses, such as the five words of
+       ``TS_MASK_ACTIVE``, or ``FREE_PAGES`` and the ``PAGES`` of each queue
+     - Each read returns the value of its own cycle, so the five words can
+       come from both sides of a switch, and the pages read need not add up
+       to 256. ``FREE_PAGES`` and the ``PAGES`` of every queue add up to 256
+       in every cycle.
 
 Configuration and operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
