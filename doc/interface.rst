@@ -312,10 +312,48 @@ Configuration and operation
 
    * - Case
      - Outcome
-   * - ``GMP_PERIOD``, ``TS_MASK_NEW`` or ``CONTROL.apply_mask`` written
-       near a period boundary
-     - They take effect at a period boundary that begins at least 4
-       cycles after the write, and never in the middle of a period.
+   * - ``GMP_PERIOD``, or ``CONTROL.apply_mask`` in IDLE, written near a
+       period boundary
+     - The new period or slot set takes effect at a period boundary and
+       never in the middle of a period, at the latest at the first boundary
+       that begins 4 or more core cycles after the core performs the write.
+   * - ``TS_MASK_NEW`` written while a resize reaches its LCR NORM
+     - The switch takes the five words as they stand in the cycle in which
+       NORM is accepted. A later write serves only a later switch, so all
+       five words must be written before the source sends NORM.
+   * - ``CONTROL.apply_mask`` written during a resize (``RESIZE_STATE`` not
+       IDLE)
+     - It is held. The switch is made at the first boundary after the
+       return to IDLE, also a return on an unexpected message, and takes
+       ``TS_MASK_NEW`` as it stands at that return. Several writes during
+       one resize make one switch.
+   * - ``CONTROL.apply_mask`` written while an earlier one waits for its
+       boundary
+     - A second switch is made at the boundary after that one, and
+       ``RESIZE_COUNT`` counts both.
+   * - ``RESIZE_TPID`` written during a resize
+     - Each LCR overhead is compared with the value in force when it
+       arrives. The state is kept, and overhead with the old TPID is
+       ignored from then on.
+   * - ``PAGE_LIMIT`` written while a packet of its queue is being stored
+     - Each page is checked against the limit in force when the page is
+       taken, so the packet can be dropped at its next page and counted in
+       ``DROP_PACKETS``. Packets already stored stay, also when ``PAGES``
+       is above the new limit.
+   * - ``CONTROL.realign`` written during a realignment
+     - It is ignored and not counted while the deskew is stopped, and it
+       starts the realignment again and is counted while the deskew waits
+       for the lanes (Kemenche-GDM specification, Deskew).
+   * - Several causes of a realignment in one cycle (``CONTROL.realign``, a
+       lane that stops, the spread and the framer's OOF)
+     - There is one realignment, and ``REALIGN_COUNT`` counts one.
+       ``LANE_ALARMS`` sets the bit of each cause that has one.
+   * - A loss of frame or a realignment during a resize
+     - The controller moves only on overhead that is read, and none is
+       read from frames that are missing or out of frame, so
+       ``RESIZE_STATE`` is kept through the gap. A switch that is already
+       decided is made at the first period boundary after the OTU4 is in
+       frame again.
 
 Register ring
 ~~~~~~~~~~~~~
