@@ -105,20 +105,24 @@ Bit  Status
 3    done: the last accepted access has completed
 ===  ====================================================================
 
-Bits 15 to 4 are 0. A poll starts nothing. An op 0 command addressed to the node returns the poll's status in W3 and
+Bits 15 to 4 are 0. Bit 0 is never set together with bit 1 or bit 2, and a
+refused command can have both bit 1 and bit 2 set. A poll starts nothing. An
+op 0 command addressed to the node returns the poll's status in W3 and
 leaves W2 unchanged. A poll or an op 0 command is never refused, and its
-status bit 1 is 0. In a poll W2 returns the read data of the last access once it has
-completed, 0 after a write, and 0 while the access is in flight. The last access failed
-when its address is not mapped or when the core went into reset before it
-completed. An access takes at most 12 ring cycles from its W0 to its
-completion, so a poll sent 16 cycles after a command sees it done.
+status bit 1 is 0. In a poll W2 returns the read data of the last access
+once it has completed, 0 after a write, and 0 while the access is in flight.
+Its status reports done only when W2 carries the completed result. The last
+access failed when its address is not mapped or when the core went into
+reset before it completed. An access takes at most 12 ring cycles from its
+W0 to its completion, so a poll sent 16 cycles after a command sees it done.
 
 A write is performed exactly once, and a read returns the register's value
 at one core cycle between the command and its completion. While the core is
 in reset, and until the core has come back and seen the ring's request
 level low, the node answers every write or read with error and accepts
 nothing. An access in flight when the core goes into reset completes with
-error.
+error. A write that ends so may have been performed before the reset, which
+then returns the register to its reset value.
 
 Register map
 ------------
@@ -366,8 +370,17 @@ Register ring
      - Outcome
    * - A ring access while the core is in reset
      - The access is refused with error, and nothing is performed.
-   * - Two ring commands to one node while an access is in flight
-     - The second is refused with busy.
+   * - A write or read while an access is in flight
+     - It is refused with busy, and its words are not taken. An access is
+       in flight until the core's acknowledge has returned low, so a write
+       or read whose W0 comes 16 or more ring cycles after the W0 of the
+       last accepted access is never refused with busy.
+   * - A W0 that arrives before the W3 of the command ahead of it
+     - A new command begins. The cut command starts nothing, and its words
+       that have already passed leave as they were forwarded.
+   * - Ring and core resets that overlap
+     - Commands in transit during the ring reset are lost. After it, every
+       write or read is refused with error until the core is ready.
 
 Queues
 ~~~~~~
