@@ -396,10 +396,22 @@ Queues
        and nothing is lost.
    * - The reader and the writer on the link or descriptor macro in one
        cycle
-     - They are served one at a time in a fixed round-robin order. The
-       outcome does not depend on the order.
+     - They are served one at a time, and the side served last waits when
+       both ask again. The order is free, because a page is never on the
+       free list and in a packet at once, and a descriptor is never read
+       before it is written.
    * - A page freed and a page taken in one cycle
      - Both happen, and ``FREE_PAGES`` counts both.
+   * - A page or a packet of one queue added and removed in one cycle
+     - Both count, so ``PAGES`` or ``PACKETS`` is unchanged.
+   * - A packet stored whole in the cycle in which the reader takes the
+       last waiting packet of the same queue
+     - The new packet is queued behind the one taken and leaves after it.
+   * - A packet's first page, which holds its descriptor, freed and taken
+       by a new packet while the old packet is still being sent
+     - The old packet leaves unchanged. Its descriptor was read when the
+       reader took it, and each of its words was read before its page was
+       freed.
 
 Resets
 ------
