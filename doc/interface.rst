@@ -47,19 +47,24 @@ Pass-through
 ``pt_out_data`` and ``pt_out_ctrl`` are ``pt_in_data`` and ``pt_in_ctrl``
 of exactly two core cycles earlier. While the core is in reset
 ``pt_out_ctrl`` is 0, and it follows ``pt_in_ctrl`` again two cycles after
-the reset ends. ``pt_out_data`` is not cleared.
+the reset ends. The control of the ``pt_in`` words of the two cycles before
+the reset begins and of every cycle in the reset is therefore lost.
+``pt_out_data`` is not cleared.
 
 Packet stream
 ~~~~~~~~~~~~~
 
 A word is transferred in a cycle where ``pkt_valid`` and ``pkt_ready`` are
 both 1. Once ``pkt_valid`` is 1 it stays 1, with the word unchanged, until
-the word is transferred. ``pkt_sop`` marks the first word of a packet,
-``pkt_eop`` the last, and ``pkt_empty`` (0 to 15) counts the unused bytes at
-the end of the last word. It is 0 on other words. A packet is sent only
-after it has been stored whole, and its words follow each other with no
-idle cycle while ``pkt_ready`` is 1. Packets of one queue leave in the
-order they arrived. ``pkt_valid`` is 0 while the core is in reset.
+the word is transferred or the core goes into reset. ``pkt_sop`` marks the
+first word of a packet, ``pkt_eop`` the last, and ``pkt_empty`` (0 to 15)
+counts the unused bytes at the end of the last word. It is 0 on other words.
+A packet is sent only after it has been stored whole, and its words follow
+each other with no idle cycle while ``pkt_ready`` is 1. Packets of one queue
+leave in the order they arrived. ``pkt_valid`` is 0 while the core is in
+reset, so a packet that is being sent when the reset begins is cut without
+its eop, and the first word after the reset is the sop of a packet stored
+after it.
 
 Lanes
 ~~~~~
@@ -169,7 +174,8 @@ Address  Name              Acc   Reset    Fields
 
 W1C bits are set by their event and cleared by writing 1. Lane status and
 alarms are seen in the core domain through synchronizers, a few cycles
-after the event.
+after the event. The alignment that follows a core reset is not counted in
+``REALIGN_COUNT``.
 
 Framer, GMP and resize
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -413,6 +419,27 @@ Queues
        reader took it, and each of its words was read before its page was
        freed.
 
+Lanes and resets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Case
+     - Outcome
+   * - A lane reset during a realignment, also a second lane reset before
+       the realignment that the first one started has ended
+     - No further realignment is started or counted, and bit 13 of
+       ``LANE_ALARMS`` is not set again. The realignment ends once every
+       lane has locked and started again.
+   * - A core reset that ends while a lane holds its lane order alarm, or is
+       stopped by an overflow and has not started again
+     - The lane's order or overflow bit of ``LANE_ALARMS`` is set again at
+       the end of the first cycle after the reset.
+   * - A lane that loses lock while the core is in reset
+     - No loss-of-lock bit is set.
+
 Resets
 ------
 
@@ -435,10 +462,11 @@ core_rst_n     The data path, the queues and every register return to their rese
                the core clears its read pointers, raises ``rd_ready`` and the lanes start again at
                their next phase 0. The ring node answers accesses with error until the core is
                ready again.
-rx_rst_nN      Lane N drops lock, which sets its loss-of-lock alarm, drops ``wr_ready`` and
-               hunts again. The deskew drops alignment of
-               all lanes and realigns once lane N locks again. Packets cut by this are dropped
-               and counted, and packets already stored still leave. Registers are unchanged.
+rx_rst_nN      Lane N drops ``wr_ready`` and hunts again. If it was locked it drops lock, which
+               sets its loss-of-lock alarm. If the deskew was reading, it drops alignment of all
+               lanes, which sets bit 13 of ``LANE_ALARMS`` and counts one in ``REALIGN_COUNT``,
+               and realigns once lane N locks again. Packets cut by this are dropped and
+               counted, and packets already stored still leave. Registers are unchanged.
 ring_rst_n     ``ring_out_frame`` is 0 during the reset, so commands in transit are lost,
                including one whose first word arrives before the reset ends.
                Registers and traffic are unchanged. An access in flight is performed once by the
