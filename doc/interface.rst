@@ -282,17 +282,15 @@ Registers and counters
    * - A counter read in the cycle of its increment
      - The read returns the value before the increment.
    * - A counter written in the cycle of its increment
-     - The counter is cleared and counts the event, so it reads 1.
+     - The counter is cleared and counts the events of that cycle, so it
+       reads 1 for a single event.
    * - Several events of one counter in one cycle
      - ``ERROR_DROPS`` counts both of two drops that fall in one cycle, the
        second a cycle later. ``GFP_CHEC_ERRORS``, ``GFP_THEC_ERRORS``,
-       ``GFP_TYPE_DROPS``, ``GFP_MGMT_FRAMES`` and ``GFP_SYNC_LOSS`` put the
-       events of a cycle into a backlog and count one a cycle from it. The
-       backlog holds 7 events, and an event that finds it full is not
-       counted. It fills only while GFP frames shorter than 12 bytes
-       follow each other, for example client management frames of 8 bytes.
-   * - A counter written while events wait in its backlog
-     - The waiting events are counted after the clear.
+       ``GFP_TYPE_DROPS``, ``GFP_MGMT_FRAMES`` and ``GFP_SYNC_LOSS`` add
+       every event of a cycle at once, up to 7, one cycle later. Every event
+       is counted, also while GFP frames shorter than 12 bytes follow each
+       other, such as client management frames of 8 bytes.
    * - A W1C write in the cycle of an alarm event
      - The bit stays set.
    * - A W1C bit cleared while its condition lasts, such as a lane held in

@@ -11,12 +11,12 @@ module gfp_delineator (
   output logic [3:0]   gfp_empty,
   output logic         gfp_error,
   output logic [1:0]   state,
-  output logic         chec_error,
-  output logic         thec_error,
+  output logic [2:0]   chec_count,
+  output logic [2:0]   thec_count,
   output logic         pfcs_error,
-  output logic         type_drop,
-  output logic         mgmt_frame,
-  output logic         sync_loss,
+  output logic [2:0]   type_drop_count,
+  output logic [2:0]   mgmt_count,
+  output logic [2:0]   sync_loss_count,
   output logic         packet_event
 );
 
@@ -1347,55 +1347,22 @@ module gfp_delineator (
     gfp_data <= emit_data;
   end
 
-  // event pulses
-  // A word can hold several headers, so events wait in small counters and
-  // leave one a cycle.
-  logic [2:0] chec_pending_q;
-  logic [2:0] lost_pending_q;
-  logic [2:0] thec_pending_q;
-  logic [2:0] mgmt_pending_q;
-  logic [2:0] drop_pending_q;
-  logic [3:0] chec_total;
-  logic [3:0] lost_total;
-  logic [3:0] thec_total;
-  logic [3:0] mgmt_total;
-  logic [3:0] drop_total;
-
-  function automatic logic [2:0] pending_after(input logic [3:0] total);
-    logic [3:0] left;
-    left = (total == 4'd0) ? 4'd0 : total - 4'd1;
-    return (left > 4'd7) ? 3'd7 : left[2:0];
-  endfunction
-
-  assign chec_total = {1'b0, chec_pending_q} + {1'b0, path_chec_q};
-  assign lost_total = {1'b0, lost_pending_q} + 4'($countones(lost)) + {3'd0, pack_lost_q};
-  assign thec_total = {1'b0, thec_pending_q} + 4'($countones(type_thec_q));
-  assign mgmt_total = {1'b0, mgmt_pending_q} + 4'($countones(type_mgmt_q));
-  assign drop_total = {1'b0, drop_pending_q} + 4'($countones(type_drop_q)) + {1'b0, type_control_q};
-
+  // event counts
+  // A word can hold several headers, so each cycle passes the number of
+  // events to the register file, which adds them.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      chec_pending_q <= 3'd0;
-      lost_pending_q <= 3'd0;
-      thec_pending_q <= 3'd0;
-      mgmt_pending_q <= 3'd0;
-      drop_pending_q <= 3'd0;
-      chec_error <= 1'b0;
-      sync_loss <= 1'b0;
-      thec_error <= 1'b0;
-      mgmt_frame <= 1'b0;
-      type_drop <= 1'b0;
+      chec_count <= 3'd0;
+      sync_loss_count <= 3'd0;
+      thec_count <= 3'd0;
+      mgmt_count <= 3'd0;
+      type_drop_count <= 3'd0;
     end else begin
-      chec_pending_q <= pending_after(chec_total);
-      lost_pending_q <= pending_after(lost_total);
-      thec_pending_q <= pending_after(thec_total);
-      mgmt_pending_q <= pending_after(mgmt_total);
-      drop_pending_q <= pending_after(drop_total);
-      chec_error <= chec_total != 4'd0;
-      sync_loss <= lost_total != 4'd0;
-      thec_error <= thec_total != 4'd0;
-      mgmt_frame <= mgmt_total != 4'd0;
-      type_drop <= drop_total != 4'd0;
+      chec_count <= path_chec_q;
+      sync_loss_count <= 3'($countones(lost)) + 3'(pack_lost_q);
+      thec_count <= 3'($countones(type_thec_q));
+      mgmt_count <= 3'($countones(type_mgmt_q));
+      type_drop_count <= 3'($countones(type_drop_q)) + type_control_q;
     end
   end
 

@@ -162,12 +162,12 @@ module kemenche_gdm #(
   logic [3:0]   gfp_empty;
   logic         gfp_error;
   logic [1:0]   gfp_state;
-  logic         chec_error;
-  logic         thec_error;
+  logic [2:0]   chec_count;
+  logic [2:0]   thec_count;
   logic         pfcs_error;
-  logic         type_drop;
-  logic         mgmt_frame;
-  logic         sync_loss;
+  logic [2:0]   type_drop_count;
+  logic [2:0]   mgmt_count;
+  logic [2:0]   sync_loss_count;
   logic         packet_event;
 
   // queues
@@ -579,12 +579,12 @@ module kemenche_gdm #(
     .gfp_empty    (gfp_empty),
     .gfp_error    (gfp_error),
     .state        (gfp_state),
-    .chec_error   (chec_error),
-    .thec_error   (thec_error),
+    .chec_count   (chec_count),
+    .thec_count   (thec_count),
     .pfcs_error   (pfcs_error),
-    .type_drop    (type_drop),
-    .mgmt_frame   (mgmt_frame),
-    .sync_loss    (sync_loss),
+    .type_drop_count (type_drop_count),
+    .mgmt_count   (mgmt_count),
+    .sync_loss_count (sync_loss_count),
     .packet_event (packet_event)
   );
 
@@ -839,12 +839,12 @@ module kemenche_gdm #(
     .payload_type       (payload_type),
     .odu_oof_event      (odu_oof_event),
     .gfp_state          (gfp_state),
-    .chec_error         (chec_error),
-    .thec_error         (thec_error),
+    .chec_count         (chec_count),
+    .thec_count         (thec_count),
     .pfcs_error         (pfcs_error),
-    .type_drop          (type_drop),
-    .mgmt_frame         (mgmt_frame),
-    .sync_loss          (sync_loss),
+    .type_drop_count    (type_drop_count),
+    .mgmt_count         (mgmt_count),
+    .sync_loss_count    (sync_loss_count),
     .packet_event       (packet_event),
     .free_pages         (free_pages),
     .queue_pages        (queue_pages),

@@ -69,12 +69,12 @@ module reg_file #(
   input  logic [7:0]                payload_type,
   input  logic                      odu_oof_event,
   input  logic [1:0]                gfp_state,
-  input  logic                      chec_error,
-  input  logic                      thec_error,
+  input  logic [2:0]                chec_count,
+  input  logic [2:0]                thec_count,
   input  logic                      pfcs_error,
-  input  logic                      type_drop,
-  input  logic                      mgmt_frame,
-  input  logic                      sync_loss,
+  input  logic [2:0]                type_drop_count,
+  input  logic [2:0]                mgmt_count,
+  input  logic [2:0]                sync_loss_count,
   input  logic                      packet_event,
 
   // queues
@@ -141,7 +141,7 @@ module reg_file #(
   logic [13:0] lane_alarms_q;
   logic [2:0]  framer_alarms_q;
 
-  logic [NUM_COUNTERS-1:0] count_event;
+  logic [2:0]              count_step [NUM_COUNTERS];
   logic [NUM_COUNTERS-1:0] count_address;
   logic [NUM_COUNTERS-1:0] count_clear;
   logic [15:0]             count_q [NUM_COUNTERS];
@@ -317,10 +317,28 @@ module reg_file #(
   end
 
   // saturating counters
-  assign count_event = {no_page_drop, error_drop, packet_event, sync_loss, mgmt_frame, type_drop,
-                        pfcs_error, thec_error, chec_error, odu_oof_event, switch_event, bwr_crc_error,
-                        lcr_crc_error, resize_alarm, period_boundary, cm_alarm, jc_uncorrectable,
-                        jc_corrected, realign_event};
+  // The GFP counters can take several events in one cycle and add them.
+  always_comb begin
+    count_step[C_REALIGN] = {2'd0, realign_event};
+    count_step[C_JC_CORRECTED] = {2'd0, jc_corrected};
+    count_step[C_JC_UNCORRECTABLE] = {2'd0, jc_uncorrectable};
+    count_step[C_CM_ALARM] = {2'd0, cm_alarm};
+    count_step[C_PERIOD] = {2'd0, period_boundary};
+    count_step[C_RESIZE_ALARM] = {2'd0, resize_alarm};
+    count_step[C_LCR_CRC] = {2'd0, lcr_crc_error};
+    count_step[C_BWR_CRC] = {2'd0, bwr_crc_error};
+    count_step[C_RESIZE] = {2'd0, switch_event};
+    count_step[C_ODU_OOF] = {2'd0, odu_oof_event};
+    count_step[C_CHEC] = chec_count;
+    count_step[C_THEC] = thec_count;
+    count_step[C_PFCS] = {2'd0, pfcs_error};
+    count_step[C_TYPE] = type_drop_count;
+    count_step[C_MGMT] = mgmt_count;
+    count_step[C_SYNC_LOSS] = sync_loss_count;
+    count_step[C_PACKETS] = {2'd0, packet_event};
+    count_step[C_ERROR_DROPS] = {2'd0, error_drop};
+    count_step[C_NO_PAGE] = {2'd0, no_page_drop};
+  end
 
   always_comb begin
     count_address[C_REALIGN] = address_q == 16'h0012;
@@ -354,9 +372,11 @@ module reg_file #(
     end else begin
       for (int index = 0; index < NUM_COUNTERS; index++) begin
         if (count_clear[index]) begin
-          count_q[index] <= {15'd0, count_event[index]};
-        end else if (count_event[index] && count_q[index] != 16'hFFFF) begin
-          count_q[index] <= count_q[index] + 16'd1;
+          count_q[index] <= {13'd0, count_step[index]};
+        end else if (count_q[index] > 16'hFFFF - {13'd0, count_step[index]}) begin
+          count_q[index] <= 16'hFFFF;
+        end else begin
+          count_q[index] <= count_q[index] + {13'd0, count_step[index]};
         end
       end
     end
