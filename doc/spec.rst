@@ -712,7 +712,11 @@ inputs (about 50 ps at each corner, three to five buffers on each of about
 westmost bank clear, because logic there reaches the first channel only
 across the bank's north end, and the pass-through input buffers are
 placed beside stage 1 rather than at their ports, so that the north strip
-above the banks is not filled by their nets.
+above the banks is not filled by their nets. The banks turned R180 and MX
+bring their read data out at the north end of each channel, and the read
+merge crosses between the pairs there, so the bank row stops 2 um short of
+the north edge and a soft blockage keeps logic out of that strip, which
+stays a routing corridor.
 
 The pass-through crosses the bank row on M5 and M7 and the lane-to-queue
 data runs east on M4 and M6. Each pass-through flop spans about half the

@@ -25,10 +25,12 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 set pair_width [expr {2 * $bank_width + $MACRO_CHANNEL}]
 set row_width [expr {4 * $pair_width + 3 * $MACRO_PLACE_HALO}]
-# place_macro moves each macro onto the M4 pin tracks by up to half a pitch, so targets at the north and east edges keep
-# a tenth of a micron in hand.
+# place_macro moves each macro onto the M4 pin tracks by up to half a pitch, so targets at the east edge keep a tenth
+# of a micron in hand.
+# The banks' read data leave at the north end of each channel, and the read merge crosses between pairs there. The row
+# therefore stops a halo short of the north edge, which leaves a routing corridor over it.
 set x [expr {$core_urx - $row_width - 0.1}]
-set y [expr {$core_ury - $bank_height - 0.1}]
+set y [expr {$core_ury - $bank_height - $MACRO_PLACE_HALO + 0.05}]
 set channels {}
 foreach {west east} $banks {
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation R180
@@ -112,6 +114,15 @@ foreach pair $channels {
     set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
     $blockage setSoft
 }
+
+# north corridor
+# Global placement keeps logic out of the strip between the bank row and the north edge, so that it stays a routing
+# corridor. The blockage is soft because the rows there hold their end caps.
+set row_west [[[lindex $banks 0] getBBox] xMin]
+set row_top [[[lindex $banks 0] getBBox] yMax]
+set blockage [odb::dbBlockage_create $block [expr {$row_west - [ord::microns_to_dbu $MACRO_PLACE_HALO]}] $row_top \
+    [$core xMax] [$core yMax]]
+$blockage setSoft
 
 # west end of the row
 # The west bank has no pins on its west side, and logic placed against it there reaches the first channel only across
