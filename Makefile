@@ -25,7 +25,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-layout: flow-ci equiv-ci early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo lane-fifo-test \
-	reset-runs reset-runs-test check-model
+	unit-benches unit-benches-test reset-runs reset-runs-test check-model
 
 early-ci: build/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
@@ -302,6 +302,28 @@ lane-fifo-test:
 		sed -n '1,8s/^/  /p' $$work/check.log; \
 		if [ $$status -ne 1 ] || ! grep -q -F -- "$$expected" $$work/check.log; then \
 			echo "$$name: exit $$status, where the bench must fail with: $$expected"; exit 1; \
+		fi; \
+		echo "$$name: failed as it must"; \
+	done
+
+# unit benches of the register file and the GFP counters, each driving its module's ports
+UNIT_BENCH = $(PYTHON) scripts/unit_bench.py --simulator '$(call SIMULATE,{top})'
+
+.PHONY: unit-benches unit-benches-test
+unit-benches:
+	$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches reg_file gfp_count
+
+# Each bench must fail on a copy of the RTL with a deliberate fault, with the message that the patch names.
+unit-benches-test:
+	@for case in tests/cases/unit_*.patch; do \
+		name=$$(basename $$case .patch); work=$(CHECK_DIR)/unit_benches_test/$$name; \
+		bench=$$(sed -n 's/^Bench: //p' $$case); expected=$$(sed -n 's/^Expected: //p' $$case); \
+		test -n "$$bench" -a -n "$$expected" || { echo "$$case: no Bench or Expected line"; exit 1; }; \
+		rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/ && patch -s -p1 -d $$work < $$case || exit 1; \
+		$(UNIT_BENCH) $$bench --work $$work --rtl-root $$work --seeds 1 > $$work/check.log 2>&1; status=$$?; \
+		grep '^unit bench: ' $$work/check.log | head -4 | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q -F -- "$$expected" $$work/check.log; then \
+			echo "$$name: exit $$status, where the $$bench bench must fail with: $$expected"; exit 1; \
 		fi; \
 		echo "$$name: failed as it must"; \
 	done
