@@ -261,7 +261,7 @@ picture: build/detail_place/detail_place.odb
 		openroad -exit -no_init flow/picture.tcl > build/detail_place/picture.log 2>&1
 
 .PHONY: clock-report gray-report slvt-share backend-checks backend-checks-test
-backend-checks: clock-report gray-report slvt-share
+backend-checks: clock-report gray-report slvt-share handoff-check handoff-check-test timing-model-check
 
 clock-report: $(VIEWS)/$(DESIGN).clock_report.txt
 	cat $<
@@ -287,6 +287,76 @@ backend-checks-test: build/final/$(DESIGN).odb
 		status=$$?; if [ $$status -ne 1 ] || ! grep -q '^FAIL' build/final/test/slvt.log; then \
 		echo "slvt share: exit $$status on a DEF with half its cells in SLVT, where it must refuse"; exit 1; fi; \
 		echo "slvt share: refused tests/cases/slvt_over.def as it must"
+
+# hand-off checks
+# Each session of OpenSTA reads only the kit's libraries of one corner, a netlist, its parasitics and one SDC. A
+# constraint that names nothing is only a warning there, so the session fails on it.
+# $(call PORT_TIMING,corner,sdc,netlist,top,figures,other settings)
+PORT_TIMING = mkdir -p $(dir $(5)) && TIMING_CORNER=$(1) TIMING_SDC=$(2) TIMING_NETLIST=$(3) TIMING_TOP=$(4) TIMING_OUT=$(5) \
+	$(6) sta -no_init -threads $(VIEW_THREADS) -exit scripts/port_timing.tcl > $(5:.txt=.log) 2>&1 \
+	|| { tail -20 $(5:.txt=.log); exit 1; }; \
+	if grep -E 'Warning[ 0-9]*: .*\.sdc line' $(5:.txt=.log); then echo "$(5): a constraint was not taken"; exit 1; fi
+
+# $(call FLAT_TIMING,corner,sdc,figures)
+FLAT_TIMING = $(call PORT_TIMING,$(1),$(2),build/final/$(DESIGN).v,$(DESIGN),$(3),TIMING_SPEF=build/final/$(DESIGN).$(1).spef)
+
+HANDOFF_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(corner)/$(mode)))
+HANDOFF_TOLERANCE_PS := 1
+
+build/handoff_check/%.project.txt: constraints/$(DESIGN).$$(*F).sdc build/final/$(DESIGN).odb scripts/port_timing.tcl
+	$(call FLAT_TIMING,$(*D),$<,$@)
+
+build/handoff_check/%.handoff.txt: $(VIEWS)/$(DESIGN).$$(*F).sdc build/final/$(DESIGN).odb scripts/port_timing.tcl
+	$(call FLAT_TIMING,$(*D),$<,$@)
+
+.PHONY: handoff-check handoff-check-test timing-model-check
+handoff-check: $(foreach run,$(HANDOFF_RUNS),build/handoff_check/$(run).project.txt build/handoff_check/$(run).handoff.txt)
+	@failed=0; for run in $(HANDOFF_RUNS); do \
+		$(PYTHON) scripts/compare_timing.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) --label $$run --names project,handoff \
+			build/handoff_check/$$run.project.txt build/handoff_check/$$run.handoff.txt \
+			> build/handoff_check/$$run.compare.txt || failed=1; \
+		grep -E 'slacks,| all |within|differ' build/handoff_check/$$run.compare.txt; \
+	done; exit $$failed
+
+# The check must refuse a hand-off SDC whose pass-through input budget has been raised by 10 ps.
+handoff-check-test: build/handoff_check/slow/func.project.txt $(VIEWS)/$(DESIGN).func.sdc
+	@mkdir -p build/handoff_check/test
+	@sed -f tests/cases/handoff_budget.sed $(VIEWS)/$(DESIGN).func.sdc > build/handoff_check/test/budget.sdc
+	@test "$$(diff $(VIEWS)/$(DESIGN).func.sdc build/handoff_check/test/budget.sdc | grep -c '^>')" = 1 \
+		|| { echo "handoff-check-test: tests/cases/handoff_budget.sed must change exactly one line"; exit 1; }
+	$(call FLAT_TIMING,slow,build/handoff_check/test/budget.sdc,build/handoff_check/test/budget.txt)
+	@$(PYTHON) scripts/compare_timing.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) --label slow/func --names project,budget \
+		build/handoff_check/slow/func.project.txt build/handoff_check/test/budget.txt > build/handoff_check/test/compare.txt; \
+		status=$$?; grep FAIL build/handoff_check/test/compare.txt | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q 'setup  pt_in .*FAIL' build/handoff_check/test/compare.txt; then \
+			echo "handoff-check-test: exit $$status, where the check must refuse the raised pt_in budget with 1"; exit 1; \
+		fi; \
+		echo "handoff-check-test: refused the raised budget as it must"
+
+# The timing model alone in a wrapper, under the hand-off constraints of mode func, against the flat block. The model
+# may be pessimistic by 2% of the core period, the band in which sign-off takes a slack as unchanged, and optimistic by
+# no more than 2 ps. It gives the resets setup arcs against their clocks where the block bounds them by a delay that
+# ignores clock latency, so that group is shown and not compared.
+MODEL_TOLERANCE_PS := 17.8
+MODEL_OPTIMISM_PS := 2
+
+.PRECIOUS: build/timing_model/%/wrapper.sdc
+build/timing_model/%/wrapper.sdc: $(VIEWS)/$(DESIGN).func.sdc build/handoff_check/%/func.handoff.txt scripts/model_wrapper.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/model_wrapper.py --netlist build/final/$(DESIGN).v --design $(DESIGN) --sdc $< \
+		--arrivals build/handoff_check/$*/func.handoff.txt --wrapper $(@D)/wrapper.v --out $@
+
+build/timing_model/%/model.txt: build/timing_model/%/wrapper.sdc $(VIEWS)/$(DESIGN)_$$*.lib scripts/port_timing.tcl
+	$(call PORT_TIMING,$*,$<,$(@D)/wrapper.v,$(DESIGN)_wrapper,$@,TIMING_MODEL=$(VIEWS)/$(DESIGN)_$*.lib TIMING_NO_ENDPOINTS=1)
+
+timing-model-check: build/timing_model/slow/model.txt build/timing_model/fast/model.txt
+	@failed=0; for corner in slow fast; do \
+		$(PYTHON) scripts/compare_timing.py --kinds group,port --shown port --uncompared resets --label $$corner \
+			--tolerance-ps $(MODEL_TOLERANCE_PS) --optimism-ps $(MODEL_OPTIMISM_PS) --names flat,model \
+			build/handoff_check/$$corner/func.handoff.txt build/timing_model/$$corner/model.txt \
+			> build/timing_model/$$corner/compare.txt || failed=1; \
+		cat build/timing_model/$$corner/compare.txt; \
+	done; exit $$failed
 
 # scan flush and four-state reset checks
 CHECK_DIR ?= build/checks
