@@ -67,3 +67,28 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
 modes = ["shift"]
 reason = "in scan shift the tester holds every reset inactive (case analysis in the shift constraints), and the test_mode mux passes that constant past the synchronizers"
+
+# hand-off views, committed as make views builds them
+[[rebuilt]]
+committed = "views/kemenche_gdm.lef"
+built = "$build/views/kemenche_gdm.lef"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_slow.lib"
+built = "$build/views/kemenche_gdm_slow.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_fast.lib"
+built = "$build/views/kemenche_gdm_fast.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.func.sdc"
+built = "$build/views/kemenche_gdm.func.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.shift.sdc"
+built = "$build/views/kemenche_gdm.shift.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.gray_report.txt"
+built = "$build/views/kemenche_gdm.gray_report.txt"
