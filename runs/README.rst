@@ -160,6 +160,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 
      - IR drop 1.47% VDD and 1.39% VSS, fed at every M8 crossing
      - Run 14: IR feed model and the third grid attempt
+   * - 15
+     - hand-off views of run 11's layout, timing model check
+     - +42.5
+     - 0
+     - +12.5
+     -
+     -
+     -
+     - model within 12.3 ps of the flat block at every port group; hand-off SDC within 0.71 ps of the project SDC
+     - Run 15: timing model against the flat block
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -176,4 +186,6 @@ DRC count is the router's violations after detailed routing.
 Runs 1 to 10 are at the commits that carry their records. Run 11 is the
 whole sign-off run of commit 536267a. Runs 12 and 13 are grid trials that
 were not taken into the flow. Run 14 is at the commit that carries its
-record, and its grid is the flow's from then on.
+record, and its grid is the flow's from then on. Run 15 times the views of commit 536267a's
+layout in OpenSTA on the flow's SPEF, under the hand-off constraints of
+commit 4ae62a5.
