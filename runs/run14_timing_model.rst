@@ -58,14 +58,15 @@ rx_clk3   ``u_lane_rx3.write_binary_q[6]``          63.2 / 76.9    35.7 / 42.4
 ring_clk  ``u_ring.command_op[1]``                  76.0 / 91.2    45.2 / 53.1
 ========  ========================================  =============  =============
 
-The model's arcs carry no derate. At SS the arc from ``core_clk`` to
-``pt_out_data[59]`` is 487.7 ps, where the flat path is 511.6 ps with the
-5% late derate and 487.2 ps without it. With the derates left out of the
-wrapper's constraints, every output group came out optimistic, by up to
-27.2 ps (``scan_out`` setup at SS). With them, as in the hand-off SDC, the
-outputs agree within 0.5 ps. The input groups agree with the derates or
-without them, because a cell delay derate does not touch setup and hold
-arcs, so those arcs already hold the derated paths.
+The model's clock-to-output arcs carry no derate. At SS the arc from
+``core_clk`` to ``pt_out_data[59]`` is 487.7 ps, where the flat path is
+511.6 ps with the 5% late derate and 487.2 ps without it. With the derates
+left out of the wrapper's constraints, every output group came out
+optimistic, by up to 27.2 ps (``scan_out`` setup at SS). With them, as in
+the hand-off SDC, the outputs agree within 0.5 ps. A cell delay derate does
+not touch setup and hold arcs, and the input groups agree with the flat
+block either way (within 1 ps on the lanes), so those arcs appear to hold
+the derated paths already.
 
 Results
 -------
