@@ -169,6 +169,11 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .s
 
 views: $(VIEW_FILES) signoff/$(DESIGN).sources.toml
 
+# After a change of the layout, the committed views are renewed from the build and committed with it.
+.PHONY: views-update
+views-update: views
+	cp $(addprefix $(VIEWS)/$(DESIGN),.lef _slow.lib _fast.lib .func.sdc .shift.sdc .gray_report.txt) views/
+
 build/final/$(DESIGN).v build/final/$(DESIGN).lef build/final/$(DESIGN).slow.spef build/final/$(DESIGN).fast.spef: \
 	build/final/$(DESIGN).odb ;
 
