@@ -302,14 +302,14 @@ PORT_TIMING = mkdir -p $(dir $(5)) && TIMING_CORNER=$(1) TIMING_SDC=$(2) TIMING_
 	|| { tail -20 $(5:.txt=.log); exit 1; }; \
 	if grep -E 'Warning[ 0-9]*: .*\.sdc line' $(5:.txt=.log); then echo "$(5): a constraint was not taken"; exit 1; fi
 
-# $(call FLAT_TIMING,corner,sdc,figures)
-FLAT_TIMING = $(call PORT_TIMING,$(1),$(2),build/final/$(DESIGN).v,$(DESIGN),$(3),TIMING_SPEF=build/final/$(DESIGN).$(1).spef)
+# $(call FLAT_TIMING,corner,sdc,figures,other settings)
+FLAT_TIMING = $(call PORT_TIMING,$(1),$(2),build/final/$(DESIGN).v,$(DESIGN),$(3),TIMING_SPEF=build/final/$(DESIGN).$(1).spef $(4))
 
 HANDOFF_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(corner)/$(mode)))
 HANDOFF_TOLERANCE_PS := 1
 
 build/handoff_check/%.project.txt: constraints/$(DESIGN).$$(*F).sdc build/final/$(DESIGN).odb scripts/port_timing.tcl
-	$(call FLAT_TIMING,$(*D),$<,$@)
+	$(call FLAT_TIMING,$(*D),$<,$@,TIMING_PROJECT_SDC=1)
 
 build/handoff_check/%.handoff.txt: $(VIEWS)/$(DESIGN).$$(*F).sdc build/final/$(DESIGN).odb scripts/port_timing.tcl
 	$(call FLAT_TIMING,$(*D),$<,$@)

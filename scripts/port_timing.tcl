@@ -24,10 +24,15 @@ if {[info exists ::env(TIMING_SPEF)]} {
     read_spef $::env(TIMING_SPEF)
 }
 
-# The project SDC measures its port budgets on the built tree, and the hand-off SDC propagates the clocks itself.
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
+# The project SDC measures its port budgets on the built tree and leaves the clocks to the flow. The hand-off SDC is
+# read with nothing added.
+if {[info exists ::env(TIMING_PROJECT_SDC)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TIMING_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $::env(TIMING_SDC)
+}
 
 set figures {}
 proc figure {kind check name value} {
