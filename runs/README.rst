@@ -188,4 +188,4 @@ whole sign-off run of commit 536267a. Runs 12 and 13 are grid trials that
 were not taken into the flow. Run 14 is at the commit that carries its
 record, and its grid is the flow's from then on. Run 15 times the views of commit 536267a's
 layout in OpenSTA on the flow's SPEF, under the hand-off constraints of
-commit 4ae62a5.
+commit a32d0f8.

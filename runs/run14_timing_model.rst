@@ -2,16 +2,17 @@ Run 14: timing model against the flat block
 ===========================================
 
 The hand-off views of the routed block of commit 536267a were built by
-``make views`` with the scripts of commit 4ae62a5 (branch task-views). Each
+``make views`` with the scripts of commit a32d0f8 (branch task-views). Each
 Liberty model was then placed alone in a wrapper netlist and timed in
 OpenSTA at its own corner under the hand-off constraints of mode ``func``.
 The flat block was timed in a session of the same corner with the kit's
 Liberty, the routed netlist, its SPEF and the same constraints. Both give
 the worst setup and hold slack of each port and of each port group.
 
-The hand-off constraints were checked first. In both modes and at both
-corners they gave the worst slack, every port slack and every endpoint
-slack of the project SDC within 0.71 ps. What remains comes from the
+The hand-off constraints were checked first, each read alone with nothing
+added to the session. In both modes and at both corners they gave the worst
+slack, every port slack and every endpoint slack of the project SDC within
+0.71 ps. What remains comes from the
 reference registers: the project SDC picks the register nearest the mean
 arrival in each session of one corner, while the hand-off SDC names the one
 nearest at both corners together.
