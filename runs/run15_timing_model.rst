@@ -1,4 +1,4 @@
-Run 14: timing model against the flat block
+Run 15: timing model against the flat block
 ===========================================
 
 The hand-off views of the routed block of commit 536267a were built by
