@@ -62,12 +62,6 @@ from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
 modes = ["func"]
 reason = "each asynchronous reset enters only its domain's reset synchronizer in functional mode"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
-modes = ["shift"]
-reason = "in scan shift the tester holds every reset inactive (case analysis in the shift constraints), and the test_mode mux passes that constant past the synchronizers"
-
 # hand-off views, committed as make views builds them
 [[rebuilt]]
 committed = "views/kemenche_gdm.lef"
