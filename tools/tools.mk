@@ -25,8 +25,6 @@ EQUIV_BUDGET_S = 600
 # Each reset reaches its domain through four flops of its reset synchronizer.
 EQUIV_RESET_CYCLES = 8
 
-# Some RTL reads can pass the end of an array (queue writer staging, GFP type data), which the reference holds as x.
-# golden_x: dont_care lets the netlist's value stand there, where free would ask it to match every value.
 define EQUIVALENCE
 rm -rf $(1) && mkdir -p $(1)/in
 $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(ASAP7_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
@@ -41,7 +39,6 @@ printf '%s\n' \
 	"verilog_design2_top: '$(DESIGN)'" \
 	"liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(ASAP7_LIBS) $(MACRO_LIBS),'$(lib)'))]" \
 	"mode: replace" \
-	"golden_x: dont_care" \
 	"coarse_cells: true" \
 	"clock: $(EQUIV_CLOCKS)" \
 	"control_rule: off" \
