@@ -17,7 +17,8 @@ LAYOUT = FLOW_IN=$(2) FLOW_OUT=$(@D) FLOW_SDC=$(or $(4),$(SDC_FUNC)) FLOW_STEP=$
 	|| { tail -20 $(@D)/log; exit 1; }; \
 	if grep -E '$(LAYOUT_UNMATCHED)' $(@D)/log; then echo "$(@D): a constraint matches nothing"; exit 1; fi
 
-# equivalence of a netlist with the RTL: $(call EQUIVALENCE,folder,netlist,synthesis stages)
+# equivalence of a netlist with the RTL: $(call EQUIVALENCE,folder,netlist,synthesis stages), or EQUIVALENCE_REFUSES
+# with the same arguments for a faulty netlist
 # The job runs in the real folder behind the build link, with its inputs one folder below, as the checker requires.
 EQUIV_CLOCKS = ['core_clk', 'rx_clk0', 'rx_clk1', 'rx_clk2', 'rx_clk3', 'ring_clk']
 EQUIV_BUDGET_S = 600
@@ -25,7 +26,7 @@ EQUIV_BUDGET_S = 600
 # Each reset reaches its domain through four flops of its reset synchronizer.
 EQUIV_RESET_CYCLES = 8
 
-define EQUIVALENCE
+define EQUIVALENCE_JOB
 rm -rf $(1) && mkdir -p $(1)/in
 $(GATESYN) ref --top $(DESIGN) $(foreach lib,$(ASAP7_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
@@ -50,8 +51,21 @@ printf '%s\n' \
 	"budget_wall_s: $(EQUIV_BUDGET_S)" \
 	"report_json: report.json" \
 	"log_file: equiv.log" > $(1)/job.yaml
+endef
+
+define EQUIVALENCE
+$(call EQUIVALENCE_JOB,$(1),$(2),$(3))
 cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, only 0 passes"; exit 1; fi
+endef
+
+# The same job on a netlist with a fault written in passes only on exit 1, a difference with its trace.
+# Exit 2 (no answer) or a refused netlist would not show that the job can tell the fault.
+define EQUIVALENCE_REFUSES
+$(call EQUIVALENCE_JOB,$(1),$(2),$(3))
+cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; grep -E 'Found difference|Verdict' run.log; \
+	if [ $$status -ne 1 ]; then echo "equivalence: exit $$status on a faulty netlist, where it must find a difference (1)"; exit 1; fi; \
+	echo "equivalence: the faulty netlist refused as it must be"
 endef
 empty :=
 space := $(empty) $(empty)
