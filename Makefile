@@ -24,8 +24,8 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
-ci-layout: flow-ci equiv-ci early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo lane-fifo-test \
-	unit-benches unit-benches-test reset-runs reset-runs-test check-model
+ci-layout: flow-ci equiv-ci equiv-test early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo \
+	lane-fifo-test unit-benches unit-benches-test reset-runs reset-runs-test check-model
 
 early-ci: build/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
@@ -236,7 +236,7 @@ flow: detail_place
 # checks
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
 
-.PHONY: check-floorplan check-floorplan-test flow-ci equiv-ci picture
+.PHONY: check-floorplan check-floorplan-test flow-ci equiv-ci equiv-test equiv-test-deep picture
 check-floorplan: build/detail_place/detail_place.odb
 	$(CHECK_FLOORPLAN) --outline build/floorplan/outline.txt build/detail_place/detail_place.def
 
@@ -260,6 +260,25 @@ flow-ci: build/detail_place/detail_place.odb build/shift_check/timing.txt check-
 
 equiv-ci: build/detail_place/detail_place.odb
 	$(call EQUIVALENCE,build/equiv,build/detail_place/detail_place.functional.v,build/synth/stages)
+
+# The equivalence job must find a difference in a copy of the placed netlist with one AND gate made an OR, the one
+# nearest the D pin of the register that each case names.
+EQUIV_FAULT_pass := u_pass.stage1_ctrl[0]
+EQUIV_FAULT_deframer := u_deframer.state_q[0]
+EQUIV_FAULT_gfp := u_gfp.crc_q[0]
+
+equiv-fault-%: build/detail_place/detail_place.odb
+	@test -n '$(EQUIV_FAULT_$*)' || { echo "equivalence fault $*: no register named"; exit 1; }
+	@mkdir -p build/equiv_test
+	$(PYTHON) tests/cases/break_netlist_gate.py build/detail_place/detail_place.functional.v build/equiv_test/$*.v \
+		--register '$(EQUIV_FAULT_$*)'
+	$(call EQUIVALENCE_REFUSES,build/equiv_test/$*,build/equiv_test/$*.v,build/synth/stages)
+
+equiv-test: equiv-fault-pass
+
+# Faults next to registers of the deframer and the GFP delineator. The job never passes them, but it ends both with
+# no answer when its budget runs out rather than with a difference, so this target fails and stays out of CI.
+equiv-test-deep: equiv-fault-deframer equiv-fault-gfp
 
 picture: build/detail_place/detail_place.odb
 	QT_QPA_PLATFORM=offscreen FLOW_IN=build/detail_place/detail_place.def FLOW_OUT=build/detail_place \
