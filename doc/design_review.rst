@@ -188,3 +188,102 @@ Second review
      - At ``P < 80`` the ODUflex frame is compressed to 4 rows of 480
        columns, and the specification budgets every step in periods.
      - bench run ``resize`` (30,468 cycles)
+
+Closure review
+--------------
+
+A reading of the routed block at the state of run 11, before the closing
+runs, found the following. Each row gives the case, the answer and the run
+or test that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - Item
+     - Case
+     - Answer
+     - Closed by
+   * - F1
+     - The IR analysis fed each rail at 24 points, one where each of four
+       chip M8 straps met the block M7 strap nearest each 40 um column.
+       A chip grid drops a via stack at every crossing, so the lattice
+       left out about four feeds in five.
+     - The specification states the chip grid in full (M8 rows, their
+       position against the block's origin, vias at every crossing, the
+       chip's share) and the feed points are generated at every crossing.
+       The model alone took the old layout from 5.11% and 6.75% to 2.88%
+       and 2.69%. The third grid attempt (M7 every 3.6 um, centred M5
+       straps over the narrow macros, M6 over the banks unchanged) gives
+       1.47% and 1.39%.
+     - run 14; the ir check of the closing run
+   * - F2
+     - In shift the resets passed the test_mode bypass to about 2,500
+       registers under a 700 ps bound from the ports, which made a 10 ns
+       shift depend on a route across the block.
+     - The tester holds every reset inactive through shift. The shift
+       constraints set the resets as constants, and the crossing entry
+       for shift says so.
+     - ``make scan-flush-test``, whose third case pulses a core reset in
+       the middle of shift and must be refused; the shift slack of the
+       closing run
+   * - F3
+     - The lane FIFO handshake was tested at the top in one release order
+       of the resets.
+     - A kept bench of one lane and the core covers all six orders of
+       lane reset, core reset and lane clock start from three lane
+       states, clock stops, a reset of either side in mid-traffic and
+       clock ratios from nominal to overflow.
+     - ``make lane-fifo`` (8 seeds, 41 cases each) and ``make
+       lane-fifo-test`` (two faulty copies of the RTL refused)
+   * - Resets
+     - The requirements ask for each of the six resets alone in
+       mid-traffic, with an access on the ports behind it in the first
+       cycle after it ends.
+     - Runs ``lane_reset`` (each lane reset ends on that lane's marker,
+       the other lanes keep lock, no stored packet is lost),
+       ``core_reset`` (a second core reset with a ring write in flight
+       and packets stored, ``pkt_ready`` and a ring read in the first
+       cycle after it) and ``ring_reset`` (resets inside a write and after
+       an accepted read, a poll in the first cycle after each).
+     - bench runs ``lane_reset``, ``core_reset``, ``ring_reset``; ``make
+       reset-runs`` repeats them in four states, where an unknown output
+       fails them
+   * - F6
+     - The CI equivalence job treated an unknown of the RTL as free to
+       take the netlist's value (``golden_x: dont_care``).
+     - The job runs with the checker's default, in which the netlist must
+       agree with an unknown of the RTL for each of its values, and still
+       proves the placed netlist equal. A copy of the netlist with one AND
+       turned into an OR before ``u_pass.stage1_ctrl[0]`` must be refused.
+       Two deeper faults (before ``u_deframer.state_q[0]`` and
+       ``u_gfp.crc_q[0]``) end without an answer at the time budget and
+       are kept as a listed miss in ``make equiv-test-deep``.
+     - ``make equiv-ci``, ``make equiv-test`` (in CI)
+   * - F7
+     - The README credited 81 mW of the 111.5 mW to the macros' stated
+       power, but the stated figures sum to 32 mW.
+     - The 80.9 mW of macro power is the macros' Liberty power at the
+       workload's activity (48.9 mW) plus the 32.0 mW that the
+       specification adds. The README gives power by group from the
+       sign-off report.
+     - the power check of the closing run
+   * - F8
+     - The README picture drew every routed wire, which hid the
+       floorplan at 640 pixels.
+     - doc/floorplan.png shows the macros by name, the placement by
+       unit, the pins by edge and the supply straps faintly, and the
+       routed picture stays beside it.
+     - ``make doc/floorplan.png``
+   * - F9
+     - The mode constraints source a helper from the sign-off command's
+       install path, which the chip team will not have.
+     - The hand-off constraints in views/ are written out from the
+       project's constraints on the routed block, every clock, budget,
+       load and exception as numbers, with nothing sourced. Each is read
+       in a clean timing session with only the kit's libraries, the
+       netlist and its SPEF, and must give the project constraints' slack
+       at every port and endpoint within 1 ps.
+     - ``make handoff-check`` and ``handoff-check-test`` (a changed budget
+       refused); ``make timing-model-check`` (run 15); the rebuilt check
+       of the closing run

@@ -1,0 +1,189 @@
+Kemenche-GDM integration notes
+==============================
+
+Kemenche-GDM is a hard block of 246.996 x 165.510 um in the ASAP7 kit,
+delivered as GDS, an abstract LEF, Liberty timing models at the slow and
+fast corners, the final netlist with SPEF, and stand-alone constraints for
+each mode. The chip places twelve instances, one for each 100G tributary.
+``make views`` builds every view into build/views/. The small text views
+are also kept in views/, and every whole sign-off run checks that they
+equal what the committed sources build. Figures below come from the flow
+at the commit named in the README, and the clock figures from ``make
+clock-report`` on that layout.
+
+Outline
+-------
+
+The die is 246.996 x 165.510 um with its origin at the lower-left corner,
+and the core is inset by 1.08 um on each side. The block uses M1 to M7.
+M8 and above are free for the chip, apart from the via stacks that feed
+the block's supply (see `Power`_). Signal pins lie on the die edge, 0.4
+um long, on M4 on the west and east edges and on M5 on the north and south
+edges.
+
+Pins
+----
+
+=======  ==================================  =====  ===============  ======================
+Edge     Pins                                Layer  Pitch            Faces
+=======  ==================================  =====  ===============  ======================
+west     ``rx_data0`` to ``rx_data3``,       M4     0.576 to 0.624   DSP lanes
+         ``rx_clk0`` to 3, ``rx_rst_n0``                um, lane 0 at
+         to 3; scan chains 0 to 3                   the north
+north    ``pt_in_data``, ``pt_in_ctrl``      M5     0.672 um         traffic manager
+south    ``pt_out_data``, ``pt_out_ctrl``    M5     0.672 um         mapper
+south    ``ring_*``, ``core_clk``,           M5     0.672 um         register ring, test
+(centre) ``core_rst_n``, ``test_mode``,
+         ``scan_en``, scan chains 4 to 19
+east     ``pkt_*``                           M4     0.528 to 0.576   packet sink
+                                                    um
+=======  ==================================  =====  ===============  ======================
+
+The pass-through pins in and out are at the same x positions (63.564 to
+240.300 um), so a chain of blocks north to south lines them up. Lane
+``L`` occupies about 41 um of the west edge, from y = 2.8 um (lane 3) to
+163.8 um (lane 0), with its clock and reset in the middle of its data
+pins. The packet stream occupies the south half of the east edge, from y
+= 1.6 to 77.8 um.
+
+Clocks
+------
+
+=========  ==========  =====================  =====================  =====================
+Clock      Period      Insertion at SS (ps)   Insertion at FF (ps)   Skew SS / FF (ps)
+=========  ==========  =====================  =====================  =====================
+core_clk   888.8 ps    189.9 to 230.4         112.8 to 139.7         40.5 / 26.9
+rx_clk0    2289.3 ps   66.0 to 95.7           36.6 to 53.1           29.7 / 16.5
+rx_clk1    2289.3 ps   83.4 to 111.2          45.1 to 59.2           27.8 / 14.1
+rx_clk2    2289.3 ps   69.5 to 99.3           38.6 to 54.8           29.8 / 16.2
+rx_clk3    2289.3 ps   67.1 to 94.8           37.4 to 51.9           27.7 / 14.5
+ring_clk   10 ns       83.1 to 91.7           49.3 to 53.9           8.6 / 4.6
+=========  ==========  =====================  =====================  =====================
+
+Insertion runs from the clock pin to the registers' and macros' clock
+pins. The port budgets below count from the mean arrival at the
+registers, which the Liberty models carry in their arcs, so the chip
+balances its own tree to each clock pin against these figures. The six
+clocks are asynchronous to each other and need no balancing between them.
+The core clock pin is at the middle of the south edge because the
+tree's farthest sinks are about 240 um away.
+
+Port budgets
+------------
+
+The budgets are delays outside the block, counted from the mean clock
+arrival at the block's registers, with a BUFx2 driving every input and 10
+fF on every output.
+
+===================  =========  ==================  ==================
+Interface            Clock      Chip's share (ps)   Block's share (ps)
+===================  =========  ==================  ==================
+lane inputs          rx_clkN    920 in              the rest of 2,289.3
+pass-through in      core_clk   490 in              the rest of 888.8
+pass-through out     core_clk   445 out             the rest of 888.8
+``pkt_ready``        core_clk   400 in              the rest of 888.8
+packet stream out    core_clk   400 out             the rest of 888.8
+ring in and out      ring_clk   4,000 each way      the rest of 10,000
+``test_mode``,       core_clk   177.76 in           the rest
+``scan_en``
+===================  =========  ==================  ==================
+
+Hold at every input assumes no delay outside (``-min 0``). The ring and the
+resets run below the core's speed by design. The stand-alone constraint
+files in views/ hold every clock, budget, load and exception as numbers.
+
+Resets
+------
+
+Each domain has its own asynchronous, active-low reset, which may come
+alone at any time and must last eight cycles of its clock. A reset is
+taken in at the third rising edge of the domain's clock after the port
+falls and released at the fourth after it rises. What each reset does
+alone, and what the other domains see, is given in the interface
+document, section "Resets". In short, a lane reset drops that lane's
+lock and the core realigns without it, a core reset stops the data path,
+empties the queues and refuses ring accesses until ``core_ready`` returns,
+and a ring reset loses the commands in transit. The chip may release the
+six resets in any order, and a lane clock may start before or after its
+reset ends.
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V, and ground VSS. Its supply pins
+are 68 M7 straps of each net, 0.544 um wide, every 3.6 um across the
+width, running the full height of the core. The chip must provide:
+
+- M8 straps east to west, one VDD and one VSS every 40 um, with VDD and
+  VSS 20 um apart;
+- each instance placed with its centre line 10 um above a VDD strap and
+  10 um below a VSS strap, which puts VDD straps at y = 32.755, 72.755,
+  112.755 and 152.755 um and VSS straps at y = 12.755, 52.755, 92.755 and
+  132.755 um from the block's origin;
+- a via array at every crossing of those M8 straps with the block's M7
+  straps of the same net.
+
+With that grid, and the chip's drop down to M7 counted in the chip's
+share, the block's own static drop is 1.47% on VDD and 1.39% on VSS (run
+14). With the M8 rows at 20 and 40 um from the origin instead, it is
+1.20% and 2.33%. The specification's limit is 3%.
+
+The block draws 111.2 mW at TT on the workload run of the testbench (run
+14). Of the 111.5 mW of the earlier layout (run 11), the clock tree took
+7.4 mW, the registers 18.7 mW, the combinational logic 4.5 mW and the
+macros 80.9 mW. The macros' figure is their Liberty power at the
+workload's activity (48.9 mW) and the power that the specification adds
+for each macro (3 mW a bank, 1.5 mW a lane FIFO, 1 mW a 256x32 macro,
+32.0 mW in all).
+
+SRAM views
+----------
+
+The SRAMs are the kit's fakeram macros (``fakeram_256x128`` for the eight
+banks, ``fakeregfile_64x64`` for the lane FIFOs and ``fakeram7_256x32`` for
+the descriptor and link memories). Their Liberty views are typical only,
+so every path through a macro carries a 10% derate each way in place of
+5%, and their power is an estimate. The kit has no layout for any of the
+three, so the GDS holds each macro as an empty cell of its name, which the
+chip replaces with the memory's layout or treats as a black box in DRC and
+LVS. The block's own DRC and LVS runs treat them so.
+
+Scan
+----
+
+Twenty chains, each within one clock domain. Chains 0 to 3 are the lanes'
+(122 flops each, rx_clk0 to 3, ports on the west edge), chain 4 is the
+ring's (82 flops) and chains 5 to 19 are the core's (821 to 874 flops),
+ports on the south edge. The scan flops have QN outputs, so a chain
+inverts its data an odd or even number of times; the flush test in the
+project knows each chain's parity. In functional mode ``test_mode`` and
+``scan_en`` must be 0. In shift both are 1, every clock runs at 100 MHz
+at most and every reset port must be held at 1.
+
+Routing keep-outs
+-----------------
+
+The block uses M1 to M7 over its whole area, and the chip must not route
+over it below M8. On M8 the chip's supply straps and their via arrays down
+to M7 may lie anywhere over the block, and chip signals may use the M8
+tracks between them. The pins are the only connections on the die edge.
+There is no keep-out ring, so the chip needs no channel between
+instances for the block's sake, but the pass-through and lane pins face
+their neighbours directly and should be abutted or routed straight.
+
+Twelve instances
+----------------
+
+Twelve instances take about 0.49 mm2. Each needs its own six clocks and
+resets. The instances share nothing inside the block, so any number can
+be reset or stopped on its own. Placed side by side in a row, the
+east-edge packet stream of one faces the west-edge lanes of the next:
+leave a routing channel between them for the sink's and the DSP's wiring,
+or mirror alternate instances, which keeps the lanes and the packet stream
+of each on the outer edges. Mirrored copies must stay on the M8 strap
+rows given above. Each instance needs the supply grid of `Power`_, so the
+origin of every instance lies 32.755 um below a chip VDD strap, which puts
+rows of instances on the chip's 40 um strap pitch. Flat timing
+of a top with twelve instances should allow about 5 ps of hold margin
+beyond the block's own, for the difference between block and flat
+extraction.
