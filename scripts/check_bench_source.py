@@ -32,9 +32,10 @@ CASES = {
                    resize=True, windows=[], expect=dict(RESIZE_COUNT=2, RESIZE_ALARM=0, CM_ALARM=0, LCR_CRC_ERRORS=0,
                                            BWR_CRC_ERRORS=0, JC_UNCORRECTABLE=0, ODU_OOF_COUNT=0,
                                            GFP_SYNC_LOSS=0)),
-    "gfp": dict(period=1, warm=14, mask=ALL_SLOTS, rate=15196.96, first_omfi=0, frames=36, traffic=(12, 30),
-                windows=[(18, 19), (22, 24)], expect=dict(GFP_THEC_ERRORS=1, GFP_PFCS_ERRORS=1, GFP_MGMT_FRAMES=2,
-                                                          GFP_TYPE_DROPS=3, GFP_SYNC_LOSS=2, ODU_OOF_COUNT=1)),
+    "gfp": dict(period=1, warm=14, mask=ALL_SLOTS, rate=15196.96, first_omfi=0, frames=44, traffic=(12, 30),
+                windows=[(18, 19), (22, 24)], expect=dict(GFP_THEC_ERRORS=41, GFP_PFCS_ERRORS=1, GFP_MGMT_FRAMES=42,
+                                                          GFP_TYPE_DROPS=43, GFP_CHEC_ERRORS=41, GFP_SYNC_LOSS=4,
+                                                          ODU_OOF_COUNT=2, ERROR_DROPS=1)),
     "framer": dict(period=1, warm=14, mask=ALL_SLOTS, rate=15196.96, first_omfi=0, frames=50, traffic=(12, 44),
                    windows=[(29, 45)], expect=dict(JC_CORRECTED=2, JC_UNCORRECTABLE=1, CM_ALARM=0)),
     "standard": dict(period=80, mask=FORTY_SLOTS, rate=7599.0, first_omfi=48, frames=72, traffic=(40, 66),
@@ -144,6 +145,38 @@ module source_dump;
         if (n == 28) begin
           source.payload_type = 8'h05;
           source.odu_mfas = 8'hFE;
+        end
+        // after the traffic, the packet cut one byte before the end of its pFCS, then the bursts
+        if (n == 32) begin
+          p = data_packet(64, 1);
+          p.pfi = 1'b1;
+          p.spill = 1;
+          p.fate = FATE_MUST_DROP;
+          add(p);
+          source.spill_frame = source.odu_frames + 4;
+          source.odu_frame_plan = '{0, 1, 1, 1, 1, 1};
+        end
+        if (n == 38) begin
+          p = new();
+          p.kind = KIND_RAW;
+          for (int i = 0; i < 40; i++) begin
+            repeat (4)
+              p.data.push_back(8'h00);
+            p.data.push_back(8'hB6);
+            p.data.push_back(8'hAB);
+            p.data.push_back(8'h31);
+            p.data.push_back(8'hE0);
+          end
+          add(p);
+          for (int burst = 1; burst < 4; burst++)
+            for (int i = 0; i < 40; i++) begin
+              p = new();
+              p.fate = FATE_MUST_DROP;
+              p.bad_thec = burst == 1;
+              p.kind = burst == 2 ? KIND_MANAGEMENT : KIND_DATA;
+              p.upi = burst == 3 ? 8'h02 : 8'h01;
+              add(p);
+            end
         end
       end
       "framer": begin
