@@ -41,8 +41,11 @@ check-model:
 
 # Sign-off: every stage to GDS and the hand-off views, the whole sign-off run, and the project's own checks of what
 # the command does not measure.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff: views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-floorplan
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 
 .PHONY: scan-flush-final model
 scan-flush-final: build/final/$(DESIGN).odb
