@@ -187,7 +187,7 @@ def draw(die, cells, ports, straps, sizes, title):
         colour = "#e8b4b4" if net == "VDD" else "#b4c0e8"
         out.append(f'<rect x="{x_of(min(x1, x2)) - 0.4:.1f}" y="{y_of(max(y1, y2)) - 0.4:.1f}" '
                    f'width="{abs(x2 - x1) * scale + 0.8:.1f}" height="{abs(y2 - y1) * scale + 0.8:.1f}" '
-                   f'fill="{colour}" fill-opacity="0.8"/>')
+                   f'fill="{colour}" fill-opacity="0.45"/>')
 
     # macros
     for name, master, x, y, orient in macros:
