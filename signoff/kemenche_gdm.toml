@@ -76,12 +76,20 @@ committed = "views/kemenche_gdm_fast.lib"
 built = "$build/views/kemenche_gdm_fast.lib"
 
 [[rebuilt]]
-committed = "views/kemenche_gdm.func.sdc"
-built = "$build/views/kemenche_gdm.func.sdc"
+committed = "views/kemenche_gdm.func.slow.sdc"
+built = "$build/views/kemenche_gdm.func.slow.sdc"
 
 [[rebuilt]]
-committed = "views/kemenche_gdm.shift.sdc"
-built = "$build/views/kemenche_gdm.shift.sdc"
+committed = "views/kemenche_gdm.func.fast.sdc"
+built = "$build/views/kemenche_gdm.func.fast.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.shift.slow.sdc"
+built = "$build/views/kemenche_gdm.shift.slow.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.shift.fast.sdc"
+built = "$build/views/kemenche_gdm.shift.fast.sdc"
 
 [[rebuilt]]
 committed = "views/kemenche_gdm.gray_report.txt"
