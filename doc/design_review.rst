@@ -236,6 +236,32 @@ or test that closes it.
        clock ratios from nominal to overflow.
      - ``make lane-fifo`` (8 seeds, 41 cases each) and ``make
        lane-fifo-test`` (two faulty copies of the RTL refused)
+   * - F4
+     - Five mutants survived: the reset of ``lcr_valid``, address bit 12
+       of the counter snapshot, the configuration clock gate's clock
+       inverted, the GFP error backlog limit and the write-ahead of a
+       dropped packet.
+     - Run ``registers`` now sends 66,000 packets into queue 1 and reads
+       seven unmapped aliases of its counter's low half, which catches
+       the snapshot bit. Run ``queues`` drops a packet at its first word
+       behind a staging backlog, which catches the write-ahead. The
+       backlog limit is gone with the change of the GFP counters, which a
+       burst check found losing events. The ``lcr_valid`` reset can differ
+       only in the first cycle of a core reset, while its only reader is
+       held in reset too, so no port can show it. The inverted clock of
+       the configuration gate loads a written register half a cycle early,
+       in a cycle that the interface leaves free, so no check derived
+       from the specification can tell it.
+     - the mutants check of the closing run (``make signoff``), whose
+       survivors the README lists
+   * - F5
+     - The branch of ``gfp_delineator`` that cuts a packet while its last
+       word waits for the pFCS tail was never reached.
+     - Run ``gfp`` sizes a frame so that its pFCS ends one byte past the
+       last ODUflex frame before a loss of frame, and checks the outcome
+       that the specification gives (``ERROR_DROPS`` + 1,
+       ``GFP_PFCS_ERRORS`` unchanged, the packet never delivered).
+     - bench run ``gfp``; the coverage check
    * - Resets
      - The requirements ask for each of the six resets alone in
        mid-traffic, with an access on the ports behind it in the first

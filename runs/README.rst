@@ -161,14 +161,14 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - IR drop 1.47% VDD and 1.39% VSS, fed at every M8 crossing
      - Run 14: IR feed model and the third grid attempt
    * - 15
-     - hand-off views of run 11's layout, timing model check
-     - +42.5
+     - hand-off views of the closing layout, timing model check
+     - +34.3
      - 0
-     - +12.5
+     - +12.0
      -
      -
      -
-     - model within 12.3 ps of the flat block at every port group; hand-off SDC within 0.71 ps of the project SDC
+     - hand-off SDC within 1.35 ps of the project SDC; model within bounds at every port group but pt_in hold (+3.9 ps SS, +3.1 ps FF, bound +2 ps)
      - Run 15: timing model against the flat block
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
@@ -186,6 +186,5 @@ DRC count is the router's violations after detailed routing.
 Runs 1 to 10 are at the commits that carry their records. Run 11 is the
 whole sign-off run of commit 536267a. Runs 12 and 13 are grid trials that
 were not taken into the flow. Run 14 is at the commit that carries its
-record, and its grid is the flow's from then on. Run 15 times the views of commit 536267a's
-layout in OpenSTA on the flow's SPEF, under the hand-off constraints of
-commit a32d0f8.
+record, and its grid is the flow's from then on. Run 15 times the views of the closing layout
+(commit 9f2cf09) in OpenSTA on the flow's SPEF.
