@@ -4,12 +4,12 @@ Kemenche-GDM integration notes
 Kemenche-GDM is a hard block of 246.996 x 165.510 um in the ASAP7 kit,
 delivered as GDS, an abstract LEF, Liberty timing models at the slow and
 fast corners, the final netlist with SPEF, and stand-alone constraints for
-each mode. The chip places twelve instances, one for each 100G tributary.
-``make views`` builds every view into build/views/. The small text views
-are also kept in views/, and every whole sign-off run checks that they
-equal what the committed sources build. Figures below come from the flow
-at the commit named in the README, and the clock figures from ``make
-clock-report`` on that layout.
+each mode and corner. The chip places twelve instances, one for each 100G
+tributary. ``make views`` builds every view into build/views/. The small
+text views are also kept in views/, and every whole sign-off run checks
+that they equal what the committed sources build. Figures below come from
+the closing layout, built from an empty build folder at commit 9f2cf09
+(run 16), and the clock figures from ``make clock-report`` on it.
 
 Outline
 -------
@@ -24,20 +24,20 @@ edges.
 Pins
 ----
 
-=======  ==================================  =====  ===============  ======================
-Edge     Pins                                Layer  Pitch            Faces
-=======  ==================================  =====  ===============  ======================
-west     ``rx_data0`` to ``rx_data3``,       M4     0.576 to 0.624   DSP lanes
-         ``rx_clk0`` to 3, ``rx_rst_n0``                um, lane 0 at
-         to 3; scan chains 0 to 3                   the north
-north    ``pt_in_data``, ``pt_in_ctrl``      M5     0.672 um         traffic manager
-south    ``pt_out_data``, ``pt_out_ctrl``    M5     0.672 um         mapper
-south    ``ring_*``, ``core_clk``,           M5     0.672 um         register ring, test
-(centre) ``core_rst_n``, ``test_mode``,
-         ``scan_en``, scan chains 4 to 19
-east     ``pkt_*``                           M4     0.528 to 0.576   packet sink
-                                                    um
-=======  ==================================  =====  ===============  ======================
+========  ==================================  =====  ================  ======================
+Edge      Pins                                Layer  Pitch             Faces
+========  ==================================  =====  ================  ======================
+west      ``rx_data0`` to ``rx_data3``,       M4     0.576 to 0.624    DSP lanes
+          ``rx_clk0`` to 3, ``rx_rst_n0``            um, lane 0 at
+          to 3, scan chains 0 to 3                   the north
+north     ``pt_in_data``, ``pt_in_ctrl``      M5     0.672 um          traffic manager
+south     ``pt_out_data``, ``pt_out_ctrl``    M5     0.672 um          mapper
+south,    ``ring_*``, ``core_clk``,           M5     0.672 um          register ring, test
+centre    ``core_rst_n``, ``test_mode``,
+          ``scan_en``, scan chains 4 to 19
+east      ``pkt_*``                           M4     0.528 to 0.576    packet sink
+                                                     um
+========  ==================================  =====  ================  ======================
 
 The pass-through pins in and out are at the same x positions (63.564 to
 240.300 um), so a chain of blocks north to south lines them up. Lane
@@ -52,12 +52,12 @@ Clocks
 =========  ==========  =====================  =====================  =====================
 Clock      Period      Insertion at SS (ps)   Insertion at FF (ps)   Skew SS / FF (ps)
 =========  ==========  =====================  =====================  =====================
-core_clk   888.8 ps    189.9 to 230.4         112.8 to 139.7         40.5 / 26.9
-rx_clk0    2289.3 ps   66.0 to 95.7           36.6 to 53.1           29.7 / 16.5
-rx_clk1    2289.3 ps   83.4 to 111.2          45.1 to 59.2           27.8 / 14.1
-rx_clk2    2289.3 ps   69.5 to 99.3           38.6 to 54.8           29.8 / 16.2
-rx_clk3    2289.3 ps   67.1 to 94.8           37.4 to 51.9           27.7 / 14.5
-ring_clk   10 ns       83.1 to 91.7           49.3 to 53.9           8.6 / 4.6
+core_clk   888.8 ps    190.1 to 222.2         113.6 to 133.8         32.1 / 20.2
+rx_clk0    2289.3 ps   67.6 to 95.8           37.3 to 52.5           28.2 / 15.2
+rx_clk1    2289.3 ps   74.5 to 99.8           40.9 to 53.5           25.3 / 12.6
+rx_clk2    2289.3 ps   67.8 to 97.1           37.4 to 53.3           29.3 / 15.9
+rx_clk3    2289.3 ps   68.1 to 96.5           37.8 to 52.7           28.4 / 14.9
+ring_clk   10 ns       87.7 to 95.5           52.0 to 56.1           7.8 / 4.1
 =========  ==========  =====================  =====================  =====================
 
 Insertion runs from the clock pin to the registers' and macros' clock
@@ -88,9 +88,18 @@ ring in and out      ring_clk   4,000 each way      the rest of 10,000
 ``scan_en``
 ===================  =========  ==================  ==================
 
-Hold at every input assumes no delay outside (``-min 0``). The ring and the
-resets run below the core's speed by design. The stand-alone constraint
-files in views/ hold every clock, budget, load and exception as numbers.
+Hold at every input assumes no delay outside (``-min 0``). The ring runs
+below the core's speed by design. The stand-alone constraint files in
+views/, one for each mode and corner, hold every clock, budget, load and
+exception as numbers, and each budget counts from a named register at the
+mean clock arrival of that corner.
+
+The Liberty models carry these budgets' clock arrival in their arcs, but
+not the 5% derates on their clock-to-output arcs, which a top applies to the
+model as to its own cells. The model reads the hold slack of the
+pass-through inputs 3.9 ps (SS) and 3.1 ps (FF) above the flat block, so a
+top that times the model keeps 4 ps of extra hold margin on ``pt_in_data``
+and ``pt_in_ctrl``, or times the flat netlist there (run 15).
 
 Resets
 ------
@@ -124,17 +133,17 @@ width, running the full height of the core. The chip must provide:
   straps of the same net.
 
 With that grid, and the chip's drop down to M7 counted in the chip's
-share, the block's own static drop is 1.47% on VDD and 1.39% on VSS (run
-14). With the M8 rows at 20 and 40 um from the origin instead, it is
-1.20% and 2.33%. The specification's limit is 3%.
+share, the block's own static drop is 1.46% on VDD and 1.39% on VSS (run
+16). With the M8 rows at 20 and 40 um from the origin instead, the same
+grid read 1.20% and 2.33% on the layout of run 14. The specification's
+limit is 3%.
 
-The block draws 111.2 mW at TT on the workload run of the testbench (run
-14). Of the 111.5 mW of the earlier layout (run 11), the clock tree took
-7.4 mW, the registers 18.7 mW, the combinational logic 4.5 mW and the
-macros 80.9 mW. The macros' figure is their Liberty power at the
-workload's activity (48.9 mW) and the power that the specification adds
-for each macro (3 mW a bank, 1.5 mW a lane FIFO, 1 mW a 256x32 macro,
-32.0 mW in all).
+The block draws 111.0 mW at TT on the workload run of the testbench (run
+16). The clock tree takes 6.8 mW, the registers 18.7 mW, the combinational
+logic 4.5 mW and the macros 81.0 mW. The macros' figure is their Liberty
+power at the workload's activity (49.0 mW) and the power that the
+specification adds for each macro (3 mW a bank, 1.5 mW a lane FIFO, 1 mW a
+256x32 macro, 32.0 mW in all). Twelve instances draw about 1.33 W.
 
 SRAM views
 ----------

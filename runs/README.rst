@@ -170,6 +170,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      -
      - hand-off SDC within 1.35 ps of the project SDC; model within bounds at every port group but pt_in hold (+3.9 ps SS, +3.1 ps FF, bound +2 ps)
      - Run 15: timing model against the flat block
+   * - 16
+     - whole sign-off from an empty build folder (make signoff)
+     - +38.3
+     - 0
+     - +11.9
+     - 0 (0 over derated)
+     - 0
+     - 8,916
+     - SIGNOFF PASS, 28 checks passed; IR 1.46% / 1.39%, 111.0 mW, 54,483 placed cells
+     - Run 16: closing sign-off from an empty build folder
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -187,4 +197,5 @@ Runs 1 to 10 are at the commits that carry their records. Run 11 is the
 whole sign-off run of commit 536267a. Runs 12 and 13 are grid trials that
 were not taken into the flow. Run 14 is at the commit that carries its
 record, and its grid is the flow's from then on. Run 15 times the views of the closing layout
-(commit 9f2cf09) in OpenSTA on the flow's SPEF.
+(commit 9f2cf09) in OpenSTA on the flow's SPEF. Run 16 is the
+closing sign-off of commit 9f2cf09, whose figures runs/signoff.csv holds.

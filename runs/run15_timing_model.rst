@@ -94,7 +94,7 @@ Group       Check  SS       SS       SS       FF       FF       FF
 lanes       setup  1148.1   1148.1   +0.0     1225.7   1226.0   +0.2
 lanes       hold   35.6     35.6     +0.0     12.0     11.9     -0.2
 pt_in       setup  134.3    132.4    -2.0     256.1    253.0    -3.1
-pt_in       hold   44.0     47.9     **+3.9** 16.1     19.1     **+3.1**
+pt_in       hold   44.0     47.9     +3.9     16.1     19.1     +3.1
 pt_out      setup  141.0    140.6    -0.4     283.6    283.4    -0.3
 pt_out      hold   143.6    143.2    -0.3     61.8     61.8     -0.0
 pkt_in      setup  88.5     76.8     -11.7    252.4    246.9    -5.5
