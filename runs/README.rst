@@ -180,6 +180,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,916
      - SIGNOFF PASS, 28 checks passed; IR 1.46% / 1.39%, 111.0 mW, 54,483 placed cells
      - Run 16: closing sign-off from an empty build folder
+   * - 17
+     - release: make signoff and the release run, from an empty build folder
+     - +38.3
+     - 0
+     - +11.9
+     - 0 (0 over derated)
+     - 0
+     - 8,916
+     - SIGNOFF PASS in both, 30 checks passed, lock and record included; figures equal to run 16
+     - Run 17: release 1.0
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -198,4 +208,5 @@ whole sign-off run of commit 536267a. Runs 12 and 13 are grid trials that
 were not taken into the flow. Run 14 is at the commit that carries its
 record, and its grid is the flow's from then on. Run 15 times the views of the closing layout
 (commit 9f2cf09) in OpenSTA on the flow's SPEF. Run 16 is the
-closing sign-off of commit 9f2cf09, whose figures runs/signoff.csv holds.
+closing sign-off of commit 9f2cf09, whose figures runs/signoff.csv holds. Run 17 is
+release 1.0 at commit ea9b8b6.
