@@ -44,7 +44,8 @@ check-model:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-signoff: views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-floorplan
+signoff: views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-floorplan check-ports \
+	check-ports-test
 	@$(MAKE) --no-print-directory timing-model-check \
 		|| echo "timing-model-check: the model misses its bound, a listed miss (README, open items)"
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
@@ -256,6 +257,26 @@ check-floorplan-test:
 		if [ $$status -ne 1 ]; then echo "$$case: exit $$status, where the checker must refuse it with 1"; exit 1; fi; \
 		echo "$$case: refused as it must be"; \
 	done
+
+# port nets of the routed block against the boundary buffer rules of flow/settings.tcl
+CHECK_PORTS = $(PYTHON) scripts/check_ports.py --settings flow/settings.tcl --spef build/final/$(DESIGN).slow.spef
+
+.PHONY: check-ports check-ports-test
+check-ports: build/final/$(DESIGN).odb
+	$(CHECK_PORTS) build/final/$(DESIGN).def
+
+# The check must refuse a copy of the routed DEF in which one pt_in buffer stands 40 um east of its pin.
+check-ports-test: build/final/$(DESIGN).odb
+	@mkdir -p build/final/test
+	@$(PYTHON) tests/cases/move_port_buffer.py build/final/$(DESIGN).def build/final/test/moved_buffer.def \
+		--component 'pin_buffer_pt_in_data_100' --dx-um 40
+	@$(CHECK_PORTS) build/final/test/moved_buffer.def > build/final/test/check_ports.log 2>&1; status=$$?; \
+		grep FAIL build/final/test/check_ports.log | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q '^FAIL: pt_in_data\[100\]: boundary buffer .* um from its pin' \
+			build/final/test/check_ports.log; then \
+			echo "check-ports-test: exit $$status, where the check must refuse the moved buffer with 1"; exit 1; \
+		fi; \
+		echo "check-ports-test: refused the moved buffer as it must"
 
 # The flow itself runs on the functional constraints, so the shift constraints are read on its last checkpoint.
 shift_check_inputs := build/detail_place/detail_place.odb flow/check_constraints.tcl flow/open.tcl flow/settings.tcl $(SDC_SHIFT)

@@ -28,9 +28,9 @@ set row_width [expr {4 * $pair_width + 3 * $MACRO_PLACE_HALO}]
 # place_macro moves each macro onto the M4 pin tracks by up to half a pitch, so targets at the east edge keep a tenth
 # of a micron in hand.
 # The banks' read data leave at the north end of each channel, and the read merge crosses between pairs there. The row
-# therefore stops a halo short of the north edge, which leaves a routing corridor over it.
+# therefore stops short of the north edge, which leaves a routing corridor over it, with rows for the pt_in buffers.
 set x [expr {$core_urx - $row_width - 0.1}]
-set y [expr {$core_ury - $bank_height - $MACRO_PLACE_HALO + 0.05}]
+set y [expr {$core_ury - $bank_height - $NORTH_CORRIDOR + 0.05}]
 set channels {}
 foreach {west east} $banks {
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation R180

@@ -46,6 +46,19 @@ proc save_stage {name} {
     write_def $stage_dir/$name.def
 }
 
+# The net on the block's side of a port's boundary buffer.
+proc inner_net {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[string match pin_buffer_* [$buffer getName]]} {
+            return [[$buffer findITerm [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]] getNet]
+        }
+    }
+    error "port $port has no boundary buffer"
+}
+
 # Until the cells are legalized their rails do not meet the grid, so only their connections are checked then.
 proc check_supplies {{with_grid 1}} {
     if {$with_grid} {

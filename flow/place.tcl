@@ -87,53 +87,16 @@ if {$step eq "global"} {
 
 } elseif {$step eq "detail"} {
 
-    # repair and legalization
-    # Every switching port gets its own buffer, which sign-off asks for and which gives the long pt_out wires a slew
-    # limit to be repaired against.
-    buffer_ports
-
-    # pass-through input buffers
-    # buffer_ports leaves each buffer at its port. For the north ports the nearest free rows are the tops of the bank
-    # channels, and the pt_in nets would crowd the strip above the banks to reach them. Each buffer is moved beside the
-    # registers it feeds instead, and its port net runs straight down over the banks on M5.
+    # boundary buffers
+    # Each port but the clocks keeps the one fixed buffer that the pin stage gave it, so repair never hangs a cell on a
+    # port net.
     foreach bterm [$block getBTerms] {
-        if {![string match pt_in_* [$bterm getName]]} continue
-        foreach iterm [[$bterm getNet] getITerms] {
-            set buffer [$iterm getInst]
-            if {![string match BUF* [[$buffer getMaster] getName]]} continue
-            set output [lindex [lmap term [$buffer getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0]
-            set x 0
-            set y 0
-            set count 0
-            foreach load [[$output getNet] getITerms] {
-                if {![$load isInputSignal]} continue
-                lassign [$load getAvgXY] found load_x load_y
-                incr x $load_x
-                incr y $load_y
-                incr count
-            }
-            if {$count} {
-                $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-            }
-        }
-    }
-
-    # buffer_ports leaves out the asynchronous resets, which have no input delay, so each input that still meets
-    # logic gets its buffer here. Every input net is then held, so that repair never hangs a cell on a port.
-    set clock_ports {core_clk ring_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
-    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in $CLOCK_PORTS || [$bterm getSigType] in {POWER GROUND}} continue
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
-            continue
+        set cells [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+        if {[llength $cells] != 1 || ![string match pin_buffer_* [[[lindex $cells 0] getInst] getName]]} {
+            error "port [$bterm getName] is not on its boundary buffer alone"
         }
-        set loads [$net getITerms]
-        set bare [lmap iterm $loads { if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue else { set iterm } }]
-        if {[llength $loads] > 1 || [llength $bare]} {
-            insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-                -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]
-            puts "place: input [$bterm getName] buffered, [llength $loads] loads behind it"
-        }
-        set_dont_touch [$net getName]
     }
 
     estimate_parasitics -placement
@@ -169,6 +132,7 @@ if {$step eq "global"} {
     # The scan outputs are not in the RTL's function, so the netlist for the equivalence check goes without them.
     foreach bterm [$block getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
+            [$bterm getNet] setDoNotTouch 0
             odb::dbBTerm_destroy $bterm
         }
     }

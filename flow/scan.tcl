@@ -45,7 +45,7 @@ if {$step eq "swap"} {
     # swap
     # Every plain flop has a scan twin of the same size and threshold with the same D, CLK and QN pins. The twin has two
     # pins more, which swapMaster refuses, so each flop is made anew under its own name.
-    set scan_enable [$block findNet scan_en]
+    set scan_enable [inner_net scan_en]
     set swapped 0
     foreach inst [$block getInsts] {
         if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge size vt]} continue
@@ -120,7 +120,7 @@ if {$step eq "swap"} {
             set back [lsort -real -decreasing -index $along [lrange $strip $half end]]
             set order [concat $outward $back]
 
-            set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set previous [inner_net "scan_in\[$chain\]"]
             set length 0
             set first ""
             foreach unit $order {
@@ -138,20 +138,26 @@ if {$step eq "swap"} {
                 error "chain $chain holds $length flops, over $SCAN_MAX_CHAIN_LENGTH"
             }
 
-            # The port is driven by a buffer from the RTL's tie-off, which now takes the last flop instead.
-            set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-            set driver [driver_of $out_net]
-            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                error "scan_out\[$chain\] is not driven by a buffer"
-            }
-            [[$driver getInst] findITerm A] connect $previous
+            # The boundary buffer of the port takes the last flop in place of the RTL's tie-off.
+            set buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+            $buffer setDoNotTouch 0
+            [$buffer findITerm A] connect $previous
+            $buffer setDoNotTouch 1
             puts $report "$chain $clock $length $first $last"
         }
     }
     close $report
     puts [read [open $stage_dir/chains.txt]]
 
-    # tie-offs that drove the scan outputs
+    # buffers and tie-offs that drove the scan outputs
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && ![llength [$output getBTerms]] && [llength [$output getITerms]] == 1} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+    }
     foreach inst [$block getInsts] {
         if {![string match TIE* [[$inst getMaster] getName]]} continue
         set loads 0

@@ -44,6 +44,21 @@ set MACRO_PIN_STRIP 3.0
 set IO_PLACER_H M4
 set IO_PLACER_V M5
 set IO_PIN_LENGTH 0.4
+set CLOCK_PORTS {core_clk ring_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+
+# boundary buffers
+# Each buffer stands within this distance of the point of the core edge at its pin, measured along x and y.
+set BOUNDARY_BUFFER_DISTANCE 3.0
+
+# A port net of the routed block may be at most this long and load its driver with at most this much, wires and
+# pins together.
+set PORT_NET_LENGTH 6.0
+set PORT_NET_LOAD_FF 2.0
+set BOUNDARY_INPUT_BUFFER BUFx4_ASAP7_75t_R
+set BOUNDARY_OUTPUT_BUFFER BUFx4_ASAP7_75t_R
+
+# The bank row stands this far below the north edge, which leaves the rows halo and five rows for the pt_in buffers.
+set NORTH_CORRIDOR 3.5
 
 # power grid
 set PDN_RAIL_PITCH 0.54

@@ -193,7 +193,8 @@ def main():
     for index, name in enumerate(sorted(banks, key=lambda name: boxes[name][0])):
         wanted = "R180" if index % 2 == 0 else "MX"
         check.expect(ORIENTATIONS[macros[name][3]] == wanted, f"bank {unescape(name)} is {ORIENTATIONS[macros[name][3]]}, not {wanted}")
-        check.expect(core[3] - boxes[name][3] <= halo, f"bank {unescape(name)} is not in the north row")
+        check.expect(core[3] - boxes[name][3] <= float(settings["NORTH_CORRIDOR"]) + 1e-6,
+                     f"bank {unescape(name)} is not in the north row")
     east_pair_llx = sorted(boxes[name][0] for name in banks)[-2] if len(banks) >= 2 else core[2]
     bank_lly = min(boxes[name][1] for name in banks) if banks else core[3]
     for name in lists:
