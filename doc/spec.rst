@@ -710,13 +710,38 @@ strip along the pins, which stays open for the hold buffers of the macro
 inputs (about 50 ps at each corner, three to five buffers on each of about
 1,500 inputs). A soft blockage one channel wide keeps the rows west of the
 westmost bank clear, because logic there reaches the first channel only
-across the bank's north end, and the pass-through input buffers are
-placed beside stage 1 rather than at their ports, so that the north strip
-above the banks is not filled by their nets. The banks turned R180 and MX
-bring their read data out at the north end of each channel, and the read
-merge crosses between the pairs there, so the bank row stops 2 um short of
-the north edge and a soft blockage keeps logic out of that strip, which
-stays a routing corridor.
+across the bank's north end. The banks turned R180 and MX bring their read
+data out at the north end of each channel, and the read merge crosses
+between the pairs there, so the bank row stops 3.5 um short of the north
+edge. That strip holds the 2 um rows halo and five rows for the
+pass-through input buffers, and a soft blockage keeps other logic out of
+it, so it stays a routing corridor.
+
+Ports and boundary buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port but the six clocks has one buffer of its own (BUFx4), fixed
+beside its pin before global placement. An input drives its buffer alone,
+and an output is driven by its buffer alone, so each port net is a stub of
+the same length and load in every layout, and the timing model's view of
+a port is exact. The clock ports stay the roots of their trees.
+
+==========================  ============================
+Rule                        Value
+==========================  ============================
+buffer to pin               at most 3 um, along x and y
+                            from the core edge at the pin
+port net wire               at most 6 um
+port net load               at most 2 fF, wire and pin
+==========================  ============================
+
+The distance is measured from the point of the core edge nearest the pin
+to the buffer's centre. To keep every pin beside free rows, no pin faces a
+macro: each lane's pins take the parts of its quarter of the west edge
+above and below its FIFO, the pass-through pins stop short of the two
+256x32 macros at the south-east corner, and the packet pins lie between
+the link macro and the bank row. ``make check-ports`` holds the routed
+block to these rules.
 
 The pass-through crosses the bank row on M5 and M7 and the lane-to-queue
 data runs east on M4 and M6. Each pass-through flop spans about half the
