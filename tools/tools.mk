@@ -80,3 +80,6 @@ SIMULATE_NETLIST = $(POPPY) sim -nospecify --threads $(SIMULATION_THREADS) --see
 # report on the final layout with its parasitics: $(call LAYOUT_REPORT,script,output folder)
 LAYOUT_REPORT = FLOW_IN=build/final/$(DESIGN).odb FLOW_OUT=$(2) FLOW_SDC=$(SDC_FUNC) \
 	SPEF_SLOW=build/final/$(DESIGN).slow.spef SPEF_FAST=build/final/$(DESIGN).fast.spef $(LAYPNR) -exit $(1)
+
+# the router's own wiring and rule checks of a routed design, sourced by a layout script that names it in ROUTE_CHECKS
+ROUTE_CHECKS = tools/route_checks.tcl
