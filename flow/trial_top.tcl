@@ -1,0 +1,404 @@
+source [file dirname [info script]]/trial_top_settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set step $::env(FLOW_STEP)
+set stage_dir $::env(FLOW_OUT)
+file mkdir $stage_dir
+
+proc save_stage {name} {
+    global stage_dir
+    write_db $stage_dir/$name.odb
+    write_def $stage_dir/$name.def
+}
+
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+
+proc on_grid {value offset pitch} {
+    set steps [expr {($value - $offset) / $pitch}]
+    expr {abs($steps - round($steps)) < 1e-3}
+}
+
+# A shape of the master where an instance places it, for the four orientations that keep the axes.
+proc placed_box {inst box} {
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set origin [$inst getBBox]
+    set x0 [$origin xMin]
+    set y0 [$origin yMin]
+    set xs [list [$box xMin] [$box xMax]]
+    set ys [list [$box yMin] [$box yMax]]
+    switch [$inst getOrient] {
+        R0 { }
+        MY { set xs [lmap x $xs { expr {$width - $x} }] }
+        MX { set ys [lmap y $ys { expr {$height - $y} }] }
+        R180 {
+            set xs [lmap x $xs { expr {$width - $x} }]
+            set ys [lmap y $ys { expr {$height - $y} }]
+        }
+        default { error "layout: orientation [$inst getOrient] of [$inst getName] is not handled" }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    list [expr {$x0 + [lindex $xs 0]}] [expr {$y0 + [lindex $ys 0]}] [expr {$x0 + [lindex $xs 1]}] \
+        [expr {$y0 + [lindex $ys 1]}]
+}
+
+# pin shapes of an instance: net type, layer name and placed box in database units
+proc pin_shapes {inst} {
+    set shapes {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL"} continue
+                lappend shapes [list [$mterm getName] [$mterm getSigType] [$layer getName] [placed_box $inst $box]]
+            }
+        }
+    }
+    return $shapes
+}
+
+if {$step eq "plan"} {
+
+    # libraries and netlist
+    read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+    read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $::env(TOP_LEF)
+    read_verilog $::env(TOP_NETLIST)
+    link_design $TOP_NAME
+    set block [ord::get_db_block]
+
+    # outline
+    # Rows of instances must stand a whole number of strap pitches apart, so that every instance sits on the same strap
+    # rows, and a whole number of M4 track pitches, so that the pins of every row stay on the tracks. The least common
+    # multiple of the two is 120 um.
+    set master [[$block findInst [lindex $TOP_INSTANCES 0]] getMaster]
+    set width [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    set track_pitch [lindex [lsearch -inline -index 0 [lmap {layer x_offset x_pitch y_offset y_pitch} $TRACKS {
+        list $layer $y_pitch }] $IO_PLACER_H] 1]
+    set nm_strap [expr {round($TOP_STRAP_PITCH * 1000)}]
+    set nm_track [expr {round($track_pitch * 1000)}]
+    set a $nm_strap
+    set b $nm_track
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    set row_step [expr {$nm_strap / $a * $nm_track / 1000.0}]
+    set row_pitch [expr {$row_step * ceil($height / $row_step)}]
+    set die_width [expr {2 * $TOP_MARGIN + 2 * $width + $TOP_CHANNEL}]
+    set die_height [expr {2 * $TOP_MARGIN + $row_pitch + $height}]
+    initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list 0 0 $die_width $die_height]
+    puts [format "layout: block %.3f x %.3f um, rows of instances %.0f um apart, die %.3f x %.3f um" \
+        $width $height $row_pitch $die_width $die_height]
+
+    foreach {layer x_offset x_pitch y_offset y_pitch} $TRACKS {
+        make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+    }
+    make_tracks M8
+    make_tracks M9
+
+    # instances
+    # Two side by side, the second mirrored so that both packet streams face the channel between them, and the third on
+    # the next row above the first. place_macro moves each onto the pin tracks.
+    set places [list \
+        u_gdm0 [list $TOP_MARGIN $TOP_MARGIN] R0 \
+        u_gdm1 [list [expr {$TOP_MARGIN + $width + $TOP_CHANNEL}] $TOP_MARGIN] MY \
+        u_gdm2 [list $TOP_MARGIN [expr {$TOP_MARGIN + $row_pitch}]] R0]
+    foreach {name location orientation} $places {
+        place_macro -macro_name $name -location $location -orientation $orientation
+        set inst [$block findInst $name]
+        $inst setPlacementStatus FIRM
+        set box [$inst getBBox]
+        puts [format "layout: %s at %.3f %.3f %s" $name [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
+    }
+
+    # pins on tracks
+    foreach {layer x_offset x_pitch y_offset y_pitch} $TRACKS {
+        dict set track_x $layer [list $x_offset $x_pitch]
+        dict set track_y $layer [list $y_offset $y_pitch]
+    }
+    set off_track {}
+    set pin_count 0
+    foreach name $TOP_INSTANCES {
+        foreach shape [pin_shapes [$block findInst $name]] {
+            lassign $shape pin type layer box
+            if {$type ne "SIGNAL"} continue
+            incr pin_count
+            lassign $box x1 y1 x2 y2
+            set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
+            if {$direction eq "HORIZONTAL"} {
+                lassign [dict get $track_y $layer] offset pitch
+                set centre [microns [expr {($y1 + $y2) / 2}]]
+            } else {
+                lassign [dict get $track_x $layer] offset pitch
+                set centre [microns [expr {($x1 + $x2) / 2}]]
+            }
+            if {![on_grid $centre $offset $pitch]} {
+                lappend off_track "$name/$pin $layer [format %.4f $centre]"
+            }
+        }
+    }
+    if {[llength $off_track]} {
+        error "layout: [llength $off_track] instance pins off their layer's tracks, first [lrange $off_track 0 4]"
+    }
+    puts "layout: $pin_count instance signal pins, each on a track of its layer"
+
+    # supply grid
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
+    set_voltage_domain -name CORE -power VDD -ground VSS
+
+    # The rows follow from the first instance's placed origin, VDD the notes' distance below its centre line.
+    set first [[$block findInst [lindex $TOP_INSTANCES 0]] getBBox]
+    set vdd_above_origin [expr {$height / 2 - $TOP_CENTRE_ABOVE_VDD}]
+    set vdd_row [expr {[microns [$first yMin]] + $vdd_above_origin}]
+
+    # The check below must refuse straps off the rows, which the test target brings about with TOP_STRAP_SHIFT.
+    if {[info exists ::env(TOP_STRAP_SHIFT)]} {
+        set vdd_row [expr {$vdd_row + $::env(TOP_STRAP_SHIFT)}]
+    }
+
+    # The strap offset places the strap's centre line.
+    set m8_offset [expr {fmod($vdd_row, $TOP_STRAP_PITCH)}]
+    puts [format "layout: VDD straps %.3f um above the instances' origin, first M8 strap centre at %.3f um" \
+        $vdd_above_origin $m8_offset]
+
+    define_pdn_grid -name chip -voltage_domains CORE -pins M9
+    add_pdn_stripe -grid chip -layer M8 -width $TOP_M8_WIDTH -spacing [expr {$TOP_STRAP_SPLIT - $TOP_M8_WIDTH}] \
+        -pitch $TOP_STRAP_PITCH -offset $m8_offset -starts_with POWER -extend_to_boundary
+    add_pdn_stripe -grid chip -layer M9 -width $TOP_M9_WIDTH -spacing [expr {$TOP_STRAP_SPLIT - $TOP_M9_WIDTH}] \
+        -pitch $TOP_STRAP_PITCH -offset $TOP_M9_OFFSET -starts_with POWER -extend_to_boundary
+    add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch $TOP_M89_CUT_PITCH
+
+    # The blocks take the chip's M8 straps straight onto their M7 supply pins.
+    define_pdn_grid -name blocks -voltage_domains CORE -macro -cells kemenche_gdm -halo {0 0 0 0}
+    add_pdn_connect -grid blocks -layers {M7 M8} -cut_pitch $TOP_M78_CUT_PITCH
+    pdngen
+
+    # strap rows and via arrays against the notes
+    # Every M8 strap over an instance must lie on that net's rows counted from the instance's origin, and every
+    # crossing of an M8 strap with an M7 supply pin of its net must hold a via.
+    set straps {}
+    set vias {}
+    foreach net_name {VDD VSS} {
+        dict set straps $net_name {}
+        dict set vias $net_name {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getTechVia]
+                    }
+                    if {[[$via getBottomLayer] getName] eq "M7" && [[$via getTopLayer] getName] eq "M8"} {
+                        dict lappend vias $net_name [list [expr {([$sbox xMin] + [$sbox xMax]) / 2}] \
+                            [expr {([$sbox yMin] + [$sbox yMax]) / 2}]]
+                    }
+                } elseif {[[$sbox getTechLayer] getName] eq "M8"} {
+                    dict lappend straps $net_name [list [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+                }
+            }
+        }
+    }
+
+    set misplaced {}
+    set missing {}
+    set crossings 0
+    foreach name $TOP_INSTANCES {
+        set inst [$block findInst $name]
+        set origin_y [microns [[$inst getBBox] yMin]]
+        foreach shape [pin_shapes $inst] {
+            lassign $shape net_name type layer box
+            if {$type ni {POWER GROUND} || $layer ne "M7"} continue
+            lassign $box x1 y1 x2 y2
+            foreach strap [dict get $straps $net_name] {
+                lassign $strap strap_y1 strap_y2 strap_x1 strap_x2
+                if {$strap_y2 <= $y1 || $strap_y1 >= $y2 || $strap_x2 <= $x1 || $strap_x1 >= $x2} continue
+                incr crossings
+                set centre [microns [expr {($strap_y1 + $strap_y2) / 2}]]
+                set row [expr {$vdd_above_origin + ($net_name eq "VSS" ? $TOP_STRAP_SPLIT : 0)}]
+                if {![on_grid [expr {$centre - $origin_y}] $row $TOP_STRAP_PITCH]} {
+                    lappend misplaced "$name $net_name [format %.3f [expr {$centre - $origin_y}]]"
+                }
+                set found 0
+                foreach via [dict get $vias $net_name] {
+                    lassign $via via_x via_y
+                    if {$via_x > $x1 && $via_x < $x2 && $via_y > $strap_y1 && $via_y < $strap_y2} {
+                        set found 1
+                        break
+                    }
+                }
+                if {!$found} {
+                    lappend missing "$name $net_name [format {%.3f %.3f} [microns [expr {($x1 + $x2) / 2}]] $centre]"
+                }
+            }
+        }
+    }
+    set rows_report [open $stage_dir/supply_rows.txt w]
+    puts $rows_report "crossings $crossings"
+    puts $rows_report "off_rows [llength [lsort -unique $misplaced]]"
+    puts $rows_report "without_via [llength $missing]"
+    foreach line [lsort -unique $misplaced] {
+        puts $rows_report "off_row $line"
+    }
+    foreach line $missing {
+        puts $rows_report "without_via $line"
+    }
+    close $rows_report
+    puts "layout: $crossings crossings of M8 straps with M7 supply pins of their net, [llength $missing] without a via"
+    if {!$crossings || [llength $misplaced] || [llength $missing]} {
+        error "layout: the supply grid breaks the strap rows of the notes (supply_rows.txt)"
+    }
+
+    # port regions
+    # The pin placer goes by straight distance and would put the ports of a side that faces another instance on an
+    # edge behind that instance. Each side's ports are therefore held to the die edge that the side faces, over the
+    # side's span. A side that faces another instance sends its ports along the channel between them instead: a
+    # channel within a row to the bottom edge, one between rows to the left edge.
+    set die [$block getDieArea]
+    set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { microns $value }]
+    foreach name $TOP_INSTANCES {
+        set box [[$block findInst $name] getBBox]
+        dict set boxes $name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]
+    }
+    proc overlap {low1 high1 low2 high2} {
+        expr {$low1 < $high2 && $low2 < $high1}
+    }
+    proc clip {low high limit_low limit_high} {
+        list [expr {max($low, $limit_low)}] [expr {min($high, $limit_high)}]
+    }
+    foreach name $TOP_INSTANCES {
+        lassign [dict get $boxes $name] x1 y1 x2 y2
+        set sides {west {} east {} south {} north {}}
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set bterms [[$iterm getNet] getBTerms]
+            if {[llength $bterms] != 1} {
+                error "layout: [$iterm getName] does not reach exactly one port"
+            }
+            lassign [lmap value [list {*}[[$iterm getBBox] ll] {*}[[$iterm getBBox] ur]] { microns $value }] \
+                px1 py1 px2 py2
+            set side [lindex [lsort -real -index 1 [list [list west [expr {$px1 - $x1}]] [list east [expr {$x2 - $px2}]] \
+                [list south [expr {$py1 - $y1}]] [list north [expr {$y2 - $py2}]]]] 0 0]
+            dict lappend sides $side [[lindex $bterms 0] getName]
+        }
+        dict for {side ports} $sides {
+            if {![llength $ports]} continue
+            set blocker {}
+            foreach other $TOP_INSTANCES {
+                if {$other eq $name} continue
+                lassign [dict get $boxes $other] ox1 oy1 ox2 oy2
+                set facing [switch $side {
+                    west { expr {$ox2 <= $x1 && [overlap $y1 $y2 $oy1 $oy2]} }
+                    east { expr {$ox1 >= $x2 && [overlap $y1 $y2 $oy1 $oy2]} }
+                    south { expr {$oy2 <= $y1 && [overlap $x1 $x2 $ox1 $ox2]} }
+                    north { expr {$oy1 >= $y2 && [overlap $x1 $x2 $ox1 $ox2]} }
+                }]
+                if {$facing} {
+                    set blocker [list $ox1 $oy1 $ox2 $oy2]
+                }
+            }
+            lassign $die_box dx1 dy1 dx2 dy2
+            if {![llength $blocker]} {
+                set region [switch $side {
+                    west { list left {*}[clip [expr {$y1 - $TOP_MARGIN}] [expr {$y2 + $TOP_MARGIN}] $dy1 $dy2] }
+                    east { list right {*}[clip [expr {$y1 - $TOP_MARGIN}] [expr {$y2 + $TOP_MARGIN}] $dy1 $dy2] }
+                    south { list bottom {*}[clip [expr {$x1 - $TOP_MARGIN}] [expr {$x2 + $TOP_MARGIN}] $dx1 $dx2] }
+                    north { list top {*}[clip [expr {$x1 - $TOP_MARGIN}] [expr {$x2 + $TOP_MARGIN}] $dx1 $dx2] }
+                }]
+            } else {
+                lassign $blocker ox1 oy1 ox2 oy2
+                set region [switch $side {
+                    west { list bottom {*}[clip [expr {$ox2 - 2 * $TOP_CHANNEL}] [expr {$x1 + 2 * $TOP_CHANNEL}] $dx1 $dx2] }
+                    east { list bottom {*}[clip [expr {$x2 - 2 * $TOP_CHANNEL}] [expr {$ox1 + 2 * $TOP_CHANNEL}] $dx1 $dx2] }
+                    south { list left $oy2 $y1 }
+                    north { list left $y2 $oy1 }
+                }]
+            }
+            lassign $region edge begin end
+            set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $begin $end]
+            puts [format "layout: %s %s side, %d ports on the %s edge from %.3f to %.3f um" $name $side \
+                [llength $ports] $edge $begin $end]
+        }
+    }
+
+    # ports
+    place_pins -hor_layers $TOP_PIN_LAYERS_H -ver_layers $TOP_PIN_LAYERS_V -corner_avoidance 2
+    set unplaced [lmap bterm [$block getBTerms] {
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [$bterm getSigType] eq "SIGNAL"} { $bterm getName } else continue
+    }]
+    if {[llength $unplaced]} {
+        error "layout: [llength $unplaced] ports without a pin, first [lrange $unplaced 0 4]"
+    }
+
+    save_stage plan
+
+} elseif {$step eq "route"} {
+
+    read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+    read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $::env(TOP_LEF)
+    read_db $::env(FLOW_IN)
+    set block [ord::get_db_block]
+    source $PLATFORM_DIR/setRC.tcl
+    set_layer_rc -layer M8 -resistance $TOP_M8_RESISTANCE
+    set_layer_rc -layer M9 -resistance $TOP_M9_RESISTANCE
+
+    # global route
+    set_routing_layers -signal $TOP_MIN_ROUTING_LAYER-$TOP_MAX_ROUTING_LAYER
+    global_route -critical_nets_percentage 0 -congestion_report_file $stage_dir/congestion.rpt -verbose
+    set overflow 0
+    if {[file exists $stage_dir/congestion.rpt]} {
+        set overflow [llength [regexp -all -inline -line {^violation type:} [read [open $stage_dir/congestion.rpt]]]]
+    }
+    puts "route: $overflow gcell edges over their derated capacity"
+
+    # detailed route
+    detailed_route -bottom_routing_layer $TOP_MIN_ROUTING_LAYER -top_routing_layer $TOP_MAX_ROUTING_LAYER \
+        -output_drc $stage_dir/drc.rpt -verbose 1
+    set violations 0
+    if {[file exists $stage_dir/drc.rpt]} {
+        set violations [llength [regexp -all -inline -line {^\s*violation type:} [read [open $stage_dir/drc.rpt]]]]
+    }
+
+    # Every signal net must end routed.
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            lappend unrouted [$net getName]
+            continue
+        }
+    }
+
+    # the router's own checks of the result
+    source $::env(ROUTE_CHECKS)
+    lassign [route_checks $stage_dir/check_drc.rpt] opens markers
+
+    set summary [open $stage_dir/route.txt w]
+    puts $summary "overflow_edges $overflow"
+    puts $summary "drc_violations $violations"
+    puts $summary "unrouted_nets [llength $unrouted]"
+    puts $summary "wiring_faults $opens"
+    puts $summary "check_drc_violations $markers"
+    close $summary
+    puts "route: $violations violations after detailed route, [llength $unrouted] signal nets without wires,\
+        $opens wiring faults, $markers violations in the rule check"
+    save_stage route
+    if {$overflow || $violations || [llength $unrouted] || $opens || $markers} {
+        error "route: the top does not route clean (route.txt)"
+    }
+
+    extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
+    write_spef $stage_dir/$TOP_NAME.spef
+
+} else {
+    error "layout.tcl: FLOW_STEP must be plan or route"
+}

@@ -1,0 +1,32 @@
+source [file dirname [info script]]/settings.tcl
+
+set TOP_NAME kemenche_trial_top
+set TOP_INSTANCES {u_gdm0 u_gdm1 u_gdm2}
+
+# outline
+# The die keeps a margin round the instances for the turns from their pins to the ports, and a channel between the
+# two instances of the lower row for both packet streams. These are the least that routed clean in run 20: a margin
+# of 1 um with a 4 um channel, or 2 um with a 3 um channel, left global routing over capacity at the channel's mouth.
+set TOP_MARGIN 2.0
+set TOP_CHANNEL 6.0
+
+# chip supply grid
+# The strap rows are the integration notes' (section "Power"). M9 joins the M8 rows and carries the top's supply pins.
+set TOP_STRAP_PITCH 40.0
+set TOP_STRAP_SPLIT 20.0
+set TOP_CENTRE_ABOVE_VDD 10.0
+set TOP_M8_WIDTH 1.6
+set TOP_M9_WIDTH 1.6
+set TOP_M9_OFFSET 5.0
+set TOP_M78_CUT_PITCH 0.078
+set TOP_M89_CUT_PITCH 0.114
+
+# The kit's RC table stops at M7. These are the extraction rules' values for the two supply layers.
+set TOP_M8_RESISTANCE 8.4e-3
+set TOP_M9_RESISTANCE 8.9e-3
+
+# routing
+set TOP_MIN_ROUTING_LAYER M2
+set TOP_MAX_ROUTING_LAYER M7
+set TOP_PIN_LAYERS_H {M4 M6}
+set TOP_PIN_LAYERS_V {M5 M7}

@@ -1,0 +1,52 @@
+source [file dirname [info script]]/../flow/settings.tcl
+
+set corner $::env(TIMING_CORNER)
+set process [dict get {slow SS fast FF} $corner]
+
+# libraries of one corner
+foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] end]
+    }
+    read_liberty [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_*.lib]
+}
+foreach macro $ADDITIONAL_MACROS {
+    read_liberty $PLATFORM_DIR/lib/NLDM/$macro.lib
+}
+
+# the routed block as handed off
+read_verilog $::env(TIMING_NETLIST)
+link_design $DESIGN_NAME
+read_spef $::env(TIMING_SPEF)
+read_sdc $::env(TIMING_SDC)
+
+proc rising_arrival {pin clock} {
+    with_output_to_variable report [list report_arrival -digits 3 $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} {
+        error "arrivals: no rising arrival of $clock at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
+# Each budget counts from the clock arrival at its reference register. The top sees the block's clock pin only, so
+# the arrival is written from that pin: the reference register's less the clock port's, early and late.
+set source [open $::env(TIMING_SDC)]
+set text [read $source]
+close $source
+set out [open $::env(TIMING_OUT) w]
+set seen {}
+foreach {match clock braced bare} [regexp -all -inline -- {-clock (\S+) -reference_pin \[get_pins (?:\{([^\}]*)\}|([^\s\]]+))\]} $text] {
+    set name $braced$bare
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    lassign [rising_arrival [get_pins $name] $clock] early late
+    lassign [rising_arrival [get_ports $port] $clock] port_early port_late
+    puts $out [join [list $clock $port $name [format %.3f [expr {$early - $port_early}]] \
+        [format %.3f [expr {$late - $port_late}]]] \t]
+}
+close $out
+if {![dict size $seen]} {
+    error "arrivals: no -reference_pin in $::env(TIMING_SDC)"
+}
+puts "arrivals: [dict size $seen] reference registers in $::env(TIMING_OUT)"
