@@ -102,6 +102,37 @@ if {$step eq "plan"} {
     make_tracks M8
     make_tracks M9
 
+    # pins of the abstract on one track grid
+    # Each layer's pins must share one offset from the layer's tracks, so that one origin puts them all on tracks.
+    foreach {layer x_offset x_pitch y_offset y_pitch} $TRACKS {
+        dict set track_x $layer [list $x_offset $x_pitch]
+        dict set track_y $layer [list $y_offset $y_pitch]
+    }
+    proc across_tracks {layer box} {
+        global track_x track_y
+        lassign $box x1 y1 x2 y2
+        if {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+            lassign [dict get $track_y $layer] offset pitch
+            return [list [microns [expr {($y1 + $y2) / 2}]] $offset $pitch]
+        }
+        lassign [dict get $track_x $layer] offset pitch
+        list [microns [expr {($x1 + $x2) / 2}]] $offset $pitch
+    }
+    set offsets {}
+    foreach shape [pin_shapes [$block findInst [lindex $TOP_INSTANCES 0]]] {
+        lassign $shape pin type layer box
+        if {$type ne "SIGNAL"} continue
+        lassign [across_tracks $layer $box] centre offset pitch
+        set residue [expr {round(1000 * ($centre - $offset)) % round(1000 * $pitch)}]
+        dict set offsets $layer [format %.3f [expr {$residue / 1000.0}]] 1
+    }
+    dict for {layer found} $offsets {
+        if {[dict size $found] > 1} {
+            error "layout: instance pins off their layer's tracks: the abstract's $layer pins lie at\
+                [dict size $found] offsets from them ([lrange [dict keys $found] 0 3])"
+        }
+    }
+
     # instances
     # Two side by side, the second mirrored so that both packet streams face the channel between them, and the third on
     # the next row above the first. place_macro moves each onto the pin tracks.
@@ -118,10 +149,6 @@ if {$step eq "plan"} {
     }
 
     # pins on tracks
-    foreach {layer x_offset x_pitch y_offset y_pitch} $TRACKS {
-        dict set track_x $layer [list $x_offset $x_pitch]
-        dict set track_y $layer [list $y_offset $y_pitch]
-    }
     set off_track {}
     set pin_count 0
     foreach name $TOP_INSTANCES {
@@ -129,15 +156,7 @@ if {$step eq "plan"} {
             lassign $shape pin type layer box
             if {$type ne "SIGNAL"} continue
             incr pin_count
-            lassign $box x1 y1 x2 y2
-            set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
-            if {$direction eq "HORIZONTAL"} {
-                lassign [dict get $track_y $layer] offset pitch
-                set centre [microns [expr {($y1 + $y2) / 2}]]
-            } else {
-                lassign [dict get $track_x $layer] offset pitch
-                set centre [microns [expr {($x1 + $x2) / 2}]]
-            }
+            lassign [across_tracks $layer $box] centre offset pitch
             if {![on_grid $centre $offset $pitch]} {
                 lappend off_track "$name/$pin $layer [format %.4f $centre]"
             }
@@ -164,14 +183,19 @@ if {$step eq "plan"} {
         set vdd_row [expr {$vdd_row + $::env(TOP_STRAP_SHIFT)}]
     }
 
-    # The strap offset places the strap's centre line.
+    # The strap offset places the centre line of the first strap, and the grid starts with whichever net lies lower.
     set m8_offset [expr {fmod($vdd_row, $TOP_STRAP_PITCH)}]
+    set first_net POWER
+    if {$m8_offset >= $TOP_STRAP_SPLIT} {
+        set m8_offset [expr {$m8_offset - $TOP_STRAP_SPLIT}]
+        set first_net GROUND
+    }
     puts [format "layout: VDD straps %.3f um above the instances' origin, first M8 strap centre at %.3f um" \
         $vdd_above_origin $m8_offset]
 
     define_pdn_grid -name chip -voltage_domains CORE -pins M9
     add_pdn_stripe -grid chip -layer M8 -width $TOP_M8_WIDTH -spacing [expr {$TOP_STRAP_SPLIT - $TOP_M8_WIDTH}] \
-        -pitch $TOP_STRAP_PITCH -offset $m8_offset -starts_with POWER -extend_to_boundary
+        -pitch $TOP_STRAP_PITCH -offset $m8_offset -starts_with $first_net -extend_to_boundary
     add_pdn_stripe -grid chip -layer M9 -width $TOP_M9_WIDTH -spacing [expr {$TOP_STRAP_SPLIT - $TOP_M9_WIDTH}] \
         -pitch $TOP_STRAP_PITCH -offset $TOP_M9_OFFSET -starts_with POWER -extend_to_boundary
     add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch $TOP_M89_CUT_PITCH
@@ -182,8 +206,8 @@ if {$step eq "plan"} {
     pdngen
 
     # strap rows and via arrays against the notes
-    # Every M8 strap over an instance must lie on that net's rows counted from the instance's origin, and every
-    # crossing of an M8 strap with an M7 supply pin of its net must hold a via.
+    # Every M8 strap over an instance must lie on that net's rows counted from the instance's origin, every such row
+    # must be there, and every crossing of an M8 strap with an M7 supply pin of its net must hold a via.
     set straps {}
     set vias {}
     foreach net_name {VDD VSS} {
@@ -209,6 +233,7 @@ if {$step eq "plan"} {
 
     set misplaced {}
     set missing {}
+    set short_rows {}
     set crossings 0
     foreach name $TOP_INSTANCES {
         set inst [$block findInst $name]
@@ -217,12 +242,21 @@ if {$step eq "plan"} {
             lassign $shape net_name type layer box
             if {$type ni {POWER GROUND} || $layer ne "M7"} continue
             lassign $box x1 y1 x2 y2
+            set row [expr {$vdd_above_origin + ($net_name eq "VSS" ? $TOP_STRAP_SPLIT : 0)}]
+            set expected 0
+            for {set k [expr {-int($height / $TOP_STRAP_PITCH) - 1}]} {$k <= $height / $TOP_STRAP_PITCH + 1} {incr k} {
+                set y [expr {$origin_y + $row + $k * $TOP_STRAP_PITCH}]
+                if {$y > [microns $y1] && $y < [microns $y2]} {
+                    incr expected
+                }
+            }
+            set found_rows 0
             foreach strap [dict get $straps $net_name] {
                 lassign $strap strap_y1 strap_y2 strap_x1 strap_x2
                 if {$strap_y2 <= $y1 || $strap_y1 >= $y2 || $strap_x2 <= $x1 || $strap_x1 >= $x2} continue
                 incr crossings
+                incr found_rows
                 set centre [microns [expr {($strap_y1 + $strap_y2) / 2}]]
-                set row [expr {$vdd_above_origin + ($net_name eq "VSS" ? $TOP_STRAP_SPLIT : 0)}]
                 if {![on_grid [expr {$centre - $origin_y}] $row $TOP_STRAP_PITCH]} {
                     lappend misplaced "$name $net_name [format %.3f [expr {$centre - $origin_y}]]"
                 }
@@ -238,21 +272,30 @@ if {$step eq "plan"} {
                     lappend missing "$name $net_name [format {%.3f %.3f} [microns [expr {($x1 + $x2) / 2}]] $centre]"
                 }
             }
+            if {$found_rows < $expected} {
+                lappend short_rows "$name $net_name [format %.3f [microns [expr {($x1 + $x2) / 2}]]]\
+                    $found_rows of $expected rows"
+            }
         }
     }
     set rows_report [open $stage_dir/supply_rows.txt w]
     puts $rows_report "crossings $crossings"
     puts $rows_report "off_rows [llength [lsort -unique $misplaced]]"
     puts $rows_report "without_via [llength $missing]"
+    puts $rows_report "pins_short_of_rows [llength $short_rows]"
     foreach line [lsort -unique $misplaced] {
         puts $rows_report "off_row $line"
     }
     foreach line $missing {
         puts $rows_report "without_via $line"
     }
+    foreach line $short_rows {
+        puts $rows_report "short_of_rows $line"
+    }
     close $rows_report
-    puts "layout: $crossings crossings of M8 straps with M7 supply pins of their net, [llength $missing] without a via"
-    if {!$crossings || [llength $misplaced] || [llength $missing]} {
+    puts "layout: $crossings crossings of M8 straps with M7 supply pins of their net, [llength $missing] without a via,\
+        [llength $short_rows] pins short of a row"
+    if {!$crossings || [llength $misplaced] || [llength $missing] || [llength $short_rows]} {
         error "layout: the supply grid breaks the strap rows of the notes (supply_rows.txt)"
     }
 
