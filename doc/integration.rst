@@ -86,20 +86,53 @@ packet stream out    core_clk   400 out             the rest of 888.8
 ring in and out      ring_clk   4,000 each way      the rest of 10,000
 ``test_mode``,       core_clk   177.76 in           the rest
 ``scan_en``
+``scan_in``,         the         a fifth of the      the rest
+``scan_out``         chain's     period each way
+                     clock       (457.86 lanes,
+                                 2,000 ring,
+                                 177.76 core)
 ===================  =========  ==================  ==================
 
 Hold at every input assumes no delay outside (``-min 0``). The ring runs
-below the core's speed by design. The stand-alone constraint files in
+below the core's speed by design. In shift every clock has a period of 10
+ns and every budget is 2,000 ps. The stand-alone constraint files in
 views/, one for each mode and corner, hold every clock, budget, load and
 exception as numbers, and each budget counts from a named register at the
 mean clock arrival of that corner.
 
-The Liberty models carry these budgets' clock arrival in their arcs, but
-not the 5% derates on their clock-to-output arcs, which a top applies to the
-model as to its own cells. The model reads the hold slack of the
-pass-through inputs 3.9 ps (SS) and 3.1 ps (FF) above the flat block, so a
-top that times the model keeps 4 ps of extra hold margin on ``pt_in_data``
-and ``pt_in_ctrl``, or times the flat netlist there (run 15).
+The Liberty models have no inner pins, so a top that times them counts
+each budget from the block's clock pin and adds the arrival of the
+reference register behind that pin, late for ``-max`` and early for
+``-min`` (taken off for outputs). The models carry the clock tree in their
+arcs but not the 5% derates on their clock-to-output arcs, which a top
+applies to the model as to its own cells. The arrivals below were read
+from the hand-off netlist and parasitics of the closing layout with the
+derates of the hand-off SDC (run 20).
+
+=========  ===================  ===================
+Clock      SS early / late      FF early / late
+           (ps)                 (ps)
+=========  ===================  ===================
+core_clk   186.6 / 221.2        112.5 / 131.1
+rx_clk0    64.9 / 78.7          36.3 / 43.0
+rx_clk1    72.0 / 86.5          40.1 / 47.1
+rx_clk2    65.2 / 78.7          36.4 / 43.1
+rx_clk3    65.2 / 79.0          36.5 / 43.3
+ring_clk   83.7 / 99.6          49.8 / 58.2
+=========  ===================  ===================
+
+The model reads the hold slack of the pass-through inputs 3.9 ps (SS) and
+3.1 ps (FF) above the flat block, so a top that times the model keeps 4 ps
+of extra hold margin on ``pt_in_data`` and ``pt_in_ctrl``, or times the
+flat netlist there (run 15).
+
+The chip's share includes its own wiring to the pin, and the clock net
+to the clock pin sets the slew that the model's setup and hold arcs see.
+In a trial top whose port nets ran unbuffered for up to about 300 um on M4
+to M6, each from a BUFx2, the pass-through inputs lost 269 ps of setup
+slack at SS to the wiring, and the pass-through inputs of an instance
+whose core clock pin was reached through the channel between rows lost
+27 ps of hold (run 20). Nets of that length need repeaters.
 
 Resets
 ------
@@ -185,14 +218,34 @@ Twelve instances
 
 Twelve instances take about 0.49 mm2. Each needs its own six clocks and
 resets. The instances share nothing inside the block, so any number can
-be reset or stopped on its own. Placed side by side in a row, the
-east-edge packet stream of one faces the west-edge lanes of the next:
-leave a routing channel between them for the sink's and the DSP's wiring,
-or mirror alternate instances, which keeps the lanes and the packet stream
-of each on the outer edges. Mirrored copies must stay on the M8 strap
-rows given above. Each instance needs the supply grid of `Power`_, so the
-origin of every instance lies 32.755 um below a chip VDD strap, which puts
-rows of instances on the chip's 40 um strap pitch. Flat timing
-of a top with twelve instances should allow about 5 ps of hold margin
-beyond the block's own, for the difference between block and flat
-extraction.
+be reset or stopped on its own.
+
+Placed side by side in a row, the east-edge packet stream of one faces the
+west-edge lanes of the next. Mirroring alternate instances about the y
+axis (MY) pairs like with like instead: the packet streams of a pair face
+each other, and the lanes of one pair face those of the next. Either way
+the facing edges need a routing channel for the sink's and the DSP's
+wiring. In the trial top of run 20 a channel of 6 um between a mirrored
+pair carried both packet streams (272 nets) to the south edge. A mirrored
+copy reverses the order of its north and south pins along the edge
+(``pt_in_data[0]`` moves to the east end), so mirrored and unmirrored
+copies in one column do not line up their pass-through pins.
+
+MY leaves y unchanged, so a mirrored copy stays on the M8 strap rows of
+`Power`_. Mirroring about the x axis (MX) also meets the rows' rule, but
+brings the chip's VDD straps to the block's own y = 12.755 + 40k um, where
+the IR analysis fed VSS, so the drop of an MX copy has not been analysed.
+
+The origin of every instance lies 32.755 um below a chip VDD strap. The
+pins must also stay on the chip's M4 and M5 tracks, 0.048 um apart and
+0.012 um from the chip's origin as in the kit, so the origin of an
+unmirrored copy lies on a multiple of 0.048 um in x and y, and that of an
+MY copy 0.036 um past such a multiple in x, because the block is 246.996
+um wide. Rows of instances therefore stand a multiple of 120 um apart, the
+least common multiple of the strap pitch and the track pitch: 240 um for
+this block, which leaves a channel of 74.49 um between rows. At 200 um, the
+nearest pitch on the strap rows alone, a row holds either its pins on the
+tracks or its straps on the rows, and the trial top of run 20 found its
+second row's straps 32 nm off. Flat timing of a top with twelve instances
+should allow about 5 ps of hold margin beyond the block's own, for the
+difference between block and flat extraction.
