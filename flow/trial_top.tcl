@@ -443,5 +443,5 @@ if {$step eq "plan"} {
     write_spef $stage_dir/$TOP_NAME.spef
 
 } else {
-    error "layout.tcl: FLOW_STEP must be plan or route"
+    error "trial_top.tcl: FLOW_STEP must be plan or route"
 }
