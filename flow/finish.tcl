@@ -39,10 +39,11 @@ if {$step eq "views"} {
 
 } elseif {$step eq "model"} {
 
-    # Each corner's timing model is written in a session that holds that corner alone, because with several corners
-    # loaded the fast model takes the slow clock-to-output and hides hold misses at the top level.
+    # Each mode's and corner's timing model is written in a session that holds that corner alone, because with several
+    # corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top level.
     source [file dirname [info script]]/settings.tcl
     set_thread_count $::env(FLOW_THREADS)
+    set mode $::env(FLOW_MODE)
     set corner $::env(FLOW_CORNER)
     set process [dict get {slow SS fast FF} $corner]
     foreach vt {RVT LVT SLVT} {
@@ -58,20 +59,46 @@ if {$step eq "views"} {
     set stage_dir $::env(FLOW_OUT)
     file mkdir $stage_dir
 
-    # The driving cell of the clock port would be counted into every arc of the model, so the model is written from a
-    # copy of the constraints without the driving cells.
+    # model constraints
+    # The driving cell of the clock port would be counted into every arc of the model, so the model is written without
+    # the driving cells.
+    # An asynchronous input keeps a bound that ignores clock latency, which the model would turn into setup arcs against
+    # the clocks. The block synchronizes each of them, so a top has nothing to time there and the bound becomes a false
+    # path, which leaves the pin without arcs.
     set source [open $::env(FLOW_SDC)]
-    set constraints [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
+    set lines [split [read $source] \n]
     close $source
-    set copy [open $stage_dir/$DESIGN_NAME.model_$corner.sdc w]
+    set constraints {}
+    set unclocked 0
+    foreach line $lines {
+        if {[regexp {^\s*set_driving_cell\s} $line]} {
+            continue
+        }
+        if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency} $line]
+                && ![regexp {\s-(to|through)\s} $line]
+                && [regexp {\s-from\s+(\[get_ports\s[^\]]+\])\s*$} $line -> ports]} {
+            lappend constraints "# asynchronous input, synchronized in the block: no arc in the model"
+            set line "set_false_path -from $ports"
+            incr unclocked
+        }
+        lappend constraints $line
+    }
+    set copy [open $stage_dir/model.sdc w]
     puts $copy [join $constraints \n]
     close $copy
+    puts "finish: $mode model constraints with $unclocked asynchronous port bounds made false paths"
 
     set ::clock_tree_built 1
-    read_sdc $stage_dir/$DESIGN_NAME.model_$corner.sdc
+    read_sdc $stage_dir/model.sdc
     set_propagated_clock [all_clocks]
     read_spef [file dirname $::env(FLOW_IN)]/$DESIGN_NAME.$corner.spef
-    write_timing_model -library_name ${DESIGN_NAME}_$corner -cell_name $DESIGN_NAME $stage_dir/${DESIGN_NAME}_$corner.lib
+
+    # The functional models keep their earlier library names, which a top may read already.
+    set library ${DESIGN_NAME}_$corner
+    if {$mode ne "func"} {
+        set library ${DESIGN_NAME}_${mode}_$corner
+    }
+    write_timing_model -library_name $library -cell_name $DESIGN_NAME $stage_dir/$DESIGN_NAME.lib
 
 } else {
     error "finish.tcl: FLOW_STEP must be views or model"

@@ -76,6 +76,14 @@ committed = "views/kemenche_gdm_fast.lib"
 built = "$build/views/kemenche_gdm_fast.lib"
 
 [[rebuilt]]
+committed = "views/kemenche_gdm_shift_slow.lib"
+built = "$build/views/kemenche_gdm_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_shift_fast.lib"
+built = "$build/views/kemenche_gdm_shift_fast.lib"
+
+[[rebuilt]]
 committed = "views/kemenche_gdm.func.slow.sdc"
 built = "$build/views/kemenche_gdm.func.slow.sdc"
 
