@@ -45,9 +45,7 @@ check-model:
 SIGNOFF_FLAGS ?=
 
 signoff: views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-floorplan check-ports \
-	check-ports-test
-	@$(MAKE) --no-print-directory timing-model-check \
-		|| echo "timing-model-check: the model misses its bound, a listed miss (README, open items)"
+		check-ports-test timing-model-check timing-model-check-test
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 
 .PHONY: scan-flush-final model
@@ -375,7 +373,7 @@ build/handoff_check/%.project.txt: constraints/$(DESIGN).$$(*F).sdc build/final/
 build/handoff_check/%.handoff.txt: $(VIEWS)/$(DESIGN).$$(*F).$$(*D).sdc build/final/$(DESIGN).odb scripts/port_timing.tcl
 	$(call FLAT_TIMING,$(*D),$<,$@)
 
-.PHONY: handoff-check handoff-check-test timing-model-check
+.PHONY: handoff-check handoff-check-test timing-model-check timing-model-check-test
 handoff-check: $(foreach run,$(HANDOFF_RUNS),build/handoff_check/$(run).project.txt build/handoff_check/$(run).handoff.txt)
 	@failed=0; for run in $(HANDOFF_RUNS); do \
 		$(PYTHON) scripts/compare_timing.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) --label $$run --names project,handoff \
@@ -399,30 +397,60 @@ handoff-check-test: build/handoff_check/slow/func.project.txt $(VIEWS)/$(DESIGN)
 		fi; \
 		echo "handoff-check-test: refused the raised budget as it must"
 
-# The timing model alone in a wrapper, under the hand-off constraints of mode func, against the flat block. The model
-# may be pessimistic by 2% of the core period, the band in which sign-off takes a slack as unchanged, and optimistic by
-# no more than 2 ps. It gives the resets setup arcs against their clocks where the block bounds them by a delay that
-# ignores clock latency, so that group is shown and not compared.
-MODEL_TOLERANCE_PS := 17.8
+# The timing model alone in a wrapper, under the hand-off constraints of its mode and corner, against the flat block at
+# every port. A port may read lower than the flat block by 2% of the functional period of its clock, which is the band
+# in which sign-off takes a slack as unchanged, and higher by no more than 2 ps. The resets must have no timing in the
+# model, because the block synchronizes them.
+MODEL_PESSIMISM_PCT := 2
 MODEL_OPTIMISM_PS := 2
+MODEL_RUNS := $(HANDOFF_RUNS)
 
 .PRECIOUS: build/timing_model/%/wrapper.sdc
-build/timing_model/%/wrapper.sdc: $(VIEWS)/$(DESIGN).func.$$*.sdc build/handoff_check/%/func.handoff.txt scripts/model_wrapper.py
+build/timing_model/%/wrapper.sdc: $(VIEWS)/$(DESIGN).$$(*F).$$(*D).sdc build/handoff_check/%.handoff.txt scripts/model_wrapper.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/model_wrapper.py --netlist build/final/$(DESIGN).v --design $(DESIGN) --sdc $< \
-		--arrivals build/handoff_check/$*/func.handoff.txt --wrapper $(@D)/wrapper.v --out $@
+		--arrivals build/handoff_check/$*.handoff.txt --wrapper $(@D)/wrapper.v --out $@
 
-build/timing_model/%/model.txt: build/timing_model/%/wrapper.sdc $(VIEWS)/$(DESIGN)_$$*.lib scripts/port_timing.tcl
-	$(call PORT_TIMING,$*,$<,$(@D)/wrapper.v,$(DESIGN)_wrapper,$@,TIMING_MODEL=$(VIEWS)/$(DESIGN)_$*.lib TIMING_NO_ENDPOINTS=1)
+# $(call MODEL_TIMING,corner,run,model,figures)
+MODEL_TIMING = $(call PORT_TIMING,$(1),build/timing_model/$(2)/wrapper.sdc,build/timing_model/$(2)/wrapper.v,$(DESIGN)_wrapper,$(4),TIMING_MODEL=$(3) TIMING_NO_ENDPOINTS=1 TIMING_PORT_CLOCKS=1)
 
-timing-model-check: build/timing_model/slow/model.txt build/timing_model/fast/model.txt
-	@failed=0; for corner in slow fast; do \
-		$(PYTHON) scripts/compare_timing.py --kinds group,port --shown port --uncompared resets --label $$corner \
-			--tolerance-ps $(MODEL_TOLERANCE_PS) --optimism-ps $(MODEL_OPTIMISM_PS) --names flat,model \
-			build/handoff_check/$$corner/func.handoff.txt build/timing_model/$$corner/model.txt \
-			> build/timing_model/$$corner/compare.txt || failed=1; \
-		cat build/timing_model/$$corner/compare.txt; \
+build/timing_model/%/model.txt: build/timing_model/%/wrapper.sdc $(VIEWS)/$$(call model_view,$$(*F),$$(*D)) \
+		scripts/port_timing.tcl
+	$(call MODEL_TIMING,$(*D),$*,$(VIEWS)/$(call model_view,$(*F),$(*D)),$@)
+
+# $(call MODEL_COMPARE,run,corner,model figures,other settings), with the bands of the corner's functional clocks
+MODEL_COMPARE = $(PYTHON) scripts/compare_timing.py --kinds group,port --shown group --unclocked resets --label $(1) \
+	--pessimism-pct $(MODEL_PESSIMISM_PCT) --optimism-ps $(MODEL_OPTIMISM_PS) --names flat,model \
+	--periods build/handoff_check/$(2)/func.handoff.txt $(4) build/handoff_check/$(1).handoff.txt $(3)
+
+timing-model-check: $(foreach run,$(MODEL_RUNS),build/timing_model/$(run)/model.txt)
+	@failed=0; for run in $(MODEL_RUNS); do \
+		$(call MODEL_COMPARE,$$run,$${run%/*},build/timing_model/$$run/model.txt,--refusals build/timing_model/$$run/refused.txt) \
+			> build/timing_model/$$run/compare.txt || failed=1; \
+		cat build/timing_model/$$run/compare.txt; \
 	done; exit $$failed
+
+# The check must refuse a copy of the slow functional model whose hold arc at one lane input is 60 ps shorter, more
+# than the widest band, at that port and at no port that the model itself passes.
+MODEL_TEST_PIN := rx_data0[5]
+
+timing-model-check-test: build/timing_model/slow/func/model.txt
+	@mkdir -p build/timing_model/test
+	@rm -f build/timing_model/test/good.txt build/timing_model/test/refused.txt
+	$(PYTHON) tests/cases/shift_model_arc.py $(VIEWS)/$(call model_view,func,slow) build/timing_model/test/model.lib \
+		--pin '$(MODEL_TEST_PIN)' --type hold_rising --by -60
+	$(call MODEL_TIMING,slow,slow/func,build/timing_model/test/model.lib,build/timing_model/test/model.txt)
+	@$(call MODEL_COMPARE,slow/func,slow,build/timing_model/slow/func/model.txt,--refusals build/timing_model/test/good.txt) \
+		> build/timing_model/test/good_compare.txt; \
+		$(call MODEL_COMPARE,slow/func,slow,build/timing_model/test/model.txt,--refusals build/timing_model/test/refused.txt) \
+		> build/timing_model/test/compare.txt; status=$$?; \
+		grep -F '$(MODEL_TEST_PIN)' build/timing_model/test/compare.txt | sed 's/^/  /'; \
+		added=$$(grep -v -x -F -f build/timing_model/test/good.txt build/timing_model/test/refused.txt); \
+		if [ $$status -ne 1 ] || [ "$$added" != "hold lanes:$(MODEL_TEST_PIN)" ]; then \
+			echo "timing-model-check-test: exit $$status, refused beyond the model's own misses: $${added:-nothing}"; \
+			echo "timing-model-check-test: it must refuse hold lanes:$(MODEL_TEST_PIN) alone with 1"; exit 1; \
+		fi; \
+		echo "timing-model-check-test: refused the shortened hold arc of $(MODEL_TEST_PIN) as it must"
 
 # scan flush and four-state reset checks
 CHECK_DIR ?= build/checks

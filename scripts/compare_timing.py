@@ -22,10 +22,13 @@ def read_figures(path):
     return figures
 
 
-def beyond(delta, arguments):
-    if delta is None or abs(delta) > arguments.tolerance_ps:
+def beyond(delta, arguments, below=None):
+    """True where the difference lies outside the band: below ps under the reference, or the tolerance either way."""
+    if delta is None:
         return True
-    return arguments.optimism_ps is not None and delta > arguments.optimism_ps
+    if delta > (arguments.optimism_ps if arguments.optimism_ps is not None else arguments.tolerance_ps):
+        return True
+    return delta < -(below if below is not None else arguments.tolerance_ps)
 
 
 def difference(reference, candidate):
@@ -37,13 +40,93 @@ def difference(reference, candidate):
     return float(candidate) - float(reference)
 
 
+def periods(figures):
+    return {name: float(value) for (kind, _, name), value in figures.items() if kind == "period"}
+
+
+def port_band(key, reference, candidate, clock_periods, arguments):
+    """The clocks of a port's worst path and the band below the reference that they allow, from the candidate's
+    clock figures where it has them."""
+    clocks = candidate.get(("clock",) + key[1:]) or reference.get(("clock",) + key[1:])
+    if not clocks or clocks == "none":
+        return None, None
+    names = clocks.split(",")
+    if any(name not in clock_periods for name in names):
+        return clocks, None
+    return clocks, arguments.pessimism_pct / 100 * min(clock_periods[name] for name in names)
+
+
+def judge_ports(kind, keys, reference, candidate, arguments, label, unclocked, clock_periods):
+    """Every port against the band of its own clock. Returns the ports outside it, as 'check name'."""
+    refused = []
+
+    def refuse(key, text):
+        if len(refused) < 10:
+            print(f"{label}{kind} {key[1]} {key[2]}: {text}")
+        refused.append(f"{key[1]} {key[2]}")
+
+    extremes = {}
+    for key in keys:
+        group = key[2].split(":")[0]
+        if group in unclocked:
+            # The candidate must leave the port untimed. The reference may keep a bound of its own, without a hold check.
+            if candidate[key] != "none":
+                refuse(key, f"{candidate[key]} in the {arguments.second}, where it must have no timing")
+            elif key[1] == "hold" and reference[key] != "none":
+                refuse(key, f"{reference[key]} in the {arguments.first}, where it must have no hold check")
+            elif reference[key] != "none" and float(reference[key]) < 0:
+                refuse(key, f"the {arguments.first}'s own bound misses by {reference[key]}")
+            continue
+        delta = difference(reference[key], candidate[key])
+        if delta is None:
+            refuse(key, f"{reference[key]} against {candidate[key]}")
+            continue
+        if reference[key] == "none":
+            continue
+        clocks, below = port_band(key, reference, candidate, clock_periods, arguments)
+        if below is None:
+            refuse(key, f"no period for the clocks {clocks}, so no band")
+            continue
+        if beyond(delta, arguments, below):
+            refuse(key, f"{reference[key]} against {candidate[key]}, {delta:+.3f} ps, "
+                        f"outside {-below:+.1f} to {arguments.optimism_ps:+g} ps ({clocks})")
+        lowest, highest, count, _ = extremes.get((clocks, key[1]), ((0.0, None), (0.0, None), 0, below))
+        if lowest[1] is None or delta < lowest[0]:
+            lowest = (delta, key[2])
+        if highest[1] is None or delta > highest[0]:
+            highest = (delta, key[2])
+        extremes[(clocks, key[1])] = (lowest, highest, count + 1, below)
+
+    print(f"{label}{'clocks':17} {'check':6} {'ports':>5} {'band (ps)':>12}  {'lowest':35} highest")
+    for (clocks, check), (lowest, highest, count, below) in sorted(extremes.items()):
+        band = f"{-below:+.1f}/{arguments.optimism_ps:+g}"
+        print(f"{label}{clocks:17} {check:6} {count:5} {band:>12}  {lowest[0]:+8.3f} {lowest[1]:26} "
+              f"{highest[0]:+8.3f} {highest[1]}")
+    for group in sorted(unclocked):
+        ports = [key for key in keys if key[2].split(":")[0] == group]
+        timed = sum(candidate[key] != "none" for key in ports)
+        bounds = [float(reference[key]) for key in ports if reference[key] != "none"]
+        text = f", the {arguments.first}'s own bound met by {min(bounds):.3f} ps at least" if bounds else ""
+        print(f"{label}{group}: {len(ports)} slacks, {timed} timed in the {arguments.second}{text}")
+    print(f"{label}{len(keys)} {kind} slacks, {len(refused)} outside their bands")
+    return refused
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
     parser.add_argument("candidate")
-    parser.add_argument("--tolerance-ps", type=float, required=True, help="largest difference either way")
+    band = parser.add_mutually_exclusive_group(required=True)
+    band.add_argument("--tolerance-ps", type=float, help="largest difference either way")
+    band.add_argument("--pessimism-pct", type=float,
+                      help="largest difference where the candidate's slack is lower, in percent of the period of each "
+                           "port's clock; ports are then judged one by one")
     parser.add_argument("--optimism-ps", type=float, help="largest difference where the candidate's slack is higher")
+    parser.add_argument("--periods", help="figures whose clock periods set the bands; default the reference's")
     parser.add_argument("--uncompared", default="", help="groups shown but not compared, comma separated")
+    parser.add_argument("--unclocked", default="",
+                        help="groups of ports that the candidate must leave untimed, comma separated")
+    parser.add_argument("--refusals", help="file to list every port outside its band in, one a line")
     parser.add_argument("--shown", default="", help="kinds of figure summed up but not judged, comma separated")
     parser.add_argument("--kinds", default="worst,group,port,endpoint", help="kinds of figure compared")
     parser.add_argument("--label", default="")
@@ -54,12 +137,22 @@ def main():
     candidate = read_figures(arguments.candidate)
     kinds = arguments.kinds.split(",")
     first, second = arguments.names.split(",")
+    arguments.first, arguments.second = first, second
+    if arguments.pessimism_pct is not None and arguments.optimism_ps is None:
+        parser.error("--pessimism-pct needs --optimism-ps")
     label = arguments.label + ": " if arguments.label else ""
     uncompared = set(filter(None, arguments.uncompared.split(",")))
+    unclocked = set(filter(None, arguments.unclocked.split(",")))
     shown = set(filter(None, arguments.shown.split(",")))
-    bound = f"{arguments.tolerance_ps:g} ps"
-    if arguments.optimism_ps is not None:
+    if arguments.pessimism_pct is not None and set(kinds) - shown - {"port"}:
+        parser.error("with --pessimism-pct only ports are judged; give the other kinds with --shown")
+    clock_periods = periods(read_figures(arguments.periods) if arguments.periods else reference)
+    if arguments.pessimism_pct is not None:
+        bound = f"{arguments.pessimism_pct:g}% of the period below and {arguments.optimism_ps:g} ps above"
+    elif arguments.optimism_ps is not None:
         bound = f"{arguments.tolerance_ps:g} ps below and {arguments.optimism_ps:g} ps above"
+    else:
+        bound = f"{arguments.tolerance_ps:g} ps"
     failures = 0
     header = f"{label}{'check':6} {'group':10} {first:>12} {second:>12} {'difference':>11}"
 
@@ -74,6 +167,14 @@ def main():
             print(f"{label}{kind} {key[1]} {key[2]} is in one file only")
             failures += 1
         keys = [key for key in keys if key in candidate]
+
+        if kind == "port" and arguments.pessimism_pct is not None and kind not in shown:
+            refused = judge_ports(kind, keys, reference, candidate, arguments, label, unclocked, clock_periods)
+            if arguments.refusals:
+                with open(arguments.refusals, "w") as handle:
+                    handle.write("".join(line + "\n" for line in refused))
+            failures += len(refused)
+            continue
 
         if kind in ("port", "endpoint"):
             keys = [key for key in keys if key[2].split(":")[0] not in uncompared]
@@ -109,6 +210,8 @@ def main():
             status = ""
             if key[2] in uncompared:
                 status = "  not compared"
+            elif kind in shown:
+                status = ""
             elif beyond(delta, arguments):
                 status = "  FAIL"
                 failures += 1

@@ -114,6 +114,12 @@ def adapt(line, arrivals):
         return " ".join(command), "reference"
     if INNER.search(line):
         return None, "inner"
+    # An asynchronous input's bound ignores clock latency and ends on its synchronizer inside the block. The model has
+    # no arc there, so at a top the timer would end the bound at the model's pin instead, and it is left out.
+    if name == "set_max_delay" and "-ignore_clock_latency" in command and "-to" not in command \
+            and "-through" not in command and "-from" in command \
+            and command[command.index("-from") + 1].startswith("[get_ports "):
+        return None, "asynchronous"
     return line, None
 
 
@@ -131,7 +137,7 @@ def main():
                   ports(arguments.netlist, arguments.design))
 
     arrivals = read_arrivals(arguments.arrivals)
-    counts = {"inner": 0, "reference": 0}
+    counts = {"inner": 0, "reference": 0, "asynchronous": 0}
     adapted = []
     with open(arguments.sdc) as handle:
         for line in handle:
@@ -152,7 +158,8 @@ def main():
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(adapted) + "\n")
     print(f"model_wrapper: {counts['reference']} budgets moved by their reference arrival, "
-          f"{counts['inner']} commands on inner objects left out")
+          f"{counts['inner']} commands on inner objects and {counts['asynchronous']} bounds of asynchronous inputs "
+          f"left out")
     return 0
 
 

@@ -34,6 +34,16 @@ if {[info exists ::env(TIMING_PROJECT_SDC)]} {
     read_sdc $::env(TIMING_SDC)
 }
 
+# An integrated clock gate whose test enable is held at 1 passes no rising edge in this timer, which leaves its
+# registers untimed in shift. The test enable is held at 0 at the gate instead, with the enable left free, which
+# passes the clock by the same arc.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    if {[sta::pin_sim_logic_value [sta::find_pin [get_full_name $enable]]] eq "1"} {
+        set_case_analysis 0 $enable
+    }
+}
+
 set figures {}
 proc figure {kind check name value} {
     global figures
@@ -45,6 +55,29 @@ proc slack_text {value} {
         return [format %.3f $value]
     }
     return none
+}
+
+# the clocks at both ends of the worst path through a port, which set its band in the model check
+proc port_clocks {port direction check} {
+    set side [expr {$direction eq "in" ? "-from" : "-to"}]
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set names {}
+    foreach end [find_timing_paths $side $port -path_delay $delay] {
+        foreach property {startpoint_clock endpoint_clock} {
+            set clock [get_property $end $property]
+            if {$clock ni {"" NULL} && [get_name $clock] ni $names} {
+                lappend names [get_name $clock]
+            }
+        }
+    }
+    if {$names eq ""} {
+        return none
+    }
+    return [join [lsort $names] ,]
+}
+
+foreach clock [all_clocks] {
+    figure period - [get_name $clock] [format %.3f [get_property $clock period]]
 }
 
 figure worst setup all [slack_text [worst_slack -max]]
@@ -74,6 +107,9 @@ foreach {name direction patterns} $port_groups {
                 set value [slack_text [get_property $port $property]]
             }
             figure port $check $name:[get_full_name $port] $value
+            if {[info exists ::env(TIMING_PORT_CLOCKS)] && $value ne "none"} {
+                figure clock $check $name:[get_full_name $port] [port_clocks $port $direction $check]
+            }
             if {$value ne "none" && ($worst eq "none" || $value < $worst)} {
                 set worst $value
             }
