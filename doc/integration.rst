@@ -100,12 +100,13 @@ views/, one for each mode and corner, hold every clock, budget, load and
 exception as numbers, and each budget counts from a named register at the
 mean clock arrival of that corner.
 
-The Liberty models have no inner pins, so a top that times them counts
-each budget from the block's clock pin and adds the arrival of the
-reference register behind that pin, late for ``-max`` and early for
-``-min`` (taken off for outputs). The models carry the clock tree in their
-arcs but not the 5% derates on their clock-to-output arcs, which a top
-applies to the model as to its own cells. The arrivals below were read
+There is a Liberty model for each mode and corner (Hand-off views,
+section "Timing model"). The models have no inner pins, so a top that
+times them counts each budget from the block's clock pin and adds the
+arrival of the reference register behind that pin, late for ``-max`` and
+early for ``-min`` (taken off for outputs). The models carry the clock
+tree in their arcs but not the 5% derates on their clock-to-output arcs,
+which a top applies to the model as to its own cells. The arrivals below were read
 from the hand-off netlist and parasitics of the closing layout with the
 derates of the hand-off SDC (run 20).
 
@@ -121,10 +122,12 @@ rx_clk3    65.2 / 79.0          36.5 / 43.3
 ring_clk   83.7 / 99.6          49.8 / 58.2
 =========  ===================  ===================
 
-The model reads the hold slack of the pass-through inputs 3.9 ps (SS) and
-3.1 ps (FF) above the flat block, so a top that times the model keeps 4 ps
-of extra hold margin on ``pt_in_data`` and ``pt_in_ctrl``, or times the
-flat netlist there (run 15).
+Timed under the hand-off constraints, every port of the model lies
+within 2% of its clock's functional period below the flat block's slack
+(17.8 ps on ``core_clk``, 45.8 ps on the lanes, 200 ps on ``ring_clk``)
+and at most 2 ps above it, in both modes and at both corners (run 19).
+Every port but the clocks has a fixed buffer beside its pin, so the model
+sees each port net as it is.
 
 The chip's share includes its own wiring to the pin, and the clock net
 to the clock pin sets the slew that the model's setup and hold arcs see.
@@ -148,6 +151,26 @@ empties the queues and refuses ring accesses until ``core_ready`` returns,
 and a ring reset loses the commands in transit. The chip may release the
 six resets in any order, and a lane clock may start before or after its
 reset ends.
+
+The chip times nothing on the reset ports. In mode ``func`` each one
+reaches only the asynchronous clear of its domain's release synchronizer,
+whose two stages and two more retiming stages take the edge in on the
+domain's clock, so the chip need not align it with any clock:
+
+===================  ============  ===================  ==========================
+Port                 Domain clock  Chip's timing        In mode ``shift``
+===================  ============  ===================  ==========================
+``core_rst_n``       core_clk      none                 held at 1
+``ring_rst_n``       ring_clk      none                 held at 1
+``rx_rst_n0`` to 3   rx_clk0 to 3  none                 held at 1
+===================  ============  ===================  ==========================
+
+Inside the block each reset port reaches its synchronizer within 700 ps,
+with clock latency ignored, which the block's own sign-off holds. The
+models have no arc on the reset pins. The hand-off constraints give the
+ports no input delay and no hold check and keep the block's 700 ps bound,
+which ends inside the block, so a top that reads them around the model
+leaves that bound out and finds nothing to time there.
 
 Power
 -----
