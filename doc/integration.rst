@@ -27,24 +27,32 @@ Pins
 ========  ==================================  =====  ================  ======================
 Edge      Pins                                Layer  Pitch             Faces
 ========  ==================================  =====  ================  ======================
-west      ``rx_data0`` to ``rx_data3``,       M4     0.576 to 0.624    DSP lanes
+west      ``rx_data0`` to ``rx_data3``,       M4     0.096 to 0.144    DSP lanes
           ``rx_clk0`` to 3, ``rx_rst_n0``            um, lane 0 at
           to 3, scan chains 0 to 3                   the north
-north     ``pt_in_data``, ``pt_in_ctrl``      M5     0.672 um          traffic manager
-south     ``pt_out_data``, ``pt_out_ctrl``    M5     0.672 um          mapper
-south,    ``ring_*``, ``core_clk``,           M5     0.672 um          register ring, test
+north     ``pt_in_data``, ``pt_in_ctrl``      M5     0.576 um          traffic manager
+south     ``pt_out_data``, ``pt_out_ctrl``    M5     0.576 um          mapper
+south,    ``ring_*``, ``core_clk``,           M5     0.576 um          register ring, test
 centre    ``core_rst_n``, ``test_mode``,
           ``scan_en``, scan chains 4 to 19
-east      ``pkt_*``                           M4     0.528 to 0.576    packet sink
+east      ``pkt_*``                           M4     0.192 to 0.240    packet sink
                                                      um
 ========  ==================================  =====  ================  ======================
 
-The pass-through pins in and out are at the same x positions (63.564 to
-240.300 um), so a chain of blocks north to south lines them up. Lane
-``L`` occupies about 41 um of the west edge, from y = 2.8 um (lane 3) to
-163.8 um (lane 0), with its clock and reset in the middle of its data
-pins. The packet stream occupies the south half of the east edge, from y
-= 1.6 to 77.8 um.
+The pass-through pins in and out are at the same x positions (60.828 to
+212.316 um), so a chain of blocks north to south lines them up. Lane
+``L`` keeps to its quarter of the west edge, about 41 um from y = 1.2 um
+(lane 3) to 164.4 um (lane 0), but its pins leave out the 32 um beside
+its FIFO macro: half of them lie above it, with the clock and reset
+last, and half below it. The packet stream lies on the east edge between
+the link macro and the bank row, from y = 45.2 to 74.9 um. The core, ring
+and test pins lie midway between pass-through pins on the south edge,
+from x = 102.6 to 143.5 um, with ``core_clk`` at x = 123.324 um.
+
+Every pin but the six clocks drives, or is driven by, one BUFx4 of the
+block's own that stands within 3 um of the pin, so each port net is a
+stub of at most 3 um and 0.35 fF. The clock pins lead straight to the
+roots of their trees.
 
 Clocks
 ------
