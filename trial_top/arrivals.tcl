@@ -29,7 +29,18 @@ proc rising_arrival {pin clock} {
 }
 
 # Each budget counts from the clock arrival at its reference register. The top sees the block's clock pin only, so
-# the arrival is written from that pin: the reference register's less the clock port's, early and late.
+# the arrival is written from that pin: the reference register's less that at the clock port's one load, early and
+# late. The timer keeps the port itself at the clock's edge and puts the driving cell's delay on the port's net, so
+# taking off the port's own arrival would leave that delay in, and the top, whose reference pin already holds its own
+# driver, would count a driver twice.
+proc port_arrival {port clock} {
+    set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+        error "arrivals: clock port $port has [llength $loads] loads, where one is needed"
+    }
+    rising_arrival $loads $clock
+}
+
 set source [open $::env(TIMING_SDC)]
 set text [read $source]
 close $source
@@ -41,7 +52,7 @@ foreach {match clock braced bare} [regexp -all -inline -- {-clock (\S+) -referen
     dict set seen $name 1
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
     lassign [rising_arrival [get_pins $name] $clock] early late
-    lassign [rising_arrival [get_ports $port] $clock] port_early port_late
+    lassign [port_arrival $port $clock] port_early port_late
     puts $out [join [list $clock $port $name [format %.3f [expr {$early - $port_early}]] \
         [format %.3f [expr {$late - $port_late}]]] \t]
 }
