@@ -91,8 +91,11 @@ if {$step eq "plan"} {
     set row_pitch [expr {$row_step * ceil($height / $row_step)}]
     set die_width [expr {2 * $TOP_MARGIN + 2 * $width + $TOP_CHANNEL}]
     set die_height [expr {2 * $TOP_MARGIN + $row_pitch + $height}]
+    # The core, and with it the rows and the cells' grid, stops short of the instances' outer edges, so that the margin
+    # is left to the ports and the turns of their wires.
+    set inset [expr {$TOP_MARGIN - $TOP_ROW_HALO_X}]
     initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
-        -core_area [list 0 0 $die_width $die_height]
+        -core_area [list $inset $inset [expr {$die_width - $inset}] [expr {$die_height - $inset}]]
     puts [format "layout: block %.3f x %.3f um, rows of instances %.0f um apart, die %.3f x %.3f um" \
         $width $height $row_pitch $die_width $die_height]
 
@@ -148,6 +151,15 @@ if {$step eq "plan"} {
         puts [format "layout: %s at %.3f %.3f %s" $name [microns [$box xMin]] [microns [$box yMin]] [$inst getOrient]]
     }
 
+    # rows for the top's own cells, in the margins and channels only
+    cut_rows -halo_width_x $TOP_ROW_HALO_X -halo_width_y $TOP_ROW_HALO_Y
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+    puts [format "layout: %d rows of %.0f um2 outside the instances" [llength [$block getRows]] $row_area]
+
     # pins on tracks
     set off_track {}
     set pin_count 0
@@ -183,8 +195,10 @@ if {$step eq "plan"} {
         set vdd_row [expr {$vdd_row + $::env(TOP_STRAP_SHIFT)}]
     }
 
-    # The strap offset places the centre line of the first strap, and the grid starts with whichever net lies lower.
-    set m8_offset [expr {fmod($vdd_row, $TOP_STRAP_PITCH)}]
+    # The strap offset places the centre line of the first strap, counted from the core's lower edge, and the grid
+    # starts with whichever net lies lower.
+    set core_y [microns [[$block getCoreArea] yMin]]
+    set m8_offset [expr {fmod($vdd_row - $core_y, $TOP_STRAP_PITCH)}]
     set first_net POWER
     if {$m8_offset >= $TOP_STRAP_SPLIT} {
         set m8_offset [expr {$m8_offset - $TOP_STRAP_SPLIT}]
@@ -199,6 +213,20 @@ if {$step eq "plan"} {
     add_pdn_stripe -grid chip -layer M9 -width $TOP_M9_WIDTH -spacing [expr {$TOP_STRAP_SPLIT - $TOP_M9_WIDTH}] \
         -pitch $TOP_STRAP_PITCH -offset $TOP_M9_OFFSET -starts_with POWER -extend_to_boundary
     add_pdn_connect -grid chip -layers {M8 M9} -cut_pitch $TOP_M89_CUT_PITCH
+
+    # With repeaters, the top's own cells take the block's grid from M1 to M7, which pdngen leaves off the instances.
+    if {[info exists ::env(TOP_REPEATERS)]} {
+        add_pdn_stripe -grid chip -layer M1 -width 0.018 -pitch $PDN_RAIL_PITCH -offset 0 -followpins
+        add_pdn_stripe -grid chip -layer M2 -width 0.018 -pitch $PDN_RAIL_PITCH -offset 0 -followpins
+        add_pdn_stripe -grid chip -layer M5 -width $PDN_M5_WIDTH -spacing 0.072 -pitch $PDN_M5_PITCH -offset 0.300
+        add_pdn_stripe -grid chip -layer M6 -width $PDN_M6_WIDTH -spacing 0.096 -pitch $PDN_M6_PITCH -offset 0.513
+        add_pdn_stripe -grid chip -layer M7 -width $PDN_M7_WIDTH -spacing 0.192 -pitch $TOP_M7_PITCH -offset 2.0
+        add_pdn_connect -grid chip -layers {M1 M2}
+        add_pdn_connect -grid chip -layers {M2 M5}
+        add_pdn_connect -grid chip -layers {M5 M6}
+        add_pdn_connect -grid chip -layers {M6 M7} -cut_pitch $PDN_M67_CUT_PITCH
+        add_pdn_connect -grid chip -layers {M7 M8} -cut_pitch $TOP_M78_CUT_PITCH
+    }
 
     # The blocks take the chip's M8 straps straight onto their M7 supply pins.
     define_pdn_grid -name blocks -voltage_domains CORE -macro -cells kemenche_gdm -halo {0 0 0 0}
@@ -278,11 +306,35 @@ if {$step eq "plan"} {
             }
         }
     }
+    # The top's own grid below M8 must stay off the instances, which use M1 to M7 over their whole area.
+    set covered 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} {
+                    set via [$sbox getBlockVia]
+                    if {$via eq "NULL"} {
+                        set via [$sbox getTechVia]
+                    }
+                    if {[[$via getTopLayer] getName] in {M8 M9}} continue
+                } elseif {[[$sbox getTechLayer] getName] in {M8 M9}} continue
+                foreach name $TOP_INSTANCES {
+                    set box [[$block findInst $name] getBBox]
+                    if {[$sbox xMin] < [$box xMax] && [$sbox xMax] > [$box xMin] && [$sbox yMin] < [$box yMax] \
+                        && [$sbox yMax] > [$box yMin]} {
+                        incr covered
+                    }
+                }
+            }
+        }
+    }
+
     set rows_report [open $stage_dir/supply_rows.txt w]
     puts $rows_report "crossings $crossings"
     puts $rows_report "off_rows [llength [lsort -unique $misplaced]]"
     puts $rows_report "without_via [llength $missing]"
     puts $rows_report "pins_short_of_rows [llength $short_rows]"
+    puts $rows_report "cell_grid_over_instances $covered"
     foreach line [lsort -unique $misplaced] {
         puts $rows_report "off_row $line"
     }
@@ -294,8 +346,8 @@ if {$step eq "plan"} {
     }
     close $rows_report
     puts "layout: $crossings crossings of M8 straps with M7 supply pins of their net, [llength $missing] without a via,\
-        [llength $short_rows] pins short of a row"
-    if {!$crossings || [llength $misplaced] || [llength $missing] || [llength $short_rows]} {
+        [llength $short_rows] pins short of a row, $covered shapes of the cells' grid over an instance"
+    if {!$crossings || [llength $misplaced] || [llength $missing] || [llength $short_rows] || $covered} {
         error "layout: the supply grid breaks the strap rows of the notes (supply_rows.txt)"
     }
 
@@ -382,6 +434,57 @@ if {$step eq "plan"} {
 
     save_stage plan
 
+} elseif {$step eq "repair"} {
+
+    # The repeaters come from the kit's RVT cells at the slow corner, timed with the block's model of that corner under
+    # the top's functional constraints.
+    read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
+    read_lef $PLATFORM_DIR/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $::env(TOP_LEF)
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [lindex [lsort [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib.gz]] end]
+    }
+    read_liberty [glob $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib]
+    read_liberty $::env(TOP_MODEL)
+    read_db $::env(FLOW_IN)
+    set block [ord::get_db_block]
+    read_sdc $::env(TOP_SDC)
+    source $PLATFORM_DIR/setRC.tcl
+    set_dont_use $DONT_USE_CELLS
+
+    # The top's long nets are routed on M4 to M7, not on the lower layers that the kit's wire values stand for.
+    set_wire_rc -signal -layers $TOP_ESTIMATE_LAYERS
+    set_wire_rc -clock -layers $TOP_ESTIMATE_LAYERS
+
+    estimate_parasitics -placement
+    set before [list [worst_slack -max] [worst_slack -min]]
+
+    # The clock nets from the ports to the instances' clock pins get repeaters of their own, because the slew at a
+    # clock pin moves every setup and hold arc of the model.
+    repair_design -max_wire_length $TOP_MAX_WIRE_LENGTH
+    repair_clock_nets -max_wire_length $TOP_MAX_WIRE_LENGTH
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $TOP_SETUP_MARGIN
+
+    # The repeaters gather where hundreds of nets cross on their way to the ports, so each keeps free sites beside it
+    # for the wires to reach its pins.
+    set_placement_padding -global -left $TOP_CELL_PADDING -right $TOP_CELL_PADDING
+    detailed_placement
+    check_placement
+    global_connect
+
+    estimate_parasitics -placement
+    set after [list [worst_slack -max] [worst_slack -min]]
+    set cells [llength [lsearch -all -inline -not [lmap inst [$block getInsts] { [$inst getMaster] getName }] kemenche_gdm]]
+    set summary [open $stage_dir/repair.txt w]
+    puts $summary "repeaters $cells"
+    puts $summary [format "estimated_setup_before %.1f\nestimated_hold_before %.1f" {*}$before]
+    puts $summary [format "estimated_setup_after %.1f\nestimated_hold_after %.1f" {*}$after]
+    close $summary
+    puts [format "repair: %d cells in the top, estimated worst setup %.1f ps before and %.1f ps after, hold %.1f and %.1f ps" \
+        $cells [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+    save_stage repair
+
 } elseif {$step eq "route"} {
 
     read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
@@ -395,6 +498,9 @@ if {$step eq "plan"} {
 
     # global route
     set_routing_layers -signal $TOP_MIN_ROUTING_LAYER-$TOP_MAX_ROUTING_LAYER
+    foreach {layer adjustment} $TOP_LAYER_ADJUSTMENTS {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
     global_route -critical_nets_percentage 0 -congestion_report_file $stage_dir/congestion.rpt -verbose
     set overflow 0
     if {[file exists $stage_dir/congestion.rpt]} {
@@ -441,7 +547,8 @@ if {$step eq "plan"} {
 
     extract_parasitics -ext_model_file $PLATFORM_DIR/rcx_patterns.rules
     write_spef $stage_dir/$TOP_NAME.spef
+    write_verilog $stage_dir/$TOP_NAME.v
 
 } else {
-    error "trial_top.tcl: FLOW_STEP must be plan or route"
+    error "trial_top.tcl: FLOW_STEP must be plan, repair or route"
 }

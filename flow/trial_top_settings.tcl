@@ -7,8 +7,8 @@ set TOP_INSTANCES {u_gdm0 u_gdm1 u_gdm2}
 # The die keeps a margin round the instances for the turns from their pins to the ports, and a channel between the
 # two instances of the lower row for both packet streams. These are the least that routed clean in run 20: a margin
 # of 1 um with a 4 um channel, or 2 um with a 3 um channel, left global routing over capacity at the channel's mouth.
-set TOP_MARGIN 2.0
-set TOP_CHANNEL 6.0
+set TOP_MARGIN 5.0
+set TOP_CHANNEL 10.0
 
 # chip supply grid
 # The strap rows are the integration notes' (section "Power"). M9 joins the M8 rows and carries the top's supply pins.
@@ -21,12 +21,26 @@ set TOP_M9_OFFSET 5.0
 set TOP_M78_CUT_PITCH 0.078
 set TOP_M89_CUT_PITCH 0.114
 
+# rows and supply of the top's own cells
+set TOP_ROW_HALO_X 1.0
+set TOP_ROW_HALO_Y 15.0
+set TOP_M7_PITCH 10.8
+
 # The kit's RC table stops at M7. These are the extraction rules' values for the two supply layers.
 set TOP_M8_RESISTANCE 8.4e-3
 set TOP_M9_RESISTANCE 8.9e-3
 
+# repeaters
+set TOP_MAX_WIRE_LENGTH 100
+set TOP_ESTIMATE_LAYERS {M4 M5}
+set TOP_CELL_PADDING 12
+set TOP_SETUP_MARGIN 0
+
 # routing
 set TOP_MIN_ROUTING_LAYER M2
 set TOP_MAX_ROUTING_LAYER M7
+
+# The repeaters' pins are reached on M2 and M3, so the long wires are kept above them.
+set TOP_LAYER_ADJUSTMENTS {M2 0.8 M3 0.7 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set TOP_PIN_LAYERS_H {M4 M6}
 set TOP_PIN_LAYERS_V {M5 M7}
