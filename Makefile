@@ -680,7 +680,7 @@ trial-top: $(foreach run,$(TRIAL_RUNS),$(TRIAL)/timing/$(run).txt $(TRIAL)/timin
 			$$(sed -n 's/^worst\thold\tall\t//p' $(TRIAL)/timing/$$run.unwired.txt); \
 	done | tee $(TRIAL)/summary.txt
 
-# The routed top with repeaters does not yet pass the router's checks (run 21), so this target is a listed miss.
+# The routed top with repeaters does not yet pass the router's checks (run 20), so this target is a listed miss.
 .PHONY: trial-top-repeaters
 trial-top-repeaters: $(foreach run,$(TRIAL_RUNS),$(TRIAL_REPEATERS)/timing/$(run).txt)
 	@cat $(TRIAL_REPEATERS)/repair/repair.txt $(TRIAL_REPEATERS)/route/route.txt

@@ -5,8 +5,9 @@ set TOP_INSTANCES {u_gdm0 u_gdm1 u_gdm2}
 
 # outline
 # The die keeps a margin round the instances for the turns from their pins to the ports, and a channel between the
-# two instances of the lower row for both packet streams. These are the least that routed clean in run 20: a margin
-# of 1 um with a 4 um channel, or 2 um with a 3 um channel, left global routing over capacity at the channel's mouth.
+# two instances of the lower row for both packet streams. The packet pins now stand about 0.22 um apart, and with
+# them a 6 um channel and a 2 um margin left 846 violations at the channel's mouth (run 20), where 10 um and 5 um
+# route clean.
 set TOP_MARGIN 5.0
 set TOP_CHANNEL 10.0
 
