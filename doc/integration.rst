@@ -110,24 +110,29 @@ mean clock arrival of that corner.
 
 There is a Liberty model for each mode and corner (Hand-off views,
 section "Timing model"). The models have no inner pins, so a top that
-times them counts each budget from the block's clock pin and adds the
-arrival of the reference register behind that pin, late for ``-max`` and
-early for ``-min`` (taken off for outputs). The models carry the clock
-tree in their arcs but not the 5% derates on their clock-to-output arcs,
-which a top applies to the model as to its own cells. The arrivals below were read
-from the hand-off netlist and parasitics of the closing layout with the
-derates of the hand-off SDC (run 20).
+times them counts
+each budget from the block's clock pin and adds the arrival of the
+reference register behind that pin, late for ``-max`` and early for
+``-min`` (taken off for outputs). The arrival behind the pin excludes the
+delay of whatever drives the pin, because the top's arrival at the pin
+already holds its own driver. The models carry the clock tree in their
+arcs but not the 5% derates on their clock-to-output arcs, which a top
+applies to the model as to its own cells. The arrivals below were read
+from the hand-off netlist and parasitics of the layout of commit b41b1c9
+with the derates of the hand-off SDC, from the clock port's load to the
+reference register (run 20). ``make trial-top`` writes them for the
+current views in build/trial_top/timing/.
 
 =========  ===================  ===================
 Clock      SS early / late      FF early / late
            (ps)                 (ps)
 =========  ===================  ===================
-core_clk   186.6 / 221.2        112.5 / 131.1
-rx_clk0    64.9 / 78.7          36.3 / 43.0
-rx_clk1    72.0 / 86.5          40.1 / 47.1
-rx_clk2    65.2 / 78.7          36.4 / 43.1
-rx_clk3    65.2 / 79.0          36.5 / 43.3
-ring_clk   83.7 / 99.6          49.8 / 58.2
+core_clk   170.7 / 202.1        104.0 / 121.2
+rx_clk0    54.7 / 65.7          31.7 / 37.3
+rx_clk1    58.0 / 69.7          33.4 / 39.3
+rx_clk2    54.5 / 64.7          31.7 / 37.0
+rx_clk3    55.9 / 66.9          32.4 / 37.8
+ring_clk   75.5 / 88.6          45.1 / 52.1
 =========  ===================  ===================
 
 Timed under the hand-off constraints, every port of the model lies
@@ -140,10 +145,15 @@ sees each port net as it is.
 The chip's share includes its own wiring to the pin, and the clock net
 to the clock pin sets the slew that the model's setup and hold arcs see.
 In a trial top whose port nets ran unbuffered for up to about 300 um on M4
-to M6, each from a BUFx2, the pass-through inputs lost 269 ps of setup
+to M7, each from a BUFx2, the pass-through inputs lost 313 ps of setup
 slack at SS to the wiring, and the pass-through inputs of an instance
 whose core clock pin was reached through the channel between rows lost
-27 ps of hold (run 20). Nets of that length need repeaters.
+33 ps of hold (run 20, layout of commit b41b1c9). With the router's
+repeaters the same nets still took 160 to 180 ps of the 490 ps share, and
+a 260 um net to ``pkt_ready`` 180 ps of its 400 ps, so the pass-through
+and ``pkt_ready`` inputs must be driven from within about 100 um of the
+pin, as the pass-through bus is when it runs straight from one instance's
+south pins to the next one's north pins.
 
 Resets
 ------
@@ -256,8 +266,10 @@ west-edge lanes of the next. Mirroring alternate instances about the y
 axis (MY) pairs like with like instead: the packet streams of a pair face
 each other, and the lanes of one pair face those of the next. Either way
 the facing edges need a routing channel for the sink's and the DSP's
-wiring. In the trial top of run 20 a channel of 6 um between a mirrored
-pair carried both packet streams (272 nets) to the south edge. A mirrored
+wiring. In the trial top of run 20 a channel of 10 um between a mirrored
+pair, with 5 um round the instances, carried both packet streams (272
+nets) to the south edge. The packet pins stand 0.192 to 0.24 um apart on
+the layout of commit b41b1c9, and a 6 um channel no longer routed clean. A mirrored
 copy reverses the order of its north and south pins along the edge
 (``pt_in_data[0]`` moves to the east end), so mirrored and unmirrored
 copies in one column do not line up their pass-through pins.
