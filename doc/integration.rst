@@ -150,10 +150,11 @@ slack at SS to the wiring, and the pass-through inputs of an instance
 whose core clock pin was reached through the channel between rows lost
 33 ps of hold (run 20, layout of commit b41b1c9). With the router's
 repeaters the same nets still took 160 to 180 ps of the 490 ps share, and
-a 260 um net to ``pkt_ready`` 180 ps of its 400 ps, so the pass-through
-and ``pkt_ready`` inputs must be driven from within about 100 um of the
-pin, as the pass-through bus is when it runs straight from one instance's
-south pins to the next one's north pins.
+a 260 um net to ``pkt_ready`` 180 ps of its 400 ps. Repeated wire costs
+about 60 ps per 100 um at SS, against 153 ps (pass-through) and 84 ps
+(``pkt_ready``) of slack at the pin, so these inputs must be driven from
+near the pin, as the pass-through bus is when it runs straight from one
+instance's south pins to the next one's north pins.
 
 Resets
 ------
