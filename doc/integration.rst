@@ -110,10 +110,9 @@ mean clock arrival of that corner.
 
 There is a Liberty model for each mode and corner (Hand-off views,
 section "Timing model"). The models have no inner pins, so a top that
-times them counts
-each budget from the block's clock pin and adds the arrival of the
-reference register behind that pin, late for ``-max`` and early for
-``-min`` (taken off for outputs). The arrival behind the pin excludes the
+times them counts each budget from the block's clock pin and adds the
+arrival of the reference register behind that pin, late for ``-max`` and
+early for ``-min`` (taken off for outputs). The arrival behind the pin excludes the
 delay of whatever drives the pin, because the top's arrival at the pin
 already holds its own driver. The models carry the clock tree in their
 arcs but not the 5% derates on their clock-to-output arcs, which a top
