@@ -95,5 +95,9 @@ The packet outputs gain because their pins moved next to the queue reader.
 The ring, test and reset inputs lose some setup to their new buffer and
 wire, against budgets of 400 ps or more. ``shift`` moves the same way.
 
-Not run here: the whole sign-off run, the IR, power, DRC and LVS checks
-and the equivalence checks, which the closing run of the release covers.
+The whole sign-off run on the same layout passed 29 checks and failed
+only ``rebuilt``, since views/ still held the views of release 1.0. It
+read +25.3 ps of setup (func, SS), +425.2 ps (shift, SS) and +11.2 ps of
+hold (FF), an IR drop of 1.47% on VDD and 1.40% on VSS, 112.1 mW, 54,832
+placed cells, no router or DRC violation, and equivalence with the
+synthesized netlist and the RTL. It took 51 minutes on 6 jobs.
