@@ -40,8 +40,21 @@ set block [ord::get_db_block]
 set stage_dir $::env(FLOW_OUT)
 file mkdir $stage_dir
 
+# spare cells
+# Repair may remove cells that drive nothing, and the spare flops are not held, so each stage must end with every
+# spare that it started with.
+proc spare_names {} {
+    lsort [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] spare_*]
+}
+set spares_expected [spare_names]
+
 proc save_stage {name} {
-    global stage_dir
+    global stage_dir spares_expected
+    set present [spare_names]
+    set lost [lmap spare $spares_expected { if {$spare in $present} continue else { set spare } }]
+    if {[llength $lost]} {
+        error "[llength $lost] spare cells removed, first [lrange $lost 0 4]"
+    }
     write_db $stage_dir/$name.odb
     write_def $stage_dir/$name.def
 }

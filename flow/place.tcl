@@ -99,6 +99,7 @@ if {$step eq "global"} {
         }
     }
 
+    source [file dirname [info script]]/spares.tcl
     estimate_parasitics -placement
     repair_design
     detailed_placement

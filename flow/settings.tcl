@@ -87,3 +87,16 @@ set MAX_ROUTING_LAYER M7
 set GRT_LAYER_ADJUSTMENTS {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set HOLD_SLACK_MARGIN 10
 set SETUP_SLACK_MARGIN 0
+
+# spare cells
+# A grid region takes a cluster when free rows, outside placement blockages, cover at least SPARE_MIN_ROW_SHARE of it.
+# Over the bank row only the pin strips are free, 4 to 15% of a region.
+set SPARE_GRID {12 8}
+set SPARE_MIN_ROW_SHARE 0.3
+set SPARE_CLUSTER_ROWS 4
+
+# ASAP7 has no multiplexer outside the barred xp sizes, so the AO22x1 with one of the inverters serves as a 2:1 mux.
+set SPARE_GATES {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1}
+set SPARE_FLOP SDFHx1_ASAP7_75t_R
+set SPARE_TIE TIELOx1_ASAP7_75t_R
+set SPARE_DOMAIN_FLOPS 2
