@@ -45,7 +45,7 @@ check-model:
 SIGNOFF_FLAGS ?=
 
 signoff: views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-floorplan check-ports \
-		check-ports-test timing-model-check timing-model-check-test
+		check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 
 .PHONY: scan-flush-final model
@@ -451,6 +451,25 @@ timing-model-check-test: build/timing_model/slow/func/model.txt
 			echo "timing-model-check-test: it must refuse hold lanes:$(MODEL_TEST_PIN) alone with 1"; exit 1; \
 		fi; \
 		echo "timing-model-check-test: refused the shortened hold arc of $(MODEL_TEST_PIN) as it must"
+
+# spare cells
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains build/scan_stitch/chains.txt
+
+.PHONY: check-spares check-spares-test
+check-spares: build/final/$(DESIGN).odb
+	$(CHECK_SPARES) build/final/$(DESIGN).v build/final/$(DESIGN).def
+
+# The check must refuse a copy of the final netlist with one spare AOI22 taken out, and name that cell.
+check-spares-test: build/final/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)/check_spares_test
+	@copy=$(CHECK_DIR)/check_spares_test/removed.v; log=$(CHECK_DIR)/check_spares_test/check.log; \
+		removed=$$($(PYTHON) tests/cases/remove_spare.py build/final/$(DESIGN).v $$copy --kind aoi22x1) || exit 1; \
+		$(CHECK_SPARES) $$copy build/final/$(DESIGN).def > $$log 2>&1; status=$$?; \
+		grep '^check spares: ' $$log | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q "^check spares: $$removed is missing from the netlist" $$log; then \
+			echo "check-spares-test: exit $$status without $$removed, where the check must name it and exit 1"; exit 1; \
+		fi; \
+		echo "check-spares-test: $$removed removed, refused as it must be"
 
 # scan flush and four-state reset checks
 CHECK_DIR ?= build/checks
