@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 CHAIN_COUNT = 20
+SPARE_PREFIX = "spare_"
 CHAIN_CLOCKS = ["rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "ring_clk"] + ["core_clk"] * 15
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "scan_flush_tb.sv"
@@ -286,13 +287,17 @@ def check(args):
     flow_report = read_flow_report(args.flow_report) if args.flow_report else None
     cell_files = write_cell_models(netlist, work)
 
+    # Spare flops are left off the chains, so that a metal-only change can take one without touching a chain, and are
+    # known here by their names only. The spare cell check holds them off the chains.
     on_chains = {name for members, _ in chains.values() for name in members}
+    spares = {name for name, (master, _) in netlist.instances.items()
+              if kind(master) == "scan" and name.startswith(SPARE_PREFIX) and name not in on_chains}
     off_chains = sorted(name for name, (master, _) in netlist.instances.items()
-                        if kind(master) == "scan" and name not in on_chains)
+                        if kind(master) == "scan" and name not in on_chains and name not in spares)
     if off_chains:
         problems.append(f"{len(off_chains)} scan flops on no chain, first {off_chains[0]}")
     plain = sum(1 for master, _ in netlist.instances.values() if kind(master) == "flop")
-    print(f"{len(on_chains)} scan flops on chains, {plain} flops without scan")
+    print(f"{len(on_chains)} scan flops on chains, {len(spares)} spare scan flops off them, {plain} flops without scan")
 
     # domains and lengths
     clocks = {}
