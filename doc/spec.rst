@@ -847,6 +847,84 @@ corrected to about 54,500 placed cells. Most of the rest is in the GFP
 delineator (about 18,000 cells, a quarter of them flops that carry the
 per-offset tables through its pipeline). Tap cells are not counted.
 
+Spare cells
+-----------
+
+The block carries spare cells, so that a fault found after tape-out can be
+mended by a change of the metal masks alone. They are added in the detailed
+placement step, after the scan chains are stitched, and stand in clusters
+on a grid of 12 by 8 regions over the core (20.40 by 20.42 um each). Each
+cluster holds the RVT cells below. Every input of a gate and the D, SE and
+SI pins of each flop are tied to the cluster's own TIELOx1, and every
+output is left unconnected.
+
+==========  ======================  ==========================================
+Cell        Count in each cluster   Use in a repair
+==========  ======================  ==========================================
+INVx2       2                       inversion, select of the multiplexer
+BUFx2       1                       buffering and delay
+NAND2x1     2                       two-input logic
+NOR2x1      2                       two-input logic
+AOI22x1     1                       and-or-invert of two pairs
+OAI22x1     1                       or-and-invert of two pairs
+AO22x1      1                       2:1 multiplexer with one of the inverters
+SDFHx1      1, or 2 in ten          a register of the clock domain around it
+TIELOx1     1                       tie of the cluster's inputs
+==========  ======================  ==========================================
+
+The kit has no multiplexer outside the barred xp sizes. The AO22x1 serves
+as one, with the select on B2 and, through a spare inverter, on A2, the
+first data input on A1 and the second on B1.
+
+A region takes a cluster when free rows, outside the placement blockages,
+cover at least 30% of it. Over the bank row only the pin strips of the
+channels are free (4 to 15% of a region), and two regions lie mostly over
+the descriptor and link memories, so 54 of the 96 regions hold a cluster.
+Within a quarter region of its region's centre, the cluster takes the spot
+with the fewest signal pins around it where its four rows fit on free rows
+at least 5 um from every macro (the 2 um halo and the 3 um pin strip of the
+hold buffers). This keeps the clusters out of dense logic such
+as the GFP CRC, whose global route has no track to spare. On the layout of
+run 21, 90% of the standard cells lie within 13.2 um of a cluster. The
+cells in the bank channels and in the strip north of the bank row are up to
+93 um from one, because no cluster stands over the bank row.
+
+Each spare flop's clock pin hangs on its domain's clock port before the
+clock tree is built, so that the tree reaches the flop and balances it like
+any other register, and a repair needs only new wires to D and QN. A flop
+with its clock tied would be an unclocked register, which sign-off does not
+accept, and a later clock connection could not be balanced by metal alone.
+Every cluster holds a ``core_clk`` flop. Each lane clock and ``ring_clk``
+has two flops, in the clusters of the two regions that hold most of its
+registers: the lanes' in the west column, lane 0 at the north and lane 3 at
+the south, and the ring's beside the register ring at the south edge. The
+flops are on no scan chain.
+
+The gates, ties and tie nets are marked dont_touch, so that no repair
+resizes or removes them. The flops are left free, because the tree builder
+cannot connect a flop that is held. Every layout stage stops if a spare
+cell that it started with is gone.
+
+======================  =====  =======================================
+Spare cells (run 21)    Count  Share of the 55,472 cells without taps
+                                and fill
+======================  =====  =======================================
+gates                   540    0.97%
+flops                   64     0.12% (``core_clk`` 54, each other 2)
+together                604    1.09%
+ties                    54
+======================  =====  =======================================
+
+A metal-only change may alter the layers from V1 to M7. The ASAP7 cells
+have their pins and internal wiring on M1 and below (V0, the local
+interconnect and the gate layers), and the block's signals are routed on M2
+to M7. The router reaches a pin with a VIA12 whose M1 enclosure (18 by 22
+nm) lies within the pin. Wells, implants, active, gate, V0 and M1 are
+therefore left as they are, as are M8 and M9, which the block does not use.
+``make check-spares`` checks the mix, the ties and the open outputs, each
+flop's clock, the scan chains and one cluster in each region with rows, on
+the final netlist and DEF.
+
 Simplifications
 ---------------
 
