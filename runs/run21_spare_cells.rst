@@ -108,7 +108,8 @@ equal to the RTL (exit 0, 19 s), and ``make scan-flush-final`` passed all
     SCAN FLUSH PASS
 
 ``make scan-flush`` and ``make scan-flush-test`` passed on the placed
-netlist as well. The sign-off command ran with ``--only
+netlist as well, and so did the layout half of CI that depends on
+placement (``flow-ci``, ``equiv-test`` and ``early-ci``). The sign-off command ran with ``--only
 structure,crossings,electrical,constrained,clocks,slack,placement -j 4``
 and passed all seven, in 31 minutes. Structure flagged no spare, so no
 ``[[allow]]`` entry was added. A second run with ``--only gatesim,equiv,rtl
