@@ -57,11 +57,10 @@ if {$step eq "global"} {
     # scan enable tree
     # The case analysis on scan_en and test_mode leaves their nets without slew, so sizing may leave one small driver
     # on many scan enables, which sign-off measures without the constants (0.3245 ns against 0.32 at SS once). The
-    # constants are lifted for one more repair of slew and load, and the constraints are then read again.
+    # constants are lifted for one more repair of slew and load, and then set again as the SDC sets them.
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
-    read_sdc $::env(FLOW_SDC)
-    set_propagated_clock [all_clocks]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 
     # legalization, with the moved cells' nets routed again
     global_route -start_incremental
