@@ -600,7 +600,10 @@ FORCE:
 # Three instances of the block on the chip's supply grid, every signal pin on a port of the top, built from the hand-off
 # views alone with the kit's libraries, routed by the router and timed in OpenSTA with the timing models under
 # constraints written from the hand-off SDCs. Everything goes to build/trial_top/.
-TRIAL := build/trial_top
+# The third instance stands on the next row east of the mirrored second. With TRIAL_ARRANGEMENT=stacked it stands above
+# the first instance as in run 20's first arrangement, and everything goes to build/trial_top_stacked/.
+TRIAL_ARRANGEMENT := diagonal
+TRIAL := build/trial_top$(if $(filter-out diagonal,$(TRIAL_ARRANGEMENT)),_$(TRIAL_ARRANGEMENT))
 TRIAL_TOP := kemenche_trial_top
 TRIAL_THREADS := 4
 TRIAL_INSTANCES := gdm0 gdm1 gdm2
@@ -623,8 +626,8 @@ $(TRIAL)/top.v: $(VIEWS)/$(DESIGN).lef trial_top/top_netlist.py
 
 TRIAL_LAYOUT_INPUTS := flow/trial_top.tcl flow/trial_top_settings.tcl flow/settings.tcl $(ROUTE_CHECKS)
 TRIAL_LEF = $(VIEWS)/$(DESIGN).lef
-TRIAL_LAYOUT = TOP_LEF=$(TRIAL_LEF) TOP_NETLIST=$(TRIAL)/top.v ROUTE_CHECKS=$(ROUTE_CHECKS) \
-	FLOW_THREADS=$(TRIAL_THREADS) $(call LAYOUT,trial_top,$(1),$(2))
+TRIAL_LAYOUT = TOP_LEF=$(TRIAL_LEF) TOP_NETLIST=$(TRIAL)/top.v TOP_ARRANGEMENT=$(TRIAL_ARRANGEMENT) \
+	ROUTE_CHECKS=$(ROUTE_CHECKS) FLOW_THREADS=$(TRIAL_THREADS) $(call LAYOUT,trial_top,$(1),$(2))
 
 $(TRIAL)/plan/plan.odb: $(TRIAL)/top.v $(VIEWS)/$(DESIGN).lef $(TRIAL_LAYOUT_INPUTS)
 	@mkdir -p $(@D)

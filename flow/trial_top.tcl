@@ -88,16 +88,30 @@ if {$step eq "plan"} {
         lassign [list $b [expr {$a % $b}]] a b
     }
     set row_step [expr {$nm_strap / $a * $nm_track / 1000.0}]
-    set row_pitch [expr {$row_step * ceil($height / $row_step)}]
-    set die_width [expr {2 * $TOP_MARGIN + 2 * $width + $TOP_CHANNEL}]
+
+    # A third instance that stands clear of the lower row in x needs only one row step, and one above the first
+    # instance needs as many as clear its height.
+    switch $TOP_ARRANGEMENT {
+        diagonal {
+            set row_pitch $row_step
+            set die_width [expr {2 * $TOP_MARGIN + 3 * $width + $TOP_CHANNEL + $TOP_LANE_CHANNEL}]
+        }
+        stacked {
+            set row_pitch [expr {$row_step * ceil($height / $row_step)}]
+            set die_width [expr {2 * $TOP_MARGIN + 2 * $width + $TOP_CHANNEL}]
+        }
+        default {
+            error "layout: arrangement $TOP_ARRANGEMENT is neither diagonal nor stacked"
+        }
+    }
     set die_height [expr {2 * $TOP_MARGIN + $row_pitch + $height}]
     # The core, and with it the rows and the cells' grid, stops short of the instances' outer edges, so that the margin
     # is left to the ports and the turns of their wires.
     set inset [expr {$TOP_MARGIN - $TOP_ROW_HALO_X}]
     initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $inset $inset [expr {$die_width - $inset}] [expr {$die_height - $inset}]]
-    puts [format "layout: block %.3f x %.3f um, rows of instances %.0f um apart, die %.3f x %.3f um" \
-        $width $height $row_pitch $die_width $die_height]
+    puts [format "layout: block %.3f x %.3f um, %s, rows of instances %.0f um apart, die %.3f x %.3f um" \
+        $width $height $TOP_ARRANGEMENT $row_pitch $die_width $die_height]
 
     foreach {layer x_offset x_pitch y_offset y_pitch} $TRACKS {
         make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
@@ -137,12 +151,17 @@ if {$step eq "plan"} {
     }
 
     # instances
-    # Two side by side, the second mirrored so that both packet streams face the channel between them, and the third on
-    # the next row above the first. place_macro moves each onto the pin tracks.
+    # Two side by side, the second mirrored so that both packet streams face the channel between them. The third stands
+    # on the next row, east of the mirrored one with the lanes of both facing a channel, or above the first. place_macro
+    # moves each onto the pin tracks.
+    set third_x $TOP_MARGIN
+    if {$TOP_ARRANGEMENT eq "diagonal"} {
+        set third_x [expr {$TOP_MARGIN + 2 * $width + $TOP_CHANNEL + $TOP_LANE_CHANNEL}]
+    }
     set places [list \
         u_gdm0 [list $TOP_MARGIN $TOP_MARGIN] R0 \
         u_gdm1 [list [expr {$TOP_MARGIN + $width + $TOP_CHANNEL}] $TOP_MARGIN] MY \
-        u_gdm2 [list $TOP_MARGIN [expr {$TOP_MARGIN + $row_pitch}]] R0]
+        u_gdm2 [list $third_x [expr {$TOP_MARGIN + $row_pitch}]] R0]
     foreach {name location orientation} $places {
         place_macro -macro_name $name -location $location -orientation $orientation
         set inst [$block findInst $name]
@@ -354,8 +373,8 @@ if {$step eq "plan"} {
     # port regions
     # The pin placer goes by straight distance and would put the ports of a side that faces another instance on an
     # edge behind that instance. Each side's ports are therefore held to the die edge that the side faces, over the
-    # side's span. A side that faces another instance sends its ports along the channel between them instead: a
-    # channel within a row to the bottom edge, one between rows to the left edge.
+    # side's span. A side that faces another instance sends its ports along the channel between them instead, to
+    # whichever end of the channel lies nearer the side's middle.
     set die [$block getDieArea]
     set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { microns $value }]
     foreach name $TOP_INSTANCES {
@@ -385,18 +404,21 @@ if {$step eq "plan"} {
         }
         dict for {side ports} $sides {
             if {![llength $ports]} continue
+            # the nearest instance that the side faces
             set blocker {}
+            set nearest inf
             foreach other $TOP_INSTANCES {
                 if {$other eq $name} continue
                 lassign [dict get $boxes $other] ox1 oy1 ox2 oy2
-                set facing [switch $side {
-                    west { expr {$ox2 <= $x1 && [overlap $y1 $y2 $oy1 $oy2]} }
-                    east { expr {$ox1 >= $x2 && [overlap $y1 $y2 $oy1 $oy2]} }
-                    south { expr {$oy2 <= $y1 && [overlap $x1 $x2 $ox1 $ox2]} }
-                    north { expr {$oy1 >= $y2 && [overlap $x1 $x2 $ox1 $ox2]} }
-                }]
-                if {$facing} {
+                lassign [switch $side {
+                    west { list [overlap $y1 $y2 $oy1 $oy2] [expr {$x1 - $ox2}] }
+                    east { list [overlap $y1 $y2 $oy1 $oy2] [expr {$ox1 - $x2}] }
+                    south { list [overlap $x1 $x2 $ox1 $ox2] [expr {$y1 - $oy2}] }
+                    north { list [overlap $x1 $x2 $ox1 $ox2] [expr {$oy1 - $y2}] }
+                }] facing distance
+                if {$facing && $distance >= 0 && $distance < $nearest} {
                     set blocker [list $ox1 $oy1 $ox2 $oy2]
+                    set nearest $distance
                 }
             }
             lassign $die_box dx1 dy1 dx2 dy2
@@ -408,13 +430,30 @@ if {$step eq "plan"} {
                     north { list top {*}[clip [expr {$x1 - $TOP_MARGIN}] [expr {$x2 + $TOP_MARGIN}] $dx1 $dx2] }
                 }]
             } else {
+                # Where the other instance stops short of the channel's end, the ports of an east or west side keep
+                # clear of their own instance and spread past the other one, away from the ports round the corner.
                 lassign $blocker ox1 oy1 ox2 oy2
-                set region [switch $side {
-                    west { list bottom {*}[clip [expr {$ox2 - 2 * $TOP_CHANNEL}] [expr {$x1 + 2 * $TOP_CHANNEL}] $dx1 $dx2] }
-                    east { list bottom {*}[clip [expr {$x2 - 2 * $TOP_CHANNEL}] [expr {$ox1 + 2 * $TOP_CHANNEL}] $dx1 $dx2] }
-                    south { list left $oy2 $y1 }
-                    north { list left $y2 $oy1 }
-                }]
+                if {$side in {west east}} {
+                    lassign [expr {$side eq "west" ? [list $ox2 $x1] : [list $x2 $ox1]}] begin end
+                    set gap [expr {$end - $begin}]
+                    set edge [expr {($y1 + $y2) / 2 - $dy1 <= $dy2 - ($y1 + $y2) / 2 ? "bottom" : "top"}]
+                    set low [expr {$begin - 2 * $gap}]
+                    set high [expr {$end + 2 * $gap}]
+                    if {($edge eq "bottom" && $oy1 > $y1) || ($edge eq "top" && $oy2 < $y2)} {
+                        if {$side eq "west"} {
+                            set low [expr {$ox1 - $TOP_MARGIN}]
+                            set high $begin
+                        } else {
+                            set low $end
+                            set high [expr {$ox2 + $TOP_MARGIN}]
+                        }
+                    }
+                } else {
+                    lassign [expr {$side eq "south" ? [list $oy2 $y1] : [list $y2 $oy1]}] low high
+                    set edge [expr {($x1 + $x2) / 2 - $dx1 <= $dx2 - ($x1 + $x2) / 2 ? "left" : "right"}]
+                }
+                set region [list $edge {*}[clip $low $high [expr {$edge in {left right} ? $dy1 : $dx1}] \
+                    [expr {$edge in {left right} ? $dy2 : $dx2}]]]
             }
             lassign $region edge begin end
             set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $begin $end]
@@ -424,7 +463,8 @@ if {$step eq "plan"} {
     }
 
     # ports
-    place_pins -hor_layers $TOP_PIN_LAYERS_H -ver_layers $TOP_PIN_LAYERS_V -corner_avoidance 2
+    place_pins -hor_layers $TOP_PIN_LAYERS_H -ver_layers $TOP_PIN_LAYERS_V -corner_avoidance 2 \
+        -min_distance $TOP_PIN_GAP -min_distance_in_tracks
     set unplaced [lmap bterm [$block getBTerms] {
         if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [$bterm getSigType] eq "SIGNAL"} { $bterm getName } else continue
     }]
@@ -495,6 +535,9 @@ if {$step eq "plan"} {
     source $PLATFORM_DIR/setRC.tcl
     set_layer_rc -layer M8 -resistance $TOP_M8_RESISTANCE
     set_layer_rc -layer M9 -resistance $TOP_M9_RESISTANCE
+
+    # A report left by an earlier run would be counted as this one's.
+    file delete -force $stage_dir/congestion.rpt $stage_dir/drc.rpt
 
     # global route
     set_routing_layers -signal $TOP_MIN_ROUTING_LAYER-$TOP_MAX_ROUTING_LAYER

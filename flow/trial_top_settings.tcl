@@ -11,6 +11,15 @@ set TOP_INSTANCES {u_gdm0 u_gdm1 u_gdm2}
 set TOP_MARGIN 5.0
 set TOP_CHANNEL 10.0
 
+# The third instance stands on the next row east of the mirrored one (diagonal), so that no pass-through side faces
+# another instance, or above the first (stacked), where the first's pass-through inputs face it across the channel
+# between rows (run 20). A diagonal third faces the mirrored one's lanes with its own.
+set TOP_ARRANGEMENT diagonal
+if {[info exists ::env(TOP_ARRANGEMENT)]} {
+    set TOP_ARRANGEMENT $::env(TOP_ARRANGEMENT)
+}
+set TOP_LANE_CHANNEL 5.0
+
 # chip supply grid
 # The strap rows are the integration notes' (section "Power"). M9 joins the M8 rows and carries the top's supply pins.
 set TOP_STRAP_PITCH 40.0
@@ -45,3 +54,11 @@ set TOP_MAX_ROUTING_LAYER M7
 set TOP_LAYER_ADJUSTMENTS {M2 0.8 M3 0.7 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set TOP_PIN_LAYERS_H {M4 M6}
 set TOP_PIN_LAYERS_V {M5 M7}
+
+# Ports stand three tracks apart. At the placer's two, the lane ports of the diagonal arrangement crowd the mouth of
+# their channel and the router left 288 violations there. The stacked arrangement keeps two, because its channel
+# between rows brings 600 ports to 75 um of the left edge, and at three the router left 1,623 violations.
+set TOP_PIN_GAP 3
+if {$TOP_ARRANGEMENT eq "stacked"} {
+    set TOP_PIN_GAP 2
+}
