@@ -141,19 +141,51 @@ and at most 2 ps above it, in both modes and at both corners (run 19).
 Every port but the clocks has a fixed buffer beside its pin, so the model
 sees each port net as it is.
 
-The chip's share includes its own wiring to the pin, and the clock net
-to the clock pin sets the slew that the model's setup and hold arcs see.
-In a trial top whose port nets ran unbuffered for up to about 300 um on M4
-to M7, each from a BUFx2, the pass-through inputs lost 313 ps of setup
-slack at SS to the wiring, and the pass-through inputs of an instance
-whose core clock pin was reached through the channel between rows lost
-33 ps of hold (run 20, layout of commit b41b1c9). With the router's
-repeaters the same nets still took 160 to 180 ps of the 490 ps share, and
-a 260 um net to ``pkt_ready`` 180 ps of its 400 ps. Repeated wire costs
-about 60 ps per 100 um at SS, against 153 ps (pass-through) and 84 ps
-(``pkt_ready``) of slack at the pin, so these inputs must be driven from
-near the pin, as the pass-through bus is when it runs straight from one
-instance's south pins to the next one's north pins.
+Wiring to the pins
+------------------
+
+The budgets assume the driving BUFx2 at the pin, so the chip's share
+includes its own wire to the pin. With no such wire the block meets them
+at SS with 153 ps to spare on the pass-through inputs, 84 ps on
+``pkt_ready``, 131 ps on the pass-through outputs and 207 ps on the packet
+stream out, and the chip's wire must fit in that margin. The trial top of
+run 20 measured the cost of wire driven by a BUFx2, unbuffered unless
+said otherwise, at SS on the layout of commit b41b1c9:
+
+=============================================  ===========  ===========  ==========
+Wire                                           Length (um)  Cost (ps)    per 100 um
+=============================================  ===========  ===========  ==========
+to pass-through inputs, straight, in the open  125          61 to 68     48 to 55
+to pass-through inputs, in the open            245          144 to 161   59 to 66
+to ``pkt_ready``, in the open                  262          133          51
+to ``pkt_ready``, in a 10 um packet channel    55 to 61     31 to 75     56 to 123
+to pass-through inputs, in a bundle of 600     66 to 223    58 to 339    67 to 159
+repeated, on the placement estimate            217 to 262   162 to 180   66 to 83
+=============================================  ===========  ===========  ==========
+
+Repeaters gained nothing on open wire of these lengths and halved the
+cost in the bundle. A pass-through input may therefore lie about 200 um
+of open wire from its driver, and ``pkt_ready`` about 100 um, which
+leaves 20 to 40 ps of the block's margin at SS. Wire in a dense bundle or
+a narrow channel costs up to twice as much and must be kept short.
+
+The budgets alone, without the block's margin, leave 490 + 445 - 888.8 =
+46.2 ps for the wire from one instance's pass-through output to the next
+one's input, together with the skew between their core clock pins.
+Chained instances should stand in one column in the same orientation, the
+pass-through outputs on the south edge of one straight above the
+pass-through inputs on the north edge of the next, so that each net
+crosses only the channel between rows (74.49 um at rows 240 um apart,
+about 40 ps unbuffered). That leaves about 6 ps for the skew, and
+anything more rests on the block's own margin, which the budgets do not
+promise. No pass-through edge should face an instance that it does not
+connect to, because its nets then run along the channel, where the
+trial's first arrangement lost up to 339 ps (run 20).
+
+The clock net to the clock pin sets the slew that the model's setup and
+hold arcs see, so each clock pin should be driven from close by. A core
+clock pin 125 um of unbuffered wire from its driver lost its pass-through
+inputs 14 ps of hold at SS and 7 ps at FF (run 20).
 
 Resets
 ------
@@ -269,10 +301,13 @@ the facing edges need a routing channel for the sink's and the DSP's
 wiring. In the trial top of run 20 a channel of 10 um between a mirrored
 pair, with 5 um round the instances, carried both packet streams (272
 nets) to the south edge. The packet pins stand 0.192 to 0.24 um apart on
-the layout of commit b41b1c9, and a 6 um channel no longer routed clean. A mirrored
-copy reverses the order of its north and south pins along the edge
-(``pt_in_data[0]`` moves to the east end), so mirrored and unmirrored
-copies in one column do not line up their pass-through pins.
+the layout of commit b41b1c9, and a 6 um channel no longer routed clean. A
+channel of 5 um between the lanes of an MY copy and those of a plain copy
+to its east carried 544 lane nets, with the top's ports three tracks
+apart, and 3 um did not route clean. A mirrored copy reverses the order of
+its north and south pins along the edge (``pt_in_data[0]`` moves to the
+east end), so mirrored and unmirrored copies in one column do not line up
+their pass-through pins.
 
 MY leaves y unchanged, so a mirrored copy stays on the M8 strap rows of
 `Power`_. Mirroring about the x axis (MX) also meets the rows' rule, but
@@ -286,9 +321,10 @@ unmirrored copy lies on a multiple of 0.048 um in x and y, and that of an
 MY copy 0.036 um past such a multiple in x, because the block is 246.996
 um wide. Rows of instances therefore stand a multiple of 120 um apart, the
 least common multiple of the strap pitch and the track pitch: 240 um for
-this block, which leaves a channel of 74.49 um between rows. At 200 um, the
-nearest pitch on the strap rows alone, a row holds either its pins on the
-tracks or its straps on the rows, and the trial top of run 20 found its
-second row's straps 32 nm off. Flat timing of a top with twelve instances
-should allow about 5 ps of hold margin beyond the block's own, for the
-difference between block and flat extraction.
+this block where the rows overlap in x, which leaves a channel of 74.49 um
+between rows, and 120 um for an instance that stands clear in x of the row
+below. At 200 um, the nearest pitch on the strap rows alone, a row holds
+either its pins on the tracks or its straps on the rows, and the trial top
+of run 20 found its second row's straps 32 nm off. Flat timing of a top
+with twelve instances should allow about 5 ps of hold margin beyond the
+block's own, for the difference between block and flat extraction.
