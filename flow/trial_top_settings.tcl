@@ -13,7 +13,8 @@ set TOP_CHANNEL 10.0
 
 # The third instance stands on the next row east of the mirrored one (diagonal), so that no pass-through side faces
 # another instance, or above the first (stacked), where the first's pass-through inputs face it across the channel
-# between rows (run 20). A diagonal third faces the mirrored one's lanes with its own.
+# between rows (run 20). A diagonal third faces the mirrored one's lanes with its own, across a channel of 5 um, the
+# narrowest that routed clean (3 um left 1,533 violations).
 set TOP_ARRANGEMENT diagonal
 if {[info exists ::env(TOP_ARRANGEMENT)]} {
     set TOP_ARRANGEMENT $::env(TOP_ARRANGEMENT)
