@@ -15,7 +15,7 @@ WIDTH_PX = 640
 MARGIN_PX = 52
 TOP_PX = 40
 BOTTOM_PX = 42
-LEGEND_PX = 36
+LEGEND_PX = 48
 CHAR_PX = 0.6
 BIN_UM = 2.16
 
@@ -41,6 +41,7 @@ UNITS = [
     ("pass-through", re.compile(r"^u_pass"), "#c0392b"),
 ]
 UNOWNED_COLOUR = "#9a9a9a"
+SPARE_CLUSTER = re.compile(r"^spare_(c\d+r\d+)_")
 
 # interface on each group of pins
 INTERFACES = [
@@ -182,6 +183,18 @@ def draw(die, cells, ports, straps, sizes, title):
                    f'width="{BIN_UM * scale + 0.3:.2f}" height="{BIN_UM * scale + 0.3:.2f}" fill="{colour}" '
                    f'fill-opacity="{opacity:.2f}"/>')
 
+    # spare cell clusters
+    clusters = collections.defaultdict(list)
+    for name, master, x, y, orient in cells:
+        match = SPARE_CLUSTER.match(name)
+        if match:
+            clusters[match.group(1)].append((x, y))
+    for points in clusters.values():
+        centre_x = sum(x for x, _ in points) / len(points)
+        centre_y = sum(y for _, y in points) / len(points)
+        out.append(f'<rect x="{x_of(centre_x) - 2.5:.1f}" y="{y_of(centre_y) - 2.5:.1f}" width="5" height="5" '
+                   f'fill="white" stroke="black" stroke-width="1"/>')
+
     # supply straps, faint
     for net, x1, y1, x2, y2 in straps:
         colour = "#e8b4b4" if net == "VDD" else "#b4c0e8"
@@ -233,10 +246,15 @@ def draw(die, cells, ports, straps, sizes, title):
 
     # legend
     top = y_of(lly) + BOTTOM_PX
-    for index, (label, _, colour) in enumerate(UNITS + [("other logic", None, UNOWNED_COLOUR)]):
+    entries = UNITS + [("other logic", None, UNOWNED_COLOUR)] + ([("spare cells", None, None)] if clusters else [])
+    for index, (label, _, colour) in enumerate(entries):
         row, column = divmod(index, 5)
         left = 12 + column * 124
-        out.append(f'<rect x="{left}" y="{top + row * 15:.1f}" width="10" height="10" fill="{colour}"/>')
+        if colour is None:
+            out.append(f'<rect x="{left + 2}" y="{top + row * 15 + 2:.1f}" width="6" height="6" fill="white" '
+                       f'stroke="black" stroke-width="1"/>')
+        else:
+            out.append(f'<rect x="{left}" y="{top + row * 15:.1f}" width="10" height="10" fill="{colour}"/>')
         out.append(f'<text x="{left + 14}" y="{top + row * 15 + 9:.1f}" font-size="10">{label}</text>')
     out.append(f'<text x="12" y="14" font-size="11">{title}</text>')
     out.append("</svg>")
