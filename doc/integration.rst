@@ -117,21 +117,21 @@ delay of whatever drives the pin, because the top's arrival at the pin
 already holds its own driver. The models carry the clock tree in their
 arcs but not the 5% derates on their clock-to-output arcs, which a top
 applies to the model as to its own cells. The arrivals below were read
-from the hand-off netlist and parasitics of the layout of commit b41b1c9
-with the derates of the hand-off SDC, from the clock port's load to the
-reference register (run 20). ``make trial-top`` writes them for the
+from the hand-off netlist and parasitics of release 1.1 (views/ at commit
+ad532d1) with the derates of the hand-off SDC, from the clock port's load
+to the reference register (run 20). ``make trial-top`` writes them for the
 current views in build/trial_top/timing/.
 
 =========  ===================  ===================
 Clock      SS early / late      FF early / late
            (ps)                 (ps)
 =========  ===================  ===================
-core_clk   170.7 / 202.1        104.0 / 121.2
-rx_clk0    54.7 / 65.7          31.7 / 37.3
-rx_clk1    58.0 / 69.7          33.4 / 39.3
-rx_clk2    54.5 / 64.7          31.7 / 37.0
-rx_clk3    55.9 / 66.9          32.4 / 37.8
-ring_clk   75.5 / 88.6          45.1 / 52.1
+core_clk   177.4 / 208.7        106.9 / 124.0
+rx_clk0    55.1 / 66.1          31.3 / 36.7
+rx_clk1    57.8 / 69.5          33.3 / 39.0
+rx_clk2    54.4 / 65.0          30.7 / 36.1
+rx_clk3    59.8 / 70.0          34.0 / 39.3
+ring_clk   80.1 / 93.2          48.4 / 55.8
 =========  ===================  ===================
 
 Timed under the hand-off constraints, every port of the model lies

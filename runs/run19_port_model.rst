@@ -112,11 +112,40 @@ that port and at no port beyond the model's own misses::
 
     slow/func: port hold lanes:rx_data0[5]: 46.247 against 106.245, +59.998 ps, outside -45.8 to +2 ps (rx_clk0)
 
+On the layout of release 1.1
+----------------------------
+
+With a fixed buffer beside every pin (run 18) and the spare cells (run
+21), ``make signoff`` at commit ad532d1 wrote the four models again and
+the check passed at every port, in both modes at both corners::
+
+    slow/func: 2004 port slacks, 0 outside their bands
+    slow/shift: 2004 port slacks, 0 outside their bands
+    fast/func: 2004 port slacks, 0 outside their bands
+    fast/shift: 2004 port slacks, 0 outside their bands
+
+========  =====  ===================================  ===================================
+Clock     Check  SS lowest / highest                  FF lowest / highest
+========  =====  ===================================  ===================================
+core_clk  setup  -2.5 ``pkt_ready`` / +0.0            -0.5 ``pt_out_data[14]`` / +0.1
+core_clk  hold   -6.1 ``pkt_ready`` /                 -0.2 ``pkt_ready`` / +0.2
+                 +0.8 ``pt_in_ctrl[5]`` (shift)
+rx_clkN   setup  -0.7 / +0.1                          -0.6 / +0.2
+rx_clkN   hold   -0.3 / +0.3                          -0.4 / +0.3
+ring_clk  setup  -6.9 ``ring_in[2]`` / +0.1           -3.3 ``ring_in_frame`` / +0.0
+ring_clk  hold   -21.0 ``ring_in_frame`` / +0.2       -9.7 ``ring_in_frame`` / +0.2
+========  =====  ===================================  ===================================
+
+The pass-through inputs, which read up to 9.5 ps optimistic on the layout
+of release 1.0, now agree with the flat block within 0.8 ps, so the short
+port net was the whole cause. No port reads more than 0.8 ps above the
+flat block. The resets read no slack in the model, and the flat block's
+own bound is met by 522.9 ps at SS and 613.2 ps at FF.
+
 Not checked
 -----------
 
-The hold pessimism of ``ring_in_frame`` (21.9 ps at SS) lies inside its
-band, and its cause was not looked into. The shift models were not read by
-a top other than the wrapper, and no model was tried on a layout with
-buffers at the input pins. These figures come from OpenSTA on the flow's
+The hold pessimism of ``ring_in_frame`` (21.0 ps at SS) lies inside its
+band, and its cause was not looked into. The trial top (run 20) reads the
+shift models, and no other top has. These figures come from OpenSTA on the flow's
 SPEF; no sign-off run was made.

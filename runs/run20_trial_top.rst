@@ -23,6 +23,33 @@ the north edge. ``make trial-top`` now stands the third instance one row
 up and east of the mirrored one (the diagonal arrangement). Each figure
 below names its layout and arrangement.
 
+Diagonal arrangement, layout of release 1.1
+-------------------------------------------
+
+The views of the layout with boundary buffers and spare cells (views/ at
+commit ad532d1, built by ``make signoff``) gave the trial its last run,
+with no extra hold margin on the pass-through inputs, since the model
+agrees with the flat block there within 0.8 ps (run 19). The die,
+arrangement and routing result are as below: no gcell edge over capacity,
+0 router violations, 0 unrouted nets, 0 wiring faults and 0 rule
+violations.
+
+=====  ======  ============  ===========  =================  ===========================
+Mode   Corner  worst setup   worst hold   setup / hold       models
+               (ps)          (ps)         without the top's
+                                          wires (ps)
+=====  ======  ============  ===========  =================  ===========================
+func   SS      +70.4         +17.5        +113.2 / +31.6     kemenche_gdm_slow.lib
+func   FF      +223.2        +8.6         +253.6 / +10.3     kemenche_gdm_fast.lib
+shift  SS      +7,007.3      +17.5        +7,064.5 / +31.6   kemenche_gdm_shift_slow.lib
+shift  FF      +7,366.4      +8.6         +7,395.1 / +10.3   kemenche_gdm_shift_fast.lib
+=====  ======  ============  ===========  =================  ===========================
+
+The worst setup at SS is at ``u_gdm0`` ``pkt_ready`` (+70.4 ps), and the
+worst hold at both corners at the pass-through inputs of the third
+instance (+17.5 ps at SS, +8.6 ps at FF), whose core clock port is 125 um
+from its pin.
+
 Diagonal arrangement, layout of commit b41b1c9
 ----------------------------------------------
 
