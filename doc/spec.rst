@@ -906,12 +906,12 @@ cannot connect a flop that is held. Every layout stage stops if a spare
 cell that it started with is gone.
 
 ======================  =====  =======================================
-Spare cells (run 21)    Count  Share of the 55,472 cells without taps
+Spare cells (run 22)    Count  Share of the 55,076 cells without taps
                                 and fill
 ======================  =====  =======================================
-gates                   540    0.97%
+gates                   540    0.98%
 flops                   64     0.12% (``core_clk`` 54, each other 2)
-together                604    1.09%
+together                604    1.10%
 ties                    54
 ======================  =====  =======================================
 
