@@ -8,8 +8,8 @@ each mode and corner. The chip places twelve instances, one for each 100G
 tributary. ``make views`` builds every view into build/views/. The small
 text views are also kept in views/, and every whole sign-off run checks
 that they equal what the committed sources build. Figures below come from
-the closing layout, built from an empty build folder at commit 9f2cf09
-(run 16), and the clock figures from ``make clock-report`` on it.
+the layout of release 1.1, built from an empty build folder (run 22), and
+the clock figures from ``make clock-report`` on it, unless a run is named.
 
 Outline
 -------
@@ -60,12 +60,12 @@ Clocks
 =========  ==========  =====================  =====================  =====================
 Clock      Period      Insertion at SS (ps)   Insertion at FF (ps)   Skew SS / FF (ps)
 =========  ==========  =====================  =====================  =====================
-core_clk   888.8 ps    190.1 to 222.2         113.6 to 133.8         32.1 / 20.2
-rx_clk0    2289.3 ps   67.6 to 95.8           37.3 to 52.5           28.2 / 15.2
-rx_clk1    2289.3 ps   74.5 to 99.8           40.9 to 53.5           25.3 / 12.6
-rx_clk2    2289.3 ps   67.8 to 97.1           37.4 to 53.3           29.3 / 15.9
-rx_clk3    2289.3 ps   68.1 to 96.5           37.8 to 52.7           28.4 / 14.9
-ring_clk   10 ns       87.7 to 95.5           52.0 to 56.1           7.8 / 4.1
+core_clk   888.8 ps    186.3 to 218.9         111.3 to 131.6         32.6 / 20.3
+rx_clk0    2289.3 ps   72.4 to 101.4          39.4 to 54.6           29.0 / 15.2
+rx_clk1    2289.3 ps   73.3 to 101.4          40.2 to 54.8           28.1 / 14.6
+rx_clk2    2289.3 ps   70.5 to 96.3           38.6 to 52.3           25.8 / 13.7
+rx_clk3    2289.3 ps   79.2 to 99.2           43.3 to 53.7           20.0 / 10.4
+ring_clk   10 ns       93.2 to 101.0          55.6 to 59.7           7.8 / 4.1
 =========  ==========  =====================  =====================  =====================
 
 Insertion runs from the clock pin to the registers' and macros' clock
@@ -239,17 +239,17 @@ width, running the full height of the core. The chip must provide:
   straps of the same net.
 
 With that grid, and the chip's drop down to M7 counted in the chip's
-share, the block's own static drop is 1.46% on VDD and 1.39% on VSS (run
-16). With the M8 rows at 20 and 40 um from the origin instead, the same
+share, the block's own static drop is 1.47% on VDD and 1.40% on VSS (run
+22). With the M8 rows at 20 and 40 um from the origin instead, the same
 grid read 1.20% and 2.33% on the layout of run 14. The specification's
 limit is 3%.
 
-The block draws 111.0 mW at TT on the workload run of the testbench (run
-16). The clock tree takes 6.8 mW, the registers 18.7 mW, the combinational
-logic 4.5 mW and the macros 81.0 mW. The macros' figure is their Liberty
+The block draws 111.5 mW at TT on the workload run of the testbench (run
+22). The clock tree takes 6.8 mW, the registers 18.8 mW, the combinational
+logic 5.0 mW and the macros 81.0 mW. The macros' figure is their Liberty
 power at the workload's activity (49.0 mW) and the power that the
 specification adds for each macro (3 mW a bank, 1.5 mW a lane FIFO, 1 mW a
-256x32 macro, 32.0 mW in all). Twelve instances draw about 1.33 W.
+256x32 macro, 32.0 mW in all). Twelve instances draw about 1.34 W.
 
 SRAM views
 ----------

@@ -190,6 +190,66 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,916
      - SIGNOFF PASS in both, 30 checks passed, lock and record included; figures equal to run 16
      - Run 17: release 1.0
+   * - 18
+     - whole sign-off of the layout with boundary buffers (commit c4a4f17)
+     - +25.3
+     - 0
+     - +11.2
+     - 0 (0 over derated)
+     - 0
+     - 8,963
+     - every check passed but rebuilt (views of release 1.0); port nets 1.2 to 3.0 um, at most 0.33 fF; 54,832 placed cells
+     - Run 18: a fixed buffer beside every pin
+   * - 19
+     - timing models of both modes checked at every port
+     -
+     -
+     -
+     -
+     -
+     -
+     - every port within its band on the layout of release 1.1; pass-through inputs +9.5 ps optimistic on that of release 1.0
+     - Run 19: timing models checked at every port
+   * - 20
+     - trial top of three instances from the hand-off views
+     - +70.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     -
+     - routes clean on the chip's grid; stacked arrangement -160.1 ps; repeated top does not route clean
+     - Run 20: the abstract in a trial top
+   * - 21
+     - spare cells, flow to the final stage
+     - +28.6
+     - 0
+     - +12.5
+     - 0 (0 over derated)
+     - 0
+     -
+     - 604 spares in 54 clusters; seven sign-off checks, gatesim, equiv and rtl passed
+     - Run 21: spare cells
+   * - 22
+     - release 1.1: whole sign-off from an empty build folder (make signoff)
+     - +87.6
+     - 0
+     - +10.8
+     - 0 (0 over derated)
+     - 0
+     - 9,001
+     - @RUN22@
+     - Run 22: closing sign-off of release 1.1
+   * - 23
+     - release 1.1: the release run
+     - +87.6
+     - 0
+     - +10.8
+     - 0 (0 over derated)
+     - 0
+     - 9,001
+     - @RUN23@
+     - Run 23: release 1.1
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -209,4 +269,8 @@ were not taken into the flow. Run 14 is at the commit that carries its
 record, and its grid is the flow's from then on. Run 15 times the views of the closing layout
 (commit 9f2cf09) in OpenSTA on the flow's SPEF. Run 16 is the
 closing sign-off of commit 9f2cf09, whose figures runs/signoff.csv holds. Run 17 is
-release 1.0 at commit ea9b8b6.
+release 1.0 at commit ea9b8b6. Run 18 is the layout of commit c4a4f17, run 19 times the views of release 1.0 and of
+release 1.1 in OpenSTA, run 20 builds the trial top from the views of release 1.1 and earlier layouts, and run 21 is
+the spare cells' layout at the commits in its record. Runs 22 and 23 are release 1.1, whose figures runs/signoff.csv
+holds. Runs 18, 19 and 20 read setup and hold with the sign-off command, OpenSTA and OpenSTA on the trial top
+respectively, and run 21 with the router's timer on the routed layout.
