@@ -14,7 +14,7 @@ release builds from its own commit.
 Release 1.1
 -----------
 
-Release 1.1 is commit @REL@. From a clean checkout with an empty build
+Release 1.1 is commit 32abc51. From a clean checkout with an empty build
 folder, ``make signoff`` built every stage to GDS, the hand-off views and
 the project's own reports and checks, and ended in SIGNOFF PASS (run 22).
 The release run that followed (``signoff run signoff/kemenche_gdm.toml

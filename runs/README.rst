@@ -238,7 +238,7 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 0 (0 over derated)
      - 0
      - 9,001
-     - @RUN22@
+     - SIGNOFF PASS, 29 checks passed, record written; IR 1.47% / 1.40%, 111.5 mW, 55,062 placed cells, every model port within its band
      - Run 22: closing sign-off of release 1.1
    * - 23
      - release 1.1: the release run
@@ -248,7 +248,7 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 0 (0 over derated)
      - 0
      - 9,001
-     - @RUN23@
+     - SIGNOFF PASS, 30 checks passed, lock and record included; figures equal to run 22
      - Run 23: release 1.1
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the

@@ -6,10 +6,10 @@ build link pointed at an empty folder, and ``make -j 3 signoff
 SIGNOFF_FLAGS=--record`` ran in one piece: synthesis, every layout stage to
 GDS, the hand-off views, the project's own reports, checks and their
 tests, and the whole sign-off run. The layout stages ran at 8 threads, as
-in every run since run 11, and the machine has 15. It took @TIME@. The run
+in every run since run 11, and the machine has 15. It took 2,012 s (33.5 minutes), about 30 minutes of it the sign-off run. The run
 ended::
 
-    @VERDICT@
+    SIGNOFF PASS kemenche_gdm: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The build gave the same final DEF and the same views as the working build
 from which views/ was renewed, so ``rebuilt`` passed. Run 23 is the
