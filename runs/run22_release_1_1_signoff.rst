@@ -41,25 +41,25 @@ Against release 1.0
 The record band of the sign-off command is 2% of each figure, or 2% of the
 period for a slack.
 
-==============================  ==================  ==================  ========
-Figure                          release 1.0         release 1.1         change
-                                (run 17)            (run 22)
-==============================  ==================  ==================  ========
-setup, func, SS                 +38.3 ps            +87.6 ps            +49.3 ps
-setup, shift, SS                +426.3 ps           +447.6 ps           +21.3 ps
-hold, FF                        +11.9 ps            +10.8 ps            -1.1 ps
-cell area                       8,915.7 um2         9,001.0 um2         +1.0%
-placed cells                    54,483              55,062              +1.1%
-routed wire                     466,770 um          476,463 um          +2.1%
-power, TT                       111.0 mW            111.5 mW            +0.4%
-IR drop, VDD / VSS              1.46% / 1.39%       1.47% / 1.40%       +0.01
-clock skew, core (SS)           32.1 ps             32.6 ps             +0.5 ps
-insertion, core (SS)            222.2 ps            218.9 ps            -3.3 ps
-Gray bus skew, worst            76.9 ps             91.1 ps             +14.2 ps
-SLVT share                      3.3%                3.8%                +0.5
-mutants, all / control          27 of 30 / 20 of 20 27 of 30 / 20 of 20
-coverage, lines / branches      99.91% / 99.66%     99.91% / 99.66%
-==============================  ==================  ==================  ========
+==============================  =====================  =====================  =========
+Figure                          release 1.0            release 1.1            change
+                                (run 17)               (run 22)
+==============================  =====================  =====================  =========
+setup, func, SS                 +38.3 ps               +87.6 ps               +49.3 ps
+setup, shift, SS                +426.3 ps              +447.6 ps              +21.3 ps
+hold, FF                        +11.9 ps               +10.8 ps               -1.1 ps
+cell area                       8,915.7 um2            9,001.0 um2            +1.0%
+placed cells                    54,483                 55,062                 +1.1%
+routed wire                     466,770 um             476,463 um             +2.1%
+power, TT                       111.0 mW               111.5 mW               +0.4%
+IR drop, VDD / VSS              1.46% / 1.39%          1.47% / 1.40%          +0.01
+clock skew, core (SS)           32.1 ps                32.6 ps                +0.5 ps
+insertion, core (SS)            222.2 ps               218.9 ps               -3.3 ps
+Gray bus skew, worst            76.9 ps                91.1 ps                +14.2 ps
+SLVT share                      3.3%                   3.8%                   +0.5
+mutants, all / control          27 of 30 / 20 of 20    27 of 30 / 20 of 20
+coverage, lines / branches      99.91% / 99.66%        99.91% / 99.66%
+==============================  =====================  =====================  =========
 
 Two figures moved beyond the band, and the run renewed runs/signoff.csv
 with ``--record``:

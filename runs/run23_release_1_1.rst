@@ -4,15 +4,15 @@ Run 23: release 1.1
 Commit 32abc51 is commit 22234ed of run 22 with the renewed
 runs/signoff.csv. In the clone of run 22, beside the project and with the
 build folder that ``make signoff`` had filled from empty, the clone was
-brought to commit 32abc51 and the release run followed on the machine's
-15 threads:
+brought to commit 32abc51 and the release run followed, on the machine's
+15 threads. The ``make`` call of run 22 had ``SIGNOFF_FLAGS=--record``:
 
 =================================  ==========  ==================================================
 Command                            Time        Result
 =================================  ==========  ==================================================
-``make -j 3 signoff                2,012 s     SIGNOFF PASS, 29 passed, record written; not
-SIGNOFF_FLAGS=--record`` (run 22)              applicable: frozen, antenna, levels, faults, record
-the release run                    1,683 s    SIGNOFF PASS, 30 passed, release bars applied;
+``make -j 3 signoff`` (run 22)     2,012 s     SIGNOFF PASS, 29 passed, record written; not
+                                               applicable: frozen, antenna, levels, faults, record
+the release run                    1,683 s     SIGNOFF PASS, 30 passed, release bars applied;
                                                not applicable: frozen, antenna, levels, faults
 =================================  ==========  ==================================================
 
