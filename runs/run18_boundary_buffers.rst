@@ -89,6 +89,12 @@ scan_out    hold   162.4     164.8     +2.5     71.1      72.9      +1.8
 resets      setup  573.8     497.2     -76.6    637.9     604.4     -33.6
 ==========  =====  ========  ========  =======  ========  ========  =======
 
+The pass-through flops stay with the placer, which the buffers do not
+constrain. On the layout of release 1.1 (run 22) the 264 stage 1 flops lie
+at y = 34 to 113 um, most just under the bank row (median 73 um), and the
+stage 2 flops at y = 6 to 94 um (median 54 um), between stage 1 and the
+south pins, with the setup slack of both groups above 130 ps at SS.
+
 The pass-through inputs gain most at SS, since the long net over the banks
 is now driven by a BUFx4 from the corridor instead of by the chip's BUFx2.
 The packet outputs gain because their pins moved next to the queue reader.
