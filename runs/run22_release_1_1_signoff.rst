@@ -29,7 +29,7 @@ scan flush (final)         20 chains, 64 spare flops left out
 four-state reset           pass
 port nets                  1,002 checked: 1.16 to 2.99 um, 0.10 to 0.33 fF
 spare cells                604 in 54 clusters, 1.10% of 55,076 cells
-hand-off SDC               within 0.20 ps of the project SDC
+hand-off SDC               within 0.21 ps of the project SDC
 timing model               2,004 ports in each mode and corner, 0 outside
 =========================  ==================================================
 
