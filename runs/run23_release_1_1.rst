@@ -33,5 +33,8 @@ The CI command (``.ci/run``) passed on a clean clone of commit 32abc51, with
 an empty home folder, in 852 s while the release run shared the machine.
 
 Release 1.0 (commit ea9b8b6, run 17) still builds from its own checkout:
-release 1.1 changed none of its files after the fact, and builds from an
-empty build folder without anything that 1.0's build made.
+its CI command passed on a clean clone of commit ea9b8b6 with an empty
+build folder and home folder in 426 s after the release run. Release 1.1
+builds from an empty build folder and reads nothing that 1.0's build made;
+its comparisons with release 1.0 rest on the committed records of runs 16
+and 17.
