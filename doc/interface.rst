@@ -385,6 +385,14 @@ Register ring
    * - Ring and core resets that overlap
      - Commands in transit during the ring reset are lost. After it, every
        write or read is refused with error until the core is ready.
+   * - A write or read whose W3 arrives on the rising edge of ``ring_clk``
+       at which the node enters reset (the third after ``ring_rst_n``
+       falls, Resets)
+     - Nothing is performed, and W3 leaves with status 0, neither accepted
+       nor refused, so the command must be sent again. A W3 that arrives
+       one edge earlier is answered as usual, and an access that it starts
+       is performed once. A W3 that arrives one edge later, during the
+       reset, passes unchanged, because the reset has cut its command.
 
 Queues
 ~~~~~~
