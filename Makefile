@@ -250,6 +250,45 @@ synth: build/synth/$(DESIGN).v
 floorplan macros pins pdn scan_swap global_place scan_stitch detail_place: build/$$@/$$@.odb
 flow: detail_place
 
+# metal-only patch
+# Release 1.2 is release 1.1's routed layout with the RTL's later fixes mapped onto its spare cells. That layout is
+# rebuilt from 1.1's commit at the thread count of its sign-off run, and must give the same DEF and netlist bit for bit.
+BASE_COMMIT := 32abc5120812c6589f5fd5ee6736e96e9fb4dfde
+BASE_THREADS := 8
+BASE := build/base
+BASE_FINAL := $(BASE)/build/final/$(DESIGN)
+ECO_PATCH := eco/release_1_2.toml
+
+.PHONY: base eco-patch eco-patch-test
+base: $(BASE_FINAL).odb
+
+$(BASE_FINAL).odb: eco/release_1_1.sha256
+	rm -rf $(BASE) && mkdir -p $(BASE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)
+	$(MAKE) -C $(BASE) final FLOW_THREADS=$(BASE_THREADS) > $(BASE)/make.log 2>&1 || { tail -20 $(BASE)/make.log; exit 1; }
+	cd $(BASE)/build/final && sha256sum -c $(CURDIR)/eco/release_1_1.sha256
+
+$(BASE_FINAL).def $(BASE_FINAL).v $(BASE_FINAL).gds: $(BASE_FINAL).odb ;
+
+eco-patch: build/metal_eco/edits.txt
+
+build/metal_eco/edits.txt: $(ECO_PATCH) scripts/eco_patch.py scripts/netlist_logic.py $(BASE_FINAL).odb
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH) --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --edits $@ \
+		--mapping build/metal_eco/mapping.tsv
+
+# The patch must be refused where a net it reads does not carry the function that it states.
+eco-patch-test: $(BASE_FINAL).odb
+	@mkdir -p build/checks/eco_patch_test
+	@$(PYTHON) scripts/eco_patch.py tests/cases/eco_patch_wrong_net.toml --netlist $(BASE_FINAL).v \
+		--def $(BASE_FINAL).def --edits build/checks/eco_patch_test/edits.txt \
+		--mapping build/checks/eco_patch_test/mapping.tsv > build/checks/eco_patch_test/check.log 2>&1; \
+		status=$$?; sed 's/^/  /' build/checks/eco_patch_test/check.log; \
+		if [ $$status -eq 0 ] || ! grep -q 'does not carry accept_n' build/checks/eco_patch_test/check.log; then \
+			echo "eco-patch-test: exit $$status, where the patch must be refused for a net of the wrong function"; exit 1; \
+		fi; \
+		echo "eco-patch-test: refused as it must be"
+
 # checks
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
 
