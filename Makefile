@@ -289,6 +289,21 @@ eco-patch-test: $(BASE_FINAL).odb
 		fi; \
 		echo "eco-patch-test: refused as it must be"
 
+# The patched layout's abstract against release 1.1's: every pin must be equal.
+.PHONY: lef-compare lef-compare-test
+lef-compare: build/final/$(DESIGN).odb $(BASE_FINAL).odb
+	$(PYTHON) scripts/lef_compare.py $(BASE_FINAL).lef build/final/$(DESIGN).lef
+
+lef-compare-test: $(BASE_FINAL).odb
+	@mkdir -p build/checks/lef_compare_test
+	@sed -f tests/cases/lef_move_pin.sed $(BASE_FINAL).lef > build/checks/lef_compare_test/moved.lef
+	@$(PYTHON) scripts/lef_compare.py $(BASE_FINAL).lef build/checks/lef_compare_test/moved.lef \
+		> build/checks/lef_compare_test/check.log 2>&1; status=$$?; sed 's/^/  /' build/checks/lef_compare_test/check.log; \
+		if [ $$status -ne 1 ] || ! grep -q 'pin core_rst_n differs' build/checks/lef_compare_test/check.log; then \
+			echo "lef-compare-test: exit $$status, where a moved pin must be refused"; exit 1; \
+		fi; \
+		echo "lef-compare-test: refused as it must be"
+
 # checks
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
 

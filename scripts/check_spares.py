@@ -173,6 +173,15 @@ def check(args):
             for net in nets:
                 connections[net].append((name, pin))
     spares = {name: value for name, value in instances.items() if name.startswith("spare_")}
+    used = set()
+    if args.used:
+        for line in Path(args.used).read_text().splitlines():
+            if line.startswith("#") or line.startswith("spare\t") or not line.strip():
+                continue
+            used.add(line.split("\t")[0])
+        unknown = sorted(used - set(spares))
+        if unknown:
+            problems.append(f"spares {', '.join(unknown)} of the patch are not in the netlist")
     if not spares:
         raise CheckError(f"{args.netlist}: no spare cells")
 
@@ -233,6 +242,13 @@ def check(args):
             master, cell_pins = spares[name]
             role = NAME.match(name).group(4)
             if name in ties:
+                continue
+            if name in used:
+                output = [pin for pin, way in pins[master].items() if way == "OUTPUT"]
+                loads = [entry for pin in output for net in cell_pins.get(pin, []) for entry in connections[net]
+                         if entry[0] != name]
+                if not loads:
+                    problems.append(f"{name}: listed as used by the patch, but its output drives nothing")
                 continue
             if role.startswith("flop_"):
                 if master != flop_master:
@@ -356,6 +372,8 @@ def check(args):
                                                 sorted(flops_by_domain.items())))
     print(f"{gates + flops} spare cells of {cells} cells without taps and fill, "
           f"{100.0 * (gates + flops) / cells:.2f}%")
+    if used:
+        print(f"{len(used)} spare cells used by the patch: {', '.join(sorted(used))}")
     for problem in problems:
         print(f"check spares: {problem}")
     print("SPARES FAIL" if problems else "SPARES PASS")
@@ -368,6 +386,7 @@ def main():
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("--settings", required=True, help="the flow's settings")
     parser.add_argument("--chains", required=True, help="the stitcher's chain list")
+    parser.add_argument("--used", help="the patch's mapping of gates to spares, whose spares are off their ties")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     args = parser.parse_args()
