@@ -270,12 +270,12 @@ $(BASE_FINAL).odb: eco/release_1_1.sha256
 
 $(BASE_FINAL).def $(BASE_FINAL).v $(BASE_FINAL).gds: $(BASE_FINAL).odb ;
 
-eco-patch: build/metal_eco/edits.txt
+eco-patch: build/eco_patch/edits.txt
 
-build/metal_eco/edits.txt: $(ECO_PATCH) scripts/eco_patch.py scripts/netlist_logic.py $(BASE_FINAL).odb
+build/eco_patch/edits.txt: $(ECO_PATCH) scripts/eco_patch.py scripts/netlist_logic.py $(BASE_FINAL).odb
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH) --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --edits $@ \
-		--mapping build/metal_eco/mapping.tsv
+		--mapping build/eco_patch/mapping.tsv
 
 # The patch must be refused where a net it reads does not carry the function that it states.
 eco-patch-test: $(BASE_FINAL).odb

@@ -29,6 +29,15 @@ model = ["tb/macros/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.v"]
 
+# metal-only patch on release 1.1's layout, rebuilt from its commit by make base
+# The netlist is kept too, so that the patch's connections are the only ones that change: the spare that it takes and
+# the register whose input that spare now drives.
+[frozen]
+start = "$build/base/build/final/kemenche_gdm.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "netlist"]
+except = ["spare_c03r0_ao22x1_0", "u_ring.ring_out[0]$_DFF_P_"]
+reason = "release 1.2's register ring status fix (eco/release_1_2.toml): the spare AO22 that it takes, and the status register whose D pin that AO22 drives"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
