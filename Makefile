@@ -597,7 +597,7 @@ UNIT_BENCH = $(PYTHON) scripts/unit_bench.py --simulator '$(call SIMULATE,{top})
 
 .PHONY: unit-benches unit-benches-test
 unit-benches:
-	$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches reg_file gfp_count
+	$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches reg_file gfp_count queue
 
 # Each bench must fail on a copy of the RTL with a deliberate fault, with the message that the patch names.
 unit-benches-test:

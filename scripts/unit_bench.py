@@ -13,19 +13,40 @@ ICG_MODEL = ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.sv"
 BENCH_PACKAGE = ROOT / "tb" / "kemenche_tb_pkg.sv"
 
 REG_FILE_RTL = ["rtl/sync_bit.sv", "rtl/clock_gate.sv", "rtl/reg_file.sv"]
+QUEUE_RTL = ["rtl/sram_sp_256x128.sv", "rtl/sram_sp_256x32.sv", "rtl/queue_writer.sv", "rtl/queue_reader.sv"]
+QUEUE_MACROS = [ROOT / "tb" / "macros" / "fakeram_256x128.v", ROOT / "tb" / "macros" / "fakeram7_256x32.v"]
 
 # Each bench: its RTL (under the RTL root), the bench's own files and its seeds.
 BENCHES = {
     "reg_file": dict(rtl=REG_FILE_RTL, bench=[ICG_MODEL, ROOT / "tests" / "reg_file_tb.sv"], seeds=[1, 2, 3, 4]),
     "gfp_count": dict(rtl=REG_FILE_RTL + ["rtl/gfp_delineator.sv"],
                       bench=[ICG_MODEL, BENCH_PACKAGE, ROOT / "tests" / "gfp_count_tb.sv"], seeds=[1, 2, 3, 4]),
+    "queue": dict(rtl=QUEUE_RTL, bench=QUEUE_MACROS + [ROOT / "tests" / "queue_tb.sv"], seeds=[1, 2, 3, 4]),
 }
 
 CASE_LINE = re.compile(r"^case (\S+) (PASS|FAIL)\b(.*)$")
-MESSAGE_LINE = re.compile(r"^(reg file|gfp count): ")
+EXPECTED_LINE = re.compile(r"^(\S+) (\S+)\t(\S.*)$")
+MESSAGE_LINE = re.compile(r"^(reg file|gfp count|queue|lanes): ")
 
 
-def run_seed(args, bench, files, seed):
+def read_expected(path):
+    """Read the cases that fail on the present RTL, as {(bench, case): reason}, and any problems with the list."""
+    expected = {}
+    problems = []
+    if not path.is_file():
+        return expected, problems
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        match = EXPECTED_LINE.match(line)
+        if not match:
+            problems.append(f"{path.name} line {number}: not BENCH CASE<TAB>reason: {line}")
+            continue
+        expected[(match.group(1), match.group(2))] = match.group(3)
+    return expected, problems
+
+
+def run_seed(args, bench, files, seed, expected):
     """Run one seed of a bench and return the list of problems found in its log."""
     log = Path(args.work) / f"{bench}_seed_{seed}.log"
     label = f"{bench} seed {seed}"
@@ -40,9 +61,6 @@ def run_seed(args, bench, files, seed):
         except OSError as error:
             status = None
             problems.append(f"{label}: cannot start the simulator: {error}")
-    if status not in (0, None):
-        problems.append(f"{label}: simulator exit {status} (log {log})")
-
     planned = None
     results = {}
     messages = []
@@ -64,15 +82,32 @@ def run_seed(args, bench, files, seed):
         planned = []
     passed = sum(1 for name in planned if results.get(name, ("",))[0] == "PASS")
     print(f"{label}: {passed} of {len(planned)} cases passed, {verdict or 'no verdict'}")
+    listed_failures = 0
     for name in planned:
+        reason = expected.get((bench, name))
         if name not in results:
             problems.append(f"{label}: case {name}: no result")
         elif results[name][0] != "PASS":
-            problems.append(f"{label}: case {name}: FAIL {results[name][1]}")
+            if reason is None:
+                problems.append(f"{label}: case {name}: FAIL {results[name][1]}")
+            else:
+                listed_failures += 1
+                print(f"expected failure: {label}: case {name}: {reason}")
+        elif reason is not None:
+            problems.append(f"{label}: case {name} passed, where it is listed as an expected failure ({reason}): "
+                            "if the fault is mended, its line must go")
+    for (listed_bench, name) in expected:
+        if listed_bench == bench and name not in planned:
+            problems.append(f"{label}: listed case {name} is not in the plan")
     for name in results:
         if name not in planned:
             problems.append(f"{label}: case {name} is not in the plan")
-    if verdict != "BENCH PASS":
+
+    # A bench whose only failures are listed ends with BENCH FAIL and a non-zero exit, and nothing else may.
+    clean = not problems and listed_failures > 0 and listed_failures == len(planned) - passed
+    if status not in (0, None) and not (clean and verdict == "BENCH FAIL"):
+        problems.append(f"{label}: simulator exit {status} (log {log})")
+    if verdict != "BENCH PASS" and not (clean and verdict == "BENCH FAIL"):
         problems.append(f"{label}: bench verdict {verdict or 'none'}")
     if problems:
         for message in messages:
@@ -89,6 +124,8 @@ def main():
     parser.add_argument("--rtl-root", default=str(ROOT), help="folder that holds rtl/")
     parser.add_argument("--seeds", type=int, nargs="+", help="seeds, in place of each bench's own")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for each seed")
+    parser.add_argument("--expected", default=str(ROOT / "tests" / "cases" / "unit_benches.expected"),
+                        help="cases that fail on the present RTL, one BENCH CASE<TAB>reason a line")
     args = parser.parse_args()
 
     if "{top}" not in args.simulator:
@@ -98,7 +135,7 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    problems = []
+    expected, problems = read_expected(Path(args.expected))
     for bench in args.benches:
         setup = BENCHES[bench]
         sources = [Path(args.rtl_root).resolve() / name for name in setup["rtl"]] + setup["bench"]
@@ -109,7 +146,7 @@ def main():
         files = work / f"{bench}_files.f"
         files.write_text("\n".join(str(source) for source in sources) + "\n")
         for seed in args.seeds or setup["seeds"]:
-            problems += run_seed(args, bench, files, seed)
+            problems += run_seed(args, bench, files, seed, expected)
 
     for problem in problems:
         print(f"unit bench: {problem}")
