@@ -20,7 +20,11 @@ module lane_fifo_tb;
   localparam longint LOCK_EDGES = 2 * PHASES + 8;
   localparam longint START_EDGES = 3 * PHASES + 400;
 
-  localparam real WATCHDOG_NS = 4.0e6;
+  localparam real WATCHDOG_NS = 8.0e6;
+
+  // Every crossing's extra delay stays within the 700 ps that the pointer buses are given.
+  localparam real CROSSING_NS = 0.7;
+  localparam int CROSSING_ROUNDS = 32;
 
   // clocks and lane words
 
@@ -37,6 +41,7 @@ module lane_fifo_tb;
   bit lane_clock_on = 1'b1;
   bit core_clock_on = 1'b1;
   logic realign_request = 1'b0;
+  real crossing_ns = 0.0;
 
   // Edges follow an accumulated ideal time, so a ppm offset below the time step still gives the right mean rate.
   // A stopped clock is parked low and restarts on the next half-period slot.
@@ -140,6 +145,41 @@ module lane_fifo_tb;
   logic         realign_event;
   logic [6:0]   spread;
 
+  // Each level and pointer reaches the far side's synchronizer through a delay drawn anew at each change. With
+  // crossing_ns at 0 the far side sees the near side's own signals.
+  logic       wr_ready_late;
+  logic       wr_using_late;
+  logic [6:0] write_gray_late;
+  logic       rd_ready_late;
+  logic       rd_using_late;
+  logic [6:0] read_gray_late;
+  logic       wr_ready_far;
+  logic       wr_using_far;
+  logic [6:0] write_gray_far;
+  logic       rd_ready_far;
+  logic       rd_using_far;
+  logic [6:0] read_gray_far;
+
+  lane_fifo_crossing #(.WIDTH (1), .INDEX (0)) u_wr_ready_late (.source (wr_ready), .most_ns (crossing_ns),
+                                                                .late (wr_ready_late));
+  lane_fifo_crossing #(.WIDTH (1), .INDEX (1)) u_wr_using_late (.source (wr_using), .most_ns (crossing_ns),
+                                                                .late (wr_using_late));
+  lane_fifo_crossing #(.WIDTH (7), .INDEX (2)) u_write_gray_late (.source (write_gray), .most_ns (crossing_ns),
+                                                                  .late (write_gray_late));
+  lane_fifo_crossing #(.WIDTH (1), .INDEX (3)) u_rd_ready_late (.source (rd_ready[0]), .most_ns (crossing_ns),
+                                                                .late (rd_ready_late));
+  lane_fifo_crossing #(.WIDTH (1), .INDEX (4)) u_rd_using_late (.source (rd_using[0]), .most_ns (crossing_ns),
+                                                                .late (rd_using_late));
+  lane_fifo_crossing #(.WIDTH (7), .INDEX (5)) u_read_gray_late (.source (read_gray[0]), .most_ns (crossing_ns),
+                                                                 .late (read_gray_late));
+
+  assign wr_ready_far = crossing_ns > 0.0 ? wr_ready_late : wr_ready;
+  assign wr_using_far = crossing_ns > 0.0 ? wr_using_late : wr_using;
+  assign write_gray_far = crossing_ns > 0.0 ? write_gray_late : write_gray;
+  assign rd_ready_far = crossing_ns > 0.0 ? rd_ready_late : rd_ready[0];
+  assign rd_using_far = crossing_ns > 0.0 ? rd_using_late : rd_using[0];
+  assign read_gray_far = crossing_ns > 0.0 ? read_gray_late : read_gray[0];
+
   reset_sync u_rx_reset (
     .clk           (rx_clk),
     .async_reset_n (rx_rst_n),
@@ -160,9 +200,9 @@ module lane_fifo_tb;
     .clk                (rx_clk),
     .reset_n            (rx_reset_n),
     .rx_data            (rx_data),
-    .read_gray          (read_gray[0]),
-    .rd_ready           (rd_ready[0]),
-    .rd_using           (rd_using[0]),
+    .read_gray          (read_gray_far),
+    .rd_ready           (rd_ready_far),
+    .rd_using           (rd_using_far),
     .fifo_write_enable  (fifo_write_enable),
     .fifo_write_address (fifo_write_address),
     .fifo_write_data    (fifo_write_data),
@@ -189,12 +229,12 @@ module lane_fifo_tb;
   lane_deskew u_deskew (
     .clk                (core_clk),
     .reset_n            (core_reset_n),
-    .write_gray0        (write_gray),
-    .write_gray1        (write_gray),
-    .write_gray2        (write_gray),
-    .write_gray3        (write_gray),
-    .wr_ready           ({4{wr_ready}}),
-    .wr_using           ({4{wr_using}}),
+    .write_gray0        (write_gray_far),
+    .write_gray1        (write_gray_far),
+    .write_gray2        (write_gray_far),
+    .write_gray3        (write_gray_far),
+    .wr_ready           ({4{wr_ready_far}}),
+    .wr_using           ({4{wr_using_far}}),
     .locked             ({4{locked}}),
     .order_alarm        ({4{order_alarm}}),
     .overflow           ({4{overflow}}),
@@ -494,11 +534,11 @@ module lane_fifo_tb;
       check_lane(lane_before, lane_now);
 
     lane_ready_seen = lane_ready_stage;
-    lane_ready_stage = rd_ready[0];
+    lane_ready_stage = rd_ready_far;
     lane_using_seen = lane_using_stage;
-    lane_using_stage = rd_using[0];
+    lane_using_stage = rd_using_far;
     lane_gray_seen = lane_gray_stage;
-    lane_gray_stage = read_gray[0];
+    lane_gray_stage = read_gray_far;
 
     lane_before = lane_now;
     lane_before_valid = 1'b1;
@@ -558,6 +598,7 @@ module lane_fifo_tb;
   int lock_lost_events = 0;
   int lane_stop_events = 0;
   int overflow_events = 0;
+  int split_edges = 0;
 
   core_view_t core_before;
   core_view_t core_now;
@@ -714,6 +755,10 @@ module lane_fifo_tb;
     if (core_due_edges == 3)
       fail("rd_ready stays low with wr_ready and wr_using seen low");
 
+    // the core waiting with wr_using seen low and wr_ready still seen high
+    if (!earlier.rd_ready[0] && earlier.using_seen === 1'b0 && earlier.ready_seen === 1'b1)
+      split_edges++;
+
     // events
     if (later.lock_lost != 4'd0)
       lock_lost_events++;
@@ -757,13 +802,13 @@ module lane_fifo_tb;
       check_core(core_before, core_now);
 
     core_ready_seen = core_ready_stage;
-    core_ready_stage = wr_ready;
+    core_ready_stage = wr_ready_far;
     core_using_seen = core_using_stage;
-    core_using_stage = wr_using;
+    core_using_stage = wr_using_far;
     core_locked_seen = core_locked_stage;
     core_locked_stage = locked;
     core_gray_seen = core_gray_stage;
-    core_gray_stage = write_gray;
+    core_gray_stage = write_gray_far;
 
     core_before = core_now;
     core_before_valid = 1'b1;
@@ -1061,6 +1106,62 @@ module lane_fifo_tb;
       fail("no overflow event in the core");
   endtask
 
+  // The same disturbances with every crossing delayed anew at each change and the two clocks drifting against
+  // each other. Each round stops the lane clock while the lane writes and releases the core before the clock, so
+  // the core waits while the lane's reset drops wr_ready and wr_using on one lane edge, which the core then sees
+  // on the same or on different edges.
+  task automatic crossing_delays(int rounds);
+    int first;
+    int order [3];
+    int splits;
+
+    lane_reset(1'b0);
+    core_reset(1'b0);
+    repeat (RESET_HOLD + 4) @(posedge rx_clk);
+    lane_period_ns = ppm(LANE_PERIOD_NS, 1000.0);
+    core_period_ns = ppm(CORE_PERIOD_NS, 1000.0);
+    crossing_ns = CROSSING_NS;
+    repeat (RESET_HOLD + 4) @(posedge rx_clk);
+    first = session_index;
+    core_reset(1'b1);
+    lane_reset(1'b1);
+    wait_traffic(first, STEADY_READS, "with delayed crossings");
+
+    splits = split_edges;
+    for (int round = 0; round < rounds; round++) begin
+      steady = 1'b0;
+      case ($urandom_range(0, 2))
+        0: order = '{1, 0, 2};
+        1: order = '{1, 2, 0};
+        default: order = '{0, 1, 2};
+      endcase
+      release_in_order(order, STALE);
+      steady = 1'b0;
+      case ($urandom_range(0, 3))
+        0: lane_reset_alone($urandom_range(RESET_HOLD, 60));
+        1: core_reset_alone($urandom_range(RESET_HOLD, 60));
+        2: realign_requests();
+        default: ;
+      endcase
+    end
+
+    if (split_edges == splits)
+      fail("the core never waited with wr_using seen low and wr_ready seen high");
+
+    steady = 1'b0;
+    lane_reset(1'b0);
+    core_reset(1'b0);
+    repeat (RESET_HOLD + 4) @(posedge rx_clk);
+    crossing_ns = 0.0;
+    lane_period_ns = LANE_PERIOD_NS;
+    core_period_ns = CORE_PERIOD_NS;
+    repeat (RESET_HOLD + 4) @(posedge rx_clk);
+    first = session_index;
+    core_reset(1'b1);
+    lane_reset(1'b1);
+    wait_traffic(first, STEADY_READS, "after the crossings returned to zero delay");
+  endtask
+
   // plan
 
   typedef enum {
@@ -1072,7 +1173,8 @@ module lane_fifo_tb;
     MARKERS,
     LANE_RESET,
     CORE_RESET,
-    RATIO
+    RATIO,
+    CROSSING
   } kind_t;
 
   typedef struct {
@@ -1155,12 +1257,14 @@ module lane_fifo_tb;
     add_ratio("ratio_read_limit", CORE_PERIOD_NS * 2.01, CORE_PERIOD_NS);
     add_ratio("overflow_fast_lane", CORE_PERIOD_NS * 1.7, CORE_PERIOD_NS, 1'b1);
     add_ratio("overflow_slow_core", LANE_PERIOD_NS, LANE_PERIOD_NS / 1.8, 1'b1);
+    add_case("crossing_delays", CROSSING, CROSSING_ROUNDS);
   endfunction
 
   task automatic run_case(plan_t entry);
     longint reads;
     longint written;
     int sessions;
+    int splits;
 
     case_name = entry.name;
     case_failures = 0;
@@ -1170,6 +1274,7 @@ module lane_fifo_tb;
     reads = core_reads;
     written = lane_written;
     sessions = session_ends;
+    splits = split_edges;
 
     case (entry.kind)
       ORDER: release_in_order(entry.order, entry.state);
@@ -1180,14 +1285,15 @@ module lane_fifo_tb;
       MARKERS: marker_misses();
       LANE_RESET: lane_reset_alone(entry.count);
       CORE_RESET: core_reset_alone(entry.count);
+      CROSSING: crossing_delays(entry.count);
       default: clock_ratio(entry.lane_ns, entry.core_ns, entry.overflow_case);
     endcase
     steady = 1'b0;
 
     if (case_failures == 0)
-      $display("case %s PASS lane %0.4f ns, core %0.4f ns, %0d words written, %0d read, %0d read sessions ended",
+      $display("case %s PASS lane %0.4f ns, core %0.4f ns, %0d words written, %0d read, %0d read sessions ended, %0d core edges with wr_using low and wr_ready high seen",
                entry.name, lane_period_ns, core_period_ns, lane_written - written, core_reads - reads,
-               session_ends - sessions);
+               session_ends - sessions, split_edges - splits);
     else
       $display("case %s FAIL %s (%0d failed checks)", entry.name, first_failure, case_failures);
   endtask
@@ -1247,6 +1353,46 @@ module lane_fifo_tb;
     end
     $display("BENCH PASS");
     $finish;
+  end
+
+endmodule
+
+module lane_fifo_crossing #(
+  parameter int WIDTH = 1,
+  parameter int INDEX = 0
+) (
+  input  logic [WIDTH-1:0] source,
+  input  real              most_ns,
+  output logic [WIDTH-1:0] late
+);
+
+  int state;
+  real due_ns = 0.0;
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    state = 7919 * seed + 104729 * INDEX;
+    late = source;
+  end
+
+  // A change never overtakes the one before it.
+  always @(source) begin
+    logic [WIDTH-1:0] value;
+    real wait_ns;
+    value = source;
+    wait_ns = most_ns * real'($dist_uniform(state, 0, 1000)) / 1000.0;
+    if ($realtime + wait_ns <= due_ns)
+      wait_ns = due_ns - $realtime + 0.001;
+    due_ns = $realtime + wait_ns;
+    fork
+      begin
+        automatic logic [WIDTH-1:0] held = value;
+        automatic real delay_ns = wait_ns;
+        #(delay_ns) late = held;
+      end
+    join_none
   end
 
 endmodule
