@@ -592,12 +592,12 @@ lane-fifo-test:
 		echo "$$name: failed as it must"; \
 	done
 
-# unit benches of the register file and the GFP counters, each driving its module's ports
+# unit benches of the register file, the GFP counters, the queues and the lanes, each driving its modules' ports
 UNIT_BENCH = $(PYTHON) scripts/unit_bench.py --simulator '$(call SIMULATE,{top})'
 
 .PHONY: unit-benches unit-benches-test
 unit-benches:
-	$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches reg_file gfp_count queue
+	$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches reg_file gfp_count queue lanes
 
 # Each bench must fail on a copy of the RTL with a deliberate fault, with the message that the patch names.
 unit-benches-test:
@@ -613,6 +613,8 @@ unit-benches-test:
 		fi; \
 		echo "$$name: failed as it must"; \
 	done
+
+include tests/queues_lanes.mk
 
 # The bench's reset runs again in four states, where an unknown output fails them. A run passes only with exit 0, a
 # BENCH PASS line and no BENCH FAIL line: $(call RESET_RUN,rtl folder,run,log).

@@ -23,9 +23,9 @@ MESSAGE_LINE = re.compile(r"^lane fifo: \S+: [\d.]+ ns: ")
 def read_expected(path):
     """Read the cases that fail on the present RTL, as {(bench, case): reason}, and any problems with the list."""
     expected = {}
-    problems = []
     if not path.is_file():
-        return expected, problems
+        return expected, [f"missing list of expected failures {path}"]
+    problems = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip():
             continue

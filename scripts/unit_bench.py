@@ -14,6 +14,8 @@ BENCH_PACKAGE = ROOT / "tb" / "kemenche_tb_pkg.sv"
 
 REG_FILE_RTL = ["rtl/sync_bit.sv", "rtl/clock_gate.sv", "rtl/reg_file.sv"]
 QUEUE_RTL = ["rtl/sram_sp_256x128.sv", "rtl/sram_sp_256x32.sv", "rtl/queue_writer.sv", "rtl/queue_reader.sv"]
+LANE_RTL = ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/reg_file.sv", "rtl/sram_2c_64x64.sv",
+            "rtl/lane_rx.sv", "rtl/lane_deskew.sv"]
 QUEUE_MACROS = [ROOT / "tb" / "macros" / "fakeram_256x128.v", ROOT / "tb" / "macros" / "fakeram7_256x32.v"]
 
 # Each bench: its RTL (under the RTL root), the bench's own files and its seeds.
@@ -22,6 +24,8 @@ BENCHES = {
     "gfp_count": dict(rtl=REG_FILE_RTL + ["rtl/gfp_delineator.sv"],
                       bench=[ICG_MODEL, BENCH_PACKAGE, ROOT / "tests" / "gfp_count_tb.sv"], seeds=[1, 2, 3, 4]),
     "queue": dict(rtl=QUEUE_RTL, bench=QUEUE_MACROS + [ROOT / "tests" / "queue_tb.sv"], seeds=[1, 2, 3, 4]),
+    "lanes": dict(rtl=LANE_RTL, bench=[ICG_MODEL, ROOT / "tb" / "macros" / "fakeregfile_64x64.v",
+                                       ROOT / "tests" / "lanes_tb.sv"], seeds=[1, 2, 3, 4]),
 }
 
 CASE_LINE = re.compile(r"^case (\S+) (PASS|FAIL)\b(.*)$")
@@ -32,9 +36,9 @@ MESSAGE_LINE = re.compile(r"^(reg file|gfp count|queue|lanes): ")
 def read_expected(path):
     """Read the cases that fail on the present RTL, as {(bench, case): reason}, and any problems with the list."""
     expected = {}
-    problems = []
     if not path.is_file():
-        return expected, problems
+        return expected, [f"missing list of expected failures {path}"]
+    problems = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if not line.strip():
             continue

@@ -360,7 +360,11 @@ module queue_tb;
       fail($sformatf("packet dropped (drop %b, error %b, no page %b) where none may be", drop_packet, error_drop,
                      no_page_drop));
 
-    // bank accesses
+    // bank accesses, the reader's first
+    if (read_enable && !(bank_enable[read_bank] && !bank_write[read_bank]
+                         && bank_address[8 * read_bank +: 8] == read_page))
+      fail($sformatf("the reader's read of bank %0d row %0d is not at the bank in its own cycle", read_bank,
+                     read_page));
     for (int bank = 0; bank < PAGE_WORDS; bank++) begin
       if (!bank_enable[bank])
         continue;
