@@ -145,8 +145,8 @@ module lane_fifo_tb;
   logic         realign_event;
   logic [6:0]   spread;
 
-  // Each level and pointer reaches the far side's synchronizer through a delay drawn anew at each change. With
-  // crossing_ns at 0 the far side sees the near side's own signals.
+  // Each level, pointer and lane status reaches the far side's synchronizer through a delay drawn anew at each
+  // change. With crossing_ns at 0 the far side sees the near side's own signals.
   logic       wr_ready_late;
   logic       wr_using_late;
   logic [6:0] write_gray_late;
@@ -159,6 +159,8 @@ module lane_fifo_tb;
   logic       rd_ready_far;
   logic       rd_using_far;
   logic [6:0] read_gray_far;
+  logic [2:0] status_late;
+  logic [2:0] status_far;
 
   lane_fifo_crossing #(.WIDTH (1), .INDEX (0)) u_wr_ready_late (.source (wr_ready), .most_ns (crossing_ns),
                                                                 .late (wr_ready_late));
@@ -173,6 +175,10 @@ module lane_fifo_tb;
   lane_fifo_crossing #(.WIDTH (7), .INDEX (5)) u_read_gray_late (.source (read_gray[0]), .most_ns (crossing_ns),
                                                                  .late (read_gray_late));
 
+  lane_fifo_crossing #(.WIDTH (3), .INDEX (6)) u_status_late (.source ({locked, order_alarm, overflow}),
+                                                              .most_ns (crossing_ns), .late (status_late));
+
+  assign status_far = crossing_ns > 0.0 ? status_late : {locked, order_alarm, overflow};
   assign wr_ready_far = crossing_ns > 0.0 ? wr_ready_late : wr_ready;
   assign wr_using_far = crossing_ns > 0.0 ? wr_using_late : wr_using;
   assign write_gray_far = crossing_ns > 0.0 ? write_gray_late : write_gray;
@@ -235,9 +241,9 @@ module lane_fifo_tb;
     .write_gray3        (write_gray_far),
     .wr_ready           ({4{wr_ready_far}}),
     .wr_using           ({4{wr_using_far}}),
-    .locked             ({4{locked}}),
-    .order_alarm        ({4{order_alarm}}),
-    .overflow           ({4{overflow}}),
+    .locked             ({4{status_far[2]}}),
+    .order_alarm        ({4{status_far[1]}}),
+    .overflow           ({4{status_far[0]}}),
     .fifo_read_data0    (fifo_read_data),
     .fifo_read_data1    (fifo_read_data),
     .fifo_read_data2    (fifo_read_data),
@@ -806,7 +812,7 @@ module lane_fifo_tb;
     core_using_seen = core_using_stage;
     core_using_stage = wr_using_far;
     core_locked_seen = core_locked_stage;
-    core_locked_stage = locked;
+    core_locked_stage = status_far[2];
     core_gray_seen = core_gray_stage;
     core_gray_stage = write_gray_far;
 

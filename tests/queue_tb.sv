@@ -279,16 +279,15 @@ module queue_tb;
   int tx_expected [NUM_QUEUES];
   int tx_seen [NUM_QUEUES];
   int free_count [NUM_QUEUES];
+  int pages_written [NUM_QUEUES];
   int pages_sent [NUM_QUEUES];
-  int sent_packets = 0;
-  int accepted_packets = 0;
   int quiet_edges = 0;
 
   // Each input word is kept in its bank's list until the writer writes that bank, so a bank read that falls on a
   // word's uncontended write cycle shows a collision. The uncontended latency is the least seen.
   typedef struct {
     longint arrival;
-    int     id;
+    int     queue;
     bit     page_start;
   } pending_word_t;
 
@@ -306,7 +305,7 @@ module queue_tb;
   int reuse_while_sending = 0;
 
   logic [127:0] held_data;
-  logic [6:0]   held_flags;
+  logic [5:0]   held_flags;
   bit           held = 1'b0;
 
   function automatic void model_reset();
@@ -323,6 +322,7 @@ module queue_tb;
       tx_expected[queue] = 0;
       tx_seen[queue] = 0;
       free_count[queue] = 0;
+      pages_written[queue] = 0;
       pages_sent[queue] = 0;
     end
     foreach (pending_words[bank])
@@ -378,6 +378,8 @@ module queue_tb;
             write_latency = int'(edge_count - pending_words[bank][0].arrival);
           if (pending_words[bank][0].page_start && page_of_sending(int'(bank_address[8 * bank +: 8])))
             reuse_while_sending++;
+          if (pending_words[bank][0].page_start)
+            pages_written[pending_words[bank][0].queue]++;
           void'(pending_words[bank].pop_front());
         end
       end else if (pending_words[bank].size() != 0
@@ -415,7 +417,6 @@ module queue_tb;
                        queue));
       stored[queue].push_back(input_packets.pop_front());
       rx_count[queue]++;
-      accepted_packets++;
     end
 
     if (take_request && take_grant) begin
@@ -431,11 +432,11 @@ module queue_tb;
       end
     end
     // output stream
-    if (held && !(pkt_valid && {pkt_sop, pkt_eop, pkt_empty} == held_flags[5:0] && pkt_data == held_data))
+    if (held && !(pkt_valid && {pkt_sop, pkt_eop, pkt_empty} == held_flags && pkt_data == held_data))
       fail("pkt_valid fell or the word changed before its transfer");
     held = pkt_valid && !pkt_ready;
     held_data = pkt_data;
-    held_flags = {1'b0, pkt_sop, pkt_eop, pkt_empty};
+    held_flags = {pkt_sop, pkt_eop, pkt_empty};
     if (pkt_valid && pkt_ready) begin
       if (taken.size() == 0) begin
         fail("word sent with no packet taken");
@@ -457,7 +458,6 @@ module queue_tb;
         if (pkt_eop || output_word == words) begin
           tx_expected[packet.queue]++;
           pages_sent[packet.queue] += pages_of(packet.length);
-          sent_packets++;
           void'(taken.pop_front());
           output_word = 0;
         end
@@ -470,9 +470,18 @@ module queue_tb;
         fail($sformatf("tx_packet of queue %0d does not follow its eop transfers", queue));
     end
 
-    // PACKETS, once the events of a few cycles have settled
-    event_seen = rx_packet != '0 || tx_packet != '0 || (pkt_valid && pkt_ready && pkt_eop);
+    // PACKETS and PAGES, once the events of a few cycles have settled. A page counts from its first word's write
+    // until the reader frees it.
+    event_seen = rx_packet != '0 || tx_packet != '0 || (pkt_valid && pkt_ready && pkt_eop) || gfp_valid
+                 || (bank_enable & bank_write) != '0 || free_request;
     quiet_edges = event_seen ? 0 : quiet_edges + 1;
+    if (quiet_edges >= QUIET_EDGES) begin
+      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+        if (queue_field(queue_pages, queue) != pages_written[queue] - free_count[queue])
+          fail($sformatf("PAGES of queue %0d reads %0d where %0d pages are written and not freed", queue,
+                         queue_field(queue_pages, queue), pages_written[queue] - free_count[queue]));
+      end
+    end
     for (int queue = 0; queue < NUM_QUEUES; queue++)
       model_packets[queue] = rx_count[queue] - tx_expected[queue];
     if (quiet_edges >= QUIET_EDGES) begin
@@ -493,7 +502,7 @@ module queue_tb;
         int index;
         index = packet_index;
         word.arrival = edge_count;
-        word.id = input_packets.size() == 0 ? -1 : input_packets[$].id;
+        word.queue = input_packets.size() == 0 ? 0 : input_packets[$].queue;
         word.page_start = index % PAGE_WORDS == 0;
         pending_words[index % PAGE_WORDS].push_back(word);
       end
