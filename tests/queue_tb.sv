@@ -279,7 +279,7 @@ module queue_tb;
   int tx_expected [NUM_QUEUES];
   int tx_seen [NUM_QUEUES];
   int free_count [NUM_QUEUES];
-  int pages_written [NUM_QUEUES];
+  int pages_entered [NUM_QUEUES];
   int pages_sent [NUM_QUEUES];
   int quiet_edges = 0;
 
@@ -322,7 +322,7 @@ module queue_tb;
       tx_expected[queue] = 0;
       tx_seen[queue] = 0;
       free_count[queue] = 0;
-      pages_written[queue] = 0;
+      pages_entered[queue] = 0;
       pages_sent[queue] = 0;
     end
     foreach (pending_words[bank])
@@ -378,8 +378,6 @@ module queue_tb;
             write_latency = int'(edge_count - pending_words[bank][0].arrival);
           if (pending_words[bank][0].page_start && page_of_sending(int'(bank_address[8 * bank +: 8])))
             reuse_while_sending++;
-          if (pending_words[bank][0].page_start)
-            pages_written[pending_words[bank][0].queue]++;
           void'(pending_words[bank].pop_front());
         end
       end else if (pending_words[bank].size() != 0
@@ -470,16 +468,16 @@ module queue_tb;
         fail($sformatf("tx_packet of queue %0d does not follow its eop transfers", queue));
     end
 
-    // PACKETS and PAGES, once the events of a few cycles have settled. A page counts from its first word's write
+    // PACKETS and PAGES, once the events of a few cycles have settled. A page counts from its first word's arrival
     // until the reader frees it.
     event_seen = rx_packet != '0 || tx_packet != '0 || (pkt_valid && pkt_ready && pkt_eop) || gfp_valid
                  || (bank_enable & bank_write) != '0 || free_request;
     quiet_edges = event_seen ? 0 : quiet_edges + 1;
     if (quiet_edges >= QUIET_EDGES) begin
       for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-        if (queue_field(queue_pages, queue) != pages_written[queue] - free_count[queue])
-          fail($sformatf("PAGES of queue %0d reads %0d where %0d pages are written and not freed", queue,
-                         queue_field(queue_pages, queue), pages_written[queue] - free_count[queue]));
+        if (queue_field(queue_pages, queue) != pages_entered[queue] - free_count[queue])
+          fail($sformatf("PAGES of queue %0d reads %0d where %0d pages have arrived and are not freed", queue,
+                         queue_field(queue_pages, queue), pages_entered[queue] - free_count[queue]));
       end
     end
     for (int queue = 0; queue < NUM_QUEUES; queue++)
@@ -504,6 +502,8 @@ module queue_tb;
         word.arrival = edge_count;
         word.queue = input_packets.size() == 0 ? 0 : input_packets[$].queue;
         word.page_start = index % PAGE_WORDS == 0;
+        if (word.page_start)
+          pages_entered[word.queue]++;
         pending_words[index % PAGE_WORDS].push_back(word);
       end
     end
@@ -592,6 +592,10 @@ module queue_tb;
                      stored[0].size() + stored[1].size() + stored[2].size() + stored[3].size()));
     if (free_pages != PAGES)
       fail($sformatf("FREE_PAGES reads %0d with every packet sent", free_pages));
+    for (int bank = 0; bank < PAGE_WORDS; bank++) begin
+      if (pending_words[bank].size() != 0)
+        fail($sformatf("%0d words never written to bank %0d", pending_words[bank].size(), bank));
+    end
     for (int queue = 0; queue < NUM_QUEUES; queue++) begin
       if (queue_field(queue_pages, queue) != 0 || queue_field(queue_packets, queue) != 0)
         fail($sformatf("queue %0d holds %0d pages and %0d packets with every packet sent", queue,
