@@ -299,6 +299,8 @@ module queue_tb;
   int delayed_words = 0;
   int free_with_page_start = 0;
   int rx_with_tx = 0;
+  int rx_after_tx = 0;
+  logic [NUM_QUEUES-1:0] tx_before = '0;
   int rx_with_last_take = 0;
   int rx_after_last_take = 0;
   longint emptied_at [NUM_QUEUES] = '{default: -1};
@@ -404,6 +406,8 @@ module queue_tb;
         continue;
       if (tx_packet[queue])
         rx_with_tx++;
+      if (tx_before[queue])
+        rx_after_tx++;
       if (emptied_at[queue] == edge_count - 1)
         rx_after_last_take++;
       if (input_packets.size() == 0 || (input_busy && input_packets.size() == 1)) begin
@@ -461,6 +465,7 @@ module queue_tb;
         end
       end
     end
+    tx_before = tx_packet;
     for (int queue = 0; queue < NUM_QUEUES; queue++) begin
       if (tx_packet[queue])
         tx_seen[queue]++;
@@ -768,6 +773,7 @@ module queue_tb;
     int delayed;
     int free_takes;
     int in_out;
+    int out_in;
     int last_takes;
     int after_takes;
     int reuses;
@@ -780,6 +786,7 @@ module queue_tb;
     delayed = delayed_words;
     free_takes = free_with_page_start;
     in_out = rx_with_tx;
+    out_in = rx_after_tx;
     last_takes = rx_with_last_take;
     after_takes = rx_after_last_take;
     reuses = reuse_while_sending;
@@ -800,6 +807,7 @@ module queue_tb;
     delayed = delayed_words - delayed;
     free_takes = free_with_page_start - free_takes;
     in_out = rx_with_tx - in_out;
+    out_in = rx_after_tx - out_in;
     last_takes = rx_with_last_take - last_takes;
     after_takes = rx_after_last_take - after_takes;
     reuses = reuse_while_sending - reuses;
@@ -811,8 +819,9 @@ module queue_tb;
         if (free_takes == 0)
           fail("no page freed in the cycle of a page's first word");
       "packets_in_and_out":
-        if (in_out == 0)
-          fail("no packet queued and sent in one cycle");
+        if (in_out == 0 || out_in == 0)
+          fail($sformatf("%0d packets counted in the cycle of another's tx_packet and %0d a cycle after it", in_out,
+                         out_in));
       "stored_at_last_take":
         if (last_takes + after_takes == 0)
           fail($sformatf("%0d packets counted in the cycle of the last waiting packet's take and %0d a cycle later",
@@ -823,8 +832,8 @@ module queue_tb;
       default: ;
     endcase
 
-    reached = $sformatf("%0d bank collisions, %0d delayed writes, %0d frees at a page start, %0d in and out, %0d at the last take, %0d after it, %0d reused first pages",
-                        collisions, delayed, free_takes, in_out, last_takes, after_takes, reuses);
+    reached = $sformatf("%0d bank collisions, %0d delayed writes, %0d frees at a page start, %0d in and out, %0d in after out, %0d at the last take, %0d after it, %0d reused first pages",
+                        collisions, delayed, free_takes, in_out, out_in, last_takes, after_takes, reuses);
     if (case_failures == 0)
       $display("case %s PASS %s, latency %0d", name, reached, write_latency);
     else
