@@ -478,14 +478,14 @@ module lanes_tb;
     read(LANE_ALARMS, alarms);
     met = resets_met_alignment - met;
     if (count_after !== count_before + 16'(1 + met))
-      fail($sformatf("REALIGN_COUNT went from %0d to %0d for %0d realignments", count_before, count_after, 1 + met));
+      fail($sformatf("REALIGN_COUNT went from %0d to %0d, where it must count %0d", count_before, count_after, 1 + met));
     if (alarms[LANE_STOPPED_BIT] && !(by_lane && stopped_mode) && met == 0)
       fail($sformatf("LANE_ALARMS bit 13 set again (0x%04h) by a lane reset during the realignment", alarms));
     if (lane_stop_events - stops != int'(by_lane) + met)
       fail($sformatf("%0d lane stop events for a realignment started by %s", lane_stop_events - stops,
                      by_lane ? "a lane reset" : "CONTROL.realign"));
     if (rd_ready_falls - falls != 1 + met)
-      fail($sformatf("rd_ready fell %0d times in %0d realignments", rd_ready_falls - falls, 1 + met));
+      fail($sformatf("rd_ready fell %0d times, where %0d realignments were started", rd_ready_falls - falls, 1 + met));
     expect_status("at the end of the realignment");
   endtask
 
