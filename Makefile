@@ -649,6 +649,8 @@ reset-runs-test:
 		fi; \
 		echo "reset-runs-test: refused as it must be"
 
+include tests/interface_runs.mk
+
 .PHONY: FORCE
 FORCE:
 
