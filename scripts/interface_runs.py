@@ -26,6 +26,7 @@ RUNS = {
     "ring_cut": [],
     "ring_core_resets": [],
     "ring_reset_edge": [],
+    "ring_reset_near_edge": [],
 }
 
 
