@@ -8,7 +8,8 @@ interface-runs:
 	$(INTERFACE_RUNS) --work $(CHECK_DIR)/interface_runs
 
 # Each run must fail on a copy of the RTL with a deliberate fault, with the message that the patch names. The copy
-# is judged with an empty expected-failure list, so a run that the list names must fail there as well.
+# is judged with an empty expected-failure list, so a run that the list names must fail there as well. The runner
+# must also fail on a listed run that passes and on a run that prints no verdict.
 interface-runs-test:
 	@for case in tests/cases/interface_*.patch; do \
 		name=$$(basename $$case .patch); work=$(CHECK_DIR)/interface_runs_test/$$name; \
@@ -31,3 +32,10 @@ interface-runs-test:
 			echo "mended: exit $$status, where a listed run that passes must fail the runner"; exit 1; \
 		fi; \
 		echo "mended: refused as it must be"
+	@work=$(CHECK_DIR)/interface_runs_test/silent; rm -rf $$work && mkdir -p $$work; \
+		$(PYTHON) scripts/interface_runs.py ring_cut --simulator true --work $$work > $$work/check.log 2>&1; status=$$?; \
+		grep 'no verdict in the log' $$work/check.log | head -1 | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q 'no verdict in the log' $$work/check.log; then \
+			echo "silent: exit $$status, where a run that prints no verdict must fail the runner"; exit 1; \
+		fi; \
+		echo "silent: refused as it must be"
