@@ -110,7 +110,9 @@
       "+test=framer",
       "+test=gfp",
       "+test=queues",
-      "+test=standard"
+      "+test=standard",
+      "+test=ring_reset_edge",
+      "+test=ring_reset_near_edge"
     ]
   },
   "spec": "doc/spec.rst",
