@@ -163,6 +163,8 @@ signoff/$(DESIGN).sources.toml: build/final/$(DESIGN).odb scripts/power_sources.
 cts global_route detail_route eco: build/$$@/$$@.odb
 final: build/final/$(DESIGN).odb
 
+include flow/metal_eco.mk
+
 # hand-off views
 # Everything that chip integration takes is gathered in build/views. The small text views are committed in views/ as
 # well, and the whole sign-off run holds both equal.
