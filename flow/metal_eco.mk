@@ -6,7 +6,8 @@ ECO := build/metal_eco
 
 metal_eco_inputs := $(ECO_BASE) $(ECO_EDITS) flow/metal_eco.tcl $(ROUTE_CHECKS) $(FLOW_COMMON)
 
-.PHONY: metal-eco metal-eco-compare metal-eco-compare-test gds-compare gds-compare-test
+.PHONY: metal-eco metal-eco-test metal-eco-compare metal-eco-compare-test metal-eco-views gds-compare gds-compare-test
+.PHONY: $(ECO)/test/edit/edit.odb $(ECO)/test/splice/metal_eco.odb
 
 $(ECO)/edit/edit.odb: $(ECO)/inputs.sha256
 	@mkdir -p $(@D)
@@ -23,6 +24,30 @@ $(ECO)/metal_eco.odb: $(ECO)/route/wires.tcl
 
 metal-eco: $(ECO)/metal_eco.odb metal-eco-compare
 	@cat $(ECO)/metal_eco.txt
+
+# The stage must refuse an edit list that gives a net a second driver, and a splice whose wiring leaves a net open
+# (the scratch route's wires with one path of a net left out).
+metal-eco-test: $(ECO)/test/edit/edit.odb $(ECO)/test/splice/metal_eco.odb
+
+$(ECO)/test/edit/edit.odb: $(ECO_BASE)
+	@mkdir -p $(@D)
+	@(ECO_EDITS=tests/cases/metal_eco_two_drivers.txt $(call LAYOUT,metal_eco,$(ECO_BASE),edit)) > $(@D)/make.log 2>&1; \
+		status=$$?; grep '^Error' $(@D)/log | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q 'metal_eco: _10618_ has 2 drivers' $(@D)/log; then \
+			echo "metal-eco-test: exit $$status, where the edit step must refuse a second driver on _10618_"; exit 1; \
+		fi; \
+		echo "metal-eco-test: a second driver refused as it must be"
+
+$(ECO)/test/splice/metal_eco.odb: $(ECO)/metal_eco.odb
+	@mkdir -p $(@D)
+	@$(PYTHON) tests/cases/eco_wires_cut.py $(ECO)/route/wires.tcl $(@D)/wires.tcl
+	@(ECO_BASE=$(ECO_BASE) ECO_EDITS=$(ECO_EDITS) ECO_WIRES=$(@D)/wires.tcl ROUTE_CHECKS=$(ROUTE_CHECKS) \
+		$(call LAYOUT,metal_eco,$(ECO)/edit/edit.odb,splice)) > $(@D)/make.log 2>&1; status=$$?; \
+		grep -E '^(wiring faults|Error)' $(@D)/log | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q '^wiring faults .*: [1-9]' $(@D)/log; then \
+			echo "metal-eco-test: exit $$status, where the splice step must refuse an open net"; exit 1; \
+		fi; \
+		echo "metal-eco-test: an open net refused as it must be"
 
 # Only the touched nets may differ from the released DEF, and no cell.
 ECO_DEF_COMPARE = $(PYTHON) scripts/eco_def_compare.py --touched $(ECO)/edit/touched.txt $(basename $(ECO_BASE)).def
@@ -63,3 +88,11 @@ gds-compare-test:
 			echo "gds-compare-test: exit $$status, where the comparison must refuse the moved M1 shape with 1"; exit 1; \
 		fi; \
 		echo "gds-compare-test: refused the moved M1 shape as it must"
+
+# final views of the patched layout, as the finish stage writes them from the eco stage's database
+$(ECO)/final/$(DESIGN).odb: $(ECO)/metal_eco.odb flow/finish.tcl
+	@mkdir -p $(@D)
+	$(call LAYOUT,finish,$(ECO)/metal_eco.odb,views)
+
+metal-eco-views: $(ECO)/final/$(DESIGN).odb
+	@cat $(ECO)/final/timing.txt

@@ -442,6 +442,7 @@ if {$step eq "edit"} {
     # route checks on the whole layout
     source $::env(ROUTE_CHECKS)
     lassign [route_checks $stage_dir/drc.rpt] faults violations
+    set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
     set drc [expr {[file exists [file dirname $::env(ECO_WIRES)]/drc.rpt] ?
         [llength [regexp -all -inline -line {^\s*violation type:} [read [open [file dirname $::env(ECO_WIRES)]/drc.rpt]]]] : 0}]
 
@@ -467,11 +468,12 @@ if {$step eq "edit"} {
         puts $report [format "%-8s %12d" $cut [dict get $added_vias $cut]]
     }
     puts $report ""
-    puts $report "layers with changed shapes: [lsort -dictionary [dict keys $changed_layers]]"
+    puts $report "layers whose wiring shapes changed, vias taken apart: [lsort -dictionary [dict keys $changed_layers]]"
     puts $report "M1 shapes added or removed outside the pins: [llength $m1_outside] [join $m1_outside {, }]"
     puts $report "router violations in the scratch route: $drc"
     puts $report "rule violations on the spliced layout: $violations"
     puts $report "wiring faults (opens, dead ends) on the spliced layout: $faults"
+    puts $report "antenna faults on the spliced layout: $antennas"
     close $report
     puts [read [open $stage_dir/metal_eco.txt]]
 
@@ -480,10 +482,11 @@ if {$step eq "edit"} {
     set below [lmap layer [dict keys $changed_layers] {
         if {[[$tech findLayer $layer] getNumber] < $v1 && $layer ne "M1"} { set layer } else continue
     }]
-    if {$faults || $violations || $drc || [llength $below] || [llength $m1_outside]} {
+    if {$faults || $violations || $drc || $antennas || [llength $below] || [llength $m1_outside]} {
         write_db $stage_dir/metal_eco_faults.odb
         error "metal_eco: $faults wiring faults, $violations rule violations, $drc router violations,\
-            [llength $m1_outside] M1 shapes outside the pins, other layers below V1 changed: [join $below]"
+            $antennas antenna faults, [llength $m1_outside] M1 shapes outside the pins,\
+            [llength $below] other layers below V1 changed [join $below]"
     }
     save_stage metal_eco
 

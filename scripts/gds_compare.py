@@ -2,6 +2,7 @@
 """XOR two GDS files layer by layer and fail where a layer below V1 differs."""
 
 import argparse
+from collections import Counter
 import os
 import re
 import sys
@@ -41,6 +42,10 @@ def read(path):
         info = layout.get_info(index)
         layers[(info.layer, info.datatype)] = index
     return layout, tops[0], layers
+
+
+def texts(top, index):
+    return Counter((text.string, text.x, text.y) for text in db.Texts(top.begin_shapes_rec(index)).each())
 
 
 def main():
@@ -88,22 +93,27 @@ def main():
         processor.queue(f"_output(x{number}, a{number} ^ b{number})")
     processor.execute("gds_compare")
 
-    lines = [f"{'layer':>8}  {'name':<20} {'shapes':>8} {'area um2':>12}  {'result'}"]
+    lines = [f"{'layer':>8}  {'name':<20} {'shapes':>8} {'area um2':>12} {'texts':>6}  {'result'}"]
     differing = []
     for key in keys:
         region = results[key].merged()
         count = region.count()
         area = region.area() * reference.dbu * reference.dbu
+        old_texts = texts(reference_top, reference_layers[key])
+        new_texts = texts(changed_top, changed_layers[key])
+        text_count = sum(((old_texts - new_texts) + (new_texts - old_texts)).values())
+        count_all = count + text_count
         upper = key[0] in UPPER_LAYERS
-        if count == 0:
+        if count_all == 0:
             result = "equal"
         elif upper:
             result = "differs"
         else:
             result = "FAIL"
             differing.append(key)
-        lines.append(f"{key[0]:>4}/{key[1]:<3}  {names.get(key, '(not in the layer map)'):<20} {count:>8} {area:>12.6f}  {result}")
-        if count and not upper:
+        lines.append(f"{key[0]:>4}/{key[1]:<3}  {names.get(key, '(not in the layer map)'):<20} {count:>8} {area:>12.6f}"
+                     f" {text_count:>6}  {result}")
+        if count_all and not upper:
             for polygon in list(region.each())[:5]:
                 box = polygon.bbox()
                 lines.append(f"          first differences at ({box.left * reference.dbu:.3f}, {box.bottom * reference.dbu:.3f})"
