@@ -1,6 +1,6 @@
 set step $::env(FLOW_STEP)
 
-# wiring of one net by the decoder: length per routing layer and vias per cut layer, in database units and counts
+# wire length per layer and vias per cut layer
 proc wire_figures {net} {
     set lengths {}
     set vias {}
@@ -34,7 +34,7 @@ proc wire_figures {net} {
     list $lengths $vias
 }
 
-# every shape of a net's wiring, vias taken apart into their layers, as layer -> sorted boxes
+# wire shapes by layer, vias taken apart
 proc wire_shapes {net} {
     set shapes {}
     set wire [$net getWire]
@@ -208,7 +208,8 @@ if {$step eq "edit"} {
 } elseif {$step eq "route"} {
 
     # Scratch session on the edited DEF. Every net but the touched ones becomes special, with its shapes as special
-    # wires, because the router moves ordinary wires near its work even when they are FIXED or dont_touch.
+    # wires, because the router may move wires already in the design to make way, whatever their wire type or
+    # dont_touch mark.
     source [file dirname [info script]]/settings.tcl
     set_thread_count $::env(FLOW_THREADS)
     read_lef $PLATFORM_DIR/lef/asap7_tech_1x_201209.lef
@@ -257,6 +258,8 @@ if {$step eq "edit"} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+
+    # V1 vias are kept inside their pins where the router can, so that their M1 enclosures leave the M1 mask as it is.
     detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
         -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -output_drc $stage_dir/drc.rpt -verbose 1
 
