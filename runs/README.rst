@@ -251,6 +251,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - SIGNOFF PASS, 30 checks passed, lock and record included; figures equal to run 22
      - Run 23: release 1.1
    * - 24
+     - RTL only: interface checks for requests that meet
+     -
+     -
+     -
+     -
+     -
+     -
+     - 7 interface runs, queue and lanes unit benches, a lane FIFO run with varying crossing delays; one fault (the ring status at the node's reset edge), mended in commit 9b37f85
+     - Run 24: interface checks for requests that meet
+   * - 25
      - metal-only ECO on release 1.1's final database, two test edit lists
      - +76.3
      - 0
@@ -259,7 +269,7 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 0
      - 9,001
      - 5 and 11 nets rerouted with every other net held, 0 other nets and 0 cells changed, no GDS layer below V1 changed; figures of the finish stage's views, equal to release 1.1's
-     - Run 24: metal-only ECO stage
+     - Run 25: metal-only ECO stage
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.

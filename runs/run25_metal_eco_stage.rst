@@ -1,4 +1,4 @@
-Run 24: metal-only ECO stage
+Run 25: metal-only ECO stage
 ============================
 
 The metal-only ECO stage (``make metal-eco``, README section "Metal-only
