@@ -5,6 +5,10 @@ SDC_SHIFT := constraints/$(DESIGN).shift.sdc
 PYTHON ?= python3
 
 export FLOW_THREADS ?= 8
+
+# The signed-off layout is release 1.1's with the metal-only patch (FINAL_FROM=metal_eco). FINAL_FROM=eco takes the
+# final stage from this checkout's own flow instead, the path of the next full implementation.
+FINAL_FROM ?= metal_eco
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -44,13 +48,18 @@ check-model:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
+# The checks of the metal-only patch: its nets, its spares, the stage and the comparisons with release 1.1.
+PATCH_CHECKS := eco-patch-test check-spares-used-test metal-eco-test metal-eco-compare metal-eco-compare-test \
+	gds-compare gds-compare-test lef-compare lef-compare-test
+
 signoff: views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-floorplan check-ports \
-		check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test
+		check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test \
+		$(if $(filter metal_eco,$(FINAL_FROM)),$(PATCH_CHECKS))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 
 .PHONY: scan-flush-final model
 scan-flush-final: build/final/$(DESIGN).odb
-	$(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush_final --flow-report build/scan_stitch/chains.txt build/final/$(DESIGN).v
+	$(SCAN_FLUSH) --work $(CHECK_DIR)/scan_flush_final --flow-report $(FINAL_CHAINS) build/final/$(DESIGN).v
 
 # Murphi models of the resize handshake and pipeline, outside CI (Debian package rumur).
 MODEL_BUILD ?= build/model
@@ -85,7 +94,9 @@ cts_inputs := build/detail_place/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
 global_route_inputs := build/cts/cts.odb flow/route.tcl $(FLOW_COMMON)
 detail_route_inputs := build/global_route/global_route.odb flow/route.tcl $(FLOW_COMMON)
 eco_inputs := build/detail_route/detail_route.odb flow/eco.tcl $(FLOW_COMMON)
-final_inputs := build/eco/eco.odb flow/finish.tcl $(FLOW_COMMON)
+FINAL_SOURCE := build/$(FINAL_FROM)/$(FINAL_FROM).odb
+FINAL_CHAINS := $(if $(filter metal_eco,$(FINAL_FROM)),build/base/build,build)/scan_stitch/chains.txt
+final_inputs := $(FINAL_SOURCE) flow/finish.tcl $(FLOW_COMMON)
 
 .SECONDEXPANSION:
 build/%/inputs.sha256: $$($$*_inputs) FORCE
@@ -133,7 +144,7 @@ build/eco/eco.odb: build/eco/inputs.sha256
 	$(call LAYOUT,eco,build/detail_route/detail_route.odb)
 
 build/final/$(DESIGN).odb: build/final/inputs.sha256
-	$(call LAYOUT,finish,build/eco/eco.odb,views)
+	$(call LAYOUT,finish,$(FINAL_SOURCE),views)
 
 # timing models, one session for each mode and corner: build/final/MODE/CORNER/
 VIEW_THREADS := 4
@@ -162,8 +173,6 @@ signoff/$(DESIGN).sources.toml: build/final/$(DESIGN).odb scripts/power_sources.
 .PHONY: cts global_route detail_route eco final views final-picture
 cts global_route detail_route eco: build/$$@/$$@.odb
 final: build/final/$(DESIGN).odb
-
-include flow/metal_eco.mk
 
 # hand-off views
 # Everything that chip integration takes is gathered in build/views. The small text views are committed in views/ as
@@ -267,7 +276,8 @@ base: $(BASE_FINAL).odb
 $(BASE_FINAL).odb: eco/release_1_1.sha256
 	rm -rf $(BASE) && mkdir -p $(BASE)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE)
-	$(MAKE) -C $(BASE) final FLOW_THREADS=$(BASE_THREADS) > $(BASE)/make.log 2>&1 || { tail -20 $(BASE)/make.log; exit 1; }
+	$(MAKE) -C $(BASE) final build/final/$(DESIGN).gds FLOW_THREADS=$(BASE_THREADS) > $(BASE)/make.log 2>&1 \
+		|| { tail -20 $(BASE)/make.log; exit 1; }
 	cd $(BASE)/build/final && sha256sum -c $(CURDIR)/eco/release_1_1.sha256
 
 $(BASE_FINAL).def $(BASE_FINAL).v $(BASE_FINAL).gds: $(BASE_FINAL).odb ;
@@ -290,6 +300,11 @@ eco-patch-test: $(BASE_FINAL).odb
 			echo "eco-patch-test: exit $$status, where the patch must be refused for a net of the wrong function"; exit 1; \
 		fi; \
 		echo "eco-patch-test: refused as it must be"
+
+ECO_BASE := $(BASE_FINAL).odb
+ECO_EDITS := build/eco_patch/edits.txt
+ECO_GDS := build/final/$(DESIGN).gds
+include flow/metal_eco.mk
 
 # The patched layout's abstract against release 1.1's: every pin must be equal.
 .PHONY: lef-compare lef-compare-test
@@ -509,10 +524,11 @@ timing-model-check-test: build/timing_model/slow/func/model.txt
 		echo "timing-model-check-test: refused the shortened hold arc of $(MODEL_TEST_PIN) as it must"
 
 # spare cells
-CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains build/scan_stitch/chains.txt
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains $(FINAL_CHAINS) \
+	$(if $(filter metal_eco,$(FINAL_FROM)),--used build/eco_patch/mapping.tsv)
 
 .PHONY: check-spares check-spares-test
-check-spares: build/final/$(DESIGN).odb
+check-spares: build/final/$(DESIGN).odb $(if $(filter metal_eco,$(FINAL_FROM)),build/eco_patch/edits.txt)
 	$(CHECK_SPARES) build/final/$(DESIGN).v build/final/$(DESIGN).def
 
 # The check must refuse a copy of the final netlist with one spare AOI22 taken out, and name that cell.
@@ -526,6 +542,18 @@ check-spares-test: build/final/$(DESIGN).odb
 			echo "check-spares-test: exit $$status without $$removed, where the check must name it and exit 1"; exit 1; \
 		fi; \
 		echo "check-spares-test: $$removed removed, refused as it must be"
+
+# With the patch's mapping, the check must refuse release 1.1's netlist, where the listed spare still drives nothing.
+check-spares-used-test: $(BASE_FINAL).odb build/eco_patch/edits.txt
+	@mkdir -p $(CHECK_DIR)/check_spares_used_test
+	@log=$(CHECK_DIR)/check_spares_used_test/check.log; \
+		$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains build/base/build/scan_stitch/chains.txt \
+			--used build/eco_patch/mapping.tsv $(BASE_FINAL).v $(BASE_FINAL).def > $$log 2>&1; status=$$?; \
+		grep '^check spares: ' $$log | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q "listed as used by the patch, but its output drives nothing" $$log; then \
+			echo "check-spares-used-test: exit $$status, where an unused spare in the mapping must be refused"; exit 1; \
+		fi; \
+		echo "check-spares-used-test: refused as it must be"
 
 # scan flush and four-state reset checks
 CHECK_DIR ?= build/checks

@@ -6,7 +6,7 @@ ECO := build/metal_eco
 
 metal_eco_inputs := $(ECO_BASE) $(ECO_EDITS) flow/metal_eco.tcl $(ROUTE_CHECKS) $(FLOW_COMMON)
 
-.PHONY: metal-eco metal-eco-test metal-eco-compare metal-eco-compare-test metal-eco-views gds-compare gds-compare-test
+.PHONY: metal-eco metal-eco-test metal-eco-compare metal-eco-compare-test gds-compare gds-compare-test
 .PHONY: $(ECO)/test/edit/edit.odb $(ECO)/test/splice/metal_eco.odb
 
 $(ECO)/edit/edit.odb: $(ECO)/inputs.sha256
@@ -68,15 +68,18 @@ metal-eco-compare-test: $(ECO)/metal_eco.odb
 		echo "$$fault: refused as it must be"; \
 	done
 
-# GDS of the patched DEF against the released GDS: no layer below V1 may differ.
+# GDS of the patched layout against the released GDS: no layer below V1 may differ.
+# ECO_GDS is the GDS to judge, by default one streamed from the stage's DEF.
+ECO_GDS ?= $(ECO)/metal_eco.gds
+
 $(ECO)/metal_eco.gds: $(ECO)/metal_eco.odb scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py --def $(ECO)/metal_eco.def --out $@ > $(ECO)/gds.log 2>&1 \
 		|| { tail -20 $(ECO)/gds.log; exit 1; }
 
 GDS_COMPARE = $(PYTHON) scripts/gds_compare.py --threads $(FLOW_THREADS)
 
-gds-compare: $(ECO)/metal_eco.gds
-	$(GDS_COMPARE) $(basename $(ECO_BASE)).gds $< --report $(ECO)/gds_compare.txt
+gds-compare: $(ECO_GDS)
+	$(GDS_COMPARE) $(basename $(ECO_BASE)).gds $(ECO_GDS) --report $(ECO)/gds_compare.txt
 
 # The comparison must refuse a copy of the released GDS with one M1 shape moved by a track in one cell placement.
 gds-compare-test:
@@ -88,11 +91,3 @@ gds-compare-test:
 			echo "gds-compare-test: exit $$status, where the comparison must refuse the moved M1 shape with 1"; exit 1; \
 		fi; \
 		echo "gds-compare-test: refused the moved M1 shape as it must"
-
-# final views of the patched layout, as the finish stage writes them from the eco stage's database
-$(ECO)/final/$(DESIGN).odb: $(ECO)/metal_eco.odb flow/finish.tcl
-	@mkdir -p $(@D)
-	$(call LAYOUT,finish,$(ECO)/metal_eco.odb,views)
-
-metal-eco-views: $(ECO)/final/$(DESIGN).odb
-	@cat $(ECO)/final/timing.txt
