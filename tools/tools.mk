@@ -81,5 +81,8 @@ SIMULATE_NETLIST = $(POPPY) sim -nospecify --threads $(SIMULATION_THREADS) --see
 LAYOUT_REPORT = FLOW_IN=build/final/$(DESIGN).odb FLOW_OUT=$(2) FLOW_SDC=$(SDC_FUNC) \
 	SPEF_SLOW=build/final/$(DESIGN).slow.spef SPEF_FAST=build/final/$(DESIGN).fast.spef $(LAYPNR) -exit $(1)
 
+# a report script on a layout that the caller names by FLOW_IN, FLOW_OUT, FLOW_SDC and SPEF_SLOW / SPEF_FAST
+LAYOUT_RUN = $(LAYPNR) -exit $(1)
+
 # the router's own wiring and rule checks of a routed design, sourced by a layout script that names it in ROUTE_CHECKS
 ROUTE_CHECKS = tools/route_checks.tcl
