@@ -306,6 +306,24 @@ ECO_EDITS := build/eco_patch/edits.txt
 ECO_GDS := build/final/$(DESIGN).gds
 include flow/metal_eco.mk
 
+# Worst setup and hold slack through each net that the patch touched, on release 1.1's layout and on the patched one,
+# in both modes at both corners: build/eco_paths/LAYOUT.MODE.txt
+ECO_PATH_RUNS := $(foreach layout,base patched,$(foreach mode,func shift,$(layout).$(mode)))
+ECO_PATH_ODB_base := $(BASE_FINAL)
+ECO_PATH_ODB_patched := build/final/$(DESIGN)
+
+.PHONY: eco-paths
+eco-paths: $(foreach run,$(ECO_PATH_RUNS),build/eco_paths/$(run).txt)
+	@for mode in func shift; do for run in base patched; do \
+		echo "$$run, $$mode:"; column -t build/eco_paths/$$run.$$mode.txt | sed 's/^/  /'; done; done
+
+build/eco_paths/%.txt: build/final/$(DESIGN).odb $(BASE_FINAL).odb build/metal_eco/metal_eco.odb scripts/eco_paths.tcl
+	@mkdir -p $(@D)
+	FLOW_THREADS=$(VIEW_THREADS) FLOW_IN=$(ECO_PATH_ODB_$(basename $*)).odb FLOW_OUT=$(@D) \
+		FLOW_SDC=constraints/$(DESIGN)$(suffix $*).sdc SPEF_SLOW=$(ECO_PATH_ODB_$(basename $*)).slow.spef \
+		SPEF_FAST=$(ECO_PATH_ODB_$(basename $*)).fast.spef ECO_TOUCHED=build/metal_eco/edit/touched.txt \
+		ECO_PATHS_REPORT=$@ $(call LAYOUT_RUN,scripts/eco_paths.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+
 # The patched layout's abstract against release 1.1's: every pin must be equal.
 .PHONY: lef-compare lef-compare-test
 lef-compare: build/final/$(DESIGN).odb $(BASE_FINAL).odb
