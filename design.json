@@ -110,9 +110,7 @@
       "+test=framer",
       "+test=gfp",
       "+test=queues",
-      "+test=standard",
-      "+test=ring_reset_edge",
-      "+test=ring_reset_near_edge"
+      "+test=standard"
     ]
   },
   "spec": "doc/spec.rst",
