@@ -61,10 +61,12 @@ decision before the reset. No other rule was found broken.
 The fix (commit 9b37f85) gives status bit 0 only while the node's reset is
 released. ``ring_reset_edge`` now passes, and
 tests/cases/interface_status_at_reset_edge.patch, which puts the RTL of
-release 1.1 back, makes it fail with the lines above. Both reset-edge runs
-were added to the bench's list in design.json, so the sign-off command's
-bench, mutants and coverage run them too. The fix is made on the layout of
-release 1.1 in metal alone (run 25).
+release 1.1 back, makes it fail with the lines above. The sign-off
+command's design check allows at most 12 bench runs (14 failed it), so the
+three accesses at each of the three edges were also added to the bench's
+existing ``ring_reset`` run, which the sign-off bench, mutants and coverage
+run. ``ring_reset`` fails on that patch as well, with the same three lines.
+The fix is made on the layout of release 1.1 in metal alone (run 26).
 
 Not checked
 -----------
