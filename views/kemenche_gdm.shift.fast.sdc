@@ -66,10 +66,10 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_gmp.jc_cm[12]$_SDFF
 set_output_delay -clock core_clk -reference_pin [get_pins {u_gmp.jc_cm[12]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {pt_out_data* pt_out_ctrl* pkt_data* pkt_valid pkt_sop pkt_eop pkt_empty*}]
 
 # register ring
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out[1]$_DFF_P_/CLK}] -max 2000 [get_ports {ring_in* ring_in_frame}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out[1]$_DFF_P_/CLK}] -min 0 [get_ports {ring_in* ring_in_frame}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out[1]$_DFF_P_/CLK}] -max 2000 [get_ports {ring_out* ring_out_frame}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out[1]$_DFF_P_/CLK}] -min 0 [get_ports {ring_out* ring_out_frame}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.result_data[4]$_DFFE_PP_/CLK}] -max 2000 [get_ports {ring_in* ring_in_frame}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.result_data[4]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_in* ring_in_frame}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.result_data[4]$_DFFE_PP_/CLK}] -max 2000 [get_ports {ring_out* ring_out_frame}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.result_data[4]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_out* ring_out_frame}]
 
 # scan chains
 set_input_delay -clock rx_clk0 -reference_pin [get_pins {u_lane_rx0.data_q[1]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_in[0]}]
@@ -92,10 +92,10 @@ set_input_delay -clock rx_clk3 -reference_pin [get_pins {u_rx_reset3.release_sta
 set_output_delay -clock rx_clk3 -reference_pin [get_pins {u_rx_reset3.release_stage1_q$_DFF_PN0_/CLK}] -max 2000 [get_ports {scan_out[3]}]
 set_output_delay -clock rx_clk3 -reference_pin [get_pins {u_rx_reset3.release_stage1_q$_DFF_PN0_/CLK}] -min 0 [get_ports {scan_out[3]}]
 
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out[1]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_in[4]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out[1]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[4]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out[1]$_DFF_P_/CLK}] -max 2000 [get_ports {scan_out[4]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.ring_out[1]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[4]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.result_data[4]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_in[4]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.result_data[4]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[4]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.result_data[4]$_DFFE_PP_/CLK}] -max 2000 [get_ports {scan_out[4]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.result_data[4]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[4]}]
 
 set_input_delay -clock core_clk -reference_pin [get_pins {u_gmp.jc_cm[12]$_SDFFE_PP0P_/CLK}] -max 2000 [get_ports {scan_in[5]}]
 set_input_delay -clock core_clk -reference_pin [get_pins {u_gmp.jc_cm[12]$_SDFFE_PP0P_/CLK}] -min 0 [get_ports {scan_in[5]}]
