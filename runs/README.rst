@@ -270,6 +270,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 9,001
      - 5 and 11 nets rerouted with every other net held, 0 other nets and 0 cells changed, no GDS layer below V1 changed; figures of the finish stage's views, equal to release 1.1's
      - Run 25: metal-only ECO stage
+   * - 26
+     - metal-only patch of release 1.1's final database: the ring status fix on one spare AO22
+     - +87.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 9,001
+     - 5 nets rerouted, 21.0 um of wire on M2 to M4, masks M2, V1, V2, M3, V3 and M4 changed and none below V1; sign-off 29 passed, frozen applied, design and rebuilt mended after it
+     - Run 26: the ring status fix in metal alone
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
