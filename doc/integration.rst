@@ -11,6 +11,14 @@ that they equal what the committed sources build. Figures below come from
 the layout of release 1.1, built from an empty build folder (run 22), and
 the clock figures from ``make clock-report`` on it, unless a run is named.
 
+Release 1.2 is release 1.1's layout with one fix in metal alone, made on a
+spare AO22 (run 26). Its abstract LEF has the same pins, obstructions,
+outline and site as release 1.1's, and its GDS differs only on M2, V1, V2,
+M3, V3 and M4. The figures below hold for it unchanged, apart from the
+ring ports' arcs, which now refer to another register of the ring domain.
+A chip that was floorplanned and routed with release 1.1 takes release 1.2
+in place, with the new timing models and netlist.
+
 Outline
 -------
 
@@ -198,7 +206,10 @@ alone, and what the other domains see, is given in the interface
 document, section "Resets". In short, a lane reset drops that lane's
 lock and the core realigns without it, a core reset stops the data path,
 empties the queues and refuses ring accesses until ``core_ready`` returns,
-and a ring reset loses the commands in transit. The chip may release the
+and a ring reset loses the commands in transit. A write or read whose W3
+meets the ring node's reset edge returns status 0 and is not performed,
+so ring software sends a command again when its status shows neither
+accepted nor refused. The chip may release the
 six resets in any order, and a lane clock may start before or after its
 reset ends.
 

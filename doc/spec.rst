@@ -925,6 +925,49 @@ therefore left as they are, as are M8 and M9, which the block does not use.
 flop's clock, the scan chains and one cluster in each region with rows, on
 the final netlist and DEF.
 
+Metal-only changes
+------------------
+
+A fix after tape-out starts from the routed database of the release that
+was taped out, rebuilt from its commit (``make base``) and checked against
+the hashes of its final DEF and netlist in eco/. The RTL is changed and
+synthesized as usual, and the new netlist is the reference of the
+equivalence check. The change is written as a patch file in eco/: each
+existing net that the new logic reads is named with its function over
+registers and ports, as the RTL gives it, and each new gate with its kind
+of spare, its inputs and the pin that it drives. ``make eco-patch``
+evaluates the logic cone behind every named net exhaustively and refuses a
+net whose function differs, then takes the nearest free spare of each kind
+and writes an edit list and the mapping of gates to spares.
+
+The metal-only stage (flow/metal_eco.tcl) applies the edits to the
+database, takes the wiring off the nets whose pins changed and routes those
+nets alone, with every other net held as fixed special wiring. Their new
+wiring is then written into the database, so that cells, fill and every
+other wire stay as released. The stage fails on any router, rule, wiring or
+antenna fault and on an M1 shape outside a pin. The final stage writes the
+views of the patched layout as for a full run, and ``make signoff`` then
+compares it with the base release:
+
+==========================  ===================================================
+Check                       Holds
+==========================  ===================================================
+``metal-eco-compare``       no cell and no net outside the touched ones differs
+                            from the base DEF
+``gds-compare``             no GDS layer below V1 differs, and lists the
+                            layers that do
+``lef-compare``             every pin of the abstract is equal
+``check-spares``            every other spare is still tied and open
+``eco-paths``               worst setup and hold through each touched net,
+                            before and after, in both modes at both corners
+sign-off, frozen            base layers, pins, pin order, outline, ports and
+                            netlist equal the base, except the spares used and
+                            the pins that they drive
+==========================  ===================================================
+
+``make FINAL_FROM=eco`` takes the final stage from the full flow of the
+same RTL instead, which is the path of the next full implementation.
+
 Simplifications
 ---------------
 
