@@ -1,12 +1,12 @@
 Run 26: the ring status fix in metal alone
 ==========================================
 
-The fault of run 24, a ring status that reads accepted for an access cut
-by the node's reset edge, was mended in the RTL at commit 9b37f85 and then
-on the routed layout of release 1.1 without a change below V1. This run is
-the patch on ``make`` at commit a4b7364 in the working build folder, at 8
-threads, with the whole sign-off run that followed. Release 1.2 repeats it
-from an empty build folder (run 27).
+The fault of run 24, a ring status that reads accepted for an access cut by
+the node's reset edge, was mended in the RTL at commit 9b37f85 and then on
+the routed layout of release 1.1 without a change below V1. This run is the
+patch built by ``make -j 3 signoff``, started at commit 0933038 in the
+working build folder, at 8 threads, with the whole sign-off run that
+followed. Release 1.2 repeats it from an empty build folder (run 27).
 
 Start
 -----
