@@ -141,6 +141,30 @@ pass-through and scan ports near the rerouted nets move by fractions of a
 picosecond. ``timing-model-check`` passed at all 2,004 ports in both modes
 at both corners, and ``handoff-check`` within 2 ps everywhere.
 
+``make trial-top`` on the renewed views routed clean (no overflow, 0
+router violations, 0 wiring faults) and gave the figures of release 1.1
+(run 20) to the tenth of a picosecond:
+
+============  ==================  ============  ============
+Mode, corner  Model               Setup (ps)    Hold (ps)
+============  ==================  ============  ============
+func, SS      kemenche_gdm_slow   +70.4         +17.5
+func, FF      kemenche_gdm_fast   +223.2        +8.6
+shift, SS     shift_slow          +7,006.8      +17.5
+shift, FF     shift_fast          +7,366.2      +8.6
+============  ==================  ============  ============
+
+Next full implementation
+------------------------
+
+The same RTL through the flow's own stages (``make final FINAL_FROM=eco``
+on a clean clone of commit 1fc3241, 8 threads, 4 minutes 41 seconds)
+routed with an empty router violation report and gave +47.2 ps of setup
+at SS and +12.1 ps of hold at FF in the final stage, against +76.3 and
++12.0 ps for the patched layout. Synthesis of the mended RTL places the
+logic differently, so that layout is a new one and would need a sign-off
+of its own. CI keeps that path buildable through placement.
+
 Sign-off
 --------
 
