@@ -78,11 +78,11 @@ $(ECO)/metal_eco.gds: $(ECO)/metal_eco.odb scripts/gds_merge.py
 
 GDS_COMPARE = $(PYTHON) scripts/gds_compare.py --threads $(FLOW_THREADS)
 
-gds-compare: $(ECO_GDS)
+gds-compare: $(ECO_GDS) $(basename $(ECO_BASE)).gds
 	$(GDS_COMPARE) $(basename $(ECO_BASE)).gds $(ECO_GDS) --report $(ECO)/gds_compare.txt
 
 # The comparison must refuse a copy of the released GDS with one M1 shape moved by a track in one cell placement.
-gds-compare-test:
+gds-compare-test: $(basename $(ECO_BASE)).gds
 	@mkdir -p $(ECO)/test
 	$(PYTHON) tests/cases/gds_move_shape.py $(basename $(ECO_BASE)).gds $(ECO)/test/moved.gds --layer 19/0 --dx-um 0.036
 	@$(GDS_COMPARE) $(basename $(ECO_BASE)).gds $(ECO)/test/moved.gds > $(ECO)/test/gds_compare.log 2>&1; status=$$?; \
