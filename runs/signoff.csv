@@ -13,6 +13,6 @@ kemenche_gdm,max_delays_ns,0.7
 kemenche_gdm,period_ns,0.8888
 kemenche_gdm,power_mw,111.505
 kemenche_gdm,setup_slack_ns,0.087623
-kemenche_gdm,synth_cells,46914
+kemenche_gdm,synth_cells,46818
 kemenche_gdm,timed_endpoints,55920
-kemenche_gdm,wire_length_um,476463
+kemenche_gdm,wire_length_um,476484
