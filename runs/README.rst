@@ -280,6 +280,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 9,001
      - 5 nets rerouted, 21.0 um of wire on M2 to M4, masks M2, V1, V2, M3, V3 and M4 changed and none below V1; sign-off 29 passed, frozen applied, design and rebuilt mended after it
      - Run 26: the ring status fix in metal alone
+   * - 27
+     - release 1.2: make signoff from an empty build folder, release 1.1 rebuilt and patched
+     - +87.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 9,001
+     - SIGNOFF PASS, 29 checks passed in 2,107 s; record renewed, moved only in synthesis cells and wire length
+     - Run 27: release 1.2, make signoff from an empty build folder
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
