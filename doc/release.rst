@@ -11,6 +11,106 @@ models, the constraints and the Gray bus report are also committed in
 views/. doc/integration.rst is the chip team's guide to them. Each
 release builds from its own commit.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 9f83d91. It is release 1.1's routed layout with one
+functional fix made in metal alone, as a chip team would make it after the
+masks of release 1.1. From a clean checkout of that commit with an empty
+build folder, ``make signoff`` rebuilt release 1.1's layout from commit
+32abc51, mapped the fix onto its spare cells, routed it, built the
+hand-off views and the project's own reports and checks, and ended in
+SIGNOFF PASS with 31 checks passed, the lock and the record among them.
+The release run that followed in the same checkout (``signoff run
+signoff/kemenche_gdm.toml --release``) ended in SIGNOFF PASS as well:
+31 checks passed, the frozen check among them, with antenna, levels
+and faults not applicable, and nothing pending (run 28). Run 27 made the
+same build from commit ec7d269 to renew runs/signoff.csv, which is all
+that the release commit adds to it.
+
+Fault mended
+~~~~~~~~~~~~
+
+Bench runs written from the interface document's rules for requests that
+meet and for resets found one fault in release 1.1 (run 24). A ring write
+or read whose W3 arrived at the ring node on the edge at which the node
+enters reset was answered with status 0001, accepted, and was never
+performed, so software could not tell it from a write that was made. The
+interface document now gives status 0 for it and says that nothing is
+performed. The RTL was changed at commit 9b37f85, and the change was made
+on release 1.1's layout with one spare AO22 (``spare_c03r0_ao22x1_0``,
+4.7 um from the status register) and five rerouted nets (run 26). The
+bench's ``ring_reset`` run and the interface runs test the edge and the
+edges either side of it. No other rule was found broken.
+
+Masks
+~~~~~
+
+Only M2, V1, V2, M3, V3 and M4 differ from release 1.1 (``make
+gds-compare``). Every layer below V1 (wells, fins, gates, active,
+implants, LIG, LISD, V0 and M1) and M5 to M7 are equal, and the cells,
+their places and the fill are those of release 1.1, as the sign-off
+command's frozen check shows.
+
+Changes for the chip
+~~~~~~~~~~~~~~~~~~~~
+
+- The abstract LEF has the same pins, obstructions and size (``make
+  lef-compare``), so a chip floorplanned with release 1.1 takes release
+  1.2 in place.
+- The timing models and hand-off constraints refer the ring ports to
+  another register of the ring domain, so the ring ports' arcs move with
+  that register's latency. The ring domain's minimum period at SS grows
+  from 888.4 to 897.3 ps, against its 10 ns clock. Every port lies within
+  its band of the flat block, and the trial top gives release 1.1's
+  figures.
+- Ring software sends a command again when its status shows neither
+  accepted nor refused.
+
+Figures
+~~~~~~~
+
+==============================  ==================  ==================  ==================
+Figure                          Limit               Release 1.1         Release 1.2
+==============================  ==================  ==================  ==================
+core clock                      1.125 GHz           888.8 ps period     888.8 ps period
+setup, SS, func / shift         0 ps                +87.6 / +447.6 ps   +87.6 / +447.6 ps
+hold, FF, both modes            0 ps                +10.8 ps            +10.8 ps
+static IR drop, VDD / VSS       3%                  1.47% / 1.40%       1.47% / 1.40%
+power on the workload, TT       none                111.5 mW            111.5 mW
+die                             40,881 um2          246.996 x 165.510   246.996 x 165.510
+                                                    um                  um
+placed cells                    about 50,000        55,062              55,062
+spare cells used                none                0 of 604            1 of 604
+wire length                     none                476,463 um          476,484 um
+model against flat, worst port  2 ps optimistic     +0.8 ps             +0.8 ps
+resize 10 to 80 slots and back  40,000 cycles       30,468 cycles       30,468 cycles
+drain rate                      1,000 a kcycle      1,000, 0 lost       1,000, 0 lost
+==============================  ==================  ==================  ==================
+
+The figures of release 1.2 come from run 27 and are equal in run 28, those
+of release 1.1 come from run 22. Run 27 compares every recorded figure
+with release 1.1.
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the sign-off command's pending list. The open items outside
+its checks are listed in the README, section "Open items", each with its
+reason. The ones that concern the chip team are these:
+
+- The metal-only stage routes the touched nets without timing, and the
+  patch names its nets by release 1.1's netlist, which holds because
+  ``make base`` rebuilds that layout bit for bit.
+- No spare cluster stands over the bank row, and the GFP CRC patch has no
+  routing track to spare, so a later fix there may not fit in metal.
+- The trial top was checked by the router's own rule and wiring checks
+  only, and the top with repeaters does not route clean.
+- The IR figures hold for the chip grid that the integration notes
+  describe.
+- The SRAM views are typical only and have no layout, so macro timing and
+  power are estimates and the GDS holds the macros as black boxes.
+
 Release 1.1
 -----------
 

@@ -290,6 +290,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 9,001
      - SIGNOFF PASS, 29 checks passed in 2,107 s; record renewed, moved only in synthesis cells and wire length
      - Run 27: release 1.2, make signoff from an empty build folder
+   * - 28
+     - release 1.2 at commit 9f83d91: make signoff and the release run from an empty build folder
+     - +87.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 9,001
+     - make signoff SIGNOFF PASS, 31 passed in 2,586 s; release run SIGNOFF PASS, 31 passed in 1,762 s, lock, record and frozen included; CI of releases 1.0, 1.1 and 1.2 pass on clean clones of their commits
+     - Run 28: release 1.2
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
