@@ -15,6 +15,7 @@ threads)                                                record included); not ap
 --release``, same checkout                              applicable: antenna, levels, faults
 ==========================================  ==========  ====================================
 
+Both sign-off runs ran without -j, at the command's default number of cores.
 The make run rebuilt release 1.1's layout from commit 32abc51, and its
 final DEF and netlist matched the hashes of run 22 again. The record check
 compared every figure with runs/signoff.csv as renewed by run 27, and all
