@@ -6,9 +6,10 @@ PYTHON ?= python3
 
 export FLOW_THREADS ?= 8
 
-# The signed-off layout is release 1.1's with the metal-only patch (FINAL_FROM=metal_eco). FINAL_FROM=eco takes the
-# final stage from this checkout's own flow instead, the path of the next full implementation.
-FINAL_FROM ?= metal_eco
+# The final stage takes the flow's own routed database. The ECO's patched copy of the tree takes the metal-only
+# stage's instead (FINAL_FROM=metal_eco), with FROZEN_BUILD naming the frozen design's build folder.
+FINAL_FROM ?= eco
+FROZEN_BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -19,17 +20,23 @@ all: flow
 # CI: the sign-off command on the sources (lock, design, bench, mutants, coverage) beside the flow through placement, its
 # equivalence with the RTL, the early sign-off on the placed DEF and the project's own quick checks.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_CORES ?= 6
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_CORES ?= 5
 
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-function-eco ci-layout
 
-.PHONY: ci-function ci-layout early-ci check-model
+.PHONY: ci-function ci-function-eco ci-layout early-ci check-model
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
+# the same on the ECO's patched copy
+ci-function-eco: patched
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+		--out build/signoff/ci-function-eco
+
 ci-layout: flow-ci equiv-ci equiv-test early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo \
-	lane-fifo-test unit-benches unit-benches-test reset-runs reset-runs-test check-model
+	lane-fifo-test unit-benches unit-benches-test reset-runs reset-runs-test check-model patched-ci
 
 early-ci: build/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
@@ -43,19 +50,24 @@ check-model:
 		echo "check-model: fault $$fault refused as it must be"; \
 	done
 
-# Sign-off: every stage to GDS and the hand-off views, the whole sign-off run, and the project's own checks of what
-# the command does not measure.
+# Sign-off: both layouts to GDS with their hand-off views, the project's own checks of what the command does not
+# measure on each, and then the whole sign-off run of the frozen design and of the ECO, one after the other.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-# The checks of the metal-only patch: its nets, its spares, the stage and the comparisons with release 1.1.
+# checks of a routed layout and its views, run on the frozen layout here and on the patched one in the copy
+LAYOUT_CHECKS := views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-ports \
+	check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test
+
+# The checks of the metal-only patch: its nets, its spares, the stage and the comparisons with the frozen layout.
 PATCH_CHECKS := eco-patch-test check-spares-used-test metal-eco-test metal-eco-compare metal-eco-compare-test \
 	gds-compare gds-compare-test lef-compare lef-compare-test
 
-signoff: views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-floorplan check-ports \
-		check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test \
-		$(if $(filter metal_eco,$(FINAL_FROM)),$(PATCH_CHECKS))
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+signoff: frozen-check frozen-check-test check-floorplan $(LAYOUT_CHECKS) patched-checks
+	@status=0; \
+		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
+		signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco || status=1; \
+		exit $$status
 
 .PHONY: scan-flush-final model
 scan-flush-final: build/final/$(DESIGN).odb
@@ -95,7 +107,7 @@ global_route_inputs := build/cts/cts.odb flow/route.tcl $(FLOW_COMMON)
 detail_route_inputs := build/global_route/global_route.odb flow/route.tcl $(FLOW_COMMON)
 eco_inputs := build/detail_route/detail_route.odb flow/eco.tcl $(FLOW_COMMON)
 FINAL_SOURCE := build/$(FINAL_FROM)/$(FINAL_FROM).odb
-FINAL_CHAINS := $(if $(filter metal_eco,$(FINAL_FROM)),build/base/build,build)/scan_stitch/chains.txt
+FINAL_CHAINS := $(if $(filter metal_eco,$(FINAL_FROM)),$(FROZEN_BUILD),build)/scan_stitch/chains.txt
 final_inputs := $(FINAL_SOURCE) flow/finish.tcl $(FLOW_COMMON)
 
 .SECONDEXPANSION:
@@ -189,10 +201,13 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .slow.spef .fast.spef 
 
 views: $(VIEW_FILES) signoff/$(DESIGN).sources.toml
 
-# After a change of the layout, the committed views are renewed from the build and committed with it.
+# The committed views are the released layout's, the patched one. After a change of it, they are renewed from the
+# copy's build and committed with it.
 .PHONY: views-update
-views-update: views
-	cp $(addprefix $(VIEWS)/$(DESIGN),.lef $(HANDOFF_SDCS) .gray_report.txt) $(addprefix $(VIEWS)/,$(MODEL_VIEWS)) views/
+views-update: patched-layout
+	$(PATCHED_MAKE) views
+	cp $(addprefix $(PATCHED_TREE)/$(VIEWS)/$(DESIGN),.lef $(HANDOFF_SDCS) .gray_report.txt) \
+		$(addprefix $(PATCHED_TREE)/$(VIEWS)/,$(MODEL_VIEWS)) views/
 
 build/final/$(DESIGN).v build/final/$(DESIGN).lef build/final/$(DESIGN).slow.spef build/final/$(DESIGN).fast.spef: \
 	build/final/$(DESIGN).odb ;
@@ -261,27 +276,76 @@ synth: build/synth/$(DESIGN).v
 floorplan macros pins pdn scan_swap global_place scan_stitch detail_place: build/$$@/$$@.odb
 flow: detail_place
 
-# metal-only patch
-# Release 1.2 is release 1.1's routed layout with the RTL's later fixes mapped onto its spare cells. That layout is
-# rebuilt from 1.1's commit at the thread count of its sign-off run, and must give the same DEF and netlist bit for bit.
-BASE_COMMIT := 32abc5120812c6589f5fd5ee6736e96e9fb4dfde
-BASE_THREADS := 8
-BASE := build/base
-BASE_FINAL := $(BASE)/build/final/$(DESIGN)
+# frozen design
+# The tree holds release 1.1's design, and its flow must rebuild release 1.1's routed database bit for bit at the
+# thread count of that release's sign-off run.
+FROZEN_THREADS := 8
+FROZEN_SUMS := eco/release_1_1.sha256
+
+.PHONY: frozen-check frozen-check-test
+frozen-check: build/final/$(DESIGN).odb
+	@test "$(FLOW_THREADS)" = "$(FROZEN_THREADS)" || \
+		{ echo "frozen-check: the flow ran at $(FLOW_THREADS) threads, and the frozen database needs $(FROZEN_THREADS)"; exit 1; }
+	cd build/final && sha256sum -c $(CURDIR)/$(FROZEN_SUMS)
+
+# The check must refuse a copy of the final DEF with one character changed.
+frozen-check-test: build/final/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)/frozen_check_test
+	@sed '0,/^DIEAREA/s/^DIEAREA/DIEAREA /' build/final/$(DESIGN).def > $(CHECK_DIR)/frozen_check_test/$(DESIGN).def
+	@cp build/final/$(DESIGN).v $(CHECK_DIR)/frozen_check_test/
+	@cd $(CHECK_DIR)/frozen_check_test && sha256sum -c $(CURDIR)/$(FROZEN_SUMS) > check.log 2>&1; status=$$?; \
+		sed 's/^/  /' check.log; \
+		if [ $$status -eq 0 ] || ! grep -q '^$(DESIGN).def: FAILED' check.log; then \
+			echo "frozen-check-test: exit $$status, where a changed DEF must be refused"; exit 1; \
+		fi; \
+		echo "frozen-check-test: refused as it must be"
+
+# ECO
+# Release 1.2's change is kept as patches in eco/. They are applied to a copy of the tree in build/patched/tree,
+# whose own make runs the bench, synthesis, the spare mapping and the metal-only stage on the frozen layout that this
+# checkout built, then the finish stage, the views and the layout checks on the patched layout. The ECO's sign-off
+# configuration reads the copy through build/patched/design.json.
+ECO_PATCHES := eco/release_1_2.rtl.patch eco/release_1_2.bench.patch
+PATCHED := build/patched
+PATCHED_TREE := $(PATCHED)/tree
+
+# The copy's make runs in the copy, two folders below this build folder.
+PATCHED_MAKE = $(MAKE) -C $(PATCHED_TREE) FINAL_FROM=metal_eco FROZEN_BUILD=../..
+
+.PHONY: patched patched-synth patched-layout patched-checks patched-ci patched-eco-paths patched-full
+patched:
+	$(PYTHON) scripts/patched_tree.py --out $(PATCHED) $(addprefix --patch ,$(ECO_PATCHES))
+
+patched-synth: patched
+	$(PATCHED_MAKE) synth
+
+patched-layout: patched build/final/$(DESIGN).odb build/final/$(DESIGN).gds
+	$(PATCHED_MAKE) final build/final/$(DESIGN).gds
+
+patched-checks: patched-synth patched-layout
+	$(PATCHED_MAKE) $(LAYOUT_CHECKS) $(PATCH_CHECKS)
+
+# the interface runs on the patched RTL, against the copy's expected-failure list
+patched-ci: patched
+	$(PATCHED_MAKE) interface-runs interface-runs-test
+
+patched-eco-paths: patched-layout
+	$(PATCHED_MAKE) eco-paths
+
+# The next full implementation: the patched RTL through the flow's own stages, in a copy of its own.
+PATCHED_FULL := build/patched_full
+
+patched-full:
+	$(PYTHON) scripts/patched_tree.py --out $(PATCHED_FULL) $(addprefix --patch ,$(ECO_PATCHES))
+	$(MAKE) -C $(PATCHED_FULL)/tree final
+
+ifeq ($(FINAL_FROM),metal_eco)
+# metal-only patch, in the patched copy
+# The patch maps the RTL's fix onto the spare cells of the frozen layout in FROZEN_BUILD.
+BASE_FINAL := $(FROZEN_BUILD)/final/$(DESIGN)
 ECO_PATCH := eco/release_1_2.toml
 
-.PHONY: base eco-patch eco-patch-test
-base: $(BASE_FINAL).odb
-
-$(BASE_FINAL).odb: eco/release_1_1.sha256
-	rm -rf $(BASE) && mkdir -p $(BASE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)
-	$(MAKE) -C $(BASE) final build/final/$(DESIGN).gds FLOW_THREADS=$(BASE_THREADS) > $(BASE)/make.log 2>&1 \
-		|| { tail -20 $(BASE)/make.log; exit 1; }
-	cd $(BASE)/build/final && sha256sum -c $(CURDIR)/eco/release_1_1.sha256
-
-$(BASE_FINAL).def $(BASE_FINAL).v $(BASE_FINAL).gds: $(BASE_FINAL).odb ;
-
+.PHONY: eco-patch eco-patch-test
 eco-patch: build/eco_patch/edits.txt
 
 build/eco_patch/edits.txt: $(ECO_PATCH) scripts/eco_patch.py scripts/netlist_logic.py $(BASE_FINAL).odb
@@ -306,7 +370,7 @@ ECO_EDITS := build/eco_patch/edits.txt
 ECO_GDS := build/final/$(DESIGN).gds
 include flow/metal_eco.mk
 
-# Worst setup and hold slack through each net that the patch touched, on release 1.1's layout and on the patched one,
+# Worst setup and hold slack through each net that the patch touched, on the frozen layout and on the patched one,
 # in both modes at both corners: build/eco_paths/LAYOUT.MODE.txt
 ECO_PATH_RUNS := $(foreach layout,base patched,$(foreach mode,func shift,$(layout).$(mode)))
 ECO_PATH_ODB_base := $(BASE_FINAL)
@@ -324,7 +388,7 @@ build/eco_paths/%.txt: build/final/$(DESIGN).odb $(BASE_FINAL).odb build/metal_e
 		SPEF_FAST=$(ECO_PATH_ODB_$(basename $*)).fast.spef ECO_TOUCHED=build/metal_eco/edit/touched.txt \
 		ECO_PATHS_REPORT=$@ $(call LAYOUT_RUN,scripts/eco_paths.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
-# The patched layout's abstract against release 1.1's: every pin must be equal.
+# The patched layout's abstract against the frozen layout's: every pin must be equal.
 .PHONY: lef-compare lef-compare-test
 lef-compare: build/final/$(DESIGN).odb $(BASE_FINAL).odb
 	$(PYTHON) scripts/lef_compare.py $(BASE_FINAL).lef build/final/$(DESIGN).lef
@@ -338,6 +402,7 @@ lef-compare-test: $(BASE_FINAL).odb
 			echo "lef-compare-test: exit $$status, where a moved pin must be refused"; exit 1; \
 		fi; \
 		echo "lef-compare-test: refused as it must be"
+endif
 
 # checks
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
@@ -561,17 +626,19 @@ check-spares-test: build/final/$(DESIGN).odb
 		fi; \
 		echo "check-spares-test: $$removed removed, refused as it must be"
 
-# With the patch's mapping, the check must refuse release 1.1's netlist, where the listed spare still drives nothing.
+ifeq ($(FINAL_FROM),metal_eco)
+# With the patch's mapping, the check must refuse the frozen netlist, where the listed spare still drives nothing.
 check-spares-used-test: $(BASE_FINAL).odb build/eco_patch/edits.txt
 	@mkdir -p $(CHECK_DIR)/check_spares_used_test
 	@log=$(CHECK_DIR)/check_spares_used_test/check.log; \
-		$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains build/base/build/scan_stitch/chains.txt \
+		$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains $(FROZEN_BUILD)/scan_stitch/chains.txt \
 			--used build/eco_patch/mapping.tsv $(BASE_FINAL).v $(BASE_FINAL).def > $$log 2>&1; status=$$?; \
 		grep '^check spares: ' $$log | sed 's/^/  /'; \
 		if [ $$status -ne 1 ] || ! grep -q "listed as used by the patch, but its output drives nothing" $$log; then \
 			echo "check-spares-used-test: exit $$status, where an unused spare in the mapping must be refused"; exit 1; \
 		fi; \
 		echo "check-spares-used-test: refused as it must be"
+endif
 
 # scan flush and four-state reset checks
 CHECK_DIR ?= build/checks

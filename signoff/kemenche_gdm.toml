@@ -1,4 +1,4 @@
-include = ["signoff/kemenche_gdm.limits.toml", "signoff/kemenche_gdm.sources.toml"]
+include = ["signoff/kemenche_gdm.limits.toml", "signoff/kemenche_gdm.sources.toml", "signoff/kemenche_gdm.common.toml"]
 design = "design.json"
 
 [vars]
@@ -8,106 +8,3 @@ build = "build"
 synth = "$build/synth/kemenche_gdm.v"
 def = "$build/final/kemenche_gdm.def"
 gds = "$build/final/kemenche_gdm.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/kemenche_gdm.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kemenche_gdm.shift.sdc"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.v"]
-
-# metal-only patch on release 1.1's layout, rebuilt from its commit by make base
-# The netlist is kept too, so that the patch's connections are the only ones that change: the spare that it takes and
-# the register whose input that spare now drives.
-[frozen]
-start = "$build/base/build/final/kemenche_gdm.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "netlist"]
-except = ["spare_c03r0_ao22x1_0", "u_ring.ring_out[0]$_DFF_P_"]
-reason = "release 1.2's register ring status fix (eco/release_1_2.toml): the spare AO22 that it takes, and the status register whose D pin that AO22 drives"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
-
-# crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane_rx*.write_gray_q", "u_deskew.read_gray_q", "u_lane_rx*.wr_using_q", "u_lane_rx*.writing_q", "u_lane_rx*.locked_q", "u_lane_rx*.order_alarm_q", "u_lane_rx*.overflow_q", "u_deskew.rd_ready_q", "u_deskew.rd_using_q"]
-reason = "lane FIFO handshake: Gray pointers and single-bit levels, each bit into its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.access_request", "u_regs.acknowledge_q", "u_regs.ready_q"]
-reason = "ring access handshake: request, acknowledge and core_ready levels, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.access_write", "u_ring.access_address", "u_ring.access_write_data"]
-reason = "held by the ring engine while its request level is high, and taken by the core only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.read_data_q", "u_regs.error_q"]
-reason = "held by the core while its acknowledge level is high, and taken by the ring engine only after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n", "rx_rst_n*"]
-modes = ["func"]
-reason = "each asynchronous reset enters only its domain's reset synchronizer in functional mode"
-
-# hand-off views, committed as make views builds them
-[[rebuilt]]
-committed = "views/kemenche_gdm.lef"
-built = "$build/views/kemenche_gdm.lef"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm_slow.lib"
-built = "$build/views/kemenche_gdm_slow.lib"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm_fast.lib"
-built = "$build/views/kemenche_gdm_fast.lib"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm_shift_slow.lib"
-built = "$build/views/kemenche_gdm_shift_slow.lib"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm_shift_fast.lib"
-built = "$build/views/kemenche_gdm_shift_fast.lib"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm.func.slow.sdc"
-built = "$build/views/kemenche_gdm.func.slow.sdc"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm.func.fast.sdc"
-built = "$build/views/kemenche_gdm.func.fast.sdc"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm.shift.slow.sdc"
-built = "$build/views/kemenche_gdm.shift.slow.sdc"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm.shift.fast.sdc"
-built = "$build/views/kemenche_gdm.shift.fast.sdc"
-
-[[rebuilt]]
-committed = "views/kemenche_gdm.gray_report.txt"
-built = "$build/views/kemenche_gdm.gray_report.txt"
