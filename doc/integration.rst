@@ -11,13 +11,16 @@ that they equal what the committed sources build. Figures below come from
 the layout of release 1.1, built from an empty build folder (run 22), and
 the clock figures from ``make clock-report`` on it, unless a run is named.
 
-Release 1.2 is release 1.1's layout with one fix in metal alone, made on a
-spare AO22 (run 26). Its abstract LEF has the same pins, obstructions,
-outline and site as release 1.1's, and its GDS differs only on M2, V1, V2,
-M3, V3 and M4. The figures below hold for it unchanged, apart from the
-ring ports' arcs, which now refer to another register of the ring domain.
-A chip that was floorplanned and routed with release 1.1 takes release 1.2
-in place, with the new timing models and netlist.
+Release 1.3 is release 1.1's layout with one fix in metal alone, made on a
+spare AO22 (run 26), and has the same DEF, netlist and GDS layers as
+release 1.2. Its abstract LEF has the same pins, obstructions, outline and
+site as release 1.1's, and its GDS differs from release 1.1's only on M2,
+V1, V2, M3, V3 and M4. The figures below hold for it unchanged, apart from
+the ring ports' arcs, which refer to another register of the ring domain.
+A chip that was floorplanned and routed with release 1.1 takes release 1.3
+in place, with the timing models and netlist in views/. These come from
+the patched layout (``make patched-layout``), while ``make views`` in the
+tree gives release 1.1's.
 
 Outline
 -------

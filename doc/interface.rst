@@ -2,8 +2,10 @@ Kemenche-GDM interface
 ======================
 
 This document gives what is seen at the ports and registers of
-``kemenche_gdm``. Formats of the OTU4, ODUflex and GFP layers, which the
-lane inputs carry, are in the Kemenche-GDM specification.
+``kemenche_gdm`` as released, that is release 1.1's design with the change
+that eco/ applies to it. Where release 1.1 itself differs, the rule says
+so. Formats of the OTU4, ODUflex and GFP layers, which the lane inputs
+carry, are in the Kemenche-GDM specification.
 
 Ports
 -----
@@ -393,6 +395,8 @@ Register ring
        one edge earlier is answered as usual, and an access that it starts
        is performed once. A W3 that arrives one edge later, during the
        reset, passes unchanged, because the reset has cut its command.
+       Release 1.1 differs here: its W3 on that edge leaves with status
+       0001, accepted, although nothing is performed.
 
 Queues
 ~~~~~~

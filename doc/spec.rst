@@ -928,11 +928,14 @@ the final netlist and DEF.
 Metal-only changes
 ------------------
 
-A fix after tape-out starts from the routed database of the release that
-was taped out, rebuilt from its commit (``make base``) and checked against
-the hashes of its final DEF and netlist in eco/. The RTL is changed and
-synthesized as usual, and the new netlist is the reference of the
-equivalence check. The change is written as a patch file in eco/: each
+A fix after tape-out is kept as an ECO on the frozen design. The tree
+keeps the frozen design's RTL, bench and scripts, so that its flow
+rebuilds the routed database that was taped out, and ``make
+frozen-check`` holds its final DEF and netlist to the hashes in eco/. The
+RTL change and the bench changes that go with it are patch files in eco/,
+which ``make patched`` applies to a copy of the tree in build/patched/.
+The copy's synthesis gives the new netlist, which is the reference of the
+equivalence check. The netlist edit is a file in eco/ as well: each
 existing net that the new logic reads is named with its function over
 registers and ports, as the RTL gives it, and each new gate with its kind
 of spare, its inputs and the pin that it drives. ``make eco-patch``
@@ -940,14 +943,14 @@ evaluates the logic cone behind every named net exhaustively and refuses a
 net whose function differs, then takes the nearest free spare of each kind
 and writes an edit list and the mapping of gates to spares.
 
-The metal-only stage (flow/metal_eco.tcl) applies the edits to the
-database, takes the wiring off the nets whose pins changed and routes those
+The metal-only stage (flow/metal_eco.tcl), run in the copy, applies the
+edits to the frozen database that this checkout built, takes the wiring off the nets whose pins changed and routes those
 nets alone, with every other net held as fixed special wiring. Their new
 wiring is then written into the database, so that cells, fill and every
 other wire stay as released. The stage fails on any router, rule, wiring or
-antenna fault and on an M1 shape outside a pin. The final stage writes the
-views of the patched layout as for a full run, and ``make signoff`` then
-compares it with the base release:
+antenna fault and on an M1 shape outside a pin. The copy's final stage
+writes the views of the patched layout as for a full run, and ``make
+signoff`` then compares it with the frozen layout:
 
 ==========================  ===================================================
 Check                       Holds
@@ -961,12 +964,18 @@ Check                       Holds
 ``eco-paths``               worst setup and hold through each touched net,
                             before and after, in both modes at both corners
 sign-off, frozen            base layers, pins, pin order, outline, ports and
-                            netlist equal the base, except the spares used and
-                            the pins that they drive
+                            netlist equal the frozen layout, except the spares
+                            used and the pins that they drive
+sign-off, goals             no cell added, removed, moved or resized, and no
+                            more nets rerouted than the edit touches
 ==========================  ===================================================
 
-``make FINAL_FROM=eco`` takes the final stage from the full flow of the
-same RTL instead, which is the path of the next full implementation.
+The last two are checks of signoff/kemenche_gdm_eco.toml, the ECO's own
+sign-off configuration, which takes the copy's RTL, bench and synthesis and
+the patched layout, with the same limits as the block's.
+signoff/kemenche_gdm.toml signs off the frozen design. ``make
+patched-full`` takes the patched RTL through the flow's own stages in a
+copy of its own, which is the path of the next full implementation.
 
 Simplifications
 ---------------
