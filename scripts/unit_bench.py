@@ -13,7 +13,8 @@ ICG_MODEL = ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.sv"
 BENCH_PACKAGE = ROOT / "tb" / "kemenche_tb_pkg.sv"
 
 REG_FILE_RTL = ["rtl/sync_bit.sv", "rtl/clock_gate.sv", "rtl/reg_file.sv"]
-QUEUE_RTL = ["rtl/sram_sp_256x128.sv", "rtl/sram_sp_256x32.sv", "rtl/queue_writer.sv", "rtl/queue_reader.sv"]
+QUEUE_RTL = REG_FILE_RTL + ["rtl/sram_sp_256x128.sv", "rtl/sram_sp_256x32.sv", "rtl/queue_writer.sv",
+                            "rtl/queue_reader.sv"]
 LANE_RTL = ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/reg_file.sv", "rtl/sram_2c_64x64.sv",
             "rtl/lane_rx.sv", "rtl/lane_deskew.sv"]
 QUEUE_MACROS = [ROOT / "tb" / "macros" / "fakeram_256x128.v", ROOT / "tb" / "macros" / "fakeram7_256x32.v"]
@@ -23,7 +24,8 @@ BENCHES = {
     "reg_file": dict(rtl=REG_FILE_RTL, bench=[ICG_MODEL, ROOT / "tests" / "reg_file_tb.sv"], seeds=[1, 2, 3, 4]),
     "gfp_count": dict(rtl=REG_FILE_RTL + ["rtl/gfp_delineator.sv"],
                       bench=[ICG_MODEL, BENCH_PACKAGE, ROOT / "tests" / "gfp_count_tb.sv"], seeds=[1, 2, 3, 4]),
-    "queue": dict(rtl=QUEUE_RTL, bench=QUEUE_MACROS + [ROOT / "tests" / "queue_tb.sv"], seeds=[1, 2, 3, 4]),
+    "queue": dict(rtl=QUEUE_RTL, bench=[ICG_MODEL] + QUEUE_MACROS + [ROOT / "tests" / "queue_tb.sv"],
+                  seeds=[1, 2, 3, 4]),
     "lanes": dict(rtl=LANE_RTL, bench=[ICG_MODEL, ROOT / "tb" / "macros" / "fakeregfile_64x64.v",
                                        ROOT / "tests" / "lanes_tb.sv"], seeds=[1, 2, 3, 4]),
 }

@@ -29,7 +29,7 @@ module queue_tb;
   logic         gfp_error = 1'b0;
   logic         pkt_ready = 1'b0;
 
-  logic [NUM_QUEUES*9-1:0] page_limit = {NUM_QUEUES{9'd256}};
+  logic [NUM_QUEUES*9-1:0] page_limit;
   logic [8:0]              free_pages;
   logic [NUM_QUEUES*9-1:0] queue_pages;
   logic [NUM_QUEUES*9-1:0] queue_packets;
@@ -156,6 +156,102 @@ module queue_tb;
     .read_bank         (read_bank),
     .read_page         (read_page),
     .bank_read_data    (bank_read_data)
+  );
+
+  // register file, for PAGE_LIMIT and the queue counters
+
+  logic        access_request = 1'b0;
+  logic        access_write = 1'b0;
+  logic [15:0] access_address = '0;
+  logic [15:0] access_write_data = '0;
+  logic        access_acknowledge;
+  logic [15:0] access_read_data;
+  logic        access_error;
+  logic        core_ready;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        realign_request;
+  logic        apply_mask;
+  logic [6:0]  gmp_period;
+  logic [79:0] ts_mask_new;
+  logic [13:0] cm_step_max;
+  logic [6:0]  resize_tpid;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  reg_file #(
+    .NUM_QUEUES (NUM_QUEUES)
+  ) u_regs (
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .test_enable        (1'b0),
+    .access_request     (access_request),
+    .access_write       (access_write),
+    .access_address     (access_address),
+    .access_write_data  (access_write_data),
+    .access_acknowledge (access_acknowledge),
+    .access_read_data   (access_read_data),
+    .access_error       (access_error),
+    .core_ready         (core_ready),
+    .realign_request    (realign_request),
+    .apply_mask         (apply_mask),
+    .gmp_period         (gmp_period),
+    .ts_mask_new        (ts_mask_new),
+    .cm_step_max        (cm_step_max),
+    .resize_tpid        (resize_tpid),
+    .page_limit         (page_limit),
+    .lane_locked        (4'd0),
+    .lane_writing       (4'd0),
+    .aligned            (1'b0),
+    .spread             (7'd0),
+    .order_event        (4'd0),
+    .overflow_event     (4'd0),
+    .lock_lost_event    (4'd0),
+    .spread_event       (1'b0),
+    .lane_stop_event    (1'b0),
+    .realign_event      (1'b0),
+    .oof                (1'b0),
+    .lof                (1'b0),
+    .oom                (1'b0),
+    .mfas               (8'd0),
+    .omfi_last          (7'd0),
+    .oof_event          (1'b0),
+    .lof_event          (1'b0),
+    .oom_event          (1'b0),
+    .active_mask        (80'd0),
+    .cm_current         (14'd0),
+    .predicted_cm       (14'd0),
+    .jc_corrected       (1'b0),
+    .jc_uncorrectable   (1'b0),
+    .period_boundary    (1'b0),
+    .lcr_crc_error      (1'b0),
+    .apply_pending      (1'b0),
+    .resize_state       (4'd0),
+    .last_ctrl          (2'd0),
+    .last_bwr_ind       (1'b0),
+    .resize_alarm       (1'b0),
+    .cm_alarm           (1'b0),
+    .bwr_crc_error      (1'b0),
+    .switch_event       (1'b0),
+    .odu_in_frame       (1'b0),
+    .pt_mismatch        (1'b0),
+    .payload_type       (8'd0),
+    .odu_oof_event      (1'b0),
+    .gfp_state          (2'd0),
+    .chec_count         (3'd0),
+    .thec_count         (3'd0),
+    .pfcs_error         (1'b0),
+    .type_drop_count    (3'd0),
+    .mgmt_count         (3'd0),
+    .sync_loss_count    (3'd0),
+    .packet_event       (1'b0),
+    .free_pages         (free_pages),
+    .queue_pages        (queue_pages),
+    .queue_packets      (queue_packets),
+    .rx_packet          (rx_packet),
+    .drop_packet        (drop_packet),
+    .tx_packet          (tx_packet),
+    .error_drop         (error_drop),
+    .no_page_drop       (no_page_drop)
   );
 
   for (genvar bank = 0; bank < PAGE_WORDS; bank++) begin : g_bank
@@ -287,6 +383,7 @@ module queue_tb;
   // word's uncontended write cycle shows a collision. The uncontended latency is the least seen.
   typedef struct {
     longint arrival;
+    int     id;
     int     queue;
     bit     page_start;
   } pending_word_t;
@@ -310,6 +407,15 @@ module queue_tb;
   logic [5:0]   held_flags;
   bit           held = 1'b0;
 
+  // drops by the page limit, allowed only where a case lowers it
+  bit limit_drops_allowed = 1'b0;
+  int limit_drops [NUM_QUEUES];
+  int watched_queue = -1;
+  int watched_pages = 0;
+  int watched_peak = 0;
+  longint page_takes [$];
+  longint last_rx_edge = -1;
+
   function automatic void model_reset();
     input_packets.delete();
     foreach (stored[queue])
@@ -319,6 +425,7 @@ module queue_tb;
     held = 1'b0;
     quiet_edges = 0;
     foreach (model_packets[queue]) begin
+      limit_drops[queue] = 0;
       model_packets[queue] = 0;
       rx_count[queue] = 0;
       tx_expected[queue] = 0;
@@ -343,6 +450,26 @@ module queue_tb;
     return 1'b0;
   endfunction
 
+  // A dropped packet gives back every page that its words reached.
+  function automatic void note_limit_drop();
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      if (!drop_packet[queue])
+        continue;
+      if (input_packets.size() == 0 || (input_busy && input_packets.size() == 1)) begin
+        fail($sformatf("queue %0d drops a packet that has not ended", queue));
+        continue;
+      end
+      if (input_packets[0].queue != queue)
+        fail($sformatf("packet %0d of queue %0d dropped in queue %0d", input_packets[0].id, input_packets[0].queue,
+                       queue));
+      pages_entered[input_packets[0].queue] -= pages_of(input_packets[0].length);
+      foreach (pending_words[bank])
+        pending_words[bank] = pending_words[bank].find(word) with (word.id != input_packets[0].id);
+      void'(input_packets.pop_front());
+      limit_drops[queue]++;
+    end
+  endfunction
+
   function automatic void check_edge();
     int total;
     bit event_seen;
@@ -358,9 +485,22 @@ module queue_tb;
     if (total != PAGES)
       fail($sformatf("FREE_PAGES %0d and the queues' PAGES add up to %0d", free_pages, total));
 
-    if (drop_packet != '0 || error_drop || no_page_drop)
+    if (error_drop || no_page_drop || (drop_packet != '0 && !limit_drops_allowed))
       fail($sformatf("packet dropped (drop %b, error %b, no page %b) where none may be", drop_packet, error_drop,
                      no_page_drop));
+    else if (drop_packet != '0)
+      note_limit_drop();
+
+    // pages of the watched queue, from the edge at which PAGES changes
+    if (watched_queue >= 0) begin
+      if (queue_field(queue_pages, watched_queue) > watched_pages)
+        page_takes.push_back(edge_count - 1);
+      watched_pages = queue_field(queue_pages, watched_queue);
+      if (watched_pages > watched_peak)
+        watched_peak = watched_pages;
+    end
+    if (rx_packet[NUM_QUEUES - 1])
+      last_rx_edge = edge_count;
 
     // bank accesses, the reader's first
     if (read_enable && !(bank_enable[read_bank] && !bank_write[read_bank]
@@ -475,7 +615,7 @@ module queue_tb;
 
     // PACKETS and PAGES, once the events of a few cycles have settled. A page counts from its first word's arrival
     // until the reader frees it.
-    event_seen = rx_packet != '0 || tx_packet != '0 || (pkt_valid && pkt_ready && pkt_eop) || gfp_valid
+    event_seen = rx_packet != '0 || tx_packet != '0 || drop_packet != '0 || (pkt_valid && pkt_ready && pkt_eop) || gfp_valid
                  || (bank_enable & bank_write) != '0 || free_request;
     quiet_edges = event_seen ? 0 : quiet_edges + 1;
     if (quiet_edges >= QUIET_EDGES) begin
@@ -506,6 +646,7 @@ module queue_tb;
         index = packet_index;
         word.arrival = edge_count;
         word.queue = input_packets.size() == 0 ? 0 : input_packets[$].queue;
+        word.id = input_packets.size() == 0 ? -1 : input_packets[$].id;
         word.page_start = index % PAGE_WORDS == 0;
         if (word.page_start)
           pages_entered[word.queue]++;
@@ -614,7 +755,323 @@ module queue_tb;
     end
   endtask
 
+  // register accesses over the core side of the ring crossing
+
+  localparam int ACCESS_LIMIT = 40;
+  localparam int READY_LIMIT = 200;
+  localparam int SEND_DELAY = 12;
+  localparam int CALIBRATION_OFFSETS = 10;
+  localparam int LIMIT_QUEUE = 2;
+
+  // The access takes effect at the request's first sampling edge plus access_cycle.
+  int access_cycle = -1;
+
+  function automatic logic [15:0] queue_register(int queue, int offset);
+    return 16'h0100 + 16'(16 * queue + offset);
+  endfunction
+
+  task automatic wait_edge(longint at);
+    while (edge_count < at)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (core_ready !== 1'b1 && waited < READY_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (core_ready !== 1'b1)
+      fail("core_ready did not rise");
+  endtask
+
+  // The request is raised between edges, so that request_edge is the first edge to sample it.
+  task automatic access(bit write, logic [15:0] address, logic [15:0] data, longint request_edge,
+                        output logic [15:0] value);
+    if (edge_count >= request_edge)
+      $fatal(1, "queue: access to 0x%04h planned for edge %0d at edge %0d", address, request_edge, edge_count);
+    wait_edge(request_edge - 1);
+    access_write = write;
+    access_address = address;
+    access_write_data = data;
+    access_request = 1'b1;
+    do
+      @(negedge clk);
+    while (access_acknowledge !== 1'b1 && edge_count < request_edge + ACCESS_LIMIT);
+    value = access_read_data;
+    if (access_acknowledge !== 1'b1)
+      fail($sformatf("no acknowledge for the access to 0x%04h", address));
+    else if (access_error !== 1'b0)
+      fail($sformatf("access to 0x%04h completed with error", address));
+    access_request = 1'b0;
+    do
+      @(negedge clk);
+    while (access_acknowledge !== 1'b0 && edge_count < request_edge + 2 * ACCESS_LIMIT);
+  endtask
+
+  task automatic write_at(logic [15:0] address, logic [15:0] data, longint request_edge);
+    logic [15:0] value;
+    access(1'b1, address, data, request_edge, value);
+  endtask
+
+  task automatic write_now(logic [15:0] address, logic [15:0] data);
+    write_at(address, data, edge_count + 2);
+  endtask
+
+  task automatic read_now(logic [15:0] address, output logic [15:0] value);
+    access(1'b0, address, 16'd0, edge_count + 2, value);
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [15:0] expected, string what);
+    logic [15:0] value;
+    read_now(address, value);
+    if (value !== expected)
+      fail($sformatf("0x%04h reads %0d %s, where it must read %0d", address, value, what, expected));
+  endtask
+
   // cases
+
+  // A one-page packet of the last queue, sent to an empty buffer, is counted in RX_PACKETS_LO, and a clear of that
+  // counter is requested at offsets swept over the event's edge. A clear performed in the event's cycle or before leaves 1, a later one 0,
+  // so the least lead that leaves 1 is the number of cycles from a request's first sampling edge to its write.
+  task automatic find_access_cycle();
+    logic [15:0] counted [$];
+    int lead [$];
+    logic [15:0] address;
+    longint start;
+    longint request;
+    int delay;
+    int least_one;
+    int most_zero;
+    address = queue_register(NUM_QUEUES - 1, 3);
+    ready_mode = READY_OFF;
+    access_cycle = -1;
+
+    start = edge_count;
+    last_rx_edge = -1;
+    idle(SEND_DELAY);
+    send(make_packet(NUM_QUEUES - 1, 64), 1.0);
+    idle(40);
+    delay = int'(last_rx_edge - start);
+    if (last_rx_edge < 0 || delay < CALIBRATION_OFFSETS + 2) begin
+      fail($sformatf("a one-page packet counted %0d cycles after its send", delay));
+      return;
+    end
+
+    drain();
+    for (int offset = 0; offset < CALIBRATION_OFFSETS; offset++) begin
+      logic [15:0] value;
+      ready_mode = READY_OFF;
+      start = edge_count;
+      request = start + delay - offset;
+      last_rx_edge = -1;
+      fork
+        begin
+          idle(SEND_DELAY);
+          send(make_packet(NUM_QUEUES - 1, 64), 1.0);
+        end
+        write_at(address, 16'hFFFF, request);
+      join
+      idle(20);
+      read_now(address, value);
+      if (last_rx_edge < 0) begin
+        fail("a one-page packet was not counted");
+        continue;
+      end
+      lead.push_back(int'(last_rx_edge - request));
+      counted.push_back(value);
+      drain();
+    end
+
+    least_one = 1 << 20;
+    most_zero = -(1 << 20);
+    foreach (lead[index]) begin
+      if (counted[index] == 16'd1 && lead[index] < least_one)
+        least_one = lead[index];
+      else if (counted[index] == 16'd0 && lead[index] > most_zero)
+        most_zero = lead[index];
+      else if (counted[index] > 16'd1)
+        fail($sformatf("RX_PACKETS_LO reads %0d after a clear with one event", counted[index]));
+    end
+    if (least_one == 1 << 20 || most_zero == -(1 << 20)) begin
+      fail($sformatf("the clears left 1 from a lead of %0d and 0 up to a lead of %0d, so the sweep missed the write's cycle",
+                     least_one, most_zero));
+      return;
+    end
+    if (most_zero != least_one - 1) begin
+      fail($sformatf("RX_PACKETS_LO reads 0 after a clear requested %0d cycles before its event and 1 after one %0d cycles before",
+                     most_zero, least_one));
+      return;
+    end
+    access_cycle = least_one;
+    $display("queue: writes take effect at the edge %0d after the request is first sampled", access_cycle);
+  endtask
+
+  // Two packets of two pages wait in the queue, so its PAGES is 4, and a third of three pages arrives at full rate.
+  // PAGE_LIMIT is written to 5 at an edge swept over the takes of the third packet's pages. Each page is checked
+  // against the limit in force in the cycle of its take, the value that a read in that cycle returns. A write
+  // performed before the second page's take drops the packet there, one performed before the third page's take drops
+  // it at that page, and a later one leaves it stored.
+  typedef enum {
+    DROPPED_AT_SECOND,
+    DROPPED_AT_THIRD,
+    STORED
+  } limit_outcome_t;
+
+  int limit_outcomes [3];
+
+  task automatic limit_trial(longint write_offset, output longint takes [$], output int peak, output int dropped,
+                             output longint write_edge);
+    longint start;
+    int drops_before;
+    logic [15:0] pages;
+    ready_mode = READY_OFF;
+    send(make_packet(LIMIT_QUEUE, 256), 1.0);
+    send(make_packet(LIMIT_QUEUE, 256), 1.0);
+    idle(40);
+    read_now(queue_register(LIMIT_QUEUE, 1), pages);
+    if (pages != 16'd4)
+      fail($sformatf("PAGES of queue %0d reads %0d with two packets of two pages stored", LIMIT_QUEUE, pages));
+
+    drops_before = limit_drops[LIMIT_QUEUE];
+    watched_queue = LIMIT_QUEUE;
+    watched_pages = queue_field(queue_pages, LIMIT_QUEUE);
+    watched_peak = watched_pages;
+    page_takes.delete();
+    limit_drops_allowed = 1'b1;
+    start = edge_count;
+    write_edge = -1;
+    fork
+      begin
+        idle(SEND_DELAY);
+        send(make_packet(LIMIT_QUEUE, 384), 1.0);
+      end
+      if (write_offset >= 0) begin
+        write_at(queue_register(LIMIT_QUEUE, 0), 16'd5, start + write_offset - access_cycle);
+        write_edge = start + write_offset;
+      end
+    join
+    idle(40);
+    watched_queue = -1;
+    takes = page_takes;
+    foreach (takes[index])
+      takes[index] -= start;
+    if (write_edge >= 0)
+      write_edge -= start;
+    peak = watched_peak;
+    dropped = limit_drops[LIMIT_QUEUE] - drops_before;
+
+    write_now(queue_register(LIMIT_QUEUE, 0), 16'd256);
+    drain();
+    limit_drops_allowed = 1'b0;
+  endtask
+
+  task automatic page_limit_sweep();
+    longint takes [$];
+    longint reference [$];
+    longint write_edge;
+    int peak;
+    int dropped;
+    int expected_peak;
+    limit_outcome_t expected;
+    logic [15:0] drops_before;
+    logic [15:0] drops_after;
+
+    limit_outcomes = '{0, 0, 0};
+    if (access_cycle < 0) begin
+      fail("no access cycle was found, so no write can be placed");
+      return;
+    end
+
+    // the takes with the limit left at 256
+    limit_trial(-1, reference, peak, dropped, write_edge);
+    if (reference.size() != 3 || dropped != 0 || peak != 7) begin
+      fail($sformatf("with no limit the three-page packet made %0d takes, PAGES peaked at %0d and %0d drops",
+                     reference.size(), peak, dropped));
+      return;
+    end
+    if (reference[0] < access_cycle + 6) begin
+      fail($sformatf("the first page is taken %0d cycles after the trial starts, too soon to place a write",
+                     reference[0]));
+      return;
+    end
+
+    for (longint offset = reference[0] - 3; offset <= reference[2] + 3; offset++) begin
+      read_now(queue_register(LIMIT_QUEUE, 5), drops_before);
+      limit_trial(offset, takes, peak, dropped, write_edge);
+      if (write_edge < reference[1]) begin
+        expected = DROPPED_AT_SECOND;
+        expected_peak = 5;
+      end else if (write_edge < reference[2]) begin
+        expected = DROPPED_AT_THIRD;
+        expected_peak = 6;
+      end else begin
+        expected = STORED;
+        expected_peak = 7;
+      end
+      if (peak != expected_peak || dropped != (expected == STORED ? 0 : 1))
+        fail($sformatf("PAGE_LIMIT written at edge %0d, pages taken at %0d, %0d and %0d: PAGES peaked at %0d with %0d drops, where the packet must be %s",
+                       write_edge, reference[0], reference[1], reference[2], peak, dropped,
+                       expected == DROPPED_AT_SECOND ? "dropped at its second page"
+                       : expected == DROPPED_AT_THIRD ? "dropped at its third page" : "stored"));
+      else
+        limit_outcomes[expected]++;
+      for (int index = 0; index < takes.size() && index < reference.size(); index++) begin
+        if (takes[index] != reference[index])
+          fail($sformatf("page %0d taken at edge %0d with PAGE_LIMIT written at %0d, %0d with no write", index + 1,
+                         takes[index], write_edge, reference[index]));
+      end
+      read_now(queue_register(LIMIT_QUEUE, 5), drops_after);
+      if (drops_after != drops_before + 16'(dropped))
+        fail($sformatf("DROP_PACKETS_LO of queue %0d went from %0d to %0d over %0d drops", LIMIT_QUEUE,
+                       drops_before, drops_after, dropped));
+    end
+  endtask
+
+  // PAGE_LIMIT is written below the PAGES of its queue. The packets stored stay and leave whole, a new packet of the
+  // queue is dropped at its first page, and after the queue has drained the limit holds again.
+  task automatic page_limit_below_pages();
+    logic [15:0] drops_before;
+    logic [15:0] drops_after;
+    int drops;
+    ready_mode = READY_OFF;
+    limit_drops_allowed = 1'b1;
+    drops = limit_drops[LIMIT_QUEUE];
+    read_now(queue_register(LIMIT_QUEUE, 5), drops_before);
+    for (int count = 0; count < 3; count++)
+      send(make_packet(LIMIT_QUEUE, 256), 1.0);
+    idle(40);
+    expect_register(queue_register(LIMIT_QUEUE, 1), 16'd6, "with three packets of two pages stored");
+    write_now(queue_register(LIMIT_QUEUE, 0), 16'd2);
+    idle(40);
+    expect_register(queue_register(LIMIT_QUEUE, 1), 16'd6, "after PAGE_LIMIT was written to 2");
+    expect_register(queue_register(LIMIT_QUEUE, 2), 16'd3, "after PAGE_LIMIT was written to 2");
+    send(make_packet(LIMIT_QUEUE, 64), 1.0);
+    send(make_packet(LIMIT_QUEUE - 1, 256), 1.0);
+    idle(40);
+    if (limit_drops[LIMIT_QUEUE] - drops != 1)
+      fail($sformatf("%0d drops of a one-page packet that met PAGES 6 above PAGE_LIMIT 2",
+                     limit_drops[LIMIT_QUEUE] - drops));
+    expect_register(queue_register(LIMIT_QUEUE, 1), 16'd6, "after a packet was dropped by the limit");
+    drain();
+
+    // the limit again from an empty queue: two pages pass, a third does not
+    ready_mode = READY_OFF;
+    send(make_packet(LIMIT_QUEUE, 256), 1.0);
+    send(make_packet(LIMIT_QUEUE, 64), 1.0);
+    idle(40);
+    if (limit_drops[LIMIT_QUEUE] - drops != 2)
+      fail($sformatf("%0d drops after a packet of two pages and one of one page met PAGE_LIMIT 2",
+                     limit_drops[LIMIT_QUEUE] - drops));
+    read_now(queue_register(LIMIT_QUEUE, 5), drops_after);
+    if (drops_after != drops_before + 16'd2)
+      fail($sformatf("DROP_PACKETS_LO of queue %0d went from %0d to %0d over two drops", LIMIT_QUEUE, drops_before,
+                     drops_after));
+    write_now(queue_register(LIMIT_QUEUE, 0), 16'd256);
+    drain();
+    limit_drops_allowed = 1'b0;
+  endtask
 
   // The first packet meets an idle reader, so its words give the writer's uncontended latency.
   task automatic calibrate();
@@ -766,7 +1223,8 @@ module queue_tb;
   // plan
 
   string plan [$] = '{"calibrate", "bank_collision", "bank_collision_alternate", "free_take_same_cycle",
-                      "packets_in_and_out", "stored_at_last_take", "first_page_reused", "random_traffic"};
+                      "packets_in_and_out", "stored_at_last_take", "first_page_reused", "access_cycle",
+                      "page_limit_in_packet", "page_limit_below_pages", "random_traffic"};
 
   task automatic run_case(string name);
     int collisions;
@@ -799,6 +1257,9 @@ module queue_tb;
       "packets_in_and_out": rx_tx_sweep();
       "stored_at_last_take": last_take_sweep();
       "first_page_reused": first_page_reuse();
+      "access_cycle": find_access_cycle();
+      "page_limit_in_packet": page_limit_sweep();
+      "page_limit_below_pages": page_limit_below_pages();
       "random_traffic": random_traffic(400);
       default: fail("no such case");
     endcase
@@ -829,11 +1290,19 @@ module queue_tb;
       "first_page_reused":
         if (reuses == 0)
           fail("no first page written again while its packet was sent");
+      "page_limit_in_packet":
+        if (limit_outcomes[DROPPED_AT_SECOND] == 0 || limit_outcomes[DROPPED_AT_THIRD] == 0
+            || limit_outcomes[STORED] == 0)
+          fail($sformatf("%0d packets dropped at the second page, %0d at the third and %0d stored",
+                         limit_outcomes[DROPPED_AT_SECOND], limit_outcomes[DROPPED_AT_THIRD], limit_outcomes[STORED]));
       default: ;
     endcase
 
     reached = $sformatf("%0d bank collisions, %0d delayed writes, %0d frees at a page start, %0d in and out, %0d in after out, %0d at the last take, %0d after it, %0d reused first pages",
                         collisions, delayed, free_takes, in_out, out_in, last_takes, after_takes, reuses);
+    if (name == "page_limit_in_packet")
+      reached = $sformatf("%s, %0d packets dropped at the second page, %0d at the third and %0d stored", reached,
+                          limit_outcomes[DROPPED_AT_SECOND], limit_outcomes[DROPPED_AT_THIRD], limit_outcomes[STORED]);
     if (case_failures == 0)
       $display("case %s PASS %s, latency %0d", name, reached, write_latency);
     else
@@ -866,9 +1335,13 @@ module queue_tb;
     repeat (RESET_HOLD) @(negedge clk);
     reset_n = 1'b1;
     @(negedge clk);
+    if (page_limit !== {NUM_QUEUES{9'd256}})
+      fail("PAGE_LIMIT is not 256 after the reset");
     if (free_pages !== 9'(PAGES) || queue_pages !== '0 || queue_packets !== '0 || pkt_valid !== 1'b0)
       fail($sformatf("after the reset FREE_PAGES reads %0d, PAGES %h, PACKETS %h and pkt_valid %b", free_pages,
                      queue_pages, queue_packets, pkt_valid));
+
+    wait_ready();
 
     passed = 0;
     failed = 0;
