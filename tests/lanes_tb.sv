@@ -102,6 +102,7 @@ module lanes_tb;
   logic         realign_event;
   logic [6:0]   spread;
   logic         realign_request;
+  logic         framer_realign = 1'b0;
 
   reset_sync u_core_reset (
     .clk           (core_clk),
@@ -167,7 +168,7 @@ module lanes_tb;
     .fifo_read_data2    (fifo_read_data[2]),
     .fifo_read_data3    (fifo_read_data[3]),
     .realign_request    (realign_request),
-    .framer_realign     (1'b0),
+    .framer_realign     (framer_realign),
     .fifo_read_enable   (fifo_read_enable),
     .fifo_read_address0 (fifo_read_address[0]),
     .fifo_read_address1 (fifo_read_address[1]),
@@ -322,6 +323,32 @@ module lanes_tb;
     end
   end
 
+  // Each core edge is numbered, and the values seen at an edge are those that a register read performed at that
+  // edge returns.
+  longint core_edge = 0;
+  longint realign_edges [$];
+  longint writing_rises [4][$];
+  longint writing_falls [4][$];
+  longint aligned_rises [$];
+  logic [3:0] writing_before = '0;
+  logic aligned_before = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    if (core_reset_n === 1'b1 && realign_event === 1'b1)
+      realign_edges.push_back(core_edge);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_writing[lane] === 1'b1 && writing_before[lane] !== 1'b1)
+        writing_rises[lane].push_back(core_edge);
+      if (lane_writing[lane] !== 1'b1 && writing_before[lane] === 1'b1)
+        writing_falls[lane].push_back(core_edge);
+    end
+    if (aligned === 1'b1 && aligned_before !== 1'b1)
+      aligned_rises.push_back(core_edge);
+    writing_before = lane_writing;
+    aligned_before = aligned;
+  end
+
   always @(posedge core_clk) begin
     core_edges_since_rise++;
     for (int lane = 0; lane < 4; lane++) begin
@@ -377,6 +404,17 @@ module lanes_tb;
 
   task automatic read(logic [15:0] address, output logic [15:0] value);
     access(1'b0, address, 16'd0, value);
+  endtask
+
+  // The request is raised between edges, so that request_edge is the first edge to sample it.
+  task automatic write_at(logic [15:0] address, logic [15:0] data, longint request_edge);
+    logic [15:0] value;
+    @(negedge core_clk);
+    if (core_edge > request_edge - 2)
+      $fatal(1, "lanes: write of 0x%04h planned for edge %0d at edge %0d", address, request_edge, core_edge);
+    while (core_edge < request_edge - 2)
+      @(negedge core_clk);
+    access(1'b1, address, data, value);
   endtask
 
   task automatic write(logic [15:0] address, logic [15:0] data);
@@ -601,10 +639,212 @@ module lanes_tb;
                      name, lane, edge_seen));
   endtask
 
+  // The framer's loss of frame is raised for the one cycle that ends at edge at.
+  task automatic framer_pulse(longint at);
+    while (core_edge < at - 1)
+      @(negedge core_clk);
+    framer_realign = 1'b1;
+    @(negedge core_clk);
+    framer_realign = 1'b0;
+  endtask
+
+  // A loss of frame while aligned is counted in REALIGN_COUNT at the edge that ends its cycle. A clear of that
+  // counter requested at leads swept over the event leaves 1 when the core performs it in the event's cycle or
+  // before, and 0 later, which gives the cycle in which the core performs a write. A CONTROL.realign write is then
+  // counted in the cycle after the core performs it.
+  localparam int CALIBRATION_LEADS = 10;
+  localparam int FRAMER_LEAD = 24;
+
+  int access_cycle = -1;
+  int control_count_delay = -1;
+
+  task automatic find_access_cycle();
+    logic [15:0] value;
+    longint event_edge;
+    longint request;
+    int count;
+    access_cycle = -1;
+    for (int lead = 0; lead < CALIBRATION_LEADS; lead++) begin
+      wait_aligned("before a loss of frame");
+      @(negedge core_clk);
+      event_edge = core_edge + FRAMER_LEAD;
+      request = event_edge - lead;
+      count = realign_edges.size();
+      fork
+        framer_pulse(event_edge);
+        write_at(REALIGN_COUNT, 16'hFFFF, request);
+      join
+      if (realign_edges.size() != count + 1 || realign_edges[$] != event_edge)
+        fail($sformatf("a loss of frame at edge %0d gave %0d realignment events", event_edge,
+                       realign_edges.size() - count));
+      read(REALIGN_COUNT, value);
+      if (value > 16'd1)
+        fail($sformatf("REALIGN_COUNT reads %0d after a clear with one realignment", value));
+      else if (value == 16'd1 && access_cycle < 0)
+        access_cycle = lead;
+      else if (value == 16'd0 && access_cycle >= 0)
+        fail($sformatf("REALIGN_COUNT reads 0 after a clear requested %0d cycles before the event, 1 after one %0d before",
+                       lead, access_cycle));
+    end
+    if (access_cycle <= 0) begin
+      fail($sformatf("no clear of REALIGN_COUNT kept the event of its own cycle (%0d)", access_cycle));
+      access_cycle = -1;
+      return;
+    end
+    $display("lanes: writes take effect at the edge %0d after the request is first sampled", access_cycle);
+
+    wait_aligned("before CONTROL.realign");
+    @(negedge core_clk);
+    request = core_edge + 4;
+    count = realign_edges.size();
+    write_at(CONTROL, 16'h0001, request);
+    if (realign_edges.size() != count + 1)
+      fail($sformatf("CONTROL.realign while aligned gave %0d realignment events", realign_edges.size() - count));
+    else
+      control_count_delay = int'(realign_edges[$] - request - access_cycle);
+    if (control_count_delay != 1)
+      fail($sformatf("CONTROL.realign counted %0d cycles after the core performs it, not in the cycle after",
+                     control_count_delay));
+  endtask
+
+  // A loss of frame starts a realignment, counted at edge start. CONTROL.realign is written so that the core
+  // performs it at start plus an offset. Within 16 cycles it is taken into the realignment in progress and not
+  // counted; from 32 cycles on, while bit 8 of LANE_STATUS still reads 0, it starts the realignment again and is
+  // counted. In every case each lane starts writing after the write, before bit 8 reads 1.
+  localparam int NEAR_LIMIT = 16;
+  localparam int FAR_LIMIT = 32;
+
+  int realign_merged = 0;
+  int realign_counted = 0;
+  int realign_between [2];
+  int realign_far = 0;
+  int merge_last = -1 << 20;
+  int count_first = 1 << 20;
+
+  function automatic bit writing_at(int lane, longint at);
+    longint rise;
+    longint fall;
+    rise = -1;
+    fall = -1;
+    foreach (writing_rises[lane][index])
+      if (writing_rises[lane][index] <= at)
+        rise = writing_rises[lane][index];
+    foreach (writing_falls[lane][index])
+      if (writing_falls[lane][index] <= at)
+        fall = writing_falls[lane][index];
+    return rise > fall;
+  endfunction
+
+  int realign_part_started = 0;
+
+  // With first_start_delay at 0 or more, the write is requested that many cycles after the first lane is seen to
+  // start writing again, so that it can meet lanes of which some write and some wait.
+  task automatic realign_in_realignment(int offset, int first_start_delay = -1);
+    logic [15:0] count_before;
+    logic [15:0] count_after;
+    longint start;
+    longint perform;
+    longint done;
+    int counted;
+    int writing;
+    bit late;
+
+    wait_aligned("before the loss of frame");
+    read(REALIGN_COUNT, count_before);
+    @(negedge core_clk);
+    start = core_edge + FRAMER_LEAD;
+    if (first_start_delay < 0) begin
+      perform = start + offset;
+      fork
+        framer_pulse(start);
+        write_at(CONTROL, 16'h0001, perform - access_cycle);
+      join
+    end else begin
+      framer_pulse(start);
+      while (!(writing_rises[0].size() > 0 && writing_rises[0][$] > start) && !(writing_rises[1].size() > 0
+             && writing_rises[1][$] > start) && !(writing_rises[2].size() > 0 && writing_rises[2][$] > start)
+             && !(writing_rises[3].size() > 0 && writing_rises[3][$] > start) && aligned !== 1'b1)
+        @(negedge core_clk);
+      perform = core_edge + 3 + first_start_delay + access_cycle;
+      offset = int'(perform - start);
+      write_at(CONTROL, 16'h0001, perform - access_cycle);
+    end
+    late = aligned === 1'b1;
+    wait_aligned("after CONTROL.realign in a realignment");
+    @(negedge core_clk);
+    if (aligned_rises.size() == 0)
+      return;
+    done = aligned_rises[$];
+    repeat (40) @(negedge core_clk);
+    read(REALIGN_COUNT, count_after);
+    counted = int'(count_after - count_before);
+
+    writing = 0;
+    for (int lane = 0; lane < 4; lane++)
+      writing += writing_at(lane, perform);
+    if (!late && writing != 0 && writing != 4)
+      realign_part_started++;
+
+    if (late) begin
+      if (counted != 2)
+        fail($sformatf("REALIGN_COUNT counted %0d for a loss of frame and a CONTROL.realign performed after the lanes had aligned again",
+                       counted));
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      int found;
+      found = 0;
+      foreach (writing_rises[lane][index])
+        if (writing_rises[lane][index] > perform && writing_rises[lane][index] <= done)
+          found++;
+      if (found == 0)
+        fail($sformatf("CONTROL.realign performed %0d cycles after a realignment began: lane %0d did not start writing again before bit 8 of LANE_STATUS rose",
+                       offset, lane));
+    end
+    if (done <= perform)
+      fail($sformatf("bit 8 of LANE_STATUS rose at edge %0d, before the CONTROL.realign performed at %0d", done, perform));
+
+    if (counted != 1 && counted != 2)
+      fail($sformatf("REALIGN_COUNT counted %0d for a loss of frame and a CONTROL.realign %0d cycles later", counted,
+                     offset));
+    else if (offset < NEAR_LIMIT && counted != 1)
+      fail($sformatf("CONTROL.realign performed %0d cycles after a realignment began was counted", offset));
+    else if (offset >= FAR_LIMIT && counted != 2)
+      fail($sformatf("CONTROL.realign performed %0d cycles after a realignment began was not counted", offset));
+    if (counted == 1) begin
+      realign_merged++;
+      merge_last = offset > merge_last ? offset : merge_last;
+    end else begin
+      realign_counted++;
+      count_first = offset < count_first ? offset : count_first;
+    end
+    if (offset >= FAR_LIMIT)
+      realign_far++;
+    else if (offset >= NEAR_LIMIT)
+      realign_between[counted - 1]++;
+  endtask
+
+  task automatic realign_sweep();
+    if (access_cycle < 0 || control_count_delay != 1) begin
+      fail("no access cycle was found, so no write can be placed");
+      return;
+    end
+    for (int offset = -2; offset <= FAR_LIMIT + 4; offset++)
+      realign_in_realignment(offset);
+    repeat (ROUNDS) realign_in_realignment($urandom_range(FAR_LIMIT + 5, 3000));
+    for (int delay = 0; delay < 64; delay += 8)
+      realign_in_realignment(0, delay);
+    if (realign_part_started == 0)
+      fail("no CONTROL.realign was performed while some lanes wrote and others waited");
+    if (merge_last >= count_first)
+      fail($sformatf("CONTROL.realign counted at an offset of %0d cycles, and taken into the realignment at %0d",
+                     count_first, merge_last));
+  endtask
+
   // plan
 
   string plan [$] = '{"reset_after_control_realign", "reset_after_lane_reset", "core_reset_order_alarm",
-                      "core_reset_overflow"};
+                      "core_reset_overflow", "access_cycle", "realign_in_realignment"};
 
   task automatic run_case(string name);
     int stopped;
@@ -626,6 +866,8 @@ module lanes_tb;
           reset_in_realignment(1'b1, round % 2 == 0);
       "core_reset_order_alarm": repeat (ROUNDS / 2) core_reset_order();
       "core_reset_overflow": repeat (ROUNDS / 2) core_reset_overflow();
+      "access_cycle": find_access_cycle();
+      "realign_in_realignment": realign_sweep();
       default: fail("no such case");
     endcase
     stopped = resets_stopped - stopped;
@@ -637,6 +879,10 @@ module lanes_tb;
     if (case_failures == 0 && name.substr(0, 5) == "reset_")
       $display("case %s PASS %0d lane resets in a realignment with the deskew stopped, %0d with it waiting, %0d that met the alignment",
                name, stopped, waiting, met);
+    else if (case_failures == 0 && name == "realign_in_realignment")
+      $display("case %s PASS %0d writes taken into the realignment, up to an offset of %0d, %0d counted, from %0d; %0d and %0d between the bounds, %0d beyond, %0d with some lanes writing",
+               name, realign_merged, merge_last, realign_counted, count_first, realign_between[0],
+               realign_between[1], realign_far, realign_part_started);
     else if (case_failures == 0)
       $display("case %s PASS", name);
     else
@@ -666,6 +912,7 @@ module lanes_tb;
     // up to 40 words of skew between the lanes
     for (int lane = 1; lane < 4; lane++)
       stream_word[lane] = stream_word[0] + $urandom_range(0, 40);
+    stream_word[1 + seed % 3] = stream_word[0] + 40;
     names = "";
     foreach (plan[index])
       names = {names, " ", plan[index]};
