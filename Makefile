@@ -707,12 +707,13 @@ lane-fifo-test:
 		echo "$$name: failed as it must"; \
 	done
 
-# unit benches of the register file, the GFP counters, the queues and the lanes, each driving its modules' ports
+# unit benches of the register file, the GFP counters, the queues, the lanes and the period boundary, each driving its
+# modules' ports
 UNIT_BENCH = $(PYTHON) scripts/unit_bench.py --simulator '$(call SIMULATE,{top})'
 
 .PHONY: unit-benches unit-benches-test
 unit-benches:
-	$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches reg_file gfp_count queue lanes
+	$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches reg_file gfp_count queue lanes period
 
 # Each bench must fail on a copy of the RTL with a deliberate fault, with the message that the patch names.
 unit-benches-test:
