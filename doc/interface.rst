@@ -327,6 +327,9 @@ Configuration and operation
      - The new period or slot set takes effect at a period boundary and
        never in the middle of a period, at the latest at the first boundary
        that begins 4 or more core cycles after the core performs the write.
+       A boundary begins in the cycle in which ``PERIOD_COUNT`` counts it,
+       and ``TS_MASK_ACTIVE`` reads the slot set of the new period from that
+       cycle.
    * - ``TS_MASK_NEW`` written while a resize reaches its LCR NORM
      - The switch takes the five words as they stand in the cycle in which
        NORM is accepted. A later write serves only a later switch, so all
@@ -346,14 +349,23 @@ Configuration and operation
        arrives. The state is kept, and overhead with the old TPID is
        ignored from then on.
    * - ``PAGE_LIMIT`` written while a packet of its queue is being stored
-     - Each page is checked against the limit in force when the page is
-       taken, so the packet can be dropped at its next page and counted in
-       ``DROP_PACKETS``. Packets already stored stay, also when ``PAGES``
-       is above the new limit.
-   * - ``CONTROL.realign`` written during a realignment
-     - It is ignored and not counted while the deskew is stopped, and it
-       starts the realignment again and is counted while the deskew waits
-       for the lanes (Kemenche-GDM specification, Deskew).
+     - Each page is checked against the limit in force in the cycle in
+       which ``PAGES`` would count it, which is the value that a read of
+       ``PAGE_LIMIT`` performed in that cycle returns. The packet can
+       therefore be dropped at its next page and counted in
+       ``DROP_PACKETS``. Packets already stored stay, also when ``PAGES`` is
+       above the new limit, and every new packet of the queue is dropped at
+       its first page until ``PAGES`` falls below the limit.
+   * - ``CONTROL.realign`` written during a realignment, while bit 8 of
+       ``LANE_STATUS`` reads 0
+     - Every lane starts writing after the write, and bit 8 reads 1 only
+       after that, so the lanes are aligned afresh. A write that the core
+       performs less than 16 core cycles after the realignment began is
+       taken into it and is not counted in ``REALIGN_COUNT``. One performed
+       32 or more core cycles after it began starts it again and counts one.
+       Between the two, it may count or not. A realignment begins in the
+       cycle in which ``REALIGN_COUNT`` counts it, which for a
+       ``CONTROL.realign`` write is the cycle after the core performs it.
    * - Several causes of a realignment in one cycle (``CONTROL.realign``, a
        lane that stops, the spread and the framer's OOF)
      - There is one realignment, and ``REALIGN_COUNT`` counts one.
