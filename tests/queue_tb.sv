@@ -615,7 +615,8 @@ module queue_tb;
 
     // PACKETS and PAGES, once the events of a few cycles have settled. A page counts from its first word's arrival
     // until the reader frees it.
-    event_seen = rx_packet != '0 || tx_packet != '0 || drop_packet != '0 || (pkt_valid && pkt_ready && pkt_eop) || gfp_valid
+    event_seen = rx_packet != '0 || tx_packet != '0 || drop_packet != '0 || (pkt_valid && pkt_ready && pkt_eop)
+                 || gfp_valid
                  || (bank_enable & bank_write) != '0 || free_request;
     quiet_edges = event_seen ? 0 : quiet_edges + 1;
     if (quiet_edges >= QUIET_EDGES) begin
@@ -833,8 +834,9 @@ module queue_tb;
   // cases
 
   // A one-page packet of the last queue, sent to an empty buffer, is counted in RX_PACKETS_LO, and a clear of that
-  // counter is requested at offsets swept over the event's edge. A clear performed in the event's cycle or before leaves 1, a later one 0,
-  // so the least lead that leaves 1 is the number of cycles from a request's first sampling edge to its write.
+  // counter is requested at offsets swept over the event's edge. A clear performed in the event's cycle or before
+  // leaves 1, a later one 0, so the least lead that leaves 1 is the number of cycles from a request's first sampling
+  // edge to its write.
   task automatic find_access_cycle();
     logic [15:0] counted [$];
     int lead [$];
