@@ -300,6 +300,26 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 9,001
      - make signoff SIGNOFF PASS, 31 passed in 2,586 s; release run SIGNOFF PASS, 31 passed in 1,762 s, lock, record and frozen included; CI of releases 1.0, 1.1 and 1.2 pass on clean clones of their commits
      - Run 28: release 1.2
+   * - 29
+     - unit benches for the last interface rules, and CI of the frozen design with its ECO at commit 738dba3
+     -
+     -
+     -
+     -
+     -
+     -
+     - the frozen RTL passes the new PAGE_LIMIT, CONTROL.realign and period boundary cases, each refused on a faulty copy; CI passed in 498 s
+     - Run 29: the last interface rules, and CI of the frozen design with its ECO
+   * - 30
+     - release 1.3 at commit 738dba3: make signoff and the release runs of both configurations, from an export with no history
+     - +87.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 9,001
+     - make signoff SIGNOFF PASS for both in 3,022 s; release runs SIGNOFF PASS, 29 passed in 1,165 s (frozen design) and 31 in 1,260 s (ECO, frozen included); GDS equal to release 1.2's on every layer; CI of releases 1.0, 1.1 and 1.2 pass on clean clones of their commits
+     - Run 30: release 1.3
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -323,4 +343,5 @@ release 1.0 at commit ea9b8b6. Run 18 is the layout of commit c4a4f17, run 19 ti
 release 1.1 in OpenSTA, run 20 builds the trial top from the views of release 1.1 and earlier layouts, and run 21 is
 the spare cells' layout at the commits in its record. Runs 22 and 23 are release 1.1, whose figures runs/signoff.csv
 holds. Runs 18, 19 and 20 read setup and hold with the sign-off command, OpenSTA and OpenSTA on the trial top
-respectively, and run 21 with the router's timer on the routed layout.
+respectively, and run 21 with the router's timer on the routed layout. Run 29 is the CI run of commit 738dba3, and
+run 30 is release 1.3 at that commit, whose figures runs/signoff.csv holds for both sign-off configurations.
