@@ -11,6 +11,98 @@ models, the constraints and the Gray bus report are also committed in
 views/. doc/integration.rst is the chip team's guide to them. Each
 release builds from its own commit.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 738dba3. It has release 1.2's function, DEF,
+netlist and masks, kept in the way that an ECO on a frozen design is kept.
+The tree holds release 1.1's RTL, bench, constraints and flow, so that its
+make rebuilds release 1.1's routed database, and the fix is a set of
+patches in eco/ that make applies to a copy. From an export of the release
+commit with no history and an empty build folder, ``make signoff`` built
+both layouts, ran the project's own checks on each and ended in SIGNOFF
+PASS for both sign-off configurations, and the release runs that followed
+in the same folder (``signoff run signoff/kemenche_gdm.toml --release`` and
+``signoff run signoff/kemenche_gdm_eco.toml --release``) ended in SIGNOFF
+PASS as well, with the frozen check applied and passing in the ECO's
+configuration (run 30).
+
+Arrangement
+~~~~~~~~~~~
+
+=================================  ==============================================
+Part                               Holds
+=================================  ==============================================
+rtl/, tb/, model/, constraints/,   release 1.1's design; the flow's final DEF and
+flow/                              netlist equal release 1.1's hashes at 8 threads
+                                   (``make frozen-check``)
+signoff/kemenche_gdm.toml          sign-off of the frozen design, with no
+                                   ``[frozen]`` table
+eco/release_1_2.rtl.patch          the ring status fix
+eco/release_1_2.bench.patch        the reset-edge cases of the ``ring_reset`` run
+                                   and the interface runs' expectations; the
+                                   reference model has no ring node, so it has no
+                                   patch
+eco/release_1_2.toml               the netlist edit: the nets that the fix reads,
+                                   with their functions, and the spare AO22
+build/patched/                     the patched copy (``make patched``), its
+                                   synthesis, spare mapping, metal-only stage on
+                                   the frozen layout and views
+signoff/kemenche_gdm_eco.toml      sign-off of the copy and the patched layout:
+                                   the same limits, ``[frozen]`` against the
+                                   frozen layout, and goals of no cell added,
+                                   removed, moved or resized and at most five
+                                   nets rerouted
+=================================  ==============================================
+
+The bench runs written since release 1.1 test the frozen design. The
+interface run ``ring_reset_edge`` fails on it, with the fault named in
+tests/cases/interface_runs.expected, and CI fails if it starts to pass
+there. On the patched copy the list is empty.
+
+Faults and masks
+~~~~~~~~~~~~~~~~
+
+Unit benches now check the interface document's rules on ``PAGE_LIMIT``
+and ``CONTROL.realign`` writes and the limit of 4 core cycles after a
+``GMP_PERIOD`` or ``CONTROL.apply_mask`` write near a period boundary, to
+the core cycle (run 29). The frozen design passes them, so no new fault
+was mended. Two rules were rewritten as what the registers show, and each
+new check was seen to fail on a faulty copy of the RTL. Release 1.3's GDS
+equals release 1.2's on every layer, its final DEF and netlist are byte for
+byte release 1.2's, and the two GDS files differ only in the date fields of
+their headers (run 30).
+
+Earlier releases
+~~~~~~~~~~~~~~~~
+
+Releases 1.0 (commit ea9b8b6), 1.1 (commit 32abc51) and 1.2 (commit
+9f83d91) still build: the CI command of each passed on a clean clone of its
+commit, in 428 s, 463 s and 480 s, and that of release 1.3 in 498 s (run
+30).
+
+Open items
+~~~~~~~~~~
+
+Nothing is on the sign-off command's pending list. The open items outside
+its checks are listed in the README, section "Open items", each with its
+reason. The ones that concern the chip team are these:
+
+- The metal-only stage routes the touched nets without timing, and the
+  patch names its nets by release 1.1's netlist, which holds because the
+  tree's flow rebuilds that layout bit for bit at 8 threads.
+- No spare cluster stands over the bank row, and the GFP CRC patch has no
+  routing track to spare, so a later fix there may not fit in metal.
+- The trial top was checked by the router's own rule and wiring checks
+  only, and the top with repeaters does not route clean.
+- The unit benches for the new rules run without the ring engine, with
+  ``NUM_QUEUES`` = 4, and the realign case leaves a window of 16 core
+  cycles in which a write may count or not.
+- The IR figures hold for the chip grid that the integration notes
+  describe.
+- The SRAM views are typical only and have no layout, so macro timing and
+  power are estimates and the GDS holds the macros as black boxes.
+
 Release 1.2
 -----------
 
