@@ -1,5 +1,5 @@
 Run 29: the last interface rules, and CI of the frozen design with its ECO
-========================================================================
+==========================================================================
 
 The interface document's rules on ``PAGE_LIMIT`` and ``CONTROL.realign``
 writes, and its limit of 4 core cycles after a ``GMP_PERIOD`` or
