@@ -79,7 +79,9 @@ module reg_ring (
   assign access_end = access_request & (acknowledge_sync | ~core_ready_sync);
 
   // status words
-  assign access_status = {12'd0, 1'b0, ~core_ready_sync, access_busy, access_accept};
+  // The request is cleared at the edge on which the node enters reset, so a
+  // W3 on that edge must not report the access as accepted.
+  assign access_status = {12'd0, 1'b0, ~core_ready_sync, access_busy, access_accept & ring_reset_n};
   assign poll_status = {12'd0, poll_done, poll_done & last_error, 2'b00};
 
   // forwarded word
