@@ -1,0 +1,10 @@
+include = ["signoff/kemenche_gdm_1g25.limits.toml", "signoff/kemenche_gdm.sources.toml", "signoff/kemenche_gdm.common.toml"]
+design = "design_1g25.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/kemenche_gdm.v"
+def = "$build/final/kemenche_gdm.def"
+gds = "$build/final/kemenche_gdm.gds"
