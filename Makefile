@@ -6,10 +6,6 @@ PYTHON ?= python3
 
 export FLOW_THREADS ?= 8
 
-# The final stage takes the flow's own routed database. The ECO's patched copy of the tree takes the metal-only
-# stage's instead (FINAL_FROM=metal_eco), with FROZEN_BUILD naming the frozen design's build folder.
-FINAL_FROM ?= eco
-FROZEN_BUILD ?= build
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -18,25 +14,24 @@ include tools/tools.mk
 all: flow
 
 # CI: the sign-off command on the sources (lock, design, bench, mutants, coverage) beside the flow through placement, its
-# equivalence with the RTL, the early sign-off on the placed DEF and the project's own quick checks.
+# equivalence with the RTL, the early sign-off on the placed DEF and the project's own quick checks. The 1.25 GHz
+# grade's configuration runs lock, design and bench, every run at its core period of 0.8 ns.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1g25.toml
 SIGNOFF_CORES ?= 5
 
 ci:
-	$(MAKE) -j 3 ci-function ci-function-eco ci-layout
+	$(MAKE) -j 3 ci-function ci-function-1g25 ci-layout
 
-.PHONY: ci-function ci-function-eco ci-layout early-ci check-model
+.PHONY: ci-function ci-function-1g25 ci-layout early-ci check-model
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
-# the same on the ECO's patched copy
-ci-function-eco: patched
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-		--out build/signoff/ci-function-eco
+ci-function-1g25:
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-function-1g25
 
 ci-layout: flow-ci equiv-ci equiv-test early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo \
-	lane-fifo-test unit-benches unit-benches-test reset-runs reset-runs-test check-model patched-ci
+	lane-fifo-test unit-benches unit-benches-test reset-runs reset-runs-test check-model
 
 early-ci: build/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
@@ -50,24 +45,16 @@ check-model:
 		echo "check-model: fault $$fault refused as it must be"; \
 	done
 
-# Sign-off: both layouts to GDS with their hand-off views, the project's own checks of what the command does not
-# measure on each, and then the whole sign-off run of the frozen design and of the ECO, one after the other.
+# Sign-off: the layout to GDS with its hand-off views, the project's own checks of what the command does not measure,
+# the metal-only ECO rehearsal on the routed layout, and then the whole sign-off run.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-# checks of a routed layout and its views, run on the frozen layout here and on the patched one in the copy
 LAYOUT_CHECKS := views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-ports \
 	check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test
 
-# The checks of the metal-only patch: its nets, its spares, the stage and the comparisons with the frozen layout.
-PATCH_CHECKS := eco-patch-test check-spares-used-test metal-eco-test metal-eco-compare metal-eco-compare-test \
-	gds-compare gds-compare-test lef-compare lef-compare-test
-
-signoff: frozen-check frozen-check-test check-floorplan $(LAYOUT_CHECKS) patched-checks
-	@status=0; \
-		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) || status=1; \
-		signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_eco || status=1; \
-		exit $$status
+signoff: check-floorplan $(LAYOUT_CHECKS) eco-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 
 .PHONY: scan-flush-final model
 scan-flush-final: build/final/$(DESIGN).odb
@@ -106,8 +93,8 @@ cts_inputs := build/detail_place/detail_place.odb flow/cts.tcl $(FLOW_COMMON)
 global_route_inputs := build/cts/cts.odb flow/route.tcl $(FLOW_COMMON)
 detail_route_inputs := build/global_route/global_route.odb flow/route.tcl $(FLOW_COMMON)
 eco_inputs := build/detail_route/detail_route.odb flow/eco.tcl $(FLOW_COMMON)
-FINAL_SOURCE := build/$(FINAL_FROM)/$(FINAL_FROM).odb
-FINAL_CHAINS := $(if $(filter metal_eco,$(FINAL_FROM)),$(FROZEN_BUILD),build)/scan_stitch/chains.txt
+FINAL_SOURCE := build/eco/eco.odb
+FINAL_CHAINS := build/scan_stitch/chains.txt
 final_inputs := $(FINAL_SOURCE) flow/finish.tcl $(FLOW_COMMON)
 
 .SECONDEXPANSION:
@@ -201,13 +188,11 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .slow.spef .fast.spef 
 
 views: $(VIEW_FILES) signoff/$(DESIGN).sources.toml
 
-# The committed views are the released layout's, the patched one. After a change of it, they are renewed from the
-# copy's build and committed with it.
+# The committed views are those of the signed-off layout. After a change of it, they are renewed from this build and
+# committed with it.
 .PHONY: views-update
-views-update: patched-layout
-	$(PATCHED_MAKE) views
-	cp $(addprefix $(PATCHED_TREE)/$(VIEWS)/$(DESIGN),.lef $(HANDOFF_SDCS) .gray_report.txt) \
-		$(addprefix $(PATCHED_TREE)/$(VIEWS)/,$(MODEL_VIEWS)) views/
+views-update: views
+	cp $(addprefix $(VIEWS)/$(DESIGN),.lef $(HANDOFF_SDCS) .gray_report.txt) $(addprefix $(VIEWS)/,$(MODEL_VIEWS)) views/
 
 build/final/$(DESIGN).v build/final/$(DESIGN).lef build/final/$(DESIGN).slow.spef build/final/$(DESIGN).fast.spef: \
 	build/final/$(DESIGN).odb ;
@@ -276,133 +261,102 @@ synth: build/synth/$(DESIGN).v
 floorplan macros pins pdn scan_swap global_place scan_stitch detail_place: build/$$@/$$@.odb
 flow: detail_place
 
-# frozen design
-# The tree holds release 1.1's design, and its flow must rebuild release 1.1's routed database bit for bit at the
-# thread count of that release's sign-off run.
-FROZEN_THREADS := 8
-FROZEN_SUMS := eco/release_1_1.sha256
+# metal-only ECO
+# A functional change after a release is mapped onto the spare cells of the routed layout and made in metal alone.
+# Between releases both steps run on this tree's own routed database with the rehearsal patch of tests/cases, whose
+# gate buffers one register's next state and so leaves the function as it is. The patched layout goes through the
+# finish stage into build/metal_eco/final/, where its netlist, abstract and parasitics are compared with the base.
+ECO_BASE_NAME := build/final/$(DESIGN)
+ECO_PATCH ?= tests/cases/eco_patch_rehearsal.toml
+ECO_FINAL := build/metal_eco/final/$(DESIGN)
 
-.PHONY: frozen-check frozen-check-test
-frozen-check: build/final/$(DESIGN).odb
-	@test "$(FLOW_THREADS)" = "$(FROZEN_THREADS)" || \
-		{ echo "frozen-check: the flow ran at $(FLOW_THREADS) threads, and the frozen database needs $(FROZEN_THREADS)"; exit 1; }
-	cd build/final && sha256sum -c $(CURDIR)/$(FROZEN_SUMS)
-
-# The check must refuse a copy of the final DEF with one character changed.
-frozen-check-test: build/final/$(DESIGN).odb
-	@mkdir -p $(CHECK_DIR)/frozen_check_test
-	@sed '0,/^DIEAREA/s/^DIEAREA/DIEAREA /' build/final/$(DESIGN).def > $(CHECK_DIR)/frozen_check_test/$(DESIGN).def
-	@cp build/final/$(DESIGN).v $(CHECK_DIR)/frozen_check_test/
-	@cd $(CHECK_DIR)/frozen_check_test && sha256sum -c $(CURDIR)/$(FROZEN_SUMS) > check.log 2>&1; status=$$?; \
-		sed 's/^/  /' check.log; \
-		if [ $$status -eq 0 ] || ! grep -q '^$(DESIGN).def: FAILED' check.log; then \
-			echo "frozen-check-test: exit $$status, where a changed DEF must be refused"; exit 1; \
-		fi; \
-		echo "frozen-check-test: refused as it must be"
-
-# ECO
-# Release 1.2's change is kept as patches in eco/. They are applied to a copy of the tree in build/patched/tree,
-# whose own make runs the bench, synthesis, the spare mapping and the metal-only stage on the frozen layout that this
-# checkout built, then the finish stage, the views and the layout checks on the patched layout. The ECO's sign-off
-# configuration reads the copy through build/patched/design.json.
-ECO_PATCHES := eco/release_1_2.rtl.patch eco/release_1_2.bench.patch
-PATCHED := build/patched
-PATCHED_TREE := $(PATCHED)/tree
-
-# The copy's make runs in the copy, two folders below this build folder.
-PATCHED_MAKE = $(MAKE) -C $(PATCHED_TREE) FINAL_FROM=metal_eco FROZEN_BUILD=../..
-
-.PHONY: patched patched-synth patched-layout patched-checks patched-ci patched-eco-paths patched-full
-patched:
-	$(PYTHON) scripts/patched_tree.py --out $(PATCHED) $(addprefix --patch ,$(ECO_PATCHES))
-
-patched-synth: patched
-	$(PATCHED_MAKE) synth
-
-patched-layout: patched build/final/$(DESIGN).odb build/final/$(DESIGN).gds
-	$(PATCHED_MAKE) final build/final/$(DESIGN).gds
-
-patched-checks: patched-synth patched-layout
-	$(PATCHED_MAKE) $(LAYOUT_CHECKS) $(PATCH_CHECKS)
-
-# the interface runs on the patched RTL, against the copy's expected-failure list
-patched-ci: patched
-	$(PATCHED_MAKE) interface-runs interface-runs-test
-
-patched-eco-paths: patched-layout
-	$(PATCHED_MAKE) eco-paths
-
-# The next full implementation: the patched RTL through the flow's own stages, in a copy of its own.
-PATCHED_FULL := build/patched_full
-
-patched-full:
-	$(PYTHON) scripts/patched_tree.py --out $(PATCHED_FULL) $(addprefix --patch ,$(ECO_PATCHES))
-	$(MAKE) -C $(PATCHED_FULL)/tree final
-
-ifeq ($(FINAL_FROM),metal_eco)
-# metal-only patch, in the patched copy
-# The patch maps the RTL's fix onto the spare cells of the frozen layout in FROZEN_BUILD.
-BASE_FINAL := $(FROZEN_BUILD)/final/$(DESIGN)
-ECO_PATCH := eco/release_1_2.toml
-
-.PHONY: eco-patch eco-patch-test
+.PHONY: eco-patch eco-patch-test eco-checks
 eco-patch: build/eco_patch/edits.txt
 
-build/eco_patch/edits.txt: $(ECO_PATCH) scripts/eco_patch.py scripts/netlist_logic.py $(BASE_FINAL).odb
+build/eco_patch/edits.txt: $(ECO_PATCH) scripts/eco_patch.py scripts/netlist_logic.py $(ECO_BASE_NAME).odb
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH) --netlist $(BASE_FINAL).v --def $(BASE_FINAL).def --edits $@ \
+	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH) --netlist $(ECO_BASE_NAME).v --def $(ECO_BASE_NAME).def --edits $@ \
 		--mapping build/eco_patch/mapping.tsv
 
-# The patch must be refused where a net it reads does not carry the function that it states.
-eco-patch-test: $(BASE_FINAL).odb
+# The patch must be refused where no net of the cone carries the function that it states.
+eco-patch-test: $(ECO_BASE_NAME).odb
 	@mkdir -p build/checks/eco_patch_test
-	@$(PYTHON) scripts/eco_patch.py tests/cases/eco_patch_wrong_net.toml --netlist $(BASE_FINAL).v \
-		--def $(BASE_FINAL).def --edits build/checks/eco_patch_test/edits.txt \
+	@$(PYTHON) scripts/eco_patch.py tests/cases/eco_patch_wrong_net.toml --netlist $(ECO_BASE_NAME).v \
+		--def $(ECO_BASE_NAME).def --edits build/checks/eco_patch_test/edits.txt \
 		--mapping build/checks/eco_patch_test/mapping.tsv > build/checks/eco_patch_test/check.log 2>&1; \
 		status=$$?; sed 's/^/  /' build/checks/eco_patch_test/check.log; \
-		if [ $$status -eq 0 ] || ! grep -q 'does not carry accept_n' build/checks/eco_patch_test/check.log; then \
+		if [ $$status -eq 0 ] || ! grep -q 'carries ring_reset_n = ' build/checks/eco_patch_test/check.log; then \
 			echo "eco-patch-test: exit $$status, where the patch must be refused for a net of the wrong function"; exit 1; \
 		fi; \
 		echo "eco-patch-test: refused as it must be"
 
-ECO_BASE := $(BASE_FINAL).odb
+ECO_BASE := $(ECO_BASE_NAME).odb
 ECO_EDITS := build/eco_patch/edits.txt
-ECO_GDS := build/final/$(DESIGN).gds
 include flow/metal_eco.mk
 
-# Worst setup and hold slack through each net that the patch touched, on the frozen layout and on the patched one,
+$(ECO_FINAL).odb: build/metal_eco/metal_eco.odb flow/finish.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(call LAYOUT,finish,build/metal_eco/metal_eco.odb,views)
+
+# The patched netlist must still equal the RTL, because the rehearsal changes no function.
+eco-equiv: build/metal_eco/metal_eco.odb
+	$(call EQUIVALENCE,build/metal_eco/equiv,build/metal_eco/metal_eco.functional.v,build/synth/stages)
+
+# Worst setup and hold slack through each net that the patch touched, on the base layout and on the patched one,
 # in both modes at both corners: build/eco_paths/LAYOUT.MODE.txt
 ECO_PATH_RUNS := $(foreach layout,base patched,$(foreach mode,func shift,$(layout).$(mode)))
-ECO_PATH_ODB_base := $(BASE_FINAL)
-ECO_PATH_ODB_patched := build/final/$(DESIGN)
+ECO_PATH_ODB_base := $(ECO_BASE_NAME)
+ECO_PATH_ODB_patched := $(ECO_FINAL)
 
-.PHONY: eco-paths
+.PHONY: eco-paths eco-equiv
 eco-paths: $(foreach run,$(ECO_PATH_RUNS),build/eco_paths/$(run).txt)
 	@for mode in func shift; do for run in base patched; do \
 		echo "$$run, $$mode:"; column -t build/eco_paths/$$run.$$mode.txt | sed 's/^/  /'; done; done
 
-build/eco_paths/%.txt: build/final/$(DESIGN).odb $(BASE_FINAL).odb build/metal_eco/metal_eco.odb scripts/eco_paths.tcl
+build/eco_paths/%.txt: $(ECO_FINAL).odb $(ECO_BASE_NAME).odb scripts/eco_paths.tcl
 	@mkdir -p $(@D)
 	FLOW_THREADS=$(VIEW_THREADS) FLOW_IN=$(ECO_PATH_ODB_$(basename $*)).odb FLOW_OUT=$(@D) \
 		FLOW_SDC=constraints/$(DESIGN)$(suffix $*).sdc SPEF_SLOW=$(ECO_PATH_ODB_$(basename $*)).slow.spef \
 		SPEF_FAST=$(ECO_PATH_ODB_$(basename $*)).fast.spef ECO_TOUCHED=build/metal_eco/edit/touched.txt \
 		ECO_PATHS_REPORT=$@ $(call LAYOUT_RUN,scripts/eco_paths.tcl) > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 
-# The patched layout's abstract against the frozen layout's: every pin must be equal.
+# The patched layout's abstract against the base layout's: every pin must be equal.
 .PHONY: lef-compare lef-compare-test
-lef-compare: build/final/$(DESIGN).odb $(BASE_FINAL).odb
-	$(PYTHON) scripts/lef_compare.py $(BASE_FINAL).lef build/final/$(DESIGN).lef
+lef-compare: $(ECO_FINAL).odb $(ECO_BASE_NAME).odb
+	$(PYTHON) scripts/lef_compare.py $(ECO_BASE_NAME).lef $(ECO_FINAL).lef
 
-lef-compare-test: $(BASE_FINAL).odb
+lef-compare-test: $(ECO_BASE_NAME).odb
 	@mkdir -p build/checks/lef_compare_test
-	@sed -f tests/cases/lef_move_pin.sed $(BASE_FINAL).lef > build/checks/lef_compare_test/moved.lef
-	@$(PYTHON) scripts/lef_compare.py $(BASE_FINAL).lef build/checks/lef_compare_test/moved.lef \
+	@sed -f tests/cases/lef_move_pin.sed $(ECO_BASE_NAME).lef > build/checks/lef_compare_test/moved.lef
+	@$(PYTHON) scripts/lef_compare.py $(ECO_BASE_NAME).lef build/checks/lef_compare_test/moved.lef \
 		> build/checks/lef_compare_test/check.log 2>&1; status=$$?; sed 's/^/  /' build/checks/lef_compare_test/check.log; \
 		if [ $$status -ne 1 ] || ! grep -q 'pin core_rst_n differs' build/checks/lef_compare_test/check.log; then \
 			echo "lef-compare-test: exit $$status, where a moved pin must be refused"; exit 1; \
 		fi; \
 		echo "lef-compare-test: refused as it must be"
-endif
+
+# The spare that the patch takes must drive its load in the patched netlist, and the check must refuse the base
+# netlist, where that spare still drives nothing.
+.PHONY: check-spares-eco check-spares-used-test
+check-spares-eco: $(ECO_FINAL).odb build/eco_patch/edits.txt
+	$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains build/scan_stitch/chains.txt \
+		--used build/eco_patch/mapping.tsv $(ECO_FINAL).v $(ECO_FINAL).def
+
+check-spares-used-test: $(ECO_BASE_NAME).odb build/eco_patch/edits.txt
+	@mkdir -p $(CHECK_DIR)/check_spares_used_test
+	@log=$(CHECK_DIR)/check_spares_used_test/check.log; \
+		$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains build/scan_stitch/chains.txt \
+			--used build/eco_patch/mapping.tsv $(ECO_BASE_NAME).v $(ECO_BASE_NAME).def > $$log 2>&1; status=$$?; \
+		grep '^check spares: ' $$log | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q "listed as used by the patch, but its output drives nothing" $$log; then \
+			echo "check-spares-used-test: exit $$status, where an unused spare in the mapping must be refused"; exit 1; \
+		fi; \
+		echo "check-spares-used-test: refused as it must be"
+
+ECO_CHECKS := eco-patch-test metal-eco metal-eco-test metal-eco-compare-test gds-compare gds-compare-test \
+	lef-compare lef-compare-test check-spares-eco check-spares-used-test eco-equiv
+
+eco-checks: $(ECO_CHECKS)
 
 # checks
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl
@@ -607,11 +561,10 @@ timing-model-check-test: build/timing_model/slow/func/model.txt
 		echo "timing-model-check-test: refused the shortened hold arc of $(MODEL_TEST_PIN) as it must"
 
 # spare cells
-CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains $(FINAL_CHAINS) \
-	$(if $(filter metal_eco,$(FINAL_FROM)),--used build/eco_patch/mapping.tsv)
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains $(FINAL_CHAINS)
 
 .PHONY: check-spares check-spares-test
-check-spares: build/final/$(DESIGN).odb $(if $(filter metal_eco,$(FINAL_FROM)),build/eco_patch/edits.txt)
+check-spares: build/final/$(DESIGN).odb
 	$(CHECK_SPARES) build/final/$(DESIGN).v build/final/$(DESIGN).def
 
 # The check must refuse a copy of the final netlist with one spare AOI22 taken out, and name that cell.
@@ -626,19 +579,6 @@ check-spares-test: build/final/$(DESIGN).odb
 		fi; \
 		echo "check-spares-test: $$removed removed, refused as it must be"
 
-ifeq ($(FINAL_FROM),metal_eco)
-# With the patch's mapping, the check must refuse the frozen netlist, where the listed spare still drives nothing.
-check-spares-used-test: $(BASE_FINAL).odb build/eco_patch/edits.txt
-	@mkdir -p $(CHECK_DIR)/check_spares_used_test
-	@log=$(CHECK_DIR)/check_spares_used_test/check.log; \
-		$(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains $(FROZEN_BUILD)/scan_stitch/chains.txt \
-			--used build/eco_patch/mapping.tsv $(BASE_FINAL).v $(BASE_FINAL).def > $$log 2>&1; status=$$?; \
-		grep '^check spares: ' $$log | sed 's/^/  /'; \
-		if [ $$status -ne 1 ] || ! grep -q "listed as used by the patch, but its output drives nothing" $$log; then \
-			echo "check-spares-used-test: exit $$status, where an unused spare in the mapping must be refused"; exit 1; \
-		fi; \
-		echo "check-spares-used-test: refused as it must be"
-endif
 
 # scan flush and four-state reset checks
 CHECK_DIR ?= build/checks

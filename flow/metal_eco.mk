@@ -1,5 +1,6 @@
 # metal-only ECO on a routed database: build/metal_eco/
-# ECO_BASE names the routed .odb, with its .def and .gds beside it, and ECO_EDITS the list of cut and join edits.
+# ECO_BASE names the routed .odb, with its .def and .gds beside it, and ECO_EDITS the list of cut and join edits, in
+# which a net may be named by a pin as @INST/PIN.
 ECO_BASE ?= build/final/$(DESIGN).odb
 ECO_EDITS ?= tests/cases/metal_eco_spares.txt
 ECO := build/metal_eco
@@ -33,8 +34,8 @@ $(ECO)/test/edit/edit.odb: $(ECO_BASE)
 	@mkdir -p $(@D)
 	@(ECO_EDITS=tests/cases/metal_eco_two_drivers.txt $(call LAYOUT,metal_eco,$(ECO_BASE),edit)) > $(@D)/make.log 2>&1; \
 		status=$$?; grep '^Error' $(@D)/log | sed 's/^/  /'; \
-		if [ $$status -ne 1 ] || ! grep -q 'metal_eco: _10618_ has 2 drivers' $(@D)/log; then \
-			echo "metal-eco-test: exit $$status, where the edit step must refuse a second driver on _10618_"; exit 1; \
+		if [ $$status -ne 1 ] || ! grep -q 'metal_eco: .* has 2 drivers' $(@D)/log; then \
+			echo "metal-eco-test: exit $$status, where the edit step must refuse a second driver"; exit 1; \
 		fi; \
 		echo "metal-eco-test: a second driver refused as it must be"
 

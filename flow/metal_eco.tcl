@@ -89,6 +89,22 @@ if {$step eq "edit"} {
         error "metal_eco: $::env(ECO_EDITS) holds no edit"
     }
 
+    # A net can be named by a pin as @INST/PIN, the net on that pin before any edit, so that an edit list survives
+    # a new synthesis that renames the nets.
+    set edits [lmap edit $edits {
+        lassign $edit number verb inst_name pin_name net_name
+        if {$verb eq "join" && [string index $net_name 0] eq "@"} {
+            set slash [string last / $net_name]
+            set ref_inst [$block findInst [string range $net_name 1 [expr {$slash - 1}]]]
+            set ref_iterm [expr {$ref_inst eq "NULL" ? "NULL" : [$ref_inst findITerm [string range $net_name [expr {$slash + 1}] end]]}]
+            if {$ref_iterm eq "NULL" || [$ref_iterm getNet] eq "NULL"} {
+                error "metal_eco: line $number: no connected pin $net_name"
+            }
+            lset edit 4 [[$ref_iterm getNet] getName]
+        }
+        set edit
+    }]
+
     # A pin is joined only once it is free, so each move of a pin is written as a cut and a join.
     set touched {}
     set created {}
@@ -492,6 +508,15 @@ if {$step eq "edit"} {
             [llength $below] other layers below V1 changed [join $below]"
     }
     save_stage metal_eco
+
+    # The scan outputs are not in the RTL's function, so the netlist for the equivalence check goes without them.
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            [$bterm getNet] setDoNotTouch 0
+            odb::dbBTerm_destroy $bterm
+        }
+    }
+    write_verilog $stage_dir/metal_eco.functional.v
 
 } else {
     error "metal_eco.tcl: FLOW_STEP must be edit, route or splice"

@@ -83,7 +83,11 @@ def resolve_instance(netlist, name):
 
 
 def check_signal(netlist, library, signal):
-    """Evaluates the cone behind a signal's net and compares it with the signal's function."""
+    """Evaluates the cone behind a signal's net and compares it with the signal's function.
+
+    A signal with no net takes the first net of its roots' cone, in the order of the logic, that carries the
+    function, so that a patch can be written before the synthesis that names the nets.
+    """
     variables = {}
     for key, register in signal.get("registers", {}).items():
         instance = register_instance(netlist, register)
@@ -92,8 +96,8 @@ def check_signal(netlist, library, signal):
     for key, port in signal.get("ports", {}).items():
         variables[key] = (port, False)
     roots = [netlist.pins[register_instance(netlist, root)]["D"] for root in signal["roots"]]
-    cone = Cone(netlist, library, roots + [signal["net"]])
-    if signal["net"] not in cone.tables:
+    cone = Cone(netlist, library, roots + ([signal["net"]] if "net" in signal else []))
+    if "net" in signal and signal["net"] not in cone.tables:
         raise SystemExit(f"eco patch: net {signal['net']} of {signal['name']} is not in the cone of {signal['roots']}")
     missing = [key for key, (net, _) in variables.items() if net not in cone.tables]
     if missing:
@@ -103,6 +107,12 @@ def check_signal(netlist, library, signal):
         values[key] = ~cone.tables[net] & cone.mask if inverted else cone.tables[net]
     free = set(cone.inputs) - {net for net, _ in variables.values()}
     expected = eval(signal["function"], {}, values) & cone.mask
+    if "net" not in signal:
+        carriers = [net for net, _, _, _ in cone.gates if cone.tables[net] == expected]
+        if not carriers:
+            raise SystemExit(f"eco patch: no net in the cone of {signal['roots']} carries {signal['name']} ="
+                             f" {signal['function']} (cone inputs not named in the function: {sorted(free)})")
+        signal["net"] = carriers[0]
     actual = cone.tables[signal["net"]]
     if actual != expected:
         raise SystemExit(f"eco patch: net {signal['net']} does not carry {signal['name']} = {signal['function']}"
@@ -132,8 +142,10 @@ def main():
     # existing nets that the new logic reads
     nets = {}
     for signal in patch.get("signal", []):
-        if signal["net"] not in netlist.driver:
-            raise SystemExit(f"eco patch: net {signal['net']} of {signal['name']} has no driver in the netlist")
+        if "net" in signal:
+            signal["net"] = reference(netlist, signal["net"])
+            if signal["net"] not in netlist.driver:
+                raise SystemExit(f"eco patch: net {signal['net']} of {signal['name']} has no driver in the netlist")
         inputs, gates = check_signal(netlist, library, signal)
         nets[signal["name"]] = signal["net"]
         print(f"eco patch: {signal['name']} is net {signal['net']}, checked over {inputs} inputs and {gates} gates")
