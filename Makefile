@@ -706,6 +706,7 @@ reset-runs-test:
 		echo "reset-runs-test: refused as it must be"
 
 include tests/interface_runs.mk
+include flow/grade.mk
 
 .PHONY: FORCE
 FORCE:
