@@ -16,6 +16,10 @@ BLOCK_PERIOD_PS := 888.8
 BLOCK_UNCERTAINTY_PS := 26.7
 BLOCK_TEST_BUDGET_PS := 177.76
 
+# The grade's design description is generated from the block's and committed.
+design_$(GRADE).json: design.json scripts/grade_design.py $(GRADE_SDC)
+	$(PYTHON) scripts/grade_design.py design.json --period-ns $(GRADE_PERIOD_PS)e-3 --sdc $(GRADE_SDC) -o $@
+
 .PHONY: grade grade-place grade-report grade-report-test grade-sdc-check grade-sdc-check-test
 
 # Each layout session takes GRADE_THREADS, so they run one at a time under -j as well.

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/kemenche_gdm.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/kemenche_gdm.shift.sdc"]
-
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]

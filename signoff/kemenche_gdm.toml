@@ -8,3 +8,12 @@ build = "build"
 synth = "$build/synth/kemenche_gdm.v"
 def = "$build/final/kemenche_gdm.def"
 gds = "$build/final/kemenche_gdm.gds"
+
+# modes; the shift constraints take nothing from the core period and serve both grades
+[[mode]]
+name = "func"
+sdc = ["constraints/kemenche_gdm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kemenche_gdm.shift.sdc"]
