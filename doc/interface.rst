@@ -2,9 +2,7 @@ Kemenche-GDM interface
 ======================
 
 This document gives what is seen at the ports and registers of
-``kemenche_gdm`` as released, that is release 1.1's design with the change
-that eco/ applies to it. Where release 1.1 itself differs, the rule says
-so. Formats of the OTU4, ODUflex and GFP layers, which the lane inputs
+``kemenche_gdm``, register map version 0x0200. Formats of the OTU4, ODUflex and GFP layers, which the lane inputs
 carry, are in the Kemenche-GDM specification.
 
 Ports
@@ -16,7 +14,7 @@ Port                   Dir   Width  Clock        Function
 rx_clk0 to rx_clk3     in    1                   lane clocks, 436.8 MHz
 rx_rst_n0 to 3         in    1      async        lane resets, active low
 rx_data0 to rx_data3   in    64     rx_clkN      lane words, byte 0 in bits 63:56
-core_clk               in    1                   core clock, 1.125 GHz
+core_clk               in    1                   core clock, 1.125 or 1.25 GHz
 core_rst_n             in    1      async        core reset, active low
 ring_clk               in    1                   ring clock, 100 MHz
 ring_rst_n             in    1      async        ring reset, active low
@@ -150,7 +148,7 @@ Global
 Address  Name              Acc   Reset    Fields
 =======  ================  ====  =======  ==============================================
 0x0000   ID                RO    0x4B47   block identifier
-0x0001   VERSION           RO    0x0100   register map version
+0x0001   VERSION           RO    0x0200   register map version
 0x0002   CONTROL           RW    0        bit 0 realign: write 1 to realign the lanes, reads 0;
                                           bit 1 apply_mask: write 1 to apply TS_MASK_NEW at the
                                           next period boundary in IDLE (held during a resize),
@@ -188,6 +186,8 @@ Address  Name              Acc   Reset    Fields
 0x0020   FRAMER_STATUS     RO    0x0003   bit 0 OOF; bit 1 LOF; bit 2 OOM; bits 15:8 MFAS
 0x0021   FRAMER_ALARMS     W1C   0        bit 0 OOF seen; bit 1 LOF seen; bit 2 OOM seen
 0x0022   OMFI              RO    0        bits 6:0 OMFI of the last frame
+0x0023   FRAME_CYCLES      RW    1314     bits 11:0 core cycles in one frame period, 1,024
+                                          to 4,095; other values are ignored
 0x0030   GMP_PERIOD        RW    80       bits 6:0 P, 1 to 80; other values are ignored
 0x0031   TS_MASK_NEW0      RW    0        slots 1 to 16 (bit 0 is slot 1)
 0x0032   TS_MASK_NEW1      RW    0        slots 17 to 32
@@ -217,6 +217,13 @@ Address  Name              Acc   Reset    Fields
 The resize states are numbered IDLE 0, ADD 1, SWITCH_UP 2, WAIT_RAMP_UP 3,
 RAMP_UP 4, WAIT_IDLE 5, RAMP_DOWN 6, WAIT_REMOVE 7, REMOVE 8 and
 SWITCH_DOWN 9.
+
+``FRAME_CYCLES`` is the framer's frame period in core cycles, the unit of
+loss of frame (24 periods) and of the frame start wait (2 periods). Its
+reset value serves the 1.125 GHz grade. The 1.25 GHz grade writes 1,460
+after every core reset, before the lanes come in frame, and until then
+declares LOF after 21.6 frames and OOF on missing frame starts after 1.80
+frames. The value for each grade is given in the specification (Framer).
 
 ODUflex and GFP
 ~~~~~~~~~~~~~~~
@@ -330,6 +337,15 @@ Configuration and operation
        A boundary begins in the cycle in which ``PERIOD_COUNT`` counts it,
        and ``TS_MASK_ACTIVE`` reads the slot set of the new period from that
        cycle.
+   * - ``FRAME_CYCLES`` written while the framer's timers run
+     - Each frame period, and each wait for a frame start, has the length
+       that ``FRAME_CYCLES`` holds in the cycle in which it begins, and a
+       write never changes one in progress. The first period of a count
+       begins in the cycle in which OOF changes, and a wait at each frame
+       start. A write applies to every period or wait that begins 4 or
+       more core cycles after the core performs it. A write in period
+       ``k`` of a count gives LOF after ``k`` old and ``24 - k`` new
+       periods.
    * - ``TS_MASK_NEW`` written while a resize reaches its LCR NORM
      - The switch takes the five words as they stand in the cycle in which
        NORM is accepted. A later write serves only a later switch, so all
@@ -367,9 +383,11 @@ Configuration and operation
        cycle in which ``REALIGN_COUNT`` counts it, which for a
        ``CONTROL.realign`` write is the cycle after the core performs it.
    * - Several causes of a realignment in one cycle (``CONTROL.realign``, a
-       lane that stops, the spread and the framer's OOF)
+       lane that stops, the spread and the framer's OOF on errored FAS)
      - There is one realignment, and ``REALIGN_COUNT`` counts one.
-       ``LANE_ALARMS`` sets the bit of each cause that has one.
+       ``LANE_ALARMS`` sets the bit of each cause that has one. An OOF on
+       missing frame starts sets bit 0 of ``FRAMER_ALARMS`` and starts no
+       realignment, because one is already under way.
    * - A loss of frame or a realignment during a resize
      - The controller moves only on overhead that is read, and none is
        read from frames that are missing or out of frame, so

@@ -9,7 +9,10 @@ container can be resized hitlessly under the LCR and BWR protocols of
 ITU-T G.7044. A 264-bit bus from the traffic manager to the mapper passes
 through the block in two flop stages. Configuration and status travel on a
 16-bit register ring. The block is one flat level, ``kemenche_gdm``, in
-ASAP7, with 14 SRAM macros and about 50,000 placed cells.
+ASAP7, with 14 SRAM macros and about 50,000 placed cells. One netlist and
+one layout serve two speed grades, with the core clock at 1.125 GHz
+(888.8 ps) and at 1.25 GHz (800 ps). Figures in core cycles are given at
+888.8 ps unless the grade is named (see `Speed grades`_).
 
 Ports, registers and the behaviour seen at them are given in the interface
 document (Kemenche-GDM interface). This document gives the formats, the
@@ -39,7 +42,9 @@ Packet stream output        128 b + flags   core_clk      one word a cycle while
 ==========================  ==============  ============  =========================================
 
 One OTU4 frame (16,320 bytes, 510 words of 32 bytes) arrives every
-510 / 0.3883 = 1,313.6 core cycles. The lane clock is 436.8 MHz nominal
+510 lane words, 1,167.6 ns, which is 510 / 0.3883 = 1,313.6 core cycles
+at 888.8 ps and 1,459.5 at 800 ps. At 800 ps the mean read rate is 0.349
+and the GMP output 0.65 words a cycle at 80 slots. The lane clock is 436.8 MHz nominal
 and the lanes may run up to 100 ppm from nominal, all at one long-term
 rate (see `Lanes`_).
 
@@ -129,8 +134,8 @@ While the deskew waits for the last lane, a lane that has started may fill
 its FIFO, stop with the overflow alarm and start again at its next phase 0.
 The overflow alarm can therefore be set during an alignment, but never
 while the deskew reads. A realignment request that arrives after the deskew has stopped and
-before it clears its read pointers (about 30 cycles) is ignored and not
-counted. One that arrives while the deskew waits for the lanes to start
+before it clears its read pointers (16 core cycles, or 17 when a lane's
+levels take their full 700 ps to cross) is ignored and not counted. One that arrives while the deskew waits for the lanes to start
 again starts a new realignment and is counted. When it sees
 ``wr_ready`` high on all four lanes and every FIFO non-empty, it reads all
 four FIFOs in the same cycle, at most once in two cycles. The read data is
@@ -197,15 +202,45 @@ Framer
 The deskew gives the framer aligned frame words, so the framer does not
 hunt. It checks the FAS in word 0 of every frame. Five consecutive frames
 with an errored FAS declare out-of-frame (OOF), and two consecutive good ones clear it at the FAS of the second, which
-is in frame. The framer also declares OOF when no frame start arrives for two frame
-periods (2,628 cycles), as happens while the lanes realign. LOF is declared when the frame-period counter, which starts again
-whenever OOF changes, has wrapped 24 times since OOF was declared, that is
-31,536 cycles later, and cleared after 24 wraps in frame. A frame period is timed by a
-counter of 1,314 core cycles, whether frames arrive or not, so that LOF
-can be reached while the lanes have lost lock. The 24 frame periods
+is in frame. A frame period is ``FRAME_CYCLES`` core cycles, a register whose value
+for each grade is given below. The framer declares OOF also when no frame
+start arrives for two frame periods, as happens while the lanes realign.
+LOF is declared when the frame-period counter, which starts again
+whenever OOF changes, has counted 24 periods since OOF was declared, and
+cleared after 24 periods in frame. The counter runs on the core clock
+whether frames arrive or not, because the lane clocks stop when the
+signal is lost and LOF must still be reached then. The 24 frame periods
 (about 28 us) stand in for the 3 ms of ITU-T G.798 so that a test can
-reach LOF. The framer requests a realignment from the deskew once, in the frame in
-which OOF is declared, and marks its output as not in frame. Words of a
+reach LOF. When OOF is declared on errored FAS the framer requests a
+realignment from the deskew once, in the frame in which OOF is declared.
+An OOF declared on missing frame starts requests none, because the deskew
+is already realigning. In either case the framer marks its output as not
+in frame.
+
+Both timers count down from ``FRAME_CYCLES`` (twice it for the frame
+start wait) and end at a constant, so that neither compares against the
+register. A period or a wait takes the value that the register holds in
+the cycle in which it begins, and a write never changes one in progress.
+The first period begins in the cycle in which OOF changes, and a wait at
+each frame start. A core reset loads the timers with the reset value.
+
+==========  ========  ================  ============  ==============  ================
+Grade       Period    ``FRAME_CYCLES``  Frame period  LOF             Frame start wait
+==========  ========  ================  ============  ==============  ================
+1.125 GHz   888.8 ps  1,314 (reset)     1,167.9 ns    31,536 cycles,  2,628 cycles,
+                                                      24.006 frames   2.0005 frames
+1.25 GHz    800 ps    1,460             1,168.0 ns    35,040 cycles,  2,920 cycles,
+                                                      24.009 frames   2.0007 frames
+==========  ========  ================  ============  ==============  ================
+
+The value for a core period ``T`` is ``ceil(1,167.70 ns / T)``, the frame
+with the lanes 100 ppm slow, so that a timed period is never shorter than
+a frame. The register takes 1,024 to 4,095. Twice 1,024 cycles is longer
+than a frame at every core clock up to 1.75 GHz, so no value that it takes
+declares OOF in steady traffic. The reset value serves the 1.125 GHz
+grade, and the 1.25 GHz product writes 1,460 after every core reset.
+Until that write its timers give LOF after 21.6 frames and the frame
+start wait after 1.80. Words of a
 frame that is not in frame are not demapped and give no period boundary
 and no JC, so ``PERIOD_COUNT`` stops while OOF.
 
@@ -386,8 +421,10 @@ The controller sees the JC and LCR overhead of period ``n`` a few cycles
 after the demapper has read them, and must have the mask of period
 ``n + 1`` ready before that period's first slot byte. The JC frame is at
 the latest the last frame of the period, and the overhead sits in rows 1
-to 3 while the last slot byte of the frame is in row 4, so there are more
-than 600 cycles between the two (row 3 of column 16 is byte 8,175 and the last slot byte is byte 16,055). The controller writes a pending mask and
+to 3 while the last slot byte of the frame is in row 4, so there are 246
+frame words, about 560 ns, between the two (row 3 of column 16 is byte
+8,175 and the last slot byte is byte 16,055). That is 634 core cycles at
+888.8 ps and 704 at 800 ps. The controller writes a pending mask and
 a pending flag. The demapper copies the pending mask into its active mask
 at its own period boundary when the flag is set, and clears the flag with
 the same cycle's acknowledge. A new pending mask can't be written while the
@@ -398,8 +435,9 @@ mask one period early or late and that a mask is never lost.
 Compressed resize budget
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At ``P = 1`` a period is one OTU4 frame of 1,313.6 cycles, and the resize
-test must fit in 40,000 cycles, or 30 periods. At 10 slots with Cm near
+At ``P = 1`` a period is one OTU4 frame of 1,313.6 cycles at 888.8 ps
+and 1,459.5 at 800 ps, and the resize test must fit in 40,000 core cycles,
+30.4 periods at 888.8 ps and 27.4 at 800 ps. At 10 slots with Cm near
 ``Pserver`` the ODUflex carries about 1,800 bytes a period, so a full
 ODUflex frame of 15,296 bytes would take more than 8 periods, and the BWR
 steps alone would use the budget. The compressed ODUflex frame of 1,920
@@ -427,8 +465,9 @@ Total                                              23
 The source may start each ramp in the period in which BWR_IND rises and
 hold the end rate for a period instead, which also takes 23 periods.
 
-23 periods are 30,213 cycles. The 9,787 cycles left cover the distance
-between the request and the period boundaries.
+23 periods are 30,213 cycles at 888.8 ps and 33,568 at 800 ps. The 9,787
+and 6,432 cycles left cover the distance between the request and the
+period boundaries.
 
 ODUflex
 -------
@@ -533,7 +572,8 @@ in the first word's most significant byte, ``sop`` and ``eop`` flags, an
 the ``eop`` word. A packet that is cut by loss of alignment ends with
 ``eop`` and ``error``, and the queue writer drops it. The delineator's output has no back-pressure. It sustains any packet
 length of 8 bytes or more at an input average below 0.78 words a cycle,
-through a four-word output queue. A packet whose last byte is among the
+through a four-word output queue. At 80 slots the input averages 0.72
+words a cycle at 888.8 ps and 0.65 at 800 ps. A packet whose last byte is among the
 last three bytes before ``pay_in_frame`` falls is treated as cut.
 
 Queues
@@ -634,6 +674,7 @@ Clocks, resets and modes
 Clock          Source, pin edge            Period           Setup / hold margin
 =============  ==========================  ===============  =====================
 core_clk       chip PLL, south centre      888.8 ps         26.7 ps / 8 ps
+core_clk       1.25 GHz grade              800 ps           24 ps / 8 ps
 rx_clk0 to 3   lane CDRs, west             2,289.3 ps       68.7 ps / 8 ps
 ring_clk       ring, south                 10,000 ps        300 ps / 8 ps
 every clock    mode ``shift``              10,000 ps        300 ps / 8 ps
@@ -821,9 +862,92 @@ logic a stage. The RTL pipelines these paths: the GMP slot mask and
 compaction (two to three stages), the GFP exit-offset tables ahead of the
 loop, the bank read (read data registered at the foot of the channel), the
 lane FIFO read (registered next to the macros) and the per-queue counters
-(split into halves with a registered carry). The SRAM views are typical
+(split into halves with a registered carry). The 1.25 GHz grade's budget is
+given under `Speed grades`_. The SRAM views are typical
 only and carry a 10% derate, so SRAM timing figures are estimates. SLVT
 cells may make up at most 32% of the cells.
+
+Speed grades
+------------
+
+The block is built once and signed off at two core clocks. The 1.125 GHz
+grade is the configuration ``kemenche_gdm`` and the 1.25 GHz grade
+``kemenche_gdm_1g25``, each with the specification's limits in its own
+file. They differ only in these rows:
+
+=================================  ==========================  ==========================
+Item                               1.125 GHz                   1.25 GHz
+=================================  ==========================  ==========================
+``core_clk`` period                888.8 ps                    800 ps
+setup uncertainty, 3%              26.7 ps                     24 ps
+core test ports, a fifth           177.76 ps                   160 ps
+macro power for IR analysis        3, 1.5 and 1 mW             3.34, 1.67 and 1.12 mW
+``FRAME_CYCLES``                   1,314, the reset value      1,460, written by software
+=================================  ==========================  ==========================
+
+The lane, ring and shift clocks, the hold uncertainty, every port budget
+in ns, the outline, the pins, the macro placement and the die area goal of
+40,881 um2 are the same. Both grades count the port budgets from the mean
+clock arrival at the block's registers. At 800 ps the pass-through output
+leaves 800 - 445 - 24 = 331 ps for the port register's clock offset, its
+clock-to-output, the boundary buffer and the wire, the packet stream 376 ps
+out and ``pkt_ready`` 376 ps to the first register less setup, and the
+pass-through input 286 ps.
+
+Budget at 800 ps
+~~~~~~~~~~~~~~~~
+
+The derivation of `Timing budget`_ gives about 583 ps of nominal SS logic
+a stage at 800 ps: 800 - 24 - 142 ps, less the 5% data derate and about
+21 ps of clock derate. Every core path loses 800 - 888.8 + (26.7 - 24) =
+86.1 ps of slack against 888.8 ps, so every core path with less than 86 ps
+of slack at 888.8 ps is looked at. A stage added inside a credit loop adds
+its credit and its buffer entry. The bank read loop of ``queue_reader`` is
+five cycles with five credits, so one more stage without a sixth credit
+drains 833 words per 1,000 cycles. The pass-through keeps exactly two core
+flop stages and the stream one 128-bit word a cycle.
+
+Core cycle counts
+~~~~~~~~~~~~~~~~~
+
+One netlist serves both clocks, so no count of core cycles may stand for a
+time of the lane, frame or ring side. The framer's timers are the only
+ones that did, and they take their length from ``FRAME_CYCLES``. The other
+counts are core-side latencies, counts of lane words, frames or ring
+cycles, or minimum waits for a far-side round trip that hold at every core
+clock in the range named.
+
+=================================  ============  ==============  ==============  =====================
+Count                              Cycles        888.8 ps        800 ps          Holds at
+=================================  ============  ==============  ==============  =====================
+frame period, LOF, frame start     register      see `Framer`_   see `Framer`_   every grade
+wait
+deskew settle after ``rd_ready``   15 (clear at  13.3 ns, needs  12.0 ns, needs  up to 2.0 GHz
+falls, for a lane's round trip     cycle 16)     7.3 ns          7.0 ns
+``core_ready`` low after a core    48 (57 with   50.7 ns, needs  45.6 ns, needs  up to 2.85 GHz
+reset, for the ring's sampling     the reset)    20 ns           20 ns
+core answer to a ring access       5 to 6        5.3 ns, within  4.8 ns, within  every grade
+                                                 10 ns           10 ns
+deskew realignment window          16 or 17      14.2 ns         12.8 ns         every grade
+``CONTROL.realign`` ignored /      under 16 /    core side       core side       every grade
+counted                            32 or more
+configuration write to boundary    4             core side       core side       every grade
+pass-through latency               2             1.78 ns         1.60 ns         every grade
+lane FIFO read rate                1 in 2        0.388 needed    0.349 needed    every grade
+frame words to the demapper's      634 / 704     560 ns          560 ns          every grade
+mask deadline
+GFP input at 80 slots              0.78 a cycle  0.72            0.65            1.08 GHz and faster
+resize ramp, 10 to 80 slots        40,000        30,468 seen     33,560 seen     every grade
+and back
+=================================  ============  ==============  ==============  =====================
+
+A lane waits 6 of its own cycles after dropping ``wr_ready``, which covers
+two core cycles and three lane cycles, so a faster core only widens its
+margin. The crossing delays in the needs above are bounded at 700 ps by
+the constraints. The resize ramp's bound is the requirement's, in core
+cycles, and the figures seen are the bench's resize run at each grade.
+Below 1.08 GHz, a core slower than either grade, the GFP input at 80
+slots would exceed the delineator's rated 0.78 words a cycle.
 
 Size
 ----
@@ -928,29 +1052,27 @@ the final netlist and DEF.
 Metal-only changes
 ------------------
 
-A fix after tape-out is kept as an ECO on the frozen design. The tree
-keeps the frozen design's RTL, bench and scripts, so that its flow
-rebuilds the routed database that was taped out, and ``make
-frozen-check`` holds its final DEF and netlist to the hashes in eco/. The
-RTL change and the bench changes that go with it are patch files in eco/,
-which ``make patched`` applies to a copy of the tree in build/patched/.
-The copy's synthesis gives the new netlist, which is the reference of the
-equivalence check. The netlist edit is a file in eco/ as well: each
+A fix after tape-out is made on the released layout in metal alone. The
+RTL change goes into the tree, whose synthesis gives the new netlist, the
+reference of the equivalence check. The netlist edit is a patch file: each
 existing net that the new logic reads is named with its function over
 registers and ports, as the RTL gives it, and each new gate with its kind
 of spare, its inputs and the pin that it drives. ``make eco-patch``
 evaluates the logic cone behind every named net exhaustively and refuses a
-net whose function differs, then takes the nearest free spare of each kind
-and writes an edit list and the mapping of gates to spares.
+net whose function differs. A signal given without a net takes the first
+net of its cone that carries the function, so that the patch needs no
+net name of a particular synthesis. It then takes the nearest free spare
+of each kind and writes an edit list and the mapping of gates to spares.
+An edit list may name a net by a pin (``@INST/PIN``) for the same reason.
 
-The metal-only stage (flow/metal_eco.tcl), run in the copy, applies the
-edits to the frozen database that this checkout built, takes the wiring off the nets whose pins changed and routes those
+The metal-only stage (flow/metal_eco.tcl) applies the edits to the routed
+database, takes the wiring off the nets whose pins changed and routes those
 nets alone, with every other net held as fixed special wiring. Their new
 wiring is then written into the database, so that cells, fill and every
 other wire stay as released. The stage fails on any router, rule, wiring or
-antenna fault and on an M1 shape outside a pin. The copy's final stage
-writes the views of the patched layout as for a full run, and ``make
-signoff`` then compares it with the frozen layout:
+antenna fault and on an M1 shape outside a pin. The patched layout then
+goes through the finish stage, and ``make eco-checks`` compares it with
+the base:
 
 ==========================  ===================================================
 Check                       Holds
@@ -960,22 +1082,22 @@ Check                       Holds
 ``gds-compare``             no GDS layer below V1 differs, and lists the
                             layers that do
 ``lef-compare``             every pin of the abstract is equal
-``check-spares``            every other spare is still tied and open
+``check-spares-eco``        every spare that the patch takes drives its load,
+                            and every other spare is still tied and open
+``eco-equiv``               the patched netlist equals the RTL
 ``eco-paths``               worst setup and hold through each touched net,
                             before and after, in both modes at both corners
-sign-off, frozen            base layers, pins, pin order, outline, ports and
-                            netlist equal the frozen layout, except the spares
-                            used and the pins that they drive
-sign-off, goals             no cell added, removed, moved or resized, and no
-                            more nets rerouted than the edit touches
 ==========================  ===================================================
 
-The last two are checks of signoff/kemenche_gdm_eco.toml, the ECO's own
-sign-off configuration, which takes the copy's RTL, bench and synthesis and
-the patched layout, with the same limits as the block's.
-signoff/kemenche_gdm.toml signs off the frozen design. ``make
-patched-full`` takes the patched RTL through the flow's own stages in a
-copy of its own, which is the path of the next full implementation.
+Between releases these run on the tree's own routed layout with a
+rehearsal patch, an AO22 spare in front of the ring node's status
+register whose output ``D | (D & ring_reset_n)`` equals its next state, so
+that the function is unchanged and the equivalence must hold. Each check
+has a test that shows it refuse a faulty input. A release that is patched
+in metal gets a sign-off configuration of its own, whose frozen check
+holds the base layers, pins, outline, ports and netlist to the released
+layout except the spares used, and whose goals allow no cell added,
+removed, moved or resized.
 
 Simplifications
 ---------------
@@ -988,7 +1110,8 @@ Simplifications
   frame, and an entity is one 80-byte round.
 - II and DI are ignored, and Cm is always taken whole.
 - LCR overhead is read only from the frame that carries the JC.
-- LOF is declared after 24 frame periods of OOF.
+- LOF is declared after 24 frame periods of OOF, a period being
+  ``FRAME_CYCLES`` core cycles.
 - The compressed format (``GMP_PERIOD`` below 80) shortens the OPU4
   multiframe and the ODUflex frame, for testing only.
 - Core headers are not corrected.
