@@ -18,9 +18,14 @@ site as release 1.1's, and its GDS differs from release 1.1's only on M2,
 V1, V2, M3, V3 and M4. The figures below hold for it unchanged, apart from
 the ring ports' arcs, which refer to another register of the ring domain.
 A chip that was floorplanned and routed with release 1.1 takes release 1.3
-in place, with the timing models and netlist in views/. These come from
-the patched layout (``make patched-layout``), while ``make views`` in the
-tree gives release 1.1's.
+in place, with the timing models and netlist in views/, which are release
+1.3's. Release 1.3 is built from its own commit (doc/release.rst).
+
+The tree now holds the base of release 2.0, which is not yet laid out to
+GDS. Release 2.0 will serve the 1.125 GHz and the 1.25 GHz products with
+one netlist and one layout, in the outline, pin positions and macro
+placement of release 1.x. Its register map is version 0x0200, which adds
+``FRAME_CYCLES`` (see `Resets`_).
 
 Outline
 -------
@@ -212,7 +217,11 @@ empties the queues and refuses ring accesses until ``core_ready`` returns,
 and a ring reset loses the commands in transit. A write or read whose W3
 meets the ring node's reset edge returns status 0 and is not performed,
 so ring software sends a command again when its status shows neither
-accepted nor refused. The chip may release the
+accepted nor refused. From release 2.0 on, the 1.25 GHz product writes
+``FRAME_CYCLES`` with 1,460 after every core reset, before the lanes come
+in frame, because the register returns to the 1.125 GHz grade's 1,314.
+Until that write its loss of frame comes after 21.6 frames and its frame
+start wait after 1.80. The chip may release the
 six resets in any order, and a lane clock may start before or after its
 reset ends.
 
