@@ -11,6 +11,27 @@ models, the constraints and the Gray bus report are also committed in
 views/. doc/integration.rst is the chip team's guide to them. Each
 release builds from its own commit.
 
+Rebuilding a release
+--------------------
+
+A release is rebuilt from a clean clone of its commit with an empty build
+folder, at the thread count of its sign-off run (``FLOW_THREADS=8``).
+Release 1.3 takes ``make patched-layout`` at commit 738dba3, which builds
+release 1.1's layout in build/final/ and release 1.3's, the one that
+views/ describes, in build/patched/tree/build/final/. release/1.3.sha256
+holds the sha256 of both final DEF files, netlists and GDS files, and
+``scripts/release_sums.py BUILD --check release/1.3.sha256``, run from this
+tree on the clone's build folder, compares them. The GDS writer stamps the
+time of writing into every GDS, so a GDS is hashed with those date fields
+masked. A clean clone of 738dba3 rebuilt both layouts in 190 s, equal to
+run 30's (run 31).
+
+The sign-off command's lock check compares a checkout with today's locked
+limits, not with those of the commit's time. It therefore fails on an
+older commit, which has no signoff/kemenche_gdm_1g25.limits.toml (shown on
+738dba3 in run 31). The rest of an older release's CI and sign-off is
+unaffected.
+
 Release 1.3
 -----------
 

@@ -320,6 +320,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 9,001
      - make signoff SIGNOFF PASS for both in 3,022 s; release runs SIGNOFF PASS, 29 passed in 1,165 s (frozen design) and 31 in 1,260 s (ECO, frozen included); GDS equal to release 1.2's on every layer; CI of releases 1.0, 1.1 and 1.2 pass on clean clones of their commits
      - Run 30: release 1.3
+   * - 31
+     - release 1.3 rebuilt from a clean clone of commit 738dba3 (make patched-layout)
+     -
+     -
+     -
+     -
+     -
+     -
+     - final DEF and netlists of both layouts equal to run 30's byte for byte, GDS equal with the date fields masked
+     - Run 31: release 1.3 rebuilt from its commit
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -344,4 +354,5 @@ release 1.1 in OpenSTA, run 20 builds the trial top from the views of release 1.
 the spare cells' layout at the commits in its record. Runs 22 and 23 are release 1.1, whose figures runs/signoff.csv
 holds. Runs 18, 19 and 20 read setup and hold with the sign-off command, OpenSTA and OpenSTA on the trial top
 respectively, and run 21 with the router's timer on the routed layout. Run 29 is the CI run of commit 738dba3, and
-run 30 is release 1.3 at that commit, whose figures runs/signoff.csv holds for both sign-off configurations.
+run 30 is release 1.3 at that commit, whose figures runs/signoff.csv holds for both sign-off configurations. Run 31
+rebuilds release 1.3 from its commit.
