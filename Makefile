@@ -39,7 +39,7 @@ early-ci: build/detail_place/detail_place.odb
 check-model:
 	@mkdir -p build/model
 	$(PYTHON) model/test_model.py
-	@for fault in mfas-not-inverted jc-generator oof-not-cut; do \
+	@for fault in mfas-not-inverted jc-generator oof-not-cut period-at-reset period-one-long; do \
 		if $(PYTHON) model/test_model.py --fault $$fault > build/model/fault_$$fault.log 2>&1; then \
 			echo "check-model: the self-check missed fault $$fault"; exit 1; fi; \
 		echo "check-model: fault $$fault refused as it must be"; \

@@ -1,6 +1,8 @@
+import math
 import random
 import zlib
 from collections import deque
+from fractions import Fraction
 
 import numpy as np
 
@@ -10,10 +12,14 @@ FRAME_WORDS = 510
 LANE_CYCLE = 2040
 SPREAD_LIMIT = 48
 LOCK_LOSS_MARKERS = 5
-# one OTU4 frame is 510 lane words at 436.8 MHz, counted in core cycles of 888.8 ps
-FRAME_CYCLES = FRAME_WORDS / (436.8e6 * 888.8e-12)
-FRAME_PERIOD_CYCLES = 1314
-OOF_TIMEOUT_CYCLES = 2 * FRAME_PERIOD_CYCLES
+LANE_CLOCK_MHZ = Fraction("436.8")
+CORE_PERIOD_NS = 0.8888
+
+# framer timers
+SLOW_FRAME_NS = Fraction("1167.70")
+FRAME_PERIOD_RESET = 1314
+FRAME_PERIOD_RANGE = range(1024, 4096)
+FRAME_START_WAIT_PERIODS = 2
 LOF_PERIODS = 24
 SLOT_COLUMNS = 3800
 SLOT_AREA_BYTES = 15200
@@ -57,6 +63,26 @@ STATE_NAMES = ["IDLE", "ADD", "SWITCH_UP", "WAIT_RAMP_UP", "RAMP_UP", "WAIT_IDLE
 
 # row 3, column 16 (JC3) closes the overhead that the demapper decodes
 OVERHEAD_DONE_BYTE = 2 * OTU_COLUMNS + 15
+
+
+# core and lane time, kept exact so that timer lengths compare to the cycle
+
+def exact(value):
+    return value if isinstance(value, Fraction) else Fraction(str(value))
+
+
+def lane_frame_ns(lane_ppm=0):
+    return FRAME_WORDS * 1000 / (LANE_CLOCK_MHZ * (1 + exact(lane_ppm) / 1000000))
+
+
+# one OTU4 frame of 510 lane words, measured in core cycles
+def lane_frame_cycles(core_period_ns=CORE_PERIOD_NS, lane_ppm=0):
+    return lane_frame_ns(lane_ppm) / exact(core_period_ns)
+
+
+# FRAME_CYCLES for a core period: no timed period is shorter than a frame with the lanes slow
+def frame_period_cycles(core_period_ns=CORE_PERIOD_NS):
+    return math.ceil(SLOW_FRAME_NS / exact(core_period_ns))
 
 
 # check sequences, all most significant bit first
@@ -634,15 +660,18 @@ def omfi_increment(value, period):
 
 
 class OtuFramer:
-    def __init__(self, period):
+    def __init__(self, period, frame_period=FRAME_PERIOD_RESET):
         self.period = period
+        self.frame_period = frame_period
+        self.wait_cycles = FRAME_START_WAIT_PERIODS * frame_period
+        self.lof_cycles = LOF_PERIODS * frame_period
         self.oof = True
         self.lof = True
         self.oom = False
         self.fas_run = 0
         self.oom_run = 0
         self.last_start = None
-        self.changed = 0.0
+        self.changed = 0
         self.expected_omfi = 0
         self.follow_omfi = 0
         self.last_mfas = 0
@@ -661,12 +690,12 @@ class OtuFramer:
 
     # timers that run whether frames arrive or not
     def advance(self, time):
-        if not self.oof and self.last_start is not None and time - self.last_start > OOF_TIMEOUT_CYCLES:
-            self.set_oof(True, self.last_start + OOF_TIMEOUT_CYCLES)
+        if not self.oof and self.last_start is not None and time - self.last_start > self.wait_cycles:
+            self.set_oof(True, self.last_start + self.wait_cycles)
             self.fas_run = 0
-        if self.oof != self.lof and time >= self.changed + LOF_PERIODS * FRAME_PERIOD_CYCLES:
+        if self.oof != self.lof and time >= self.changed + self.lof_cycles:
             self.lof = self.oof
-            self.events.append((self.changed + LOF_PERIODS * FRAME_PERIOD_CYCLES, "LOF" if self.lof else "LOF cleared"))
+            self.events.append((self.changed + self.lof_cycles, "LOF" if self.lof else "LOF cleared"))
             if self.lof:
                 self.lof_count += 1
 
@@ -1199,8 +1228,18 @@ class PacketBuffer:
 # sink: the whole path from lanes to packets
 
 class Sink:
-    def __init__(self, period, mask, num_queues=NUM_QUEUES, tpid=0x15, cm_step_max=32, pt_every_frame=False):
-        self.framer = OtuFramer(period)
+    # Time counts core cycles of core_period_ns. frame_period is the value that FRAME_CYCLES
+    # holds, by default the one for that period.
+    def __init__(self, period, mask, num_queues=NUM_QUEUES, tpid=0x15, cm_step_max=32, pt_every_frame=False,
+                 core_period_ns=CORE_PERIOD_NS, frame_period=None, lane_ppm=0):
+        if frame_period is None:
+            frame_period = frame_period_cycles(core_period_ns)
+        if frame_period not in FRAME_PERIOD_RANGE:
+            raise ValueError(f"FRAME_CYCLES {frame_period} is outside {FRAME_PERIOD_RANGE.start} to "
+                             f"{FRAME_PERIOD_RANGE.stop - 1}")
+        self.core_period_ns = exact(core_period_ns)
+        self.lane_frame = lane_frame_cycles(core_period_ns, lane_ppm)
+        self.framer = OtuFramer(period, frame_period)
         self.resize = ResizeController(tpid, cm_step_max)
         self.resize.ts_mask_new = mask
         self.gmp = GmpDemapper(period, mask, self.resize)
@@ -1239,7 +1278,7 @@ class Sink:
         for self.slot in self.deskew.slots():
             # position counts source frames, time core cycles
             self.position = self.deskew.position(self.slot) // FRAME_WORDS
-            time = (max(self.deskew.base) + FRAME_WORDS * self.slot) * FRAME_CYCLES / FRAME_WORDS
+            time = (max(self.deskew.base) + FRAME_WORDS * self.slot) * self.lane_frame / FRAME_WORDS
             words = self.deskew.read(self.slot)
             if words is None:
                 self.framer.advance(time)

@@ -4,6 +4,7 @@ import os
 import random
 import sys
 import time
+from fractions import Fraction
 
 import numpy as np
 
@@ -32,10 +33,10 @@ def expect(condition, message):
 # harness
 
 class Run:
-    def __init__(self, period, mask, rate, first_omfi=0, seed=7):
+    def __init__(self, period, mask, rate, first_omfi=0, seed=7, **sink_options):
         self.source = km.OtuSource(period, mask, rate, first_mfas=201, first_omfi=(first_omfi - LEAD) % period,
                                    seed=seed)
-        self.sink = km.Sink(period, mask)
+        self.sink = km.Sink(period, mask, **sink_options)
         self.rng = random.Random(seed)
         self.number = 0
         self.events = {}
@@ -129,8 +130,22 @@ def test_known_values():
     expect(first + second == whole, "x^43 + 1 scrambler state not carried between frames")
     plain, _ = km.descramble_x43(whole, state)
     expect(plain == data, "x^43 + 1 descrambler does not invert the scrambler")
+
+    # FRAME_CYCLES rule and range
+    slow = km.lane_frame_ns(-100)
+    expect(slow <= km.SLOW_FRAME_NS < slow + Fraction("0.01"),
+           f"the rule's frame of {float(km.SLOW_FRAME_NS)} ns is not the frame of lanes 100 ppm slow, {float(slow):.3f} ns")
+    grades = [km.frame_period_cycles(period) for period in (0.8888, 0.8)]
+    expect(grades == [km.FRAME_PERIOD_RESET, 1460], f"FRAME_CYCLES {grades} at 888.8 and 800 ps")
+    for value, taken in ((1023, False), (1024, True), (4095, True), (4096, False)):
+        try:
+            km.Sink(1, TEN_SLOTS, frame_period=value)
+            expect(taken, f"FRAME_CYCLES {value} taken")
+        except ValueError:
+            expect(not taken, f"FRAME_CYCLES {value} refused")
     return (f"single-bit syndromes {' '.join(f'{s:02X}' for s in sorted(syndromes))}; "
-            f"OTU key {' '.join(f'{b:02X}' for b in key)}; idle header {km.IDLE_HEADER.hex(' ').upper()}")
+            f"OTU key {' '.join(f'{b:02X}' for b in key)}; idle header {km.IDLE_HEADER.hex(' ').upper()}; "
+            f"FRAME_CYCLES {grades[0]} and {grades[1]}")
 
 
 # round trips
@@ -284,9 +299,27 @@ def test_otu_oof():
                                                                     "GFP_SYNC_LOSS", "ERROR_DROPS"])
 
 
-def test_lof():
+def frames(sink, cycles):
+    return float(cycles / sink.lane_frame)
+
+
+# A timer of n periods lasts n frames at the least, and the rounding up of FRAME_CYCLES adds
+# less than one core cycle to each period.
+def expect_periods(sink, cycles, periods, name):
+    longest = periods * (km.SLOW_FRAME_NS / sink.core_period_ns + 1)
+    expect(periods * sink.lane_frame <= cycles < longest,
+           f"{name} after {frames(sink, cycles):.4f} frames ({float(cycles):.1f} cycles), expected {periods} to "
+           f"{frames(sink, longest):.4f} frames at {float(sink.core_period_ns)} ns")
+
+
+def grade_figures(sink):
+    return (f"FRAME_CYCLES {sink.framer.frame_period}, a frame {float(sink.lane_frame):.2f} cycles at "
+            f"{float(sink.core_period_ns)} ns")
+
+
+def lof_run(**sink_options):
     # 32 errored FAS: the lanes lose lock and frames stop, so LOF must come by time alone
-    run = Run(1, ALL_SLOTS, 15196.96)
+    run = Run(1, ALL_SLOTS, 15196.96, **sink_options)
     run.at(36, lambda: run.packets(40))
     # LOF from the reset clears about 24 frames after the first frame in frame
     run.at(44, lambda: setattr(run.source, "fas_error_frames", 32))
@@ -299,12 +332,103 @@ def test_lof():
     expect(all(run.sink.deskew.lock_lost), f"loss of lock {run.sink.deskew.lock_lost}")
     expect(len(times["LOF"]) == 1 and len(times["LOF cleared"]) == 2, f"framer events {events}")
     declared = times["LOF"][0] - max(time for time in times["OOF"] if time < times["LOF"][0])
-    cleared = times["LOF cleared"][0] - max(time for time in times["in frame"] if time < times["LOF cleared"][0])
-    expect(declared == cleared == 24 * km.FRAME_PERIOD_CYCLES,
-           f"LOF {declared:.0f} and {cleared:.0f} cycles after OOF changed")
-    expect(not run.sink.framer.lof and run.sink.gfp.state == km.SYNC, "alignment not regained after LOF")
-    return (f"{received} packets, LOF {declared:.0f} cycles after OOF and cleared {cleared:.0f} after, "
-            + summary(counters, ["OOF_COUNT", "REALIGN_COUNT", "ODU_OOF_COUNT", "ERROR_DROPS"]))
+    cleared = [end - max(time for time in times["in frame"] if time < end) for end in times["LOF cleared"]]
+    return run, counters, received, declared, cleared
+
+
+def test_lof(core_period_ns):
+    def test():
+        run, counters, received, declared, cleared = lof_run(core_period_ns=core_period_ns)
+        sink = run.sink
+        expect(declared == cleared[0] == cleared[1] == 24 * sink.framer.frame_period,
+               f"LOF {float(declared):.0f} and {float(cleared[0]):.0f} cycles after OOF changed")
+        if core_period_ns == km.CORE_PERIOD_NS:
+            expect(sink.framer.frame_period == km.FRAME_PERIOD_RESET and declared == 31536,
+                   f"LOF {float(declared):.0f} cycles after OOF with FRAME_CYCLES {sink.framer.frame_period}, "
+                   f"expected 31536 with the reset value")
+        expect_periods(sink, declared, 24, "LOF")
+        for length in cleared:
+            expect_periods(sink, length, 24, "LOF cleared")
+        expect(not sink.framer.lof and sink.gfp.state == km.SYNC, "alignment not regained after LOF")
+        return (f"{received} packets, LOF {float(declared):.0f} cycles ({frames(sink, declared):.4f} frames) after OOF "
+                f"and cleared as long after, {grade_figures(sink)}, "
+                + summary(counters, ["OOF_COUNT", "REALIGN_COUNT", "ODU_OOF_COUNT", "ERROR_DROPS"]))
+    return test
+
+
+def test_lof_reset_value():
+    # the 1.25 GHz grade before software writes FRAME_CYCLES
+    run, counters, received, declared, cleared = lof_run(core_period_ns=0.8, frame_period=km.FRAME_PERIOD_RESET)
+    sink = run.sink
+    lengths = [round(frames(sink, cycles), 1) for cycles in [declared] + cleared]
+    expect(declared == 31536 and lengths == [21.6] * 3,
+           f"LOF {float(declared):.0f} cycles after OOF, LOF and its clearing after {lengths} frames")
+    wait = round(frames(sink, sink.framer.wait_cycles), 2)
+    expect(sink.framer.wait_cycles == 2628 and wait == 1.8, f"frame start wait {sink.framer.wait_cycles} cycles")
+    return (f"LOF {float(declared):.0f} cycles, {frames(sink, declared):.2f} frames, frame start wait "
+            f"{sink.framer.wait_cycles} cycles, {frames(sink, sink.framer.wait_cycles):.2f} frames at 0.8 ns")
+
+
+def wait_run(**sink_options):
+    # Two realignments once LOF has cleared: the lanes start again at the next phase 0, two
+    # frames on at slot 2 mod 4 and four at 0 mod 4. Only the longer gap may time out.
+    run = Run(1, ALL_SLOTS, 15196.96, **sink_options)
+    run.at(12, lambda: run.packets(60, (64, 600)))
+    starts = set()
+    requests = []
+
+    def realign(sink):
+        starts.add(sink.framer.last_start)
+        if sink.framer.lof or len(requests) == 2 or sink.slot % 4 != (2 if not requests else 0):
+            return
+        if sink.slot >= LEAD + (36 if not requests else 44):
+            requests.append(sink.slot)
+            sink.deskew.stop(sink.slot)
+
+    counters = run.run(60, hook=realign)
+    expect(len(requests) == 2, f"realignments requested at slots {requests}")
+    times = sorted(start for start in starts if start is not None)
+    gaps = [round(frames(run.sink, later - earlier), 2) for earlier, later in zip(times, times[1:])]
+    gaps = [gap for gap in gaps if gap > 1]
+    expect(gaps == [2, 4], f"gaps of {gaps} frames between frame starts, expected 2 and 4")
+    events = [(round(float(time)), event) for time, event in run.sink.framer.events]
+    for name, value in dict(OOF_COUNT=1, REALIGN_COUNT=2, LOF_COUNT=0).items():
+        expect(counters[name] == value, f"{name} {counters[name]}, expected {value} (framer events {events})")
+    oof = next(time for time, event in run.sink.framer.events if event == "OOF")
+    waited = oof - max(start for start in starts if start is not None and start < oof)
+    expect(not run.sink.framer.oof and run.sink.gfp.state == km.SYNC, "alignment not regained after the gaps")
+    return run, counters, waited
+
+
+def test_frame_start_wait(core_period_ns):
+    def test():
+        run, counters, waited = wait_run(core_period_ns=core_period_ns)
+        sink = run.sink
+        expect(waited == 2 * sink.framer.frame_period, f"OOF {float(waited):.1f} cycles after the last frame start "
+               f"with FRAME_CYCLES {sink.framer.frame_period}")
+        if core_period_ns == km.CORE_PERIOD_NS:
+            expect(waited == 2628, f"OOF {float(waited):.1f} cycles after the last frame start, expected 2628 "
+                   f"with the reset value")
+        expect_periods(sink, waited, 2, "OOF")
+        return (f"no OOF over a 2-frame gap, OOF {float(waited):.0f} cycles ({frames(sink, waited):.4f} frames) "
+                f"into a 4-frame gap, {grade_figures(sink)}, " + summary(counters, ["OOF_COUNT", "REALIGN_COUNT"]))
+    return test
+
+
+def test_timers_at_lane_limits():
+    # both grades and the 1.0 and 1.3 GHz probes, lanes 100 ppm slow and fast
+    results = []
+    for core_period_ns in (0.8888, 0.8, 1.0, 0.76923):
+        for lane_ppm in (-100, 100):
+            options = dict(core_period_ns=core_period_ns, lane_ppm=lane_ppm)
+            lof, _, _, declared, cleared = lof_run(**options)
+            for length in [declared] + cleared:
+                expect_periods(lof.sink, length, 24, f"LOF event at {lane_ppm} ppm")
+            gaps, _, waited = wait_run(**options)
+            expect_periods(gaps.sink, waited, 2, f"OOF at {lane_ppm} ppm")
+            results.append(f"{frames(lof.sink, declared):.4f}/{frames(gaps.sink, waited):.4f}")
+        results[-2:] = [f"{core_period_ns} ns {results[-2]} to {results[-1]}"]
+    return "LOF/OOF in frames, lanes slow to fast: " + ", ".join(results)
 
 
 def test_buffer():
@@ -342,7 +466,12 @@ TESTS = [
     ("JC errors, P = 1", test_jc_errors),
     ("GFP errors, P = 1", test_gfp_errors),
     ("OTU4 OOF in long packets, P = 1", test_otu_oof),
-    ("LOF by time, P = 1", test_lof),
+    ("LOF by time at 888.8 ps, P = 1", test_lof(0.8888)),
+    ("LOF by time at 800 ps, P = 1", test_lof(0.8)),
+    ("LOF at 800 ps with FRAME_CYCLES at its reset value, P = 1", test_lof_reset_value),
+    ("frame start wait at 888.8 ps, P = 1", test_frame_start_wait(0.8888)),
+    ("frame start wait at 800 ps, P = 1", test_frame_start_wait(0.8)),
+    ("framer timers at both grades and the probes, lanes at their limits, P = 1", test_timers_at_lane_limits),
     ("packet buffer and reader", test_buffer),
 ]
 
@@ -361,10 +490,25 @@ def fault_oof_not_cut():
     km.Sink.gap = lambda sink: None
 
 
+def fault_period_at_reset():
+    km.frame_period_cycles = lambda core_period_ns=km.CORE_PERIOD_NS: km.FRAME_PERIOD_RESET
+
+
+def fault_period_one_long():
+    framer = km.OtuFramer
+
+    def longer(period, frame_period=km.FRAME_PERIOD_RESET):
+        return framer(period, frame_period + 1)
+
+    km.OtuFramer = longer
+
+
 FAULTS = {
     "oof-not-cut": fault_oof_not_cut,
     "mfas-not-inverted": fault_mfas_not_inverted,
     "jc-generator": fault_jc_generator,
+    "period-at-reset": fault_period_at_reset,
+    "period-one-long": fault_period_one_long,
 }
 
 
