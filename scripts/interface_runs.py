@@ -55,6 +55,8 @@ def run_one(args, run, sources):
     """Run one bench run and return (verdict, failure lines, problem), verdict PASS, FAIL or None."""
     log = Path(args.work) / f"{run}.log"
     command = shlex.split(args.simulator) + [str(source) for source in sources] + [f"+test={run}"] + RUNS[run]
+    if args.period_ns:
+        command.append(f"+period_ns={args.period_ns}")
     with open(log, "w") as out:
         try:
             status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
@@ -82,6 +84,7 @@ def main():
     parser.add_argument("--rtl-root", default=str(ROOT), help="folder that holds rtl/")
     parser.add_argument("--expected", default=str(EXPECTED), help="expected-failure list, one RUN<TAB>reason a line")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each run")
+    parser.add_argument("--period-ns", help="core clock period, else the bench's own 0.8888 ns")
     args = parser.parse_args()
 
     problems = []
@@ -104,6 +107,7 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    print(f"interface runs at a core period of {args.period_ns or '0.8888'} ns")
     passed = 0
     expected_failures = 0
     for run in args.runs or list(RUNS):

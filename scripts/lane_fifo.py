@@ -42,6 +42,8 @@ def run_seed(args, files, seed, expected):
     log = Path(args.work) / f"seed_{seed}.log"
     problems = []
     command = shlex.split(args.simulator) + ["-f", str(files), f"+seed={seed}"]
+    if args.period_ns:
+        command.append(f"+period_ns={args.period_ns}")
     with open(log, "w") as out:
         try:
             status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
@@ -112,6 +114,7 @@ def main():
     parser.add_argument("--rtl-root", default=str(ROOT), help="folder that holds rtl/")
     parser.add_argument("--seeds", type=int, nargs="+", default=list(range(1, 9)), help="bench seeds")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for each seed")
+    parser.add_argument("--period-ns", help="nominal core clock period, else the bench's own 0.8888 ns")
     parser.add_argument("--expected", default=str(ROOT / "tests" / "cases" / "lane_fifo.expected"),
                         help="cases that fail on the present RTL, one BENCH CASE<TAB>reason a line")
     args = parser.parse_args()
@@ -128,6 +131,7 @@ def main():
     files.write_text("\n".join(str(source) for source in sources) + "\n")
 
     expected, problems = read_expected(Path(args.expected))
+    print(f"lane fifo at a nominal core period of {args.period_ns or '0.8888'} ns")
     for seed in args.seeds:
         problems += run_seed(args, files, seed, expected)
     for problem in problems:

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command, to which -f FILES is added")
     parser.add_argument("--rtl-root", default=str(ROOT), help="folder of the design's files")
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
+    parser.add_argument("--period-ns", help="core clock period, else the bench's own 0.8888 ns")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -36,13 +37,15 @@ def main():
         return 1
     files = work / "files.f"
     files.write_text("\n".join(str(source) for source in sources) + "\n")
+    print(f"reset x at a core period of {args.period_ns or '0.8888'} ns")
 
     # simulation
     log = work / "simulation.log"
     problems = []
     with open(log, "w") as out:
         try:
-            status = subprocess.run(shlex.split(args.simulator) + ["-f", str(files)], stdout=out,
+            plusargs = [f"+period_ns={args.period_ns}"] if args.period_ns else []
+            status = subprocess.run(shlex.split(args.simulator) + ["-f", str(files)] + plusargs, stdout=out,
                                     stderr=subprocess.STDOUT, timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
             status = None

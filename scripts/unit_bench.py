@@ -61,6 +61,8 @@ def run_seed(args, bench, files, seed, expected):
     label = f"{bench} seed {seed}"
     problems = []
     command = shlex.split(args.simulator.replace("{top}", f"{bench}_tb")) + ["-f", str(files), f"+seed={seed}"]
+    if args.period_ns:
+        command.append(f"+period_ns={args.period_ns}")
     with open(log, "w") as out:
         try:
             status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
@@ -133,6 +135,7 @@ def main():
     parser.add_argument("--rtl-root", default=str(ROOT), help="folder that holds rtl/")
     parser.add_argument("--seeds", type=int, nargs="+", help="seeds, in place of each bench's own")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for each seed")
+    parser.add_argument("--period-ns", help="core clock period given to every bench, else the bench's own 0.8888 ns")
     parser.add_argument("--expected", default=str(ROOT / "tests" / "cases" / "unit_benches.expected"),
                         help="cases that fail on the present RTL, one BENCH CASE<TAB>reason a line")
     args = parser.parse_args()
@@ -145,6 +148,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     expected, problems = read_expected(Path(args.expected))
+    print(f"unit benches at a core period of {args.period_ns or '0.8888'} ns")
     for bench in args.benches:
         setup = BENCHES[bench]
         sources = [Path(args.rtl_root).resolve() / name for name in setup["rtl"]] + setup["bench"]

@@ -38,7 +38,17 @@ module gfp_count_tb;
   logic reset_n = 1'b0;
   longint edge_count = 0;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  // the clock's period, PERIOD_NS unless +period_ns gives another
+  function automatic real period_plusarg();
+    real value;
+    value = PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real period_ns = period_plusarg();
+
+  always #(period_ns / 2.0) clk = ~clk;
 
   logic [127:0] pay_data = '0;
   logic         pay_valid = 1'b0;
@@ -486,7 +496,8 @@ module gfp_count_tb;
         failed++;
     end
 
-    $display("gfp count: %0d of %0d cases passed in %0d cycles, seed %0d", passed, passed + failed, edge_count, seed);
+    $display("gfp count: %0d of %0d cases passed in %0d cycles of %0.4f ns, seed %0d", passed, passed + failed,
+             edge_count, period_ns, seed);
     if (failed != 0 || passed == 0) begin
       $display("BENCH FAIL");
       $fatal(1, "gfp count: %0d cases failed", failed);

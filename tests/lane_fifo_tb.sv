@@ -34,8 +34,17 @@ module lane_fifo_tb;
   logic core_rst_n = 1'b1;
   logic [63:0] rx_data = '0;
 
+  // the core clock's nominal period, CORE_PERIOD_NS unless +period_ns gives another
+  function automatic real core_period_plusarg();
+    real value;
+    value = CORE_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real core_nominal_ns = core_period_plusarg();
   real lane_period_ns = LANE_PERIOD_NS;
-  real core_period_ns = CORE_PERIOD_NS;
+  real core_period_ns = core_period_plusarg();
   real lane_shift_ns = 0.0;
   real core_shift_ns = 0.0;
   bit lane_clock_on = 1'b1;
@@ -1125,7 +1134,7 @@ module lane_fifo_tb;
     core_reset(1'b0);
     repeat (RESET_HOLD + 4) @(posedge rx_clk);
     lane_period_ns = ppm(LANE_PERIOD_NS, 1000.0);
-    core_period_ns = ppm(CORE_PERIOD_NS, 1000.0);
+    core_period_ns = ppm(core_nominal_ns, 1000.0);
     crossing_ns = CROSSING_NS;
     repeat (RESET_HOLD + 4) @(posedge rx_clk);
     first = session_index;
@@ -1160,7 +1169,7 @@ module lane_fifo_tb;
     repeat (RESET_HOLD + 4) @(posedge rx_clk);
     crossing_ns = 0.0;
     lane_period_ns = LANE_PERIOD_NS;
-    core_period_ns = CORE_PERIOD_NS;
+    core_period_ns = core_nominal_ns;
     repeat (RESET_HOLD + 4) @(posedge rx_clk);
     first = session_index;
     core_reset(1'b1);
@@ -1253,15 +1262,15 @@ module lane_fifo_tb;
     add_case("lane_reset_long", LANE_RESET, $urandom_range(RESET_HOLD + 1, 60));
     add_case("core_reset_short", CORE_RESET, RESET_HOLD);
     add_case("core_reset_long", CORE_RESET, $urandom_range(RESET_HOLD + 1, 60));
-    add_ratio("ratio_nominal", LANE_PERIOD_NS, CORE_PERIOD_NS);
+    add_ratio("ratio_nominal", LANE_PERIOD_NS, core_nominal_ns);
     for (int index = 0; index < 4; index++)
-      add_ratio($sformatf("ratio_100ppm_%0d", index), ppm(LANE_PERIOD_NS, 100.0), ppm(CORE_PERIOD_NS, 100.0));
-    add_ratio("ratio_1000ppm", ppm(LANE_PERIOD_NS, 1000.0), ppm(CORE_PERIOD_NS, 1000.0));
-    add_ratio("ratio_3_percent", ppm(LANE_PERIOD_NS, 30000.0), ppm(CORE_PERIOD_NS, 30000.0));
+      add_ratio($sformatf("ratio_100ppm_%0d", index), ppm(LANE_PERIOD_NS, 100.0), ppm(core_nominal_ns, 100.0));
+    add_ratio("ratio_1000ppm", ppm(LANE_PERIOD_NS, 1000.0), ppm(core_nominal_ns, 1000.0));
+    add_ratio("ratio_3_percent", ppm(LANE_PERIOD_NS, 30000.0), ppm(core_nominal_ns, 30000.0));
     for (int index = 0; index < 3; index++)
-      add_ratio($sformatf("ratio_random_%0d", index), CORE_PERIOD_NS * uniform(2.05, 4.5), CORE_PERIOD_NS);
-    add_ratio("ratio_read_limit", CORE_PERIOD_NS * 2.01, CORE_PERIOD_NS);
-    add_ratio("overflow_fast_lane", CORE_PERIOD_NS * 1.7, CORE_PERIOD_NS, 1'b1);
+      add_ratio($sformatf("ratio_random_%0d", index), core_nominal_ns * uniform(2.05, 4.5), core_nominal_ns);
+    add_ratio("ratio_read_limit", core_nominal_ns * 2.01, core_nominal_ns);
+    add_ratio("overflow_fast_lane", core_nominal_ns * 1.7, core_nominal_ns, 1'b1);
     add_ratio("overflow_slow_core", LANE_PERIOD_NS, LANE_PERIOD_NS / 1.8, 1'b1);
     add_case("crossing_delays", CROSSING, CROSSING_ROUNDS);
   endfunction

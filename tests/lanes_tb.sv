@@ -32,7 +32,21 @@ module lanes_tb;
   logic core_rst_n = 1'b0;
   logic [3:0] rx_rst_n = '0;
 
-  always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+  // the core clock's period, CORE_PERIOD_NS unless +period_ns gives another
+  function automatic real core_period_plusarg();
+    real value;
+    value = CORE_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real core_period_ns = core_period_plusarg();
+
+  always #(core_period_ns / 2.0) core_clk = ~core_clk;
+
+  function automatic int core_cycles_of_words(real words);
+    return $rtoi($ceil(words * LANE_PERIOD_NS / core_period_ns));
+  endfunction
 
   // Every lane runs at the same rate from its own phase.
   for (genvar lane = 0; lane < 4; lane++) begin : g_clock
@@ -534,6 +548,7 @@ module lanes_tb;
     int hold;
     bit met;
     bit waiting;
+    bit arrived;
 
     lane = $urandom_range(0, 3);
     hold = $urandom_range(RESET_HOLD, 60);
@@ -543,12 +558,18 @@ module lanes_tb;
     waiting = rd_ready[0] === 1'b1;
     rx_rst_n[lane] = 1'b0;
     met = 1'b0;
+    arrived = 1'b0;
     fork
       begin
         repeat (hold) @(negedge rx_clk[lane]);
         rx_rst_n[lane] = 1'b1;
       end
-      repeat (14) begin
+      begin
+        repeat (3) @(posedge rx_clk[lane]);
+        repeat (6) @(posedge core_clk);
+        arrived = 1'b1;
+      end
+      while (!arrived) begin
         @(posedge core_clk);
         if (aligned === 1'b1)
           met = 1'b1;
@@ -831,9 +852,9 @@ module lanes_tb;
     end
     for (int offset = -2; offset <= FAR_LIMIT + 4; offset++)
       realign_in_realignment(offset);
-    repeat (ROUNDS) realign_in_realignment($urandom_range(FAR_LIMIT + 5, 3000));
-    for (int delay = 0; delay < 64; delay += 8)
-      realign_in_realignment(0, delay);
+    repeat (ROUNDS) realign_in_realignment($urandom_range(FAR_LIMIT + 5, core_cycles_of_words(2.5 * FRAME_WORDS)));
+    for (int words = 0; words < 24; words += 3)
+      realign_in_realignment(0, core_cycles_of_words(words));
     if (realign_part_started == 0)
       fail("no CONTROL.realign was performed while some lanes wrote and others waited");
     if (merge_last >= count_first)
@@ -935,7 +956,8 @@ module lanes_tb;
         failed++;
     end
 
-    $display("lanes: %0d of %0d cases passed, seed %0d", passed, passed + failed, seed);
+    $display("lanes: %0d of %0d cases passed at a core period of %0.4f ns, seed %0d", passed, passed + failed,
+             core_period_ns, seed);
     if (failed != 0 || passed == 0) begin
       $display("BENCH FAIL");
       $fatal(1, "lanes: %0d cases failed", failed);

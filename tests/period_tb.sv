@@ -5,7 +5,7 @@ module period_tb;
   import kemenche_tb_pkg::*;
 
   localparam real PERIOD_NS = 0.8888;
-  localparam real FRAME_CYCLES = 1313.6;
+  localparam real LANE_PERIOD_NS = 2.2893;
   localparam int NUM_QUEUES = 4;
   localparam int RESET_HOLD = 8;
   localparam int ACCESS_LIMIT = 40;
@@ -31,7 +31,20 @@ module period_tb;
   logic reset_n = 1'b0;
   longint edge_count = 0;
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
+  // the clock's period, PERIOD_NS unless +period_ns gives another
+  function automatic real period_plusarg();
+    real value;
+    value = PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real period_ns = period_plusarg();
+
+  // an OTU4 frame of 510 lane words, in cycles of this clock
+  real frame_cycles = LANE_WORDS_PER_FRAME * LANE_PERIOD_NS / period_plusarg();
+
+  always #(period_ns / 2.0) clk = ~clk;
 
   // framer, demapper, resize controller and register file
 
@@ -298,7 +311,7 @@ module period_tb;
 
   // Frame k starts at a fixed edge, and its 510 words follow at most one in two cycles.
   function automatic longint frame_edge(longint frame);
-    return first_frame_edge + longint'($floor(FRAME_CYCLES * frame));
+    return first_frame_edge + longint'($floor(frame_cycles * frame));
   endfunction
 
   initial begin
@@ -330,7 +343,7 @@ module period_tb;
           frame_valid = 1'b0;
           frame_start = 1'b0;
         end
-        credit += real'(LANE_WORDS_PER_FRAME) / (FRAME_CYCLES - 8.0);
+        credit += real'(LANE_WORDS_PER_FRAME) / (frame_cycles - 8.0);
         @(negedge clk);
       end
       frame_valid = 1'b0;
@@ -440,7 +453,7 @@ module period_tb;
     int seen;
     longint limit;
     seen = boundaries.size();
-    limit = edge_count + longint'(FRAME_CYCLES * 90 * count);
+    limit = edge_count + longint'(frame_cycles * 90 * count);
     while (boundaries.size() < seen + count && edge_count < limit)
       @(negedge clk);
     if (boundaries.size() < seen + count)
@@ -546,12 +559,12 @@ module period_tb;
     name = $sformatf("GMP_PERIOD %0d to %0d performed %0d edges from a boundary", from, to, offset);
     write_at(GMP_PERIOD, 16'(to), perform - access_cycle);
     wait_boundaries(2 + 2 * (from > to ? from : to) / to);
-    period_lengths(perform - longint'(FRAME_CYCLES * from) - 2, starts, lengths);
+    period_lengths(perform - longint'(frame_cycles * from) - 2, starts, lengths);
     allowed = latest_allowed(perform);
 
     effect = -1;
     foreach (lengths[index]) begin
-      if (effect < 0 && lengths[index] == to && starts[index] > perform - longint'(FRAME_CYCLES))
+      if (effect < 0 && lengths[index] == to && starts[index] > perform - longint'(frame_cycles))
         effect = starts[index];
       if (effect < 0 && lengths[index] != from)
         fail($sformatf("%s: the period that begins at edge %0d is %0d frames long", name, starts[index],
@@ -723,7 +736,8 @@ module period_tb;
         failed++;
     end
 
-    $display("period: %0d of %0d cases passed in %0d edges, seed %0d", passed, passed + failed, edge_count, seed);
+    $display("period: %0d of %0d cases passed in %0d edges of %0.4f ns, seed %0d", passed, passed + failed, edge_count,
+             period_ns, seed);
     if (failed != 0 || passed == 0) begin
       $display("BENCH FAIL");
       $fatal(1, "period: %0d cases failed", failed);

@@ -8,7 +8,17 @@ module reset_x_tb;
   localparam int CONTROL_OUTPUTS = 7;
 
   // domains: lanes 0 to 3, ring, core
-  localparam real HALF_PERIOD_NS [6] = '{1.14465, 1.14465, 1.14465, 1.14465, 5.0, 0.4444};
+  localparam real CORE_PERIOD_NS = 0.8888;
+
+  // the core clock's period, CORE_PERIOD_NS unless +period_ns gives another
+  function automatic real core_period_plusarg();
+    real value;
+    value = CORE_PERIOD_NS;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  real half_period_ns [6] = '{1.14465, 1.14465, 1.14465, 1.14465, 5.0, core_period_plusarg() / 2.0};
   localparam string DOMAIN_NAMES [6] = '{"rx_clk0", "rx_clk1", "rx_clk2", "rx_clk3", "ring_clk", "core_clk"};
 
   localparam string OUTPUT_NAMES [OUTPUTS] = '{"pkt_valid", "pkt_sop", "pkt_eop", "pkt_empty", "pt_out_ctrl",
@@ -31,7 +41,7 @@ module reset_x_tb;
   for (genvar domain = 0; domain < 6; domain++) begin : g_clock
     initial begin
       #(0.13 * domain);
-      forever #(HALF_PERIOD_NS[domain]) clocks[domain] = ~clocks[domain];
+      forever #(half_period_ns[domain]) clocks[domain] = ~clocks[domain];
     end
   end
 
@@ -135,6 +145,7 @@ module reset_x_tb;
     wait (released == 6);
     done = 1'b1;
     failed = 0;
+    $display("core period %0.4f ns", 2.0 * half_period_ns[5]);
     for (int index = 0; index < OUTPUTS; index++) begin
       string kind;
       string outcome;
