@@ -611,8 +611,13 @@ scan-flush-test: build/detail_place/detail_place.odb
 		fi; \
 		echo "reset: refused as it must be"
 
+# The benches that have a core clock run at the core periods of both grades, and their faulty copies at the first.
+BENCH_CORE_PERIODS := 0.8888 0.8
+
 reset-x:
-	$(RESET_X) --work $(CHECK_DIR)/reset_x
+	@for period in $(BENCH_CORE_PERIODS); do \
+		$(RESET_X) --work $(CHECK_DIR)/reset_x_$$period --period-ns $$period || exit 1; \
+	done
 
 # The check must find pkt_valid unknown in a copy of the RTL whose skid buffer level has lost its reset.
 reset-x-test:
@@ -630,7 +635,9 @@ LANE_FIFO = $(PYTHON) scripts/lane_fifo.py --simulator '$(call SIMULATE,lane_fif
 
 .PHONY: lane-fifo lane-fifo-test
 lane-fifo:
-	$(LANE_FIFO) --work $(CHECK_DIR)/lane_fifo
+	@for period in $(BENCH_CORE_PERIODS); do \
+		$(LANE_FIFO) --work $(CHECK_DIR)/lane_fifo_$$period --period-ns $$period || exit 1; \
+	done
 
 # The bench must fail on each copy of the RTL with a deliberate fault, with the message that the patch names.
 lane-fifo-test:
@@ -653,7 +660,10 @@ UNIT_BENCH = $(PYTHON) scripts/unit_bench.py --simulator '$(call SIMULATE,{top})
 
 .PHONY: unit-benches unit-benches-test
 unit-benches:
-	$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches reg_file gfp_count queue lanes period
+	@for period in $(BENCH_CORE_PERIODS); do \
+		$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches_$$period --period-ns $$period reg_file gfp_count queue lanes period \
+			|| exit 1; \
+	done
 
 # Each bench must fail on a copy of the RTL with a deliberate fault, with the message that the patch names.
 unit-benches-test:
@@ -673,22 +683,24 @@ unit-benches-test:
 include tests/queues_lanes.mk
 
 # The bench's reset runs again in four states, where an unknown output fails them. A run passes only with exit 0, a
-# BENCH PASS line and no BENCH FAIL line: $(call RESET_RUN,rtl folder,run,log).
+# BENCH PASS line and no BENCH FAIL line: $(call RESET_RUN,rtl folder,run,log,more plusargs).
 RESET_RUN_NAMES := lane_reset core_reset ring_reset
 RESET_RUN_BENCH := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeregfile_64x64.v tb/macros/fakeram_256x128.v \
 	tb/macros/fakeram7_256x32.v tb/kemenche_tb_pkg.sv tb/kemenche_gdm_tb.sv
 RESET_RUN = { timeout 300 $(call SIMULATE,kemenche_gdm_tb) $(addprefix $(1)/,$(notdir $(RTL_FILES))) $(RESET_RUN_BENCH) \
-	+test=$(2) > $(3) 2>&1 && grep -qx 'BENCH PASS' $(3) && ! grep -q 'BENCH FAIL' $(3); }
+	+test=$(2) $(4) > $(3) 2>&1 && grep -qx 'BENCH PASS' $(3) && ! grep -q 'BENCH FAIL' $(3); }
 
 .PHONY: reset-runs reset-runs-test
 reset-runs:
 	@mkdir -p $(CHECK_DIR)/reset_runs
-	@for run in $(RESET_RUN_NAMES); do \
-		log=$(CHECK_DIR)/reset_runs/$$run.log; \
-		if ! $(call RESET_RUN,rtl,$$run,$$log); then \
-			grep 'BENCH FAIL' $$log | head -5; echo "reset run $$run failed, log $$log"; exit 1; \
-		fi; \
-		echo "reset run $$run: pass in four states"; \
+	@for period in $(BENCH_CORE_PERIODS); do \
+		for run in $(RESET_RUN_NAMES); do \
+			log=$(CHECK_DIR)/reset_runs/$${run}_$$period.log; \
+			if ! $(call RESET_RUN,rtl,$$run,$$log,+period_ns=$$period); then \
+				grep 'BENCH FAIL' $$log | head -5; echo "reset run $$run at $$period ns failed, log $$log"; exit 1; \
+			fi; \
+			echo "reset run $$run at $$period ns: pass in four states"; \
+		done; \
 	done
 
 # The runs must fail on a copy of the RTL whose skid buffer level resets to one, which presents unknown flags.

@@ -5,7 +5,9 @@ INTERFACE_RUNS = $(PYTHON) scripts/interface_runs.py --simulator '$(call SIMULAT
 ci-layout: interface-runs interface-runs-test
 
 interface-runs:
-	$(INTERFACE_RUNS) --work $(CHECK_DIR)/interface_runs
+	@for period in $(BENCH_CORE_PERIODS); do \
+		$(INTERFACE_RUNS) --work $(CHECK_DIR)/interface_runs_$$period --period-ns $$period || exit 1; \
+	done
 
 # Each run must fail on a copy of the RTL with a deliberate fault, with the message that the patch names. The copy
 # is judged with an empty expected-failure list, so a run that the list names must fail there as well. The runner
