@@ -224,6 +224,7 @@ module kemenche_gdm #(
   logic         core_ready;
   logic         realign_request;
   logic         apply_mask;
+  logic [11:0]  frame_cycles;
   logic [6:0]   gmp_period;
   logic [79:0]  ts_mask_new;
   logic [13:0]  cm_step_max;
@@ -455,6 +456,7 @@ module kemenche_gdm #(
     .frame_valid     (frame_valid),
     .frame_start     (frame_start),
     .gmp_period      (gmp_period),
+    .frame_cycles    (frame_cycles),
     .otu_data        (otu_data),
     .otu_valid       (otu_valid),
     .otu_word        (otu_word),
@@ -796,6 +798,7 @@ module kemenche_gdm #(
     .core_ready         (core_ready),
     .realign_request    (realign_request),
     .apply_mask         (apply_mask),
+    .frame_cycles       (frame_cycles),
     .gmp_period         (gmp_period),
     .ts_mask_new        (ts_mask_new),
     .cm_step_max        (cm_step_max),

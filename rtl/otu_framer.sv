@@ -5,6 +5,7 @@ module otu_framer (
   input  logic         frame_valid,
   input  logic         frame_start,
   input  logic [6:0]   gmp_period,
+  input  logic [11:0]  frame_cycles,
   output logic [255:0] otu_data,
   output logic         otu_valid,
   output logic [8:0]   otu_word,
@@ -27,9 +28,11 @@ module otu_framer (
   localparam logic [8:0]  LAST_WORD = 9'd509;
   localparam logic [8:0]  OMFI_WORD = 9'd382;
   localparam logic [6:0]  FULL_PERIOD = 7'd80;
-  localparam logic [11:0] LAST_GAP_CYCLE = 12'd2627;
-  localparam logic [10:0] LAST_PERIOD_CYCLE = 11'd1313;
   localparam logic [4:0]  LAST_LOF_PERIOD = 5'd23;
+
+  // A reset loads the timers with the register's reset value from here rather
+  // than from the register, which takes the same reset edge on its gated clock.
+  localparam logic [11:0] RESET_FRAME_CYCLES = 12'd1314;
 
   // The key of word 0 is taken to start 48 bits ahead of the MFAS, over the
   // unscrambled FAS, so that every word advances it by 256 bits. The value is
@@ -73,9 +76,9 @@ module otu_framer (
   logic         oof_next;
   logic [2:0]   fas_run_next;
   logic         frame_seen;
-  logic [11:0]  frame_gap_q;
+  logic [12:0]  gap_left_q;
   logic         frame_timeout;
-  logic [10:0]  period_cycle_q;
+  logic [11:0]  period_left_q;
   logic [4:0]   period_count_q;
   logic         period_end;
   logic         lof_change;
@@ -157,15 +160,15 @@ module otu_framer (
   end
 
   // missing frame starts
-  assign frame_timeout = !frame_seen && frame_gap_q == LAST_GAP_CYCLE;
+  assign frame_timeout = !frame_seen && gap_left_q == 13'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      frame_gap_q <= 12'd0;
+      gap_left_q <= {RESET_FRAME_CYCLES, 1'b0};
     end else if (frame_seen || frame_timeout) begin
-      frame_gap_q <= 12'd0;
+      gap_left_q <= {frame_cycles, 1'b0};
     end else begin
-      frame_gap_q <= frame_gap_q + 12'd1;
+      gap_left_q <= gap_left_q - 13'd1;
     end
   end
 
@@ -194,30 +197,30 @@ module otu_framer (
   end
 
   // loss of frame timer
-  assign period_end = period_cycle_q == LAST_PERIOD_CYCLE;
+  assign period_end = period_left_q == 12'd1;
   assign lof_change = period_end && period_count_q == LAST_LOF_PERIOD;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      period_cycle_q <= 11'd0;
+      period_left_q <= RESET_FRAME_CYCLES;
       period_count_q <= 5'd0;
       lof <= 1'b1;
       lof_event <= 1'b0;
     end else if (oof == lof) begin
-      period_cycle_q <= 11'd0;
+      period_left_q <= frame_cycles;
       period_count_q <= 5'd0;
       lof_event <= 1'b0;
     end else if (lof_change) begin
-      period_cycle_q <= 11'd0;
+      period_left_q <= frame_cycles;
       period_count_q <= 5'd0;
       lof <= oof;
       lof_event <= oof;
     end else if (period_end) begin
-      period_cycle_q <= 11'd0;
+      period_left_q <= frame_cycles;
       period_count_q <= period_count_q + 5'd1;
       lof_event <= 1'b0;
     end else begin
-      period_cycle_q <= period_cycle_q + 11'd1;
+      period_left_q <= period_left_q - 12'd1;
       lof_event <= 1'b0;
     end
   end

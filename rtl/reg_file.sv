@@ -18,6 +18,7 @@ module reg_file #(
   // configuration
   output logic                      realign_request,
   output logic                      apply_mask,
+  output logic [11:0]               frame_cycles,
   output logic [6:0]                gmp_period,
   output logic [79:0]               ts_mask_new,
   output logic [13:0]               cm_step_max,
@@ -131,6 +132,7 @@ module reg_file #(
   logic [15:0] read_value;
 
   logic [15:0] scratch_q;
+  logic [11:0] frame_cycles_q;
   logic [6:0]  gmp_period_q;
   logic [79:0] ts_mask_new_q;
   logic [13:0] cm_step_max_q;
@@ -245,6 +247,7 @@ module reg_file #(
   always_ff @(posedge config_clk) begin
     if (!reset_n) begin
       scratch_q <= 16'd0;
+      frame_cycles_q <= 12'd1314;
       gmp_period_q <= 7'd80;
       ts_mask_new_q <= 80'd0;
       cm_step_max_q <= 14'd32;
@@ -255,6 +258,9 @@ module reg_file #(
     end else begin
       if (address_q == 16'h0004) begin
         scratch_q <= write_data_q;
+      end
+      if (address_q == 16'h0023 && write_data_q[15:12] == 4'd0 && write_data_q[11:10] != 2'd0) begin
+        frame_cycles_q <= write_data_q[11:0];
       end
       if (address_q == 16'h0030 && write_data_q[6:0] != 7'd0 && write_data_q[6:0] <= 7'd80 && write_data_q[15:7] == 9'd0) begin
         gmp_period_q <= write_data_q[6:0];
@@ -278,6 +284,7 @@ module reg_file #(
     end
   end
 
+  assign frame_cycles = frame_cycles_q;
   assign gmp_period = gmp_period_q;
   assign ts_mask_new = ts_mask_new_q;
   assign cm_step_max = cm_step_max_q;
@@ -426,7 +433,7 @@ module reg_file #(
     mapped = 1'b1;
     case (address_q)
       16'h0000: read_value = 16'h4B47;
-      16'h0001: read_value = 16'h0100;
+      16'h0001: read_value = 16'h0200;
       16'h0002: read_value = {14'd0, apply_pending, 1'b0};
       16'h0003: read_value = 16'(NUM_QUEUES);
       16'h0004: read_value = scratch_q;
@@ -437,6 +444,7 @@ module reg_file #(
       16'h0020: read_value = {mfas, 5'd0, oom, lof, oof};
       16'h0021: read_value = {13'd0, framer_alarms_q};
       16'h0022: read_value = {9'd0, omfi_last};
+      16'h0023: read_value = {4'd0, frame_cycles_q};
       16'h0030: read_value = {9'd0, gmp_period_q};
       16'h0031: read_value = ts_mask_new_q[15:0];
       16'h0032: read_value = ts_mask_new_q[31:16];
