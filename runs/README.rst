@@ -330,6 +330,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      -
      - final DEF and netlists of both layouts equal to run 30's byte for byte, GDS equal with the date fields masked
      - Run 31: release 1.3 rebuilt from its commit
+   * - 32
+     - the twelve runs at 0.8 ns traced and the bench's lane-side bounds given in frames (commit 4bdf1c2)
+     -
+     -
+     -
+     -
+     -
+     -
+     - three bench faults mended (lane reset bound, skew runs' count, the source's BW3 error); loss of frame after 21.6 frames at 0.8 ns left to the RTL; unit benches, lane FIFO, reset and interface runs pass at both clocks
+     - Run 32: the bench at both core clocks
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -355,4 +365,4 @@ the spare cells' layout at the commits in its record. Runs 22 and 23 are release
 holds. Runs 18, 19 and 20 read setup and hold with the sign-off command, OpenSTA and OpenSTA on the trial top
 respectively, and run 21 with the router's timer on the routed layout. Run 29 is the CI run of commit 738dba3, and
 run 30 is release 1.3 at that commit, whose figures runs/signoff.csv holds for both sign-off configurations. Run 31
-rebuilds release 1.3 from its commit.
+rebuilds release 1.3 from its commit. Runs 32 to 35 are the 2.0 base at the commits that their records name.
