@@ -661,7 +661,7 @@ UNIT_BENCH = $(PYTHON) scripts/unit_bench.py --simulator '$(call SIMULATE,{top})
 .PHONY: unit-benches unit-benches-test
 unit-benches:
 	@for period in $(BENCH_CORE_PERIODS); do \
-		$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches_$$period --period-ns $$period reg_file gfp_count queue lanes period \
+		$(UNIT_BENCH) --work $(CHECK_DIR)/unit_benches_$$period --period-ns $$period reg_file gfp_count queue lanes period framer \
 			|| exit 1; \
 	done
 

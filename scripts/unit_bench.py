@@ -16,6 +16,7 @@ REG_FILE_RTL = ["rtl/sync_bit.sv", "rtl/clock_gate.sv", "rtl/reg_file.sv"]
 QUEUE_RTL = REG_FILE_RTL + ["rtl/sram_sp_256x128.sv", "rtl/sram_sp_256x32.sv", "rtl/queue_writer.sv",
                             "rtl/queue_reader.sv"]
 PERIOD_RTL = REG_FILE_RTL + ["rtl/otu_framer.sv", "rtl/gmp_demap.sv", "rtl/resize_ctrl.sv"]
+FRAMER_RTL = REG_FILE_RTL + ["rtl/otu_framer.sv"]
 LANE_RTL = ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/reg_file.sv", "rtl/sram_2c_64x64.sv",
             "rtl/lane_rx.sv", "rtl/lane_deskew.sv"]
 QUEUE_MACROS = [ROOT / "tb" / "macros" / "fakeram_256x128.v", ROOT / "tb" / "macros" / "fakeram7_256x32.v"]
@@ -31,11 +32,13 @@ BENCHES = {
                                        ROOT / "tests" / "lanes_tb.sv"], seeds=[1, 2, 3, 4]),
     "period": dict(rtl=PERIOD_RTL, bench=[ICG_MODEL, BENCH_PACKAGE, ROOT / "tests" / "period_tb.sv"],
                    seeds=[1, 2, 3, 4]),
+    "framer": dict(rtl=FRAMER_RTL, bench=[ICG_MODEL, ROOT / "tests" / "cases" / "otu_framer_release_1.sv",
+                                          ROOT / "tests" / "framer_tb.sv"], seeds=[1, 2, 3, 4]),
 }
 
 CASE_LINE = re.compile(r"^case (\S+) (PASS|FAIL)\b(.*)$")
 EXPECTED_LINE = re.compile(r"^(\S+) (\S+)\t(\S.*)$")
-MESSAGE_LINE = re.compile(r"^(reg file|gfp count|queue|lanes|period): ")
+MESSAGE_LINE = re.compile(r"^(reg file|gfp count|queue|lanes|period|framer): ")
 
 
 def read_expected(path):
