@@ -340,6 +340,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      -
      - three bench faults mended (lane reset bound, skew runs' count, the source's BW3 error); loss of frame after 21.6 frames at 0.8 ns left to the RTL; unit benches, lane FIFO, reset and interface runs pass at both clocks
      - Run 32: the bench at both core clocks
+   * - 34
+     - detailed placement at 800 ps (1.25 GHz grade) by make grade at commit a298e85, beside the block's CI placement
+     - +22.2
+     - 0
+     - -3.5
+     -
+     -
+     - 8,775
+     - the block's placement timed at 800 ps: -44.3 ps, 50 core endpoints (u_gfp 22, u_queue_writer 18, banks 6, u_framer 2, u_queue_reader 1, u_regs 1); early sign-off of the grade passes
+     - Run 34: the 2.0 base placed at 800 ps
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.

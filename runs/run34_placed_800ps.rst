@@ -178,6 +178,17 @@ because clocks are ideal. Release 1.1's core insertion at SS was 218.9 ps
 credited back, so placed slack is up to that much optimistic, with the
 tree's skew on top.
 
+The early sign-off of the grade's configuration on the grade's placed DEF
+(``signoff run signoff/kemenche_gdm_1g25.toml --early
+build/grade_1g25/tree/build/detail_place/detail_place.def``) passed its
+lock, placement, exceptions, constrained and sdc checks::
+
+    PASS  exceptions   3 of 3 items passed, 165 s
+    PASS  constrained  19 of 19 items passed, 165 s
+    PASS  sdc          27 of 27 items passed, 166 s
+    figures: timed_endpoints=55976 exceptions=31 excepted_endpoints=584 max_delays_ns=0.7
+    SIGNOFF PARTIAL kemenche_gdm_1g25 (not signed off): 5 passed
+
 Not run
 -------
 
