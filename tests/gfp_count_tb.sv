@@ -102,6 +102,7 @@ module gfp_count_tb;
 
   logic        realign_request;
   logic        apply_mask;
+  logic [11:0] frame_cycles;
   logic [6:0]  gmp_period;
   logic [79:0] ts_mask_new;
   logic [13:0] cm_step_max;
@@ -124,6 +125,7 @@ module gfp_count_tb;
     .core_ready         (core_ready),
     .realign_request    (realign_request),
     .apply_mask         (apply_mask),
+    .frame_cycles       (frame_cycles),
     .gmp_period         (gmp_period),
     .ts_mask_new        (ts_mask_new),
     .cm_step_max        (cm_step_max),

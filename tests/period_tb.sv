@@ -42,7 +42,7 @@ module period_tb;
   real period_ns = period_plusarg();
 
   // an OTU4 frame of 510 lane words, in cycles of this clock
-  real frame_cycles = LANE_WORDS_PER_FRAME * LANE_PERIOD_NS / period_plusarg();
+  real lane_frame_cycles = LANE_WORDS_PER_FRAME * LANE_PERIOD_NS / period_plusarg();
 
   always #(period_ns / 2.0) clk = ~clk;
 
@@ -113,6 +113,7 @@ module period_tb;
   logic [NUM_QUEUES*9-1:0] page_limit;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                    apply_mask;
+  logic [11:0]             frame_cycles;
   logic [6:0]              gmp_period;
   logic [79:0]             ts_mask_new;
   logic [13:0]             cm_step_max;
@@ -124,6 +125,7 @@ module period_tb;
     .frame_data      (frame_data),
     .frame_valid     (frame_valid),
     .frame_start     (frame_start),
+    .frame_cycles    (frame_cycles),
     .gmp_period      (gmp_period),
     .otu_data        (otu_data),
     .otu_valid       (otu_valid),
@@ -227,6 +229,7 @@ module period_tb;
     .core_ready         (core_ready),
     .realign_request    (realign_request),
     .apply_mask         (apply_mask),
+    .frame_cycles       (frame_cycles),
     .gmp_period         (gmp_period),
     .ts_mask_new        (ts_mask_new),
     .cm_step_max        (cm_step_max),
@@ -311,7 +314,7 @@ module period_tb;
 
   // Frame k starts at a fixed edge, and its 510 words follow at most one in two cycles.
   function automatic longint frame_edge(longint frame);
-    return first_frame_edge + longint'($floor(frame_cycles * frame));
+    return first_frame_edge + longint'($floor(lane_frame_cycles * frame));
   endfunction
 
   initial begin
@@ -343,7 +346,7 @@ module period_tb;
           frame_valid = 1'b0;
           frame_start = 1'b0;
         end
-        credit += real'(LANE_WORDS_PER_FRAME) / (frame_cycles - 8.0);
+        credit += real'(LANE_WORDS_PER_FRAME) / (lane_frame_cycles - 8.0);
         @(negedge clk);
       end
       frame_valid = 1'b0;
@@ -453,7 +456,7 @@ module period_tb;
     int seen;
     longint limit;
     seen = boundaries.size();
-    limit = edge_count + longint'(frame_cycles * 90 * count);
+    limit = edge_count + longint'(lane_frame_cycles * 90 * count);
     while (boundaries.size() < seen + count && edge_count < limit)
       @(negedge clk);
     if (boundaries.size() < seen + count)
@@ -559,12 +562,12 @@ module period_tb;
     name = $sformatf("GMP_PERIOD %0d to %0d performed %0d edges from a boundary", from, to, offset);
     write_at(GMP_PERIOD, 16'(to), perform - access_cycle);
     wait_boundaries(2 + 2 * (from > to ? from : to) / to);
-    period_lengths(perform - longint'(frame_cycles * from) - 2, starts, lengths);
+    period_lengths(perform - longint'(lane_frame_cycles * from) - 2, starts, lengths);
     allowed = latest_allowed(perform);
 
     effect = -1;
     foreach (lengths[index]) begin
-      if (effect < 0 && lengths[index] == to && starts[index] > perform - longint'(frame_cycles))
+      if (effect < 0 && lengths[index] == to && starts[index] > perform - longint'(lane_frame_cycles))
         effect = starts[index];
       if (effect < 0 && lengths[index] != from)
         fail($sformatf("%s: the period that begins at edge %0d is %0d frames long", name, starts[index],

@@ -25,6 +25,11 @@ module reg_file_tb;
 
   localparam real WATCHDOG_NS = 2.0e6;
 
+  localparam logic [15:0] VERSION = 16'h0001;
+  localparam logic [15:0] FRAME_CYCLES = 16'h0023;
+  localparam logic [15:0] VERSION_VALUE = 16'h0200;
+  localparam logic [15:0] FRAME_CYCLES_RESET = 16'd1314;
+
   // counters of the register map
 
   typedef struct {
@@ -67,7 +72,7 @@ module reg_file_tb;
 
   // register map
   function automatic bit mapped(logic [15:0] address);
-    if (address <= 16'h0004 || address inside {[16'h0010 : 16'h0013], [16'h0020 : 16'h0022],
+    if (address <= 16'h0004 || address inside {[16'h0010 : 16'h0013], [16'h0020 : 16'h0023],
                                                [16'h0030 : 16'h0041], [16'h0050 : 16'h0055],
                                                [16'h0060 : 16'h0061], [16'h0070 : 16'h0077],
                                                [16'h0080 : 16'h0082]})
@@ -131,6 +136,7 @@ module reg_file_tb;
 
   logic                    realign_request;
   logic                    apply_mask;
+  logic [11:0]             frame_cycles;
   logic [6:0]              gmp_period;
   logic [79:0]             ts_mask_new;
   logic [13:0]             cm_step_max;
@@ -153,6 +159,7 @@ module reg_file_tb;
     .core_ready         (core_ready),
     .realign_request    (realign_request),
     .apply_mask         (apply_mask),
+    .frame_cycles       (frame_cycles),
     .gmp_period         (gmp_period),
     .ts_mask_new        (ts_mask_new),
     .cm_step_max        (cm_step_max),
@@ -300,17 +307,21 @@ module reg_file_tb;
   logic [31:0] wide_model [NUM_WIDE];
   logic [15:0] copy_model [NUM_WIDE];
   logic [NUM_ALARMS-1:0] alarm_model;
+  logic [15:0] frame_cycles_model;
 
   int counter_history [NUM_COUNTERS][HISTORY];
   logic [31:0] wide_history [NUM_WIDE][HISTORY];
   logic [15:0] copy_history [NUM_WIDE][HISTORY];
   logic [NUM_ALARMS-1:0] alarm_history [HISTORY];
+  logic [15:0] frame_cycles_history [HISTORY];
 
   longint counter_clear_at [NUM_COUNTERS];
   longint wide_clear_at [NUM_WIDE];
   longint copy_at [NUM_WIDE];
   longint w1c_at = -1;
   logic [NUM_ALARMS-1:0] w1c_mask = '0;
+  longint frame_cycles_at = -1;
+  logic [15:0] frame_cycles_written = '0;
 
   longint wide_events [NUM_WIDE];
 
@@ -327,6 +338,8 @@ module reg_file_tb;
       copy_at[wide] = -1;
     end
     w1c_at = -1;
+    frame_cycles_model = FRAME_CYCLES_RESET;
+    frame_cycles_at = -1;
   endfunction
 
   always @(posedge clk) begin
@@ -341,6 +354,7 @@ module reg_file_tb;
       copy_history[wide][slot] = copy_model[wide];
     end
     alarm_history[slot] = alarm_model;
+    frame_cycles_history[slot] = frame_cycles_model;
 
     if (reset_n !== 1'b1) begin
       model_reset();
@@ -364,8 +378,15 @@ module reg_file_tb;
       if (w1c_at == edge_count)
         alarm_model = alarm_model & ~w1c_mask;
       alarm_model = alarm_model | alarm_drive;
+      if (frame_cycles_at == edge_count)
+        frame_cycles_model = frame_cycles_written;
     end
   end
+
+  // the framer's period follows the register
+  always @(negedge clk)
+    if (reset_n === 1'b1 && {4'd0, frame_cycles} !== frame_cycles_model)
+      fail($sformatf("frame_cycles output %0d where FRAME_CYCLES holds %0d", frame_cycles, frame_cycles_model));
 
   function automatic void note_access(bit write, logic [15:0] address, logic [15:0] data, longint at);
     int meter;
@@ -385,6 +406,10 @@ module reg_file_tb;
     if (write && address == 16'h0021) begin
       w1c_at = at;
       w1c_mask = {data[2:0], 14'd0};
+    end
+    if (write && address == FRAME_CYCLES && data inside {[16'd1024 : 16'd4095]}) begin
+      frame_cycles_at = at;
+      frame_cycles_written = data;
     end
   endfunction
 
@@ -409,6 +434,10 @@ module reg_file_tb;
       value = {2'd0, alarm_history[slot][13:0]};
     else if (address == 16'h0021)
       value = {13'd0, alarm_history[slot][16:14]};
+    else if (address == VERSION)
+      value = VERSION_VALUE;
+    else if (address == FRAME_CYCLES)
+      value = frame_cycles_history[slot];
     else
       return 1'b0;
     return 1'b1;
@@ -630,6 +659,33 @@ module reg_file_tb;
     read_now(16'h0021, value);
     if (value !== 16'd0)
       fail($sformatf("FRAMER_ALARMS: 0x%04h after a core reset", value));
+    read_now(VERSION, value);
+    if (value !== VERSION_VALUE)
+      fail($sformatf("VERSION: 0x%04h", value));
+    read_now(FRAME_CYCLES, value);
+    if (value !== FRAME_CYCLES_RESET)
+      fail($sformatf("FRAME_CYCLES: 0x%04h after a core reset", value));
+  endtask
+
+  // FRAME_CYCLES takes 1,024 to 4,095 and ignores other values without error
+  task automatic case_frame_cycles_range();
+    logic [15:0] taken [3] = '{16'h0400, 16'h0800, 16'h0FFF};
+    logic [15:0] ignored [4] = '{16'h0000, 16'h03FF, 16'h1000, 16'hFFFF};
+    logic [15:0] value;
+    require_access_cycle();
+    foreach (taken[index]) begin
+      write(FRAME_CYCLES, taken[index], soon());
+      read_now(FRAME_CYCLES, value);
+      if (value !== taken[index])
+        fail($sformatf("FRAME_CYCLES: 0x%04h after writing 0x%04h", value, taken[index]));
+    end
+    foreach (ignored[index]) begin
+      write(FRAME_CYCLES, ignored[index], soon());
+      read_now(FRAME_CYCLES, value);
+      if (value !== 16'h0FFF)
+        fail($sformatf("FRAME_CYCLES: 0x%04h after writing 0x%04h, where 0x0FFF stays", value, ignored[index]));
+    end
+    write(FRAME_CYCLES, FRAME_CYCLES_RESET, soon());
   endtask
 
   // W1C against its own event
@@ -1024,10 +1080,11 @@ module reg_file_tb;
 
   // plan
 
-  string plan [$] = '{"clear_in_event_cycle", "read_in_event_cycle", "reset_values", "w1c_in_event_cycle",
-                      "gfp_counts_add", "gfp_saturate", "wide_pairs_in_traffic", "wide_read_at_wrap",
-                      "wide_clear_at_wrap", "counters_saturate", "copy_kept_by_clear", "snapshot_address_probes",
-                      "own_copy_forward", "clear_address_probes", "own_copy_reverse", "core_reset_copy"};
+  string plan [$] = '{"clear_in_event_cycle", "read_in_event_cycle", "reset_values", "frame_cycles_range",
+                      "w1c_in_event_cycle", "gfp_counts_add", "gfp_saturate", "wide_pairs_in_traffic",
+                      "wide_read_at_wrap", "wide_clear_at_wrap", "counters_saturate", "copy_kept_by_clear",
+                      "snapshot_address_probes", "own_copy_forward", "clear_address_probes", "own_copy_reverse",
+                      "core_reset_copy"};
 
   task automatic run_case(string name);
     case_name = name;
@@ -1035,6 +1092,7 @@ module reg_file_tb;
       "clear_in_event_cycle": case_clear_in_event_cycle();
       "read_in_event_cycle": case_read_in_event_cycle();
       "reset_values": case_reset_values();
+      "frame_cycles_range": case_frame_cycles_range();
       "w1c_in_event_cycle": case_w1c_in_event_cycle();
       "gfp_counts_add": case_gfp_counts_add();
       "gfp_saturate": case_gfp_saturate();
