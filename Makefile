@@ -654,8 +654,8 @@ lane-fifo-test:
 		echo "$$name: failed as it must"; \
 	done
 
-# unit benches of the register file, the GFP counters, the queues, the lanes and the period boundary, each driving its
-# modules' ports
+# unit benches of the register file, the GFP counters, the queues, the lanes, the period boundary and the framer's
+# timers, each driving its modules' ports
 UNIT_BENCH = $(PYTHON) scripts/unit_bench.py --simulator '$(call SIMULATE,{top})'
 
 .PHONY: unit-benches unit-benches-test
@@ -665,14 +665,17 @@ unit-benches:
 			|| exit 1; \
 	done
 
-# Each bench must fail on a copy of the RTL with a deliberate fault, with the message that the patch names.
+# Each bench must fail on a copy of the RTL with a deliberate fault, with the message that the patch names, at the core
+# period of its Period line or else the first grade's.
 unit-benches-test:
 	@for case in tests/cases/unit_*.patch; do \
 		name=$$(basename $$case .patch); work=$(CHECK_DIR)/unit_benches_test/$$name; \
 		bench=$$(sed -n 's/^Bench: //p' $$case); expected=$$(sed -n 's/^Expected: //p' $$case); \
+		period=$$(sed -n 's/^Period: //p' $$case); period=$${period:-$(firstword $(BENCH_CORE_PERIODS))}; \
 		test -n "$$bench" -a -n "$$expected" || { echo "$$case: no Bench or Expected line"; exit 1; }; \
 		rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/ && patch -s -p1 -d $$work < $$case || exit 1; \
-		$(UNIT_BENCH) $$bench --work $$work --rtl-root $$work --seeds 1 > $$work/check.log 2>&1; status=$$?; \
+		$(UNIT_BENCH) $$bench --work $$work --rtl-root $$work --seeds 1 --period-ns $$period > $$work/check.log 2>&1; \
+		status=$$?; \
 		grep '^unit bench: ' $$work/check.log | head -4 | sed 's/^/  /'; \
 		if [ $$status -ne 1 ] || ! grep -q -F -- "$$expected" $$work/check.log; then \
 			echo "$$name: exit $$status, where the $$bench bench must fail with: $$expected"; exit 1; \
