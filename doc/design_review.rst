@@ -313,3 +313,166 @@ or test that closes it.
      - ``make handoff-check`` and ``handoff-check-test`` (a changed budget
        refused); ``make timing-model-check`` (run 15); the rebuilt check
        of the closing run
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The plan's section on the 1.25 GHz grade was read against the
+requirements, the limits of both grades and the built design, for what
+breaks when the core clock moves from 888.8 ps to 800 ps while the lane,
+ring and shift clocks stay. The twelve bench runs were also made at
+``+period_ns=0.8`` on the tree with release 1.2's fix in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The bench bounds lane-side times in core cycles. At 0.8 ns four runs
+       fail: ``lane_reset`` (relock 4,990 ns after the release, 6,237
+       cycles against a bound of 6,000), both skew runs
+       (``REALIGN_COUNT`` 1 with the OOF bit set) and ``framer``
+       (``BWR_CRC_ERRORS`` not counted).
+     - high
+     - Every count of core cycles in the benches was checked at both
+       clocks, and each lane-side bound is in frames or lane words, never
+       looser in time than at 888.8 ps. The lane reset bound, the skew
+       runs' count and the source's errored BW3 were the bench's faults.
+       The fourth, loss of frame after 21.6 frames, was the RTL's (S2).
+     - the twelve runs under both configurations in CI (``make ci``);
+       unit benches, lane FIFO, reset and interface runs at both clocks;
+       run 32
+   * - S2
+     - The framer counts a frame as 1,314 core cycles, so at 1.25 GHz loss
+       of frame comes after 21.6 frames and the missing frame start
+       timeout after 1.8.
+     - medium
+     - The frame period is the register ``FRAME_CYCLES`` (1,314 at reset,
+       1,460 for 1.25 GHz), and both timers count down from it.
+     - framer unit bench (``make unit-benches``), cases ``frames``,
+       ``reset_value`` and ``before_write`` at both clocks; bench run
+       ``framer`` at both clocks; ``make check-model``; run 33
+   * - S3
+     - The bank read loop of ``queue_reader`` is five cycles with five
+       credits, so one more stage without a sixth credit drains 833 words
+       per 1,000 cycles.
+     - medium
+     - A stage added inside a credit loop adds its credit and its buffer
+       entry. This job changed no read path.
+     - workload run at 0.8 ns in CI: 1,000 words per 1,000 cycles
+   * - S4
+     - The plan gave about 600 ps of logic a stage and 60 ps lost a path
+       at 800 ps, where its own derivation gives 583 ps and 86 ps.
+     - low
+     - 583 ps a stage, and every core path under 86 ps of slack at 888.8
+       ps is looked at.
+     - run 34: 86.1 ps lost on every core endpoint of one placement,
+       50 endpoints under it, counted by unit; clock to Q and setup take
+       123 ps of the 142 ps budgeted
+   * - S5
+     - The plan's table gave the 1.125 GHz period as 888.9 ps, longer
+       than the 0.8888 ns of the specification's limits and the
+       constraints.
+     - low
+     - 888.8 ps throughout.
+     - the constraints and the specification's clock table; the sign-off
+       of ``kemenche_gdm`` on the 2.0 layout, which is not built yet
+
+Review of the frame period register
+-----------------------------------
+
+``FRAME_CYCLES`` changes what the register map shows and in which cycle
+the framer shows OOF and LOF, so the proposal was reviewed against the
+specification and the interface document before it was written. The
+reviewer ran the old framer beside the proposed one in a scratch bench
+and timed writes during a count. The proposal was accepted with the
+changes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The proposed write rule said that only the first period of a count
+       takes the old value, had no cycle bound, and missed a write in the
+       cycle in which OOF changes. A write in period ``k`` gives ``k`` old
+       and ``24 - k`` new periods.
+     - medium
+     - The interface document gives the rule with ``k`` and a bound of 4
+       core cycles, as for ``GMP_PERIOD``. The design takes a write from
+       2 cycles.
+     - framer unit bench, case ``write_running``; faulty copies
+       ``period_follows`` and ``four_flops``
+   * - F2
+     - The claim that the framer is unchanged at the reset value rested on
+       bench runs that cannot see a one-cycle shift, and the timers took
+       their reset value from another module's flops.
+     - medium
+     - The reset loads the constants 1,314 and 2,628. A lockstep bench
+       compares the framer with release 1.x's in every cycle.
+     - framer unit bench, cases ``lockstep`` and ``reset_value``; faulty
+       copy ``end_at_zero``
+   * - F3
+     - The ``framer`` run's waits end before LOF at 1,460 (35,040 cycles).
+     - medium
+     - The run judges LOF in frames, with its waits in frames.
+     - bench run ``framer`` at both clocks
+   * - F4
+     - A write in bring-up is lost at the core reset of the ``core_reset``
+       run, and the partial reset check after it would read 1,460.
+     - medium
+     - The bench writes the register after every core reset and skips it
+       in the partial check, checking 0x0522 after each reset.
+     - bench runs ``core_reset`` and ``registers`` at both clocks
+   * - F5
+     - ``VERSION`` stayed 0x0100 though the map gains a register that the
+       1.25 GHz product must write.
+     - medium
+     - ``VERSION`` reads 0x0200.
+     - bench run ``registers``; register file unit bench
+   * - F6
+     - After a core reset the 1.25 GHz product runs on 1,314 until
+       software writes the register.
+     - medium
+     - The specification, the interface document and the integration
+       notes say so, with the timers' lengths before the write.
+     - framer unit bench, case ``before_write``
+   * - F7
+     - The deskew's settle of 15 cycles and ``core_ready``'s 48 cycles
+       stand for a far-side round trip in core cycles.
+     - medium
+     - Both are minimum waits, not timers of a far-side time. The
+       specification gives each with its need at both clocks and the
+       fastest core clock at which it holds (2.0 and 2.85 GHz).
+     - lanes unit bench (``crossing_delays`` of the lane FIFO bench) and
+       interface run ``ring_core_resets`` at both clocks
+   * - F8
+     - Fixed bounds of 2.002 and 24.02 frames fail at the 1.3 GHz probe.
+     - low
+     - The bench derives its bounds from the rounding and the lanes'
+       100 ppm.
+     - framer unit bench, case ``frames`` at 0.76923 ns (probe)
+   * - F9
+     - A mutant of the range test that looks at bit 10 alone survives the
+       proposed writes.
+     - low
+     - The benches also write 0x0400, 0x0800 and 0x0FFF.
+     - framer unit bench, case ``ignored_values``; faulty copy
+       ``range_off``; bench run ``registers``
+   * - F10
+     - An off-by-one in either end compare moves a period by one cycle,
+       which no top-level run can see.
+     - low
+     - The unit bench checks 2,628 and 31,536 cycles exactly.
+     - framer unit bench, case ``reset_value``; faulty copy
+       ``end_at_zero``
