@@ -340,6 +340,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      -
      - three bench faults mended (lane reset bound, skew runs' count, the source's BW3 error); loss of frame after 21.6 frames at 0.8 ns left to the RTL; unit benches, lane FIFO, reset and interface runs pass at both clocks
      - Run 32: the bench at both core clocks
+   * - 33
+     - the framer's frame period as the register FRAME_CYCLES (RTL commit a298e85, benches at 14d5233)
+     -
+     -
+     -
+     -
+     -
+     -
+     - LOF after 24.006 and 24.009 frames at 888.8 and 800 ps, the frame start wait 2.0 frames, release 1.x's framer matched in lockstep at the reset value; seven faulty copies refused; 27 of 30 and 20 of 20 mutants
+     - Run 33: the framer's frame period as a register
    * - 34
      - detailed placement at 800 ps (1.25 GHz grade) by make grade at commit a298e85, beside the block's CI placement
      - +22.2
