@@ -360,6 +360,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,775
      - the block's placement timed at 800 ps: -44.3 ps, 50 core endpoints (u_gfp 22, u_queue_writer 18, banks 6, u_framer 2, u_queue_reader 1, u_regs 1); early sign-off of the grade passes
      - Run 34: the 2.0 base placed at 800 ps
+   * - 35
+     - CI of commit ff7ba94 on a clean clone, and the twelve runs at 1.0 and 1.3 GHz
+     -
+     -
+     -
+     -
+     -
+     -
+     - CI passed in 436 s: twelve runs at 888.8 and 800 ps, 27 of 30 and 20 of 20 mutants, 99.91% and 99.66% coverage; the registers run fails at 1.0 GHz on the GFP input rate, all pass at 1.3 GHz
+     - Run 35: CI of the 2.0 base, and probes at 1.0 and 1.3 GHz
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.

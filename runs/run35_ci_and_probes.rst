@@ -1,0 +1,63 @@
+Run 35: CI of the 2.0 base, and probes at 1.0 and 1.3 GHz
+=========================================================
+
+CI (``.ci/run``) of commit ff7ba94 on a clean clone with an empty HOME and
+an empty build folder passed in 436 s, with the layout at 8 threads. It
+ran the sign-off groups lock, design, bench, mutants and coverage of
+signoff/kemenche_gdm.toml and lock, design and bench of
+signoff/kemenche_gdm_1g25.toml, beside the placed flow and the project's
+checks, with the unit benches, the lane FIFO bench, the four-state reset
+check, the reset runs and the interface runs at both core clocks. The
+clone stood outside the specification's folder, so the lock check read
+N/A there; ``signoff lock`` in the checkout passed::
+
+    PASS  bench        20 of 20 items passed, 88 s        (kemenche_gdm)
+    PASS  coverage     3 of 3 items passed, 93 s
+    PASS  mutants      2 of 2 items passed, 434 s
+    figures: bench_drain_words_per_kcycle=1000 bench_lost_packets=0 bench_cycles=41506 bench_resize_cycles=30173
+    PASS  bench        20 of 20 items passed, 40 s        (kemenche_gdm_1g25)
+    figures: bench_drain_words_per_kcycle=1000 bench_lost_packets=0 bench_cycles=44660 bench_resize_cycles=33522
+
+==================================  ===================  ===================
+Figure                              888.8 ps             800 ps
+==================================  ===================  ===================
+twelve runs                         12 pass              12 pass
+resize 10 to 80 slots and back      30,173 cycles        33,522 cycles
+drain, words per 1,000 cycles       1,000                1,000
+lost packets                        0                    0
+workload cycles                     41,506               44,660
+mutants caught, all / control       27 of 30 / 20 of 20  not run
+coverage, lines / branches          99.91% / 99.66%      not run
+==================================  ===================  ===================
+
+Probes
+------
+
+The twelve runs were made once more, outside CI, with the bench that CI
+compiled for the 1.125 GHz configuration and ``+period_ns=1.0`` and
+``+period_ns=0.76923`` added, as the sign-off command adds the period. The
+bench writes ``FRAME_CYCLES`` with the specification's rule, 1,168 and
+1,519.
+
+=========================  ========================  ========================
+Run                        1.0 GHz                   1.3 GHz
+=========================  ========================  ========================
+``registers``              **fail**                  pass
+the other eleven           pass                      pass
+resize, cycles             26,818                    34,863
+workload, cycles           37,028                    46,434
+=========================  ========================  ========================
+
+The ``registers`` run at 1.0 GHz fails::
+
+    BENCH FAIL RX_PACKETS of queue 1 is 63940 after 63940 packets
+
+It sends 66,000 short packets with all 80 slots, so that the 16-bit
+counters pass 65,535. At 1.0 GHz, a core slower than either grade, 2,060
+of them are lost to the delineator's error drops (``ERROR_DROPS`` 2,060
+against 0 at 888.8 ps, with no header, pFCS or sync error), because at 80
+slots its input then averages 0.81 words a cycle, above the 0.78 that its
+four-word output queue is rated for. The specification gives the rate and
+that it holds from 1.08 GHz up. The design and the bench were not changed
+for the probe. At both probes the ``framer`` run saw loss of frame 24.10
+frames after OOF.
