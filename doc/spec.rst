@@ -907,6 +907,16 @@ five cycles with five credits, so one more stage without a sixth credit
 drains 833 words per 1,000 cycles. The pass-through keeps exactly two core
 flop stages and the stream one 128-bit word a cycle.
 
+The first placement at 800 ps (run 34) bears out the loss: on one
+placement every core endpoint loses 86.1 ps, and the 50 core endpoints
+under 86 ps at 888.8 ps fail there by up to 44.3 ps, 22 of them in the
+GFP delineator and 18 in the queue writer. The budget differs in its
+register share. Clock to output and setup take about 123 ps on the worst
+paths, not 142 ps, so a stage leaves about 601 ps of nominal logic after
+the clock derate. 583 ps stays the budget, with about 18 ps in hand. The
+grade's own synthesis and placement meet 800 ps by 22 ps with ideal
+clocks, before a clock derate of about 22 ps.
+
 Core cycle counts
 ~~~~~~~~~~~~~~~~~
 
