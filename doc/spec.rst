@@ -947,7 +947,7 @@ lane FIFO read rate                1 in 2        0.388 needed    0.349 needed   
 frame words to the demapper's      634 / 704     560 ns          560 ns          every grade
 mask deadline
 GFP input at 80 slots              0.78 a cycle  0.72            0.65            1.08 GHz and faster
-resize ramp, 10 to 80 slots        40,000        30,468 seen     33,560 seen     every grade
+resize ramp, 10 to 80 slots        40,000        30,173 seen     33,522 seen     every grade
 and back
 =================================  ============  ==============  ==============  =====================
 
@@ -955,7 +955,7 @@ A lane waits 6 of its own cycles after dropping ``wr_ready``, which covers
 two core cycles and three lane cycles, so a faster core only widens its
 margin. The crossing delays in the needs above are bounded at 700 ps by
 the constraints. The resize ramp's bound is the requirement's, in core
-cycles, and the figures seen are the bench's resize run at each grade.
+cycles, and the figures seen are the bench's resize run at each grade (run 35).
 Below 1.08 GHz, a core slower than either grade, the GFP input at 80
 slots would exceed the delineator's rated 0.78 words a cycle.
 
