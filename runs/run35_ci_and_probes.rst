@@ -61,3 +61,29 @@ four-word output queue is rated for. The specification gives the rate and
 that it holds from 1.08 GHz up. The design and the bench were not changed
 for the probe. At both probes the ``framer`` run saw loss of frame 24.10
 frames after OOF.
+
+The block's flow at 888.8 ps
+----------------------------
+
+``make eco-checks`` passed on the tree's own routed layout at commit
+872d990, with release 1.2's fix in the RTL and before ``FRAME_CYCLES``:
+the rehearsal patch took ``spare_c05r0_ao22x1_0``, four nets were
+rerouted, no other net or cell differed, no layer below V1 changed, the
+abstracts' pins were equal and the patched netlist was proved equal to the
+RTL, and every comparison refused its faulty input. On the base with
+``FRAME_CYCLES`` (commit b203225) the flow at 888.8 ps stops at global
+route, before any of that, because two gcell edges in the GFP CRC patch are
+over their derated capacity, by one and two tracks, with raw tracks free::
+
+    violation type: Horizontal congestion
+        comment: capacity:15 usage:17 congestion:2
+        bbox = (168.7200, 16.5300) - (169.2900, 17.1000) on Layer -
+    Error: route.tcl, 132 global route left 2 gcell edges over their derated capacity (congestion.rpt)
+
+It is run 7's and run 21's hot spot: the patch's full adders, XOR and AO32
+cells, which synthesis of the changed netlist placed anew. One site of
+padding on the XOR, XNOR and full adder cells during global placement, as
+in run 7, left one edge over, vertical, 5 um east. That trial was not
+kept. Routing the base is closure's work, which replaces this netlist
+with the grade's, so ``make signoff`` and ``make eco-checks`` on this
+commit stop at global route.
