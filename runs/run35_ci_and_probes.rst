@@ -30,6 +30,18 @@ mutants caught, all / control       27 of 30 / 20 of 20  not run
 coverage, lines / branches          99.91% / 99.66%      not run
 ==================================  ===================  ===================
 
+The mutants and coverage of the 1.25 GHz configuration, which CI leaves
+out, were run once at commit 9008bed (``signoff run
+signoff/kemenche_gdm_1g25.toml --only mutants,coverage``). Both passed
+with the figures of the 1.125 GHz configuration, 27 of 30 and 20 of 20
+mutants and 99.91% and 99.66% coverage, and the same three survivors::
+
+    PASS  coverage     3 of 3 items passed, 72 s
+    PASS  mutants      2 of 2 items passed, 329 s
+        note: survivor 1 (all): rtl/gmp_demap.sv:507: u_core_reset.reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_gmp.lcr_valid
+        note: survivor 8 (all): rtl/reg_file.sv:384: the value after 'count_q[index] <= 16'hFFFF;' stuck at 1, in the logic of u_regs.count_q
+        note: survivor 18 (all): rtl/clock_gate.sv:8: ... inverted at pin CLK of u_regs.u_config_gate.u_cell
+
 Probes
 ------
 
