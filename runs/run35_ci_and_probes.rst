@@ -2,7 +2,9 @@ Run 35: CI of the 2.0 base, and probes at 1.0 and 1.3 GHz
 =========================================================
 
 CI (``.ci/run``) of commit ff7ba94 on a clean clone with an empty HOME and
-an empty build folder passed in 436 s, with the layout at 8 threads. It
+an empty build folder passed in 436 s, with the layout at 8 threads, and
+that of commit 7d4cdf7, the last before this record's final form, in
+450 s. It
 ran the sign-off groups lock, design, bench, mutants and coverage of
 signoff/kemenche_gdm.toml and lock, design and bench of
 signoff/kemenche_gdm_1g25.toml, beside the placed flow and the project's
