@@ -189,8 +189,24 @@ lock, placement, exceptions, constrained and sdc checks::
     figures: timed_endpoints=55976 exceptions=31 excepted_endpoints=584 max_delays_ns=0.7
     SIGNOFF PARTIAL kemenche_gdm_1g25 (not signed off): 5 passed
 
+Beyond placement, the grade's placement was then taken through the flow's
+own clock tree and global route stages in the grade's tree, with no
+change (``make -C build/grade_1g25/tree
+SDC_FUNC=constraints/kemenche_gdm_1g25.func.sdc global_route``, 40 s).
+Global route left no gcell edge over its derated capacity, and the
+router's timer read setup +11.9 ps at SS and hold +23.7 ps at SS and
++10.0 ps at FF, with propagated clocks, OCV and wires from the global
+route. The clock tree and its derate therefore took about 10 ps of the
+placed slack. This is the router's reading at global route, not a
+sign-off figure::
+
+    slow setup_wns_ps 11.9
+    slow hold_wns_ps 23.7
+    fast hold_wns_ps 10.0
+    route: 0 gcell edges over their derated capacity
+
 Not run
 -------
 
-The clock tree, routing, hold repair, the equivalence check of the grade's
-netlist and the whole sign-off command were not run at 800 ps.
+Detailed routing, the equivalence check of the grade's netlist and the
+whole sign-off command were not run at 800 ps.
