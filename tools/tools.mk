@@ -7,13 +7,13 @@ ASAP7_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(las
 MACRO_LIBS = $(foreach macro,fakeregfile_64x64 fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # synthesis
-SYNTHESIZE = $(GATESYN) tools/synth.tcl $(DESIGN) $(SDC_FUNC) $(@D) $(RTL_FILES) > $(@D)/log 2>&1 \
+SYNTHESIZE = $(GATESYN) tools/synth.tcl $(DESIGN) $(FLOW_SDC_FUNC) $(@D) $(RTL_FILES) > $(@D)/log 2>&1 \
 	|| { tail -20 $(@D)/log; exit 1; }
 
 # layout stage: $(call LAYOUT,script,input checkpoint,step,constraints if not the functional ones)
 # A constraint that names nothing is only a warning to the router, so its messages fail the stage here.
 LAYOUT_UNMATCHED = STA-03(49|51|54|61|63|66)|STA-0473|STA-3294
-LAYOUT = FLOW_IN=$(2) FLOW_OUT=$(@D) FLOW_SDC=$(or $(4),$(SDC_FUNC)) FLOW_STEP=$(3) $(LAYPNR) -exit flow/$(1).tcl > $(@D)/log 2>&1 \
+LAYOUT = FLOW_IN=$(2) FLOW_OUT=$(@D) FLOW_SDC=$(or $(4),$(FLOW_SDC_FUNC)) FLOW_STEP=$(3) $(LAYPNR) -exit flow/$(1).tcl > $(@D)/log 2>&1 \
 	|| { tail -20 $(@D)/log; exit 1; }; \
 	if grep -E '$(LAYOUT_UNMATCHED)' $(@D)/log; then echo "$(@D): a constraint matches nothing"; exit 1; fi
 
