@@ -2,6 +2,11 @@ DESIGN := kemenche_gdm
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/$(DESIGN).func.sdc
 SDC_SHIFT := constraints/$(DESIGN).shift.sdc
+
+# One netlist and one layout serve both grades. Synthesis and every layout stage take the 1.25 GHz grade's functional
+# constraints, whose setup requirements are each tighter than the 1.125 GHz block's and whose hold requirements are
+# the same (grade-sdc-check), so a layout repaired under them is repaired for both.
+FLOW_SDC_FUNC := constraints/$(DESIGN)_1g25.func.sdc
 PYTHON ?= python3
 
 export FLOW_THREADS ?= 8
@@ -78,9 +83,9 @@ model:
 # Each stage is redone when the content of its inputs changes: build/STAGE/inputs.sha256 is rewritten only when the
 # hashes differ, and the checkpoint depends on it alone.
 
-FLOW_COMMON := flow/open.tcl flow/settings.tcl $(SDC_FUNC)
+FLOW_COMMON := flow/open.tcl flow/settings.tcl $(FLOW_SDC_FUNC)
 
-synth_inputs := tools/synth.tcl $(SDC_FUNC) $(RTL_FILES)
+synth_inputs := tools/synth.tcl $(FLOW_SDC_FUNC) $(RTL_FILES)
 floorplan_inputs := build/synth/$(DESIGN).v flow/floorplan.tcl $(FLOW_COMMON)
 macros_inputs := build/floorplan/floorplan.odb flow/macros.tcl $(FLOW_COMMON)
 pins_inputs := build/macros/macros.odb flow/pins.tcl $(FLOW_COMMON)
