@@ -194,6 +194,7 @@ def check(args):
 
     # domains of the design's registers, where they stand
     register_counts = collections.Counter()
+    register_places = collections.defaultdict(list)
     domain_totals = collections.Counter()
     for name, (master, _) in instances.items():
         if name.startswith("spare_") or kind(master) not in ("scan", "flop"):
@@ -204,6 +205,7 @@ def check(args):
         if place is None:
             raise CheckError(f"register {name} is not placed in {args.def_file}")
         register_counts[(clock, region_of(place, boxes))] += 1
+        register_places[clock].append(place)
     main_domain = domain_totals.most_common(1)[0][0]
 
     expected = set()
@@ -293,10 +295,17 @@ def check(args):
         wanted = len(clustered) if domain == main_domain else domain_flops
         if len(flops) != wanted:
             problems.append(f"{domain}: {len(flops)} spare flops, where the mix states {wanted}")
+        # A spare flop serves the registers of its domain around it, which may stand across its region's edge.
+        reach = min(box[2] - box[0] for box in boxes.values())
+        reach = min(reach, min(box[3] - box[1] for box in boxes.values()))
         for name in flops:
-            label = NAME.match(name).group(1)
-            if not register_counts[(domain, label)]:
-                problems.append(f"{name}: region {label} holds no register of {domain}")
+            place = components.get(name, (None, None))[1]
+            if place is None:
+                problems.append(f"{name} is not placed")
+                continue
+            nearest = min((math.hypot(place[0] - x, place[1] - y) for x, y in register_places[domain]), default=None)
+            if nearest is None or nearest > reach:
+                problems.append(f"{name}: no register of {domain} within {reach / units:.2f} um")
     for domain in sorted(set(flops_by_domain) - set(domain_totals)):
         problems.append(f"spare flops of {domain}, which clocks no register")
 
