@@ -86,6 +86,12 @@ set MIN_CLK_ROUTING_LAYER M4
 set MAX_ROUTING_LAYER M7
 set GRT_LAYER_ADJUSTMENTS {M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set HOLD_SLACK_MARGIN 10
+
+# The GFP delineator's CRC data term is an XOR tree of about 300 cells in which each data bit reaches half of the 32
+# outputs. Packed at the placement density, it needs three times the block's wire per um2 and took the last tracks of
+# its gcells (run 36), so its cells are padded in global placement by this many sites on each side.
+set CRC_TERM_REGISTERS {u_gfp.term_crc_q* u_gfp.term_check_q*}
+set CRC_TERM_PADDING 2
 set SETUP_SLACK_MARGIN 0
 
 # spare cells
