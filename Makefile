@@ -18,9 +18,9 @@ include tools/tools.mk
 .PHONY: all ci signoff
 all: flow
 
-# CI: the sign-off command on the sources (lock, design, bench, mutants, coverage) beside the flow through placement, its
-# equivalence with the RTL, the early sign-off on the placed DEF and the project's own quick checks. The 1.25 GHz
-# grade's configuration runs lock, design and bench, every run at its core period of 0.8 ns.
+# CI: the sign-off command on the sources (lock, design, bench, mutants, coverage) of both grades' configurations
+# beside the flow through placement, its equivalence with the RTL, the early sign-off on the placed DEF and the
+# project's own quick checks.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)_1g25.toml
 SIGNOFF_CORES ?= 5
@@ -33,13 +33,15 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 ci-function-1g25:
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-function-1g25
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+		--out build/signoff/ci-function-1g25
 
-ci-layout: flow-ci equiv-ci equiv-test early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo \
+ci-layout: grade-sdc-check grade-sdc-check-test flow-ci equiv-ci equiv-test early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo \
 	lane-fifo-test unit-benches unit-benches-test reset-runs reset-runs-test check-model
 
 early-ci: build/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early-1g25
 
 check-model:
 	@mkdir -p build/model
@@ -50,16 +52,32 @@ check-model:
 		echo "check-model: fault $$fault refused as it must be"; \
 	done
 
-# Sign-off: the layout to GDS with its hand-off views, the project's own checks of what the command does not measure,
-# the metal-only ECO rehearsal on the routed layout, and then the whole sign-off run.
+# Sign-off: the layout to GDS with each grade's hand-off views, the project's own checks of what the command does not
+# measure, the comparison with release 1.3's pins and macros, the metal-only ECO rehearsal on the routed layout, and
+# then the whole sign-off run of each grade's configuration on the one layout, one after the other.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
 LAYOUT_CHECKS := views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-ports \
-	check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test
+	check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test release-layout \
+	release-layout-test route-reserve route-reserve-test
 
-signoff: check-floorplan $(LAYOUT_CHECKS) eco-checks
+signoff: grade-sdc-check grade-sdc-check-test check-floorplan $(LAYOUT_CHECKS) grade-view-checks eco-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1g25
+
+# the 1.25 GHz grade's hand-off views and their checks, in build/views_1g25
+GRADE_VIEW_CHECKS := views handoff-check handoff-check-test timing-model-check timing-model-check-test
+
+.PHONY: grade-views grade-view-checks grade-trial-top
+grade-views:
+	$(MAKE) VIEW_GRADE=_1g25 views
+
+grade-view-checks:
+	$(MAKE) VIEW_GRADE=_1g25 $(GRADE_VIEW_CHECKS)
+
+grade-trial-top:
+	$(MAKE) VIEW_GRADE=_1g25 trial-top
 
 .PHONY: scan-flush-final model
 scan-flush-final: build/final/$(DESIGN).odb
@@ -144,28 +162,59 @@ build/global_route/global_route.odb: build/global_route/inputs.sha256
 build/detail_route/detail_route.odb: build/detail_route/inputs.sha256
 	$(call LAYOUT,route,build/global_route/global_route.odb,detail)
 
+# routing reserve
+# The placement of the global route stage must route again with every layer's capacity cut by ROUTE_RESERVE, which
+# stands for the tracks that a metal-only change needs, and the check must refuse a cut of 30 points.
+ROUTE_RESERVE := 0.05
+ROUTE_RESERVE_RUN = mkdir -p $(1) && FLOW_THREADS=$(VIEW_THREADS) ROUTE_RESERVE=$(2) FLOW_IN=build/global_route/global_route.odb \
+	FLOW_OUT=$(1) FLOW_SDC=$(FLOW_SDC_FUNC) $(call LAYOUT_RUN,flow/route_reserve.tcl) > $(1)/log 2>&1
+
+.PHONY: route-reserve route-reserve-test
+route-reserve: build/global_route/global_route.odb flow/route_reserve.tcl
+	@$(call ROUTE_RESERVE_RUN,$(CHECK_DIR)/route_reserve,$(ROUTE_RESERVE)) || { tail -5 $(CHECK_DIR)/route_reserve/log; exit 1; }
+	@cat $(CHECK_DIR)/route_reserve/reserve.txt
+
+route-reserve-test: build/global_route/global_route.odb flow/route_reserve.tcl
+	@if $(call ROUTE_RESERVE_RUN,$(CHECK_DIR)/route_reserve_test,0.3); then \
+		echo "route-reserve-test: a reserve of 0.3 routed, where it must be refused"; exit 1; fi
+	@tail -1 $(CHECK_DIR)/route_reserve_test/reserve.txt | sed 's/^/  /'
+	@grep -q 'gcell edges over their derated capacity with a reserve of 0.3' $(CHECK_DIR)/route_reserve_test/log \
+		|| { tail -5 $(CHECK_DIR)/route_reserve_test/log; echo "route-reserve-test: failed, but not on the edges"; exit 1; }
+	@echo "route-reserve-test: refused as it must be"
+
 build/eco/eco.odb: build/eco/inputs.sha256
 	$(call LAYOUT,eco,build/detail_route/detail_route.odb)
 
 build/final/$(DESIGN).odb: build/final/inputs.sha256
 	$(call LAYOUT,finish,$(FINAL_SOURCE),views)
 
-# timing models, one session for each mode and corner: build/final/MODE/CORNER/
+# grades
+# The one layout serves both grades. The block's own views, for 1.125 GHz, are built in build/views, and those of the
+# 1.25 GHz grade in build/views_1g25 by the same rules with VIEW_GRADE=_1g25. They share the GDS, abstract, netlist and
+# parasitics, and each grade has its own hand-off constraints and timing models, written from its own functional
+# constraints. The shift constraints serve both grades.
+VIEW_GRADE ?=
+VIEW_NAME := $(DESIGN)$(VIEW_GRADE)
+VIEW_SDC_func := $(if $(VIEW_GRADE),constraints/$(DESIGN)$(VIEW_GRADE).func.sdc,$(SDC_FUNC))
+VIEW_SDC_shift := $(SDC_SHIFT)
+
+# timing models, one session for each mode and corner: build/models/MODE/CORNER/
 VIEW_THREADS := 4
 
-.PRECIOUS: build/final/%/$(DESIGN).lib
-build/final/%/$(DESIGN).lib: build/final/$(DESIGN).odb flow/finish.tcl constraints/$(DESIGN).$$(*D).sdc
+.PRECIOUS: build/models$(VIEW_GRADE)/%/$(DESIGN).lib
+build/models$(VIEW_GRADE)/%/$(DESIGN).lib: build/final/$(DESIGN).odb flow/finish.tcl $$(VIEW_SDC_$$(*D))
 	@mkdir -p $(@D)
 	FLOW_THREADS=$(VIEW_THREADS) FLOW_MODE=$(*D) FLOW_CORNER=$(*F) \
-		$(call LAYOUT,finish,build/final/$(DESIGN).odb,model,constraints/$(DESIGN).$(*D).sdc)
+		MODEL_LIBRARY=$(basename $(call model_view,$(*D),$(*F))) \
+		$(call LAYOUT,finish,build/final/$(DESIGN).odb,model,$(VIEW_SDC_$(*D)))
 
 # hand-off constraints, one session for each mode and corner: build/handoff/MODE/CORNER/
-.PRECIOUS: build/handoff/%/$(DESIGN).sdc
-build/handoff/%/$(DESIGN).sdc: build/final/$(DESIGN).odb flow/handoff_sdc.tcl flow/settings.tcl \
-		constraints/$(DESIGN).$$(*D).sdc
+.PRECIOUS: build/handoff$(VIEW_GRADE)/%/$(DESIGN).sdc
+build/handoff$(VIEW_GRADE)/%/$(DESIGN).sdc: build/final/$(DESIGN).odb flow/handoff_sdc.tcl flow/settings.tcl \
+		$$(VIEW_SDC_$$(*D))
 	@mkdir -p $(@D)
 	FLOW_THREADS=$(VIEW_THREADS) FLOW_CORNER=$(*F) \
-		$(call LAYOUT,handoff_sdc,build/final/$(DESIGN).odb,$(*D),constraints/$(DESIGN).$(*D).sdc)
+		$(call LAYOUT,handoff_sdc,build/final/$(DESIGN).odb,$(*D),$(VIEW_SDC_$(*D)))
 
 build/final/$(DESIGN).gds: build/final/$(DESIGN).odb scripts/gds_merge.py
 	$(PYTHON) scripts/gds_merge.py --def build/final/$(DESIGN).def --out $@ > build/final/gds.log 2>&1 \
@@ -181,23 +230,26 @@ final: build/final/$(DESIGN).odb
 # hand-off views
 # Everything that chip integration takes is gathered in build/views. The small text views are committed in views/ as
 # well, and the whole sign-off run holds both equal.
-VIEWS := build/views
+VIEWS := build/views$(VIEW_GRADE)
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,slow fast,.$(mode).$(corner).sdc))
 
 # The functional models keep the names kemenche_gdm_CORNER.lib, and the others are kemenche_gdm_MODE_CORNER.lib.
-model_view = $(DESIGN)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+model_view = $(VIEW_NAME)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 MODEL_VIEWS := $(foreach mode,func shift,$(foreach corner,slow fast,$(call model_view,$(mode),$(corner))))
 
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .slow.spef .fast.spef $(HANDOFF_SDCS) .gray_report.txt \
-	.clock_report.txt) $(addprefix $(VIEWS)/,$(MODEL_VIEWS))
+VIEW_REPORTS := $(if $(VIEW_GRADE),,.gray_report.txt .clock_report.txt)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .slow.spef .fast.spef $(VIEW_REPORTS)) \
+	$(addprefix $(VIEWS)/$(VIEW_NAME),$(HANDOFF_SDCS)) $(addprefix $(VIEWS)/,$(MODEL_VIEWS))
 
 views: $(VIEW_FILES) signoff/$(DESIGN).sources.toml
 
 # The committed views are those of the signed-off layout. After a change of it, they are renewed from this build and
 # committed with it.
 .PHONY: views-update
-views-update: views
-	cp $(addprefix $(VIEWS)/$(DESIGN),.lef $(HANDOFF_SDCS) .gray_report.txt) $(addprefix $(VIEWS)/,$(MODEL_VIEWS)) views/
+views-update: views $(if $(VIEW_GRADE),,grade-views)
+	cp $(addprefix $(VIEWS)/$(VIEW_NAME),$(HANDOFF_SDCS)) $(addprefix $(VIEWS)/,$(MODEL_VIEWS)) views/
+	$(if $(VIEW_GRADE),,cp $(addprefix $(VIEWS)/$(DESIGN),.lef .gray_report.txt) views/)
+	$(if $(VIEW_GRADE),,$(MAKE) VIEW_GRADE=_1g25 views-update)
 
 build/final/$(DESIGN).v build/final/$(DESIGN).lef build/final/$(DESIGN).slow.spef build/final/$(DESIGN).fast.spef: \
 	build/final/$(DESIGN).odb ;
@@ -217,16 +269,16 @@ $(VIEWS)/$(DESIGN).lef: build/final/$(DESIGN).lef scripts/handoff_view.py
 define MODEL_VIEW
 @mkdir -p $(@D)
 $(PYTHON) scripts/handoff_view.py liberty $< $@ \
-	--header "Generated by make views: timing model of the routed block in mode $(1) at the $* corner (flow/finish.tcl). Do not edit."
+	--header "Generated by make views: timing model of the routed block in mode $(1) at the $* corner from $(notdir $(VIEW_SDC_$(1))) (flow/finish.tcl). Do not edit."
 endef
 
-$(VIEWS)/$(DESIGN)_shift_%.lib: build/final/shift/%/$(DESIGN).lib scripts/handoff_view.py
+$(VIEWS)/$(VIEW_NAME)_shift_%.lib: build/models$(VIEW_GRADE)/shift/%/$(DESIGN).lib scripts/handoff_view.py
 	$(call MODEL_VIEW,shift)
 
-$(VIEWS)/$(DESIGN)_%.lib: build/final/func/%/$(DESIGN).lib scripts/handoff_view.py
+$(VIEWS)/$(VIEW_NAME)_%.lib: build/models$(VIEW_GRADE)/func/%/$(DESIGN).lib scripts/handoff_view.py
 	$(call MODEL_VIEW,func)
 
-$(VIEWS)/$(DESIGN).%.sdc: build/handoff/$$(subst .,/,$$*)/$(DESIGN).sdc
+$(VIEWS)/$(VIEW_NAME).%.sdc: build/handoff$(VIEW_GRADE)/$$(subst .,/,$$*)/$(DESIGN).sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -475,37 +527,39 @@ PORT_TIMING = mkdir -p $(dir $(5)) && TIMING_CORNER=$(1) TIMING_SDC=$(2) TIMING_
 FLAT_TIMING = $(call PORT_TIMING,$(1),$(2),build/final/$(DESIGN).v,$(DESIGN),$(3),TIMING_SPEF=build/final/$(DESIGN).$(1).spef $(4))
 
 HANDOFF_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(corner)/$(mode)))
+HANDOFF_CHECK := build/handoff_check$(VIEW_GRADE)
+MODEL_CHECK := build/timing_model$(VIEW_GRADE)
 # Both SDCs count each budget from the register nearest the mean clock arrival, as two different timers find it.
 # Register arrivals near the mean lie in clusters a leaf buffer apart (1.3 ps at SS on this layout), so the two can
 # take neighbouring clusters; 2 ps allows for that and no more.
 HANDOFF_TOLERANCE_PS := 2
 
-build/handoff_check/%.project.txt: constraints/$(DESIGN).$$(*F).sdc build/final/$(DESIGN).odb scripts/port_timing.tcl
+$(HANDOFF_CHECK)/%.project.txt: $$(VIEW_SDC_$$(*F)) build/final/$(DESIGN).odb scripts/port_timing.tcl
 	$(call FLAT_TIMING,$(*D),$<,$@,TIMING_PROJECT_SDC=1)
 
-build/handoff_check/%.handoff.txt: $(VIEWS)/$(DESIGN).$$(*F).$$(*D).sdc build/final/$(DESIGN).odb scripts/port_timing.tcl
+$(HANDOFF_CHECK)/%.handoff.txt: $(VIEWS)/$(VIEW_NAME).$$(*F).$$(*D).sdc build/final/$(DESIGN).odb scripts/port_timing.tcl
 	$(call FLAT_TIMING,$(*D),$<,$@)
 
 .PHONY: handoff-check handoff-check-test timing-model-check timing-model-check-test
-handoff-check: $(foreach run,$(HANDOFF_RUNS),build/handoff_check/$(run).project.txt build/handoff_check/$(run).handoff.txt)
+handoff-check: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_CHECK)/$(run).project.txt $(HANDOFF_CHECK)/$(run).handoff.txt)
 	@failed=0; for run in $(HANDOFF_RUNS); do \
 		$(PYTHON) scripts/compare_timing.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) --label $$run --names project,handoff \
-			build/handoff_check/$$run.project.txt build/handoff_check/$$run.handoff.txt \
-			> build/handoff_check/$$run.compare.txt || failed=1; \
-		grep -E 'slacks,| all |within|differ' build/handoff_check/$$run.compare.txt; \
+			$(HANDOFF_CHECK)/$$run.project.txt $(HANDOFF_CHECK)/$$run.handoff.txt \
+			> $(HANDOFF_CHECK)/$$run.compare.txt || failed=1; \
+		grep -E 'slacks,| all |within|differ' $(HANDOFF_CHECK)/$$run.compare.txt; \
 	done; exit $$failed
 
 # The check must refuse a hand-off SDC whose pass-through input budget has been raised by 10 ps.
-handoff-check-test: build/handoff_check/slow/func.project.txt $(VIEWS)/$(DESIGN).func.slow.sdc
-	@mkdir -p build/handoff_check/test
-	@sed -f tests/cases/handoff_budget.sed $(VIEWS)/$(DESIGN).func.slow.sdc > build/handoff_check/test/budget.sdc
-	@test "$$(diff $(VIEWS)/$(DESIGN).func.slow.sdc build/handoff_check/test/budget.sdc | grep -c '^>')" = 1 \
+handoff-check-test: $(HANDOFF_CHECK)/slow/func.project.txt $(VIEWS)/$(VIEW_NAME).func.slow.sdc
+	@mkdir -p $(HANDOFF_CHECK)/test
+	@sed -f tests/cases/handoff_budget.sed $(VIEWS)/$(VIEW_NAME).func.slow.sdc > $(HANDOFF_CHECK)/test/budget.sdc
+	@test "$$(diff $(VIEWS)/$(VIEW_NAME).func.slow.sdc $(HANDOFF_CHECK)/test/budget.sdc | grep -c '^>')" = 1 \
 		|| { echo "handoff-check-test: tests/cases/handoff_budget.sed must change exactly one line"; exit 1; }
-	$(call FLAT_TIMING,slow,build/handoff_check/test/budget.sdc,build/handoff_check/test/budget.txt)
+	$(call FLAT_TIMING,slow,$(HANDOFF_CHECK)/test/budget.sdc,$(HANDOFF_CHECK)/test/budget.txt)
 	@$(PYTHON) scripts/compare_timing.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) --label slow/func --names project,budget \
-		build/handoff_check/slow/func.project.txt build/handoff_check/test/budget.txt > build/handoff_check/test/compare.txt; \
-		status=$$?; grep FAIL build/handoff_check/test/compare.txt | sed 's/^/  /'; \
-		if [ $$status -ne 1 ] || ! grep -q 'setup  pt_in .*FAIL' build/handoff_check/test/compare.txt; then \
+		$(HANDOFF_CHECK)/slow/func.project.txt $(HANDOFF_CHECK)/test/budget.txt > $(HANDOFF_CHECK)/test/compare.txt; \
+		status=$$?; grep FAIL $(HANDOFF_CHECK)/test/compare.txt | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q 'setup  pt_in .*FAIL' $(HANDOFF_CHECK)/test/compare.txt; then \
 			echo "handoff-check-test: exit $$status, where the check must refuse the raised pt_in budget with 1"; exit 1; \
 		fi; \
 		echo "handoff-check-test: refused the raised budget as it must"
@@ -518,47 +572,47 @@ MODEL_PESSIMISM_PCT := 2
 MODEL_OPTIMISM_PS := 2
 MODEL_RUNS := $(HANDOFF_RUNS)
 
-.PRECIOUS: build/timing_model/%/wrapper.sdc
-build/timing_model/%/wrapper.sdc: $(VIEWS)/$(DESIGN).$$(*F).$$(*D).sdc build/handoff_check/%.handoff.txt scripts/model_wrapper.py
+.PRECIOUS: $(MODEL_CHECK)/%/wrapper.sdc
+$(MODEL_CHECK)/%/wrapper.sdc: $(VIEWS)/$(VIEW_NAME).$$(*F).$$(*D).sdc $(HANDOFF_CHECK)/%.handoff.txt scripts/model_wrapper.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/model_wrapper.py --netlist build/final/$(DESIGN).v --design $(DESIGN) --sdc $< \
-		--arrivals build/handoff_check/$*.handoff.txt --wrapper $(@D)/wrapper.v --out $@
+		--arrivals $(HANDOFF_CHECK)/$*.handoff.txt --wrapper $(@D)/wrapper.v --out $@
 
 # $(call MODEL_TIMING,corner,run,model,figures)
-MODEL_TIMING = $(call PORT_TIMING,$(1),build/timing_model/$(2)/wrapper.sdc,build/timing_model/$(2)/wrapper.v,$(DESIGN)_wrapper,$(4),TIMING_MODEL=$(3) TIMING_NO_ENDPOINTS=1 TIMING_PORT_CLOCKS=1)
+MODEL_TIMING = $(call PORT_TIMING,$(1),$(MODEL_CHECK)/$(2)/wrapper.sdc,$(MODEL_CHECK)/$(2)/wrapper.v,$(DESIGN)_wrapper,$(4),TIMING_MODEL=$(3) TIMING_NO_ENDPOINTS=1 TIMING_PORT_CLOCKS=1)
 
-build/timing_model/%/model.txt: build/timing_model/%/wrapper.sdc $(VIEWS)/$$(call model_view,$$(*F),$$(*D)) \
+$(MODEL_CHECK)/%/model.txt: $(MODEL_CHECK)/%/wrapper.sdc $(VIEWS)/$$(call model_view,$$(*F),$$(*D)) \
 		scripts/port_timing.tcl
 	$(call MODEL_TIMING,$(*D),$*,$(VIEWS)/$(call model_view,$(*F),$(*D)),$@)
 
 # $(call MODEL_COMPARE,run,corner,model figures,other settings), with the bands of the corner's functional clocks
 MODEL_COMPARE = $(PYTHON) scripts/compare_timing.py --kinds group,port --shown group --unclocked resets --label $(1) \
 	--pessimism-pct $(MODEL_PESSIMISM_PCT) --optimism-ps $(MODEL_OPTIMISM_PS) --names flat,model \
-	--periods build/handoff_check/$(2)/func.handoff.txt $(4) build/handoff_check/$(1).handoff.txt $(3)
+	--periods $(HANDOFF_CHECK)/$(2)/func.handoff.txt $(4) $(HANDOFF_CHECK)/$(1).handoff.txt $(3)
 
-timing-model-check: $(foreach run,$(MODEL_RUNS),build/timing_model/$(run)/model.txt)
+timing-model-check: $(foreach run,$(MODEL_RUNS),$(MODEL_CHECK)/$(run)/model.txt)
 	@failed=0; for run in $(MODEL_RUNS); do \
-		$(call MODEL_COMPARE,$$run,$${run%/*},build/timing_model/$$run/model.txt,--refusals build/timing_model/$$run/refused.txt) \
-			> build/timing_model/$$run/compare.txt || failed=1; \
-		cat build/timing_model/$$run/compare.txt; \
+		$(call MODEL_COMPARE,$$run,$${run%/*},$(MODEL_CHECK)/$$run/model.txt,--refusals $(MODEL_CHECK)/$$run/refused.txt) \
+			> $(MODEL_CHECK)/$$run/compare.txt || failed=1; \
+		cat $(MODEL_CHECK)/$$run/compare.txt; \
 	done; exit $$failed
 
 # The check must refuse a copy of the slow functional model whose hold arc at one lane input is 60 ps shorter, more
 # than the widest band, at that port and at no port that the model itself passes.
 MODEL_TEST_PIN := rx_data0[5]
 
-timing-model-check-test: build/timing_model/slow/func/model.txt
-	@mkdir -p build/timing_model/test
-	@rm -f build/timing_model/test/good.txt build/timing_model/test/refused.txt
-	$(PYTHON) tests/cases/shift_model_arc.py $(VIEWS)/$(call model_view,func,slow) build/timing_model/test/model.lib \
+timing-model-check-test: $(MODEL_CHECK)/slow/func/model.txt
+	@mkdir -p $(MODEL_CHECK)/test
+	@rm -f $(MODEL_CHECK)/test/good.txt $(MODEL_CHECK)/test/refused.txt
+	$(PYTHON) tests/cases/shift_model_arc.py $(VIEWS)/$(call model_view,func,slow) $(MODEL_CHECK)/test/model.lib \
 		--pin '$(MODEL_TEST_PIN)' --type hold_rising --by -60
-	$(call MODEL_TIMING,slow,slow/func,build/timing_model/test/model.lib,build/timing_model/test/model.txt)
-	@$(call MODEL_COMPARE,slow/func,slow,build/timing_model/slow/func/model.txt,--refusals build/timing_model/test/good.txt) \
-		> build/timing_model/test/good_compare.txt; \
-		$(call MODEL_COMPARE,slow/func,slow,build/timing_model/test/model.txt,--refusals build/timing_model/test/refused.txt) \
-		> build/timing_model/test/compare.txt; status=$$?; \
-		grep -F '$(MODEL_TEST_PIN)' build/timing_model/test/compare.txt | sed 's/^/  /'; \
-		added=$$(grep -v -x -F -f build/timing_model/test/good.txt build/timing_model/test/refused.txt); \
+	$(call MODEL_TIMING,slow,slow/func,$(MODEL_CHECK)/test/model.lib,$(MODEL_CHECK)/test/model.txt)
+	@$(call MODEL_COMPARE,slow/func,slow,$(MODEL_CHECK)/slow/func/model.txt,--refusals $(MODEL_CHECK)/test/good.txt) \
+		> $(MODEL_CHECK)/test/good_compare.txt; \
+		$(call MODEL_COMPARE,slow/func,slow,$(MODEL_CHECK)/test/model.txt,--refusals $(MODEL_CHECK)/test/refused.txt) \
+		> $(MODEL_CHECK)/test/compare.txt; status=$$?; \
+		grep -F '$(MODEL_TEST_PIN)' $(MODEL_CHECK)/test/compare.txt | sed 's/^/  /'; \
+		added=$$(grep -v -x -F -f $(MODEL_CHECK)/test/good.txt $(MODEL_CHECK)/test/refused.txt); \
 		if [ $$status -ne 1 ] || [ "$$added" != "hold lanes:$(MODEL_TEST_PIN)" ]; then \
 			echo "timing-model-check-test: exit $$status, refused beyond the model's own misses: $${added:-nothing}"; \
 			echo "timing-model-check-test: it must refuse hold lanes:$(MODEL_TEST_PIN) alone with 1"; exit 1; \
@@ -572,7 +626,9 @@ CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --
 check-spares: build/final/$(DESIGN).odb
 	$(CHECK_SPARES) build/final/$(DESIGN).v build/final/$(DESIGN).def
 
-# The check must refuse a copy of the final netlist with one spare AOI22 taken out, and name that cell.
+# The check must refuse a copy of the final netlist with one spare AOI22 taken out, and name that cell, and a copy of
+# the final DEF with a spare flop of the ring clock moved 100 um east of the ring's registers.
+SPARES_TEST_FLOP := spare_c03r0_flop_ring_clk
 check-spares-test: build/final/$(DESIGN).odb
 	@mkdir -p $(CHECK_DIR)/check_spares_test
 	@copy=$(CHECK_DIR)/check_spares_test/removed.v; log=$(CHECK_DIR)/check_spares_test/check.log; \
@@ -583,6 +639,16 @@ check-spares-test: build/final/$(DESIGN).odb
 			echo "check-spares-test: exit $$status without $$removed, where the check must name it and exit 1"; exit 1; \
 		fi; \
 		echo "check-spares-test: $$removed removed, refused as it must be"
+	@copy=$(CHECK_DIR)/check_spares_test/far_flop.def; log=$(CHECK_DIR)/check_spares_test/far_flop.log; \
+		$(PYTHON) tests/cases/move_port_buffer.py build/final/$(DESIGN).def $$copy --component $(SPARES_TEST_FLOP) \
+			--dx-um 100 || exit 1; \
+		$(CHECK_SPARES) build/final/$(DESIGN).v $$copy > $$log 2>&1; status=$$?; \
+		grep '^check spares: ' $$log | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q "^check spares: $(SPARES_TEST_FLOP): no register of ring_clk within" $$log; then \
+			echo "check-spares-test: exit $$status with $(SPARES_TEST_FLOP) 100 um east, where the check must name it"; \
+			exit 1; \
+		fi; \
+		echo "check-spares-test: $(SPARES_TEST_FLOP) 100 um from the ring's registers, refused as it must be"
 
 
 # scan flush and four-state reset checks
@@ -727,6 +793,7 @@ reset-runs-test:
 
 include tests/interface_runs.mk
 include flow/grade.mk
+include flow/release_layout.mk
 
 .PHONY: FORCE
 FORCE:
@@ -738,7 +805,7 @@ FORCE:
 # The third instance stands on the next row east of the mirrored second. With TRIAL_ARRANGEMENT=stacked it stands above
 # the first instance as in run 20's first arrangement, and everything goes to build/trial_top_stacked/.
 TRIAL_ARRANGEMENT := diagonal
-TRIAL := build/trial_top$(if $(filter-out diagonal,$(TRIAL_ARRANGEMENT)),_$(TRIAL_ARRANGEMENT))
+TRIAL := build/trial_top$(VIEW_GRADE)$(if $(filter-out diagonal,$(TRIAL_ARRANGEMENT)),_$(TRIAL_ARRANGEMENT))
 TRIAL_TOP := kemenche_trial_top
 TRIAL_THREADS := 4
 TRIAL_INSTANCES := gdm0 gdm1 gdm2
@@ -747,7 +814,7 @@ TRIAL_SPEF := $(TRIAL)/route/$(TRIAL_TOP).spef
 
 # A shift-mode model is taken where the views list one, else the functional model of the corner: $(call
 # TRIAL_MODEL,mode,corner)
-TRIAL_MODEL = $(or $(filter %/$(DESIGN)_$(1)_$(2).lib,$(VIEW_FILES)),$(VIEWS)/$(DESIGN)_$(2).lib)
+TRIAL_MODEL = $(or $(filter %/$(VIEW_NAME)_$(1)_$(2).lib,$(VIEW_FILES)),$(VIEWS)/$(VIEW_NAME)_$(2).lib)
 
 .PHONY: trial-top trial-top-test
 .PRECIOUS: $(TRIAL)/timing/%.arrivals $(TRIAL)/timing/%.sdc
@@ -776,9 +843,9 @@ $(TRIAL_REPEATERS)/plan/plan.odb: $(TRIAL)/top.v $(VIEWS)/$(DESIGN).lef $(TRIAL_
 	TOP_REPEATERS=1 $(call TRIAL_LAYOUT,,plan)
 
 $(TRIAL_REPEATERS)/repair/repair.odb: $(TRIAL_REPEATERS)/plan/plan.odb $(TRIAL)/timing/func.slow.sdc \
-		$(VIEWS)/$(DESIGN)_slow.lib $(TRIAL_LAYOUT_INPUTS)
+		$(VIEWS)/$(VIEW_NAME)_slow.lib $(TRIAL_LAYOUT_INPUTS)
 	@mkdir -p $(@D)
-	TOP_SDC=$(TRIAL)/timing/func.slow.sdc TOP_MODEL=$(VIEWS)/$(DESIGN)_slow.lib $(call TRIAL_LAYOUT,$<,repair)
+	TOP_SDC=$(TRIAL)/timing/func.slow.sdc TOP_MODEL=$(VIEWS)/$(VIEW_NAME)_slow.lib $(call TRIAL_LAYOUT,$<,repair)
 
 $(TRIAL_REPEATERS)/route/$(TRIAL_TOP).spef: $(TRIAL_REPEATERS)/repair/repair.odb $(TRIAL_LAYOUT_INPUTS)
 	@mkdir -p $(@D)
@@ -786,7 +853,7 @@ $(TRIAL_REPEATERS)/route/$(TRIAL_TOP).spef: $(TRIAL_REPEATERS)/repair/repair.odb
 
 # Each budget counts from a register inside the block, whose clock arrival behind the block's clock pin is read from
 # the hand-off netlist and parasitics in a session of one corner.
-$(TRIAL)/timing/%.arrivals: $(VIEWS)/$(DESIGN).%.sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).slow.spef \
+$(TRIAL)/timing/%.arrivals: $(VIEWS)/$(VIEW_NAME).%.sdc $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).slow.spef \
 		$(VIEWS)/$(DESIGN).fast.spef trial_top/arrivals.tcl
 	@mkdir -p $(@D)
 	TIMING_CORNER=$(subst .,,$(suffix $*)) TIMING_NETLIST=$(VIEWS)/$(DESIGN).v \
@@ -794,7 +861,7 @@ $(TRIAL)/timing/%.arrivals: $(VIEWS)/$(DESIGN).%.sdc $(VIEWS)/$(DESIGN).v $(VIEW
 		sta -no_init -threads $(TRIAL_THREADS) -exit trial_top/arrivals.tcl > $(@:.arrivals=.arrivals.log) 2>&1 \
 		|| { tail -20 $(@:.arrivals=.arrivals.log); exit 1; }
 
-$(TRIAL)/timing/%.sdc: $(VIEWS)/$(DESIGN).%.sdc $(TRIAL)/timing/%.arrivals trial_top/top_constraints.py
+$(TRIAL)/timing/%.sdc: $(VIEWS)/$(VIEW_NAME).%.sdc $(TRIAL)/timing/%.arrivals trial_top/top_constraints.py
 	$(PYTHON) trial_top/top_constraints.py --sdc $< --arrivals $(TRIAL)/timing/$*.arrivals \
 		--instances $(TRIAL_INSTANCES) --out $@ \
 		--header "Generated by make trial-top from $(notdir $<) (trial_top/top_constraints.py). Do not edit."
@@ -861,7 +928,7 @@ $(TRIAL)/test/%/refused: $(TRIAL)/top.v $(VIEWS)/$(DESIGN).lef $(TRIAL_LAYOUT_IN
 	@echo "$*: refused as it must be" | tee $@
 
 trial-top-test: $(TRIAL)/test/straps/refused $(TRIAL)/test/pins/refused $(TRIAL)/timing/func.slow.arrivals
-	@sed '$$a set_input_transition 20 [all_inputs]' $(VIEWS)/$(DESIGN).func.slow.sdc > $(TRIAL)/test/unknown.sdc
+	@sed '$$a set_input_transition 20 [all_inputs]' $(VIEWS)/$(VIEW_NAME).func.slow.sdc > $(TRIAL)/test/unknown.sdc
 	@if $(PYTHON) trial_top/top_constraints.py --sdc $(TRIAL)/test/unknown.sdc --arrivals $(TRIAL)/timing/func.slow.arrivals \
 		--instances $(TRIAL_INSTANCES) --header test --out $(TRIAL)/test/unknown.top.sdc > $(TRIAL)/test/unknown.log 2>&1; \
 		then echo "constraints: an unknown command was taken, where it must be refused"; exit 1; fi

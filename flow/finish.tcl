@@ -93,12 +93,8 @@ if {$step eq "views"} {
     set_propagated_clock [all_clocks]
     read_spef [file dirname $::env(FLOW_IN)]/$DESIGN_NAME.$corner.spef
 
-    # The functional models keep their earlier library names, which a top may read already.
-    set library ${DESIGN_NAME}_$corner
-    if {$mode ne "func"} {
-        set library ${DESIGN_NAME}_${mode}_$corner
-    }
-    write_timing_model -library_name $library -cell_name $DESIGN_NAME $stage_dir/$DESIGN_NAME.lib
+    # The library is named as the view file, which gives the grade, the mode and the corner.
+    write_timing_model -library_name $::env(MODEL_LIBRARY) -cell_name $DESIGN_NAME $stage_dir/$DESIGN_NAME.lib
 
 } else {
     error "finish.tcl: FLOW_STEP must be views or model"

@@ -17,3 +17,44 @@ sdc = ["constraints/kemenche_gdm.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kemenche_gdm.shift.sdc"]
+
+# hand-off views, committed and held equal to the ones just built
+[[rebuilt]]
+committed = "views/kemenche_gdm.lef"
+built = "$build/views/kemenche_gdm.lef"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_slow.lib"
+built = "$build/views/kemenche_gdm_slow.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_fast.lib"
+built = "$build/views/kemenche_gdm_fast.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_shift_slow.lib"
+built = "$build/views/kemenche_gdm_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_shift_fast.lib"
+built = "$build/views/kemenche_gdm_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.func.slow.sdc"
+built = "$build/views/kemenche_gdm.func.slow.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.func.fast.sdc"
+built = "$build/views/kemenche_gdm.func.fast.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.shift.slow.sdc"
+built = "$build/views/kemenche_gdm.shift.slow.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.shift.fast.sdc"
+built = "$build/views/kemenche_gdm.shift.fast.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm.gray_report.txt"
+built = "$build/views/kemenche_gdm.gray_report.txt"

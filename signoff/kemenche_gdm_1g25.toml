@@ -17,3 +17,40 @@ sdc = ["constraints/kemenche_gdm_1g25.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kemenche_gdm.shift.sdc"]
+
+# hand-off views, committed and held equal to the ones just built
+[[rebuilt]]
+committed = "views/kemenche_gdm.lef"
+built = "$build/views_1g25/kemenche_gdm.lef"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_1g25_slow.lib"
+built = "$build/views_1g25/kemenche_gdm_1g25_slow.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_1g25_fast.lib"
+built = "$build/views_1g25/kemenche_gdm_1g25_fast.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_1g25_shift_slow.lib"
+built = "$build/views_1g25/kemenche_gdm_1g25_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_1g25_shift_fast.lib"
+built = "$build/views_1g25/kemenche_gdm_1g25_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_1g25.func.slow.sdc"
+built = "$build/views_1g25/kemenche_gdm_1g25.func.slow.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_1g25.func.fast.sdc"
+built = "$build/views_1g25/kemenche_gdm_1g25.func.fast.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_1g25.shift.slow.sdc"
+built = "$build/views_1g25/kemenche_gdm_1g25.shift.slow.sdc"
+
+[[rebuilt]]
+committed = "views/kemenche_gdm_1g25.shift.fast.sdc"
+built = "$build/views_1g25/kemenche_gdm_1g25.shift.fast.sdc"
