@@ -628,7 +628,6 @@ check-spares: build/final/$(DESIGN).odb
 
 # The check must refuse a copy of the final netlist with one spare AOI22 taken out, and name that cell, and a copy of
 # the final DEF with a spare flop of the ring clock moved 100 um east of the ring's registers.
-SPARES_TEST_FLOP := spare_c03r0_flop_ring_clk
 check-spares-test: build/final/$(DESIGN).odb
 	@mkdir -p $(CHECK_DIR)/check_spares_test
 	@copy=$(CHECK_DIR)/check_spares_test/removed.v; log=$(CHECK_DIR)/check_spares_test/check.log; \
@@ -640,15 +639,15 @@ check-spares-test: build/final/$(DESIGN).odb
 		fi; \
 		echo "check-spares-test: $$removed removed, refused as it must be"
 	@copy=$(CHECK_DIR)/check_spares_test/far_flop.def; log=$(CHECK_DIR)/check_spares_test/far_flop.log; \
-		$(PYTHON) tests/cases/move_port_buffer.py build/final/$(DESIGN).def $$copy --component $(SPARES_TEST_FLOP) \
-			--dx-um 100 || exit 1; \
+		flop=$$(grep -o -m 1 'spare_c[0-9]*r[0-9]*_flop_ring_clk' build/final/$(DESIGN).def); \
+		test -n "$$flop" || { echo "check-spares-test: no spare flop of ring_clk in the DEF"; exit 1; }; \
+		$(PYTHON) tests/cases/move_port_buffer.py build/final/$(DESIGN).def $$copy --component $$flop --dx-um 100 || exit 1; \
 		$(CHECK_SPARES) build/final/$(DESIGN).v $$copy > $$log 2>&1; status=$$?; \
 		grep '^check spares: ' $$log | sed 's/^/  /'; \
-		if [ $$status -ne 1 ] || ! grep -q "^check spares: $(SPARES_TEST_FLOP): no register of ring_clk within" $$log; then \
-			echo "check-spares-test: exit $$status with $(SPARES_TEST_FLOP) 100 um east, where the check must name it"; \
-			exit 1; \
+		if [ $$status -ne 1 ] || ! grep -q "^check spares: $$flop: no register of ring_clk within" $$log; then \
+			echo "check-spares-test: exit $$status with $$flop 100 um east, where the check must name it"; exit 1; \
 		fi; \
-		echo "check-spares-test: $(SPARES_TEST_FLOP) 100 um from the ring's registers, refused as it must be"
+		echo "check-spares-test: $$flop 100 um east of the ring's registers, refused as it must be"
 
 
 # scan flush and four-state reset checks
