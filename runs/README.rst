@@ -370,6 +370,26 @@ are blank until the router runs. Area is the standard-cell area without taps and
      -
      - CI passed in 436 s: twelve runs at 888.8 and 800 ps, 27 of 30 and 20 of 20 mutants, 99.91% and 99.66% coverage; the registers run fails at 1.0 GHz on the GFP input rate, all pass at 1.3 GHz
      - Run 35: CI of the 2.0 base, and probes at 1.0 and 1.3 GHz
+   * - 36
+     - GDS at 800 ps (commit 3f5fc77), then with the GFP CRC data term padded (commit 933432d)
+     - +17.2, then +40.5
+     - 0
+     - +12.2, then +11.9
+     - 0 (0)
+     - 0
+     - 8,765
+     - sign-off timing +23.8 ps at 800 ps and +109.9 ps at 888.8 ps before the padding, +48.4 ps after; no edge over derated capacity with 7.5% of the capacity held back, one at 5% before
+     - Run 36: one layout built at 800 ps
+   * - 37
+     - make signoff of both configurations on the one layout (commit 0b1a796)
+     - +48.4
+     - 0
+     - +11.8
+     - 0 (0)
+     - 0
+     - 9,073
+     - SIGNOFF PASS for both in 3,943 s: +134.5 ps at 888.8 ps, +48.4 ps at 800 ps, IR 1.49% and 1.61%, 112.1 and 123.4 mW; trial top -6.0 ps at 1.25 GHz on a pass-through input, +80.1 ps at 1.125 GHz
+     - Run 37: the 2.0 layout signed off at both grades
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -394,5 +414,7 @@ release 1.1 in OpenSTA, run 20 builds the trial top from the views of release 1.
 the spare cells' layout at the commits in its record. Runs 22 and 23 are release 1.1, whose figures runs/signoff.csv
 holds. Runs 18, 19 and 20 read setup and hold with the sign-off command, OpenSTA and OpenSTA on the trial top
 respectively, and run 21 with the router's timer on the routed layout. Run 29 is the CI run of commit 738dba3, and
-run 30 is release 1.3 at that commit, whose figures runs/signoff.csv holds for both sign-off configurations. Run 31
-rebuilds release 1.3 from its commit. Runs 32 to 35 are the 2.0 base at the commits that their records name.
+run 30 is release 1.3 at that commit. Run 31
+rebuilds release 1.3 from its commit. Runs 32 to 35 are the 2.0 base at the commits that their records name. Run 36
+builds the one layout at 800 ps, reading setup and hold with the router's timer, and run 37 is its whole sign-off at
+both grades, whose figures runs/signoff.csv holds for both configurations.
