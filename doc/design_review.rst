@@ -380,8 +380,8 @@ ring and shift clocks stay. The twelve bench runs were also made at
        constraints.
      - low
      - 888.8 ps throughout.
-     - the constraints and the specification's clock table; the sign-off
-       of ``kemenche_gdm`` on the 2.0 layout, which is not built yet
+     - the constraints and the specification's clock table; the whole
+       sign-off of ``kemenche_gdm`` on the 2.0 layout (run 37)
 
 Review of the frame period register
 -----------------------------------
@@ -476,3 +476,56 @@ changes below.
      - The unit bench checks 2,628 and 31,536 cycles exactly.
      - framer unit bench, case ``reset_value``; faulty copy
        ``end_at_zero``
+
+Review of the 2.0 base
+----------------------
+
+The 2.0 base at commit ec52a54 was read against the grade's limits and
+the layout runs 7, 21, 34 and 35, for what stands between it and one
+layout signed off at both core clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The base at 888.8 ps stops at global route on two gcell edges
+       over derated capacity in the GFP CRC patch, the hot spot since run
+       7, where no track is left for a metal-only change.
+     - high
+     - The hot spot is the CRC-32 data term, which asks for three times
+       the block's wire per um2. Its 1,055 cells are padded by two sites
+       a side in global placement, and the routed placement must route
+       again with 5 points of every layer's capacity held back.
+     - ``make route-reserve`` and its test in ``make signoff``; run 36:
+       no edge over derated capacity at 5 and 7.5 points of reserve
+   * - V2
+     - The grade starts at about zero margin: +22.2 ps placed with ideal
+       clocks and +11.9 ps after the clock tree, with the worst classes
+       in the queue writer and the GFP chain.
+     - high
+     - Synthesis and every layout stage take the 1.25 GHz constraints,
+       whose setup requirements are each the tighter, and the CRC
+       padding shortens the GFP chain's inputs. No RTL change was
+       needed.
+     - the whole sign-off of ``kemenche_gdm_1g25`` on the one layout
+       (run 37); ``make grade-sdc-check`` and its test
+   * - V3
+     - The 1.25 GHz product runs on ``FRAME_CYCLES`` = 1,314 after a core
+       reset until software writes 1,460.
+     - medium
+     - Kept as known behaviour. The integration notes and the README say
+       that software writes the register after every core reset.
+     - framer unit bench, case ``before_write``, at both clocks
+   * - V4
+     - The bench's 1 ps time step makes 0.8888 ns run as 0.888 ns.
+     - low
+     - The bench is locked, so this stays as it is and is listed.
+     - listed in the README's open items; the framer unit bench counts
+       cycles and is unaffected
+

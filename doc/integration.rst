@@ -5,27 +5,44 @@ Kemenche-GDM is a hard block of 246.996 x 165.510 um in the ASAP7 kit,
 delivered as GDS, an abstract LEF, Liberty timing models at the slow and
 fast corners, the final netlist with SPEF, and stand-alone constraints for
 each mode and corner. The chip places twelve instances, one for each 100G
-tributary. ``make views`` builds every view into build/views/. The small
-text views are also kept in views/, and every whole sign-off run checks
-that they equal what the committed sources build. Figures below come from
-the layout of release 1.1, built from an empty build folder (run 22), and
-the clock figures from ``make clock-report`` on it, unless a run is named.
+tributary. Release 2.0 is one netlist and one layout for two products, the
+1.125 GHz grade (core clock 888.8 ps) and the 1.25 GHz grade (800 ps).
+Both grades share the GDS, the abstract, the netlist and the SPEF. Each
+has its own constraints and timing models: ``make views`` builds the
+1.125 GHz grade's views into build/views/ and ``make grade-views`` the
+1.25 GHz grade's into build/views_1g25/, named ``kemenche_gdm_1g25``. The
+small text views are also kept in views/, and the whole sign-off run of
+each grade checks that they equal what the committed sources build.
+Figures below come from the 2.0 layout (run 37), the clock figures from
+``make clock-report`` on it, unless a run is named.
 
-Release 1.3 is release 1.1's layout with one fix in metal alone, made on a
-spare AO22 (run 26), and has the same DEF, netlist and GDS layers as
-release 1.2. Its abstract LEF has the same pins, obstructions, outline and
-site as release 1.1's, and its GDS differs from release 1.1's only on M2,
-V1, V2, M3, V3 and M4. The figures below hold for it unchanged, apart from
-the ring ports' arcs, which refer to another register of the ring domain.
-A chip that was floorplanned and routed with release 1.1 takes release 1.3
-in place, with the timing models and netlist in views/, which are release
-1.3's. Release 1.3 is built from its own commit (doc/release.rst).
+Release 2.0 and release 1.3
+---------------------------
 
-The tree now holds the base of release 2.0, which is not yet laid out to
-GDS. Release 2.0 will serve the 1.125 GHz and the 1.25 GHz products with
-one netlist and one layout, in the outline, pin positions and macro
-placement of release 1.x. Its register map is version 0x0200, which adds
-``FRAME_CYCLES`` (see `Resets`_).
+Release 2.0 keeps release 1.3's outline, site, every pin's name, layer,
+position and size, the macro placement, the boundary buffers, the supply
+straps and the 20 scan chains. Its abstract LEF equals release 1.3's byte
+for byte, so a chip floorplanned and routed with release 1.x takes release
+2.0 in the same place with the same pins and straps (``make
+release-layout`` compares the layout with release 1.3's). Everything
+inside the block is new: a new RTL (register map 0x0200, with the ring
+status fix in the logic and ``FRAME_CYCLES``, see `Resets`_), a new
+netlist and placement, and so a new GDS below M8, new SPEF and new timing
+models. A chip that holds release 1.3 must therefore:
+
+- replace the GDS, netlist, SPEF, timing models and constraints with those
+  of its grade, and time the block again from them;
+- balance its clock tree to the block's clock pins against the new
+  arrivals below, which moved by up to 17 ps (``rx_clk2``);
+- on the 1.25 GHz product, write ``FRAME_CYCLES`` after every core reset,
+  and keep the chip's wire to the pass-through and packet inputs within
+  the block's smaller margin (`Wiring to the pins`_);
+- take the 1.25 GHz grade's macro power for its own IR analysis (`Power`_).
+
+The spare cell clusters stand in the same 54 regions with the same cells,
+at spots up to 9.8 um from release 1.3's, and two spare flops of the lane
+and ring clocks moved to other clusters with the registers that they
+serve.
 
 Outline
 -------
@@ -73,16 +90,16 @@ roots of their trees.
 Clocks
 ------
 
-=========  ==========  =====================  =====================  =====================
-Clock      Period      Insertion at SS (ps)   Insertion at FF (ps)   Skew SS / FF (ps)
-=========  ==========  =====================  =====================  =====================
-core_clk   888.8 ps    186.3 to 218.9         111.3 to 131.6         32.6 / 20.3
-rx_clk0    2289.3 ps   72.4 to 101.4          39.4 to 54.6           29.0 / 15.2
-rx_clk1    2289.3 ps   73.3 to 101.4          40.2 to 54.8           28.1 / 14.6
-rx_clk2    2289.3 ps   70.5 to 96.3           38.6 to 52.3           25.8 / 13.7
-rx_clk3    2289.3 ps   79.2 to 99.2           43.3 to 53.7           20.0 / 10.4
-ring_clk   10 ns       93.2 to 101.0          55.6 to 59.7           7.8 / 4.1
-=========  ==========  =====================  =====================  =====================
+=========  ==================  =====================  =====================  =====================
+Clock      Period              Insertion at SS (ps)   Insertion at FF (ps)   Skew SS / FF (ps)
+=========  ==================  =====================  =====================  =====================
+core_clk   888.8 ps or 800 ps  190.5 to 223.1         112.4 to 134.1         32.6 / 21.7
+rx_clk0    2289.3 ps           70.4 to 97.7           38.9 to 53.1           27.3 / 14.2
+rx_clk1    2289.3 ps           70.7 to 98.9           39.3 to 54.2           28.2 / 14.9
+rx_clk2    2289.3 ps           100.1 to 127.0         52.2 to 67.8           26.9 / 15.6
+rx_clk3    2289.3 ps           72.1 to 99.4           39.8 to 54.3           27.3 / 14.5
+ring_clk   10 ns               85.5 to 94.3           50.0 to 55.5           8.8 / 5.5
+=========  ==================  =====================  =====================  =====================
 
 Insertion runs from the clock pin to the registers' and macros' clock
 pins. The port budgets below count from the mean arrival at the
@@ -99,22 +116,28 @@ The budgets are delays outside the block, counted from the mean clock
 arrival at the block's registers, with a BUFx2 driving every input and 10
 fF on every output.
 
+The chip's shares in ns are the same in both grades, so the block's
+share of a core clock interface is 86.1 ps smaller at 1.25 GHz (88.8 ps of
+period and 2.7 ps less setup uncertainty).
+
 ===================  =========  ==================  ==================
 Interface            Clock      Chip's share (ps)   Block's share (ps)
 ===================  =========  ==================  ==================
 lane inputs          rx_clkN    920 in              the rest of 2,289.3
 pass-through in      core_clk   490 in              the rest of 888.8
-pass-through out     core_clk   445 out             the rest of 888.8
-``pkt_ready``        core_clk   400 in              the rest of 888.8
-packet stream out    core_clk   400 out             the rest of 888.8
+                                                    or 800
+pass-through out     core_clk   445 out             the rest
+``pkt_ready``        core_clk   400 in              the rest
+packet stream out    core_clk   400 out             the rest
 ring in and out      ring_clk   4,000 each way      the rest of 10,000
-``test_mode``,       core_clk   177.76 in           the rest
-``scan_en``
+``test_mode``,       core_clk   177.76 in, or 160   the rest
+``scan_en``                     at 1.25 GHz
 ``scan_in``,         the         a fifth of the      the rest
 ``scan_out``         chain's     period each way
                      clock       (457.86 lanes,
                                  2,000 ring,
-                                 177.76 core)
+                                 177.76 or 160
+                                 core)
 ===================  =========  ==================  ==================
 
 Hold at every input assumes no delay outside (``-min 0``). The ring runs
@@ -124,7 +147,7 @@ views/, one for each mode and corner, hold every clock, budget, load and
 exception as numbers, and each budget counts from a named register at the
 mean clock arrival of that corner.
 
-There is a Liberty model for each mode and corner (Hand-off views,
+There is a Liberty model for each grade, mode and corner (Hand-off views,
 section "Timing model"). The models have no inner pins, so a top that
 times them counts each budget from the block's clock pin and adds the
 arrival of the reference register behind that pin, late for ``-max`` and
@@ -133,27 +156,30 @@ delay of whatever drives the pin, because the top's arrival at the pin
 already holds its own driver. The models carry the clock tree in their
 arcs but not the 5% derates on their clock-to-output arcs, which a top
 applies to the model as to its own cells. The arrivals below were read
-from the hand-off netlist and parasitics of release 1.1 (views/ at commit
-ad532d1) with the derates of the hand-off SDC, from the clock port's load
-to the reference register (run 20). ``make trial-top`` writes them for the
-current views in build/trial_top/timing/.
+from the hand-off netlist and parasitics of release 2.0 with the derates of
+the hand-off SDC, from the clock port's load to the reference register,
+and are the same for both grades (run 37). ``make trial-top`` and ``make
+grade-trial-top`` write them for the current views in
+build/trial_top/timing/ and build/trial_top_1g25/timing/.
 
 =========  ===================  ===================
 Clock      SS early / late      FF early / late
            (ps)                 (ps)
 =========  ===================  ===================
-core_clk   177.4 / 208.7        106.9 / 124.0
-rx_clk0    55.1 / 66.1          31.3 / 36.7
-rx_clk1    57.8 / 69.5          33.3 / 39.0
-rx_clk2    54.4 / 65.0          30.7 / 36.1
-rx_clk3    59.8 / 70.0          34.0 / 39.3
-ring_clk   80.1 / 93.2          48.4 / 55.8
+core_clk   181.0 / 213.5        108.2 / 125.4
+rx_clk0    54.3 / 65.4          31.1 / 36.5
+rx_clk1    58.3 / 69.8          34.2 / 40.1
+rx_clk2    69.7 / 81.8          39.0 / 45.3
+rx_clk3    55.1 / 66.2          31.6 / 37.1
+ring_clk   71.7 / 84.5          43.2 / 50.1
 =========  ===================  ===================
 
-Timed under the hand-off constraints, every port of the model lies
-within 2% of its clock's functional period below the flat block's slack
-(17.8 ps on ``core_clk``, 45.8 ps on the lanes, 200 ps on ``ring_clk``)
-and at most 2 ps above it, in both modes and at both corners (run 19).
+Timed under the hand-off constraints of its grade, every port of each
+model lies within 2% of its clock's functional period below the flat
+block's slack (17.8 ps on ``core_clk`` at 1.125 GHz and 16.0 ps at
+1.25 GHz, 45.8 ps on the lanes, 200 ps on ``ring_clk``) and at most 2 ps
+above it, in both modes and at both corners (``make timing-model-check``
+and ``make grade-view-checks``, run 37).
 Every port but the clocks has a fixed buffer beside its pin, so the model
 sees each port net as it is.
 
@@ -162,11 +188,20 @@ Wiring to the pins
 
 The budgets assume the driving BUFx2 at the pin, so the chip's share
 includes its own wire to the pin. With no such wire the block meets them
-at SS with 153 ps to spare on the pass-through inputs, 84 ps on
-``pkt_ready``, 131 ps on the pass-through outputs and 207 ps on the packet
-stream out, and the chip's wire must fit in that margin. The trial top of
-run 20 measured the cost of wire driven by a BUFx2, unbuffered unless
-said otherwise, at SS on the layout of commit b41b1c9:
+at SS with the margins below (trial top without the top's wires, run 37),
+and the chip's wire must fit in that margin:
+
+=========================  ===========  ===========
+Interface                  1.125 GHz    1.25 GHz
+=========================  ===========  ===========
+pass-through inputs        138.7 ps     52.6 ps
+``pkt_ready``              136.6 ps     50.5 ps
+pass-through outputs       202.7 ps     116.6 ps
+packet stream out          223.5 ps     137.4 ps
+=========================  ===========  ===========
+
+The trial top of run 20 measured the cost of wire driven by a BUFx2,
+unbuffered unless said otherwise, at SS on the layout of commit b41b1c9:
 
 =============================================  ===========  ===========  ==========
 Wire                                           Length (um)  Cost (ps)    per 100 um
@@ -180,14 +215,19 @@ repeated, on the placement estimate            217 to 262   162 to 180   66 to 8
 =============================================  ===========  ===========  ==========
 
 Repeaters gained nothing on open wire of these lengths and halved the
-cost in the bundle. A pass-through input may therefore lie about 200 um
-of open wire from its driver, and ``pkt_ready`` about 100 um, which
-leaves 20 to 40 ps of the block's margin at SS. Wire in a dense bundle or
-a narrow channel costs up to twice as much and must be kept short.
+cost in the bundle. At 1.125 GHz a pass-through input or ``pkt_ready`` may
+therefore lie about 200 um of open wire from its driver, which leaves 20
+to 40 ps of the block's margin at SS. At 1.25 GHz the margin allows only
+about 80 um. The trial top of three instances at 1.25 GHz, whose wire
+from a top port to a pass-through input costs up to 42.5 ps at SS, with
+the input's slower slew on top, missed setup there by 6.0 ps at SS, and
+met it at every other port, in both modes and at both corners (run 37). Wire in a dense bundle or a
+narrow channel costs up to twice as much and must be kept short.
 
 The budgets alone, without the block's margin, leave 490 + 445 - 888.8 =
-46.2 ps for the wire from one instance's pass-through output to the next
-one's input, together with the skew between their core clock pins.
+46.2 ps at 1.125 GHz, and 135 ps at 1.25 GHz, for the wire from one
+instance's pass-through output to the next one's input, together with the
+skew between their core clock pins.
 Chained instances should stand in one column in the same orientation, the
 pass-through outputs on the south edge of one straight above the
 pass-through inputs on the north edge of the next, so that each net
@@ -262,17 +302,30 @@ width, running the full height of the core. The chip must provide:
   straps of the same net.
 
 With that grid, and the chip's drop down to M7 counted in the chip's
-share, the block's own static drop is 1.47% on VDD and 1.40% on VSS (run
-22). With the M8 rows at 20 and 40 um from the origin instead, the same
-grid read 1.20% and 2.33% on the layout of run 14. The specification's
-limit is 3%.
+share, the block's own static drop is 1.49% on VDD and 1.40% on VSS at
+1.125 GHz, and 1.61% and 1.52% at 1.25 GHz with the macro power scaled
+with the clock (run 37). With the M8 rows at 20 and 40 um from the origin
+instead, the same grid read 1.20% and 2.33% on the layout of run 14. The
+specification's limit is 3%.
 
-The block draws 111.5 mW at TT on the workload run of the testbench (run
-22). The clock tree takes 6.8 mW, the registers 18.8 mW, the combinational
-logic 5.0 mW and the macros 81.0 mW. The macros' figure is their Liberty
-power at the workload's activity (49.0 mW) and the power that the
-specification adds for each macro (3 mW a bank, 1.5 mW a lane FIFO, 1 mW a
-256x32 macro, 32.0 mW in all). Twelve instances draw about 1.34 W.
+On the workload run of the testbench at TT, each grade at its own core
+clock, the block draws:
+
+===========================  ============  ============
+Group                        1.125 GHz     1.25 GHz
+===========================  ============  ============
+clock tree                   7.0 mW        7.7 mW
+registers                    18.9 mW       20.8 mW
+combinational logic          5.3 mW        5.5 mW
+macros                       81.0 mW       89.3 mW
+total                        112.1 mW      123.4 mW
+twelve instances             about 1.35 W  about 1.48 W
+===========================  ============  ============
+
+The macros' figure is their Liberty power at the workload's activity and
+the power that the specification adds for each macro (3 mW a bank, 1.5 mW
+a lane FIFO, 1 mW a 256x32 macro at 1.125 GHz, and 3.34, 1.67 and 1.12 mW
+at 1.25 GHz). Leakage is 1.8 mW in both grades.
 
 SRAM views
 ----------
@@ -291,7 +344,7 @@ Scan
 
 Twenty chains, each within one clock domain. Chains 0 to 3 are the lanes'
 (122 flops each, rx_clk0 to 3, ports on the west edge), chain 4 is the
-ring's (82 flops) and chains 5 to 19 are the core's (821 to 874 flops),
+ring's (82 flops) and chains 5 to 19 are the core's (816 to 857 flops),
 ports on the south edge. The scan flops have QN outputs, so a chain
 inverts its data an odd or even number of times; the flush test in the
 project knows each chain's parity. In functional mode ``test_mode`` and

@@ -6,10 +6,11 @@ RTL and its testbench, the constraints of both modes, the flow that builds
 the block from an empty build folder, and the hand-off views. ``make
 views`` builds the GDS, the abstract LEF, the Liberty timing models, the
 netlist, SPEF for each corner, the stand-alone constraints for each mode
-and corner, the Gray bus report and the clock report. The LEF, the Liberty
-models, the constraints and the Gray bus report are also committed in
-views/. doc/integration.rst is the chip team's guide to them. Each
-release builds from its own commit.
+and corner, the Gray bus report and the clock report, and from release
+2.0 on ``make grade-views`` builds the 1.25 GHz grade's constraints and
+models beside them. The LEF, the Liberty models, the constraints and the
+Gray bus report are also committed in views/. doc/integration.rst is the
+chip team's guide to them. Each release builds from its own commit.
 
 Rebuilding a release
 --------------------
@@ -31,6 +32,74 @@ limits, not with those of the commit's time. It therefore fails on an
 older commit, which has no signoff/kemenche_gdm_1g25.limits.toml (shown on
 738dba3 in run 31). The rest of an older release's CI and sign-off is
 unaffected.
+
+Release 2.0
+-----------
+
+Release 2.0 is one netlist and one layout for the 1.125 GHz product
+(``kemenche_gdm``) and the 1.25 GHz product (``kemenche_gdm_1g25``), signed
+off under both configurations on the same DEF, GDS and parasitics. It is
+made from an export of its closing commit with no history and an empty
+build folder: ``make signoff``, then ``signoff run
+signoff/kemenche_gdm.toml --release`` and ``signoff run
+signoff/kemenche_gdm_1g25.toml --release`` in the same folder.
+
+What changed from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ==============================================
+Part                               Change
+=================================  ==============================================
+RTL                                release 1.2's ring status fix in the logic, and
+                                   ``FRAME_CYCLES`` (register map 0x0200), from
+                                   which the framer times its frame period
+testbench                          lane-side bounds in frames or lane words, runs at
+                                   both core clocks; locked as it stands
+constraints                        the 1.25 GHz grade's functional constraints,
+                                   which synthesis and every layout stage take
+layout                             new netlist and placement, synthesized and
+                                   repaired at 800 ps, with the GFP CRC data term
+                                   padded; outline, pins, macros, boundary buffers,
+                                   straps and spare clusters as in release 1.3
+                                   (``make release-layout``)
+views                              the abstract equal to release 1.3's byte for
+                                   byte; new GDS, netlist and SPEF; constraints
+                                   and timing models for each grade
+sign-off                           signoff/kemenche_gdm_1g25.toml beside
+                                   signoff/kemenche_gdm.toml, both whole runs in
+                                   ``make signoff``; the ECO's own configuration
+                                   and patches stay at commit 738dba3
+=================================  ==============================================
+
+A chip that holds release 1.3 keeps its floorplan and routing to the
+block's pins, and takes the new GDS, netlist, SPEF, models and constraints
+of its grade (doc/integration.rst, section "Release 2.0 and release 1.3").
+
+Rebuilding
+~~~~~~~~~~
+
+Release 2.0 builds from a clean clone or an export of its commit with
+``make signoff`` at ``FLOW_THREADS=8``. Release 1.3 stays buildable from
+commit 738dba3, as above, and its sums in release/1.3.sha256 are checked
+by ``scripts/release_sums.py``. Its lock check fails under today's lock.
+
+Open items
+~~~~~~~~~~
+
+tb/pending, the sign-off command's list of open items, is empty. The open
+items outside its checks are listed in the README, section "Open items".
+The ones that concern the chip team are these:
+
+- At 1.25 GHz the block leaves 52.6 ps at SS on the pass-through inputs
+  and 50.5 ps on ``pkt_ready`` for the chip's wire beyond the budgets, about
+  80 um of open wire, and the trial top of three instances missed setup by
+  6.0 ps on a pass-through input with its own wires (run 37).
+- The 1.25 GHz product must write ``FRAME_CYCLES`` with 1,460 after every
+  core reset. Until then loss of frame comes after 21.6 frames.
+- SRAM timing and power rest on typical-only views, and the GDS holds the
+  SRAMs as black boxes.
+- The IR figures rest on the chip's M8 grid as the specification states
+  it.
 
 Release 1.3
 -----------

@@ -758,6 +758,17 @@ edge. That strip holds the 2 um rows halo and five rows for the
 pass-through input buffers, and a soft blockage keeps other logic out of
 it, so it stays a routing corridor.
 
+The GFP delineator's CRC-32 data term, the XOR tree from the pFCS data
+word to the two term registers, is the densest wiring of the block. Each
+of its 128 data bits reaches about half of the 32 outputs, and at the
+placement density its 1,055 cells ask for about 48 um of wire per um2,
+three times the block's average. Global placement pads each of its cells
+by two sites on either side, which spreads it enough for the global route
+to leave 7.5% of every layer's capacity unused there. A global route of
+the routed placement with every layer's capacity cut by 5 points must
+still find no gcell edge over its derated capacity (``make
+route-reserve``), so that a metal-only change finds tracks.
+
 Ports and boundary buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -873,7 +884,14 @@ Speed grades
 The block is built once and signed off at two core clocks. The 1.125 GHz
 grade is the configuration ``kemenche_gdm`` and the 1.25 GHz grade
 ``kemenche_gdm_1g25``, each with the specification's limits in its own
-file. They differ only in these rows:
+file. Both read the same netlist, DEF, GDS and parasitics. The two
+functional constraint files differ only in the core period, its setup
+uncertainty and the core test ports' fifth of the period. Every setup
+requirement of the 1.25 GHz file is tighter (776 ps of period less
+uncertainty against 862.1 ps) and every hold requirement is the same, so
+synthesis and every layout stage take the 1.25 GHz file, and a layout
+repaired under it is repaired for both grades. ``make grade-sdc-check``
+holds the two files to this. The grades differ only in these rows:
 
 =================================  ==========================  ==========================
 Item                               1.125 GHz                   1.25 GHz
@@ -916,6 +934,12 @@ paths, not 142 ps, so a stage leaves about 601 ps of nominal logic after
 the clock derate. 583 ps stays the budget, with about 18 ps in hand. The
 grade's own synthesis and placement meet 800 ps by 22 ps with ideal
 clocks, before a clock derate of about 22 ps.
+
+Synthesized and repaired under the 800 ps constraints, with the CRC data
+term padded (`Floorplan`_), the one layout meets setup at SS by 48.4 ps at
+800 ps and by 134.5 ps at 888.8 ps, and hold at FF by 11.8 ps at both
+(run 37). No unit needed a new stage, so every latency and credit loop is
+that of release 1.x.
 
 Core cycle counts
 ~~~~~~~~~~~~~~~~~
@@ -1030,9 +1054,11 @@ with its clock tied would be an unclocked register, which sign-off does not
 accept, and a later clock connection could not be balanced by metal alone.
 Every cluster holds a ``core_clk`` flop. Each lane clock and ``ring_clk``
 has two flops, in the clusters of the two regions that hold most of its
-registers: the lanes' in the west column, lane 0 at the north and lane 3 at
-the south, and the ring's beside the register ring at the south edge. The
-flops are on no scan chain.
+registers, so they follow the placement. On the 2.0 layout the lanes'
+stand in the west column and the ring's in the south band beside the
+register ring. Each spare flop has a register of its domain within one
+region pitch (20.40 um), which the region of a cluster over a macro's
+edge may not hold itself. The flops are on no scan chain.
 
 The gates, ties and tie nets are marked dont_touch, so that no repair
 resizes or removes them. The flops are left free, because the tree builder
@@ -1040,12 +1066,12 @@ cannot connect a flop that is held. Every layout stage stops if a spare
 cell that it started with is gone.
 
 ======================  =====  =======================================
-Spare cells (run 22)    Count  Share of the 55,076 cells without taps
+Spare cells (run 37)    Count  Share of the 55,870 cells without taps
                                 and fill
 ======================  =====  =======================================
-gates                   540    0.98%
-flops                   64     0.12% (``core_clk`` 54, each other 2)
-together                604    1.10%
+gates                   540    0.97%
+flops                   64     0.11% (``core_clk`` 54, each other 2)
+together                604    1.08%
 ties                    54
 ======================  =====  =======================================
 
@@ -1056,8 +1082,8 @@ to M7. The router reaches a pin with a VIA12 whose M1 enclosure (18 by 22
 nm) lies within the pin. Wells, implants, active, gate, V0 and M1 are
 therefore left as they are, as are M8 and M9, which the block does not use.
 ``make check-spares`` checks the mix, the ties and the open outputs, each
-flop's clock, the scan chains and one cluster in each region with rows, on
-the final netlist and DEF.
+flop's clock and the nearest register of its domain, the scan chains and
+one cluster in each region with rows, on the final netlist and DEF.
 
 Metal-only changes
 ------------------
