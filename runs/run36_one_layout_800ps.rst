@@ -95,6 +95,16 @@ setup at SS by about +25 ps, because the CRC cluster's paths into the GFP
 chain registers are among the longest of the block. Cell area grew by
 0.2% (8,764.5 um2 at detailed placement).
 
+.. image:: ../doc/crc_wire_demand.png
+   :alt: the CRC data term and the wire demand of the south band
+   :width: 640
+
+doc/crc_wire_demand.png (``make doc/crc_wire_demand.png``) shows the
+padded cluster on the placement of the global route stage: the CRC data
+term's cells, 1,105 of them with the buffers that repair added, and the
+wire demand of the south band in 1 um bins, with the peak 10 um window of
+46.6 um/um2 at (175..185, 16..26) um against 15.9 for the block.
+
 After detailed route the layout of commit 933432d reads +40.5 ps of setup
 and +11.9 ps of hold at FF by the router's timer. The sign-off command's
 slack check of the 1.25 GHz configuration read +48.4 ps of setup and +11.8
