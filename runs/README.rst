@@ -390,6 +390,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 9,073
      - SIGNOFF PASS for both in 3,943 s: +134.5 ps at 888.8 ps, +48.4 ps at 800 ps, IR 1.49% and 1.61%, 112.1 and 123.4 mW; trial top -6.0 ps at 1.25 GHz on a pass-through input, +80.1 ps at 1.125 GHz
      - Run 37: the 2.0 layout signed off at both grades
+   * - 38
+     - release 2.0 at commit 1abc287: make signoff and the release runs of both configurations, from an export with no history
+     - +48.4
+     - 0
+     - +11.8
+     - 0 (0)
+     - 0
+     - 9,073
+     - make signoff SIGNOFF PASS for both in 3,546 s; release runs SIGNOFF PASS, 30 passed each, in 1,300 and 1,307 s; DEF and netlist equal to run 37's byte for byte, every sign-off figure equal; CI of commit 96c1d90 passed in 498 s
+     - Run 38: release 2.0
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -417,4 +427,4 @@ respectively, and run 21 with the router's timer on the routed layout. Run 29 is
 run 30 is release 1.3 at that commit. Run 31
 rebuilds release 1.3 from its commit. Runs 32 to 35 are the 2.0 base at the commits that their records name. Run 36
 builds the one layout at 800 ps, reading setup and hold with the router's timer, and run 37 is its whole sign-off at
-both grades, whose figures runs/signoff.csv holds for both configurations.
+both grades, whose figures runs/signoff.csv holds for both configurations. Run 38 is release 2.0 at commit 1abc287.
