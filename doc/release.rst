@@ -44,6 +44,15 @@ build folder: ``make signoff``, then ``signoff run
 signoff/kemenche_gdm.toml --release`` and ``signoff run
 signoff/kemenche_gdm_1g25.toml --release`` in the same folder.
 
+Release 2.0 is commit 1abc287. From an export of it with no history and an
+empty build folder, ``make signoff`` ended in SIGNOFF PASS for both
+configurations in 3,546 s, and the release runs that followed in the same
+folder ended in SIGNOFF PASS as well, 30 checks passed in each, with
+frozen, antenna, levels and faults not applicable (run 38). The export's
+final DEF and netlist equal those of run 37 byte for byte, its GDS equal
+with the date fields masked, and every figure of both sign-off reports
+equals run 37's. release/2.0.sha256 holds the sums.
+
 What changed from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -78,8 +87,10 @@ of its grade (doc/integration.rst, section "Release 2.0 and release 1.3").
 Rebuilding
 ~~~~~~~~~~
 
-Release 2.0 builds from a clean clone or an export of its commit with
-``make signoff`` at ``FLOW_THREADS=8``. Release 1.3 stays buildable from
+Release 2.0 builds from a clean clone or an export of commit 1abc287 with
+``make signoff`` at ``FLOW_THREADS=8``, and ``scripts/release_sums.py
+BUILD --check release/2.0.sha256`` compares the build's final DEF,
+netlist and GDS with the release's. Release 1.3 stays buildable from
 commit 738dba3, as above, and its sums in release/1.3.sha256 are checked
 by ``scripts/release_sums.py``. Its lock check fails under today's lock.
 
