@@ -51,4 +51,5 @@ CI of commit 96c1d90, whose tree differs from the release's in the README
 only, passed on a clean clone with an empty HOME in 498 s. It ran lock,
 design, bench, mutants and coverage of both configurations beside the
 layout checks, well within the 20 minutes that the grade's mutants and
-coverage were allowed to add.
+coverage were allowed to add. CI of commit 9c84a08, the release notes'
+commit, passed the same way in 581 s.
