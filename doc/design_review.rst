@@ -526,6 +526,6 @@ layout signed off at both core clocks.
      - The bench's 1 ps time step makes 0.8888 ns run as 0.888 ns.
      - low
      - The bench is locked, so this stays as it is and is listed.
-     - listed in the README's open items; the framer unit bench counts
+     - listed in the open items of doc/release.rst; the framer unit bench counts
        cycles and is unaffected
 

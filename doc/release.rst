@@ -37,10 +37,20 @@ Release 2.0
 -----------
 
 Release 2.0 is one netlist and one layout for the 1.125 GHz product
-(``kemenche_gdm``) and the 1.25 GHz product (``kemenche_gdm_1g25``), signed
-off under both configurations on the same DEF, GDS and parasitics. It is
-made from an export of its closing commit with no history and an empty
-build folder: ``make signoff``, then ``signoff run
+(``kemenche_gdm``, signoff/kemenche_gdm.toml) and the 1.25 GHz product
+(``kemenche_gdm_1g25``, signoff/kemenche_gdm_1g25.toml), signed off under
+both configurations on the same DEF, GDS and parasitics. Synthesis and
+every layout stage take the 1.25 GHz grade's functional constraints. Their
+setup requirements are each the tighter and their hold requirements are
+the same, so the layout repaired at 800 ps is repaired for both grades.
+
+At commit 0b1a796 ``make signoff`` built the layout from synthesis to
+GDS, ran the project's own checks, the comparison with release 1.3 and
+the metal-only ECO rehearsal, and the whole sign-off of both
+configurations ended in SIGNOFF PASS (run 37).
+
+The release is made from an export of its closing commit with no history
+and an empty build folder. ``make signoff`` runs first, then ``signoff run
 signoff/kemenche_gdm.toml --release`` and ``signoff run
 signoff/kemenche_gdm_1g25.toml --release`` in the same folder.
 
@@ -51,7 +61,9 @@ folder ended in SIGNOFF PASS as well, 30 checks passed in each, with
 frozen, antenna, levels and faults not applicable (run 38). The export's
 final DEF and netlist equal those of run 37 byte for byte, its GDS equal
 with the date fields masked, and every figure of both sign-off reports
-equals run 37's. release/2.0.sha256 holds the sums.
+equals run 37's. release/2.0.sha256 holds the sums. Commits after 1abc287
+add run records, documents and the CRC wire demand picture with its
+generator, and change nothing that the layout or the sign-off reads.
 
 What changed from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -59,25 +71,40 @@ What changed from release 1.3
 =================================  ==============================================
 Part                               Change
 =================================  ==============================================
-RTL                                release 1.2's ring status fix in the logic, and
-                                   ``FRAME_CYCLES`` (register map 0x0200), from
-                                   which the framer times its frame period
+RTL                                release 1.2's ring status fix in the logic,
+                                   where releases 1.2 and 1.3 made it in metal,
+                                   and ``FRAME_CYCLES`` (register map 0x0200),
+                                   from which the framer times its frame period.
+                                   Loss of frame comes after 24 frames and OOF on
+                                   missing frame starts after 2 frames at both
+                                   core clocks, once the 1.25 GHz product has
+                                   written 1,460 (runs 32 and 33).
 testbench                          lane-side bounds in frames or lane words, runs at
-                                   both core clocks; locked as it stands
+                                   both core clocks, locked as it stands
 constraints                        the 1.25 GHz grade's functional constraints,
                                    which synthesis and every layout stage take
 layout                             new netlist and placement, synthesized and
                                    repaired at 800 ps, with the GFP CRC data term
-                                   padded; outline, pins, macros, boundary buffers,
-                                   straps and spare clusters as in release 1.3
-                                   (``make release-layout``)
-views                              the abstract equal to release 1.3's byte for
-                                   byte; new GDS, netlist and SPEF; constraints
-                                   and timing models for each grade
+                                   padded in global placement, so that the routed
+                                   placement still routes with 7.5% of every
+                                   layer's capacity held back (run 36). Outline,
+                                   pins, macros, boundary buffers, straps and die
+                                   are as in release 1.3 (``make
+                                   release-layout``), and the spare clusters are
+                                   the same 54 with the same cells, at spots up to
+                                   9.8 um away.
+views                              the abstract LEF equal to release 1.3's byte for
+                                   byte, new GDS, netlist and SPEF, and a hand-off
+                                   set for each grade, with the 1.25 GHz grade's
+                                   constraints and timing models beside the
+                                   1.125 GHz ones in views/ and the same GDS,
+                                   abstract, netlist and parasitics
+                                   (views/README.rst)
 sign-off                           signoff/kemenche_gdm_1g25.toml beside
                                    signoff/kemenche_gdm.toml, both whole runs in
-                                   ``make signoff``; the ECO's own configuration
-                                   and patches stay at commit 738dba3
+                                   ``make signoff``, while the ECO's own
+                                   configuration and patches stay at commit
+                                   738dba3
 =================================  ==============================================
 
 A chip that holds release 1.3 keeps its floorplan and routing to the
@@ -94,23 +121,266 @@ netlist and GDS with the release's. Release 1.3 stays buildable from
 commit 738dba3, as above, and its sums in release/1.3.sha256 are checked
 by ``scripts/release_sums.py``. Its lock check fails under today's lock.
 
+Figures
+~~~~~~~
+
+The README's table "Targets against measured results (release 2.0, run
+37)" gives each grade's targets against the sign-off runs of run 37. The
+figures of closure below name the run and commit, or the make target, that
+gave each one.
+
+.. list-table:: Closure figures (release 2.0)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+     - Source
+   * - setup at SS after detailed route (router's timer)
+     - not read
+     - +40.5 ps
+     - run 36, commit 933432d
+   * - gcell edges over derated capacity, with 5% / 7.5% / 10% of every
+       layer's capacity held back
+     - the same layout
+     - 0 / 0 / 4
+     - run 36, ``make route-reserve``
+   * - block's margin at SS on the pass-through inputs, ``pkt_ready``,
+       the pass-through outputs and the packet stream out, with no chip
+       wire
+     - 138.7, 136.6, 202.7 and 223.5 ps
+     - 52.6, 50.5, 116.6 and 137.4 ps
+     - ``make trial-top``, ``make grade-trial-top``, run 37
+   * - trial top of three instances, worst setup / hold at SS and FF
+       in mode func
+     - +80.1 / +10.4 ps
+     - -6.0 / +10.4 ps, a pass-through input of the top's wire
+     - ``make trial-top``, ``make grade-trial-top``, run 37
+   * - loss of frame / OOF after the last frame start, framer unit bench
+     - 24.006 frames / 2.001 frames
+     - 24.009 frames / 2.001 frames
+     - run 33, commit 14d5233
+
+The power check gives 112.1 mW for the 1.125 GHz grade and 123.4 mW for
+the 1.25 GHz grade on the workload run at TT, each at its own core clock
+(run 37). For the 1.125 GHz grade the clock tree takes 7.0 mW, the
+registers 18.9 mW, the combinational logic 5.3 mW and the macros 81.0 mW,
+and by kind internal power is 68.8 mW, switching 9.4 mW and leakage
+1.8 mW. For the 1.25 GHz grade they are 7.7, 20.8, 5.5 and 89.3 mW, and
+75.7, 10.2 and 1.8 mW. The macros' figure is their Liberty power at the
+workload's activity and the power that the specification adds for them
+(3 mW a bank, 1.5 mW a lane FIFO, 1 mW a 256x32 macro at 1.125 GHz, scaled
+by 1.25/1.125 for the 1.25 GHz grade). The SRAM views are typical only,
+so the macros' share is an estimate.
+
+Closed
+~~~~~~
+
+The RTL was frozen at commit adc5edd for release 1.0 and changed once after
+that, at commit 0d134fa, so that the GFP counters add every event of a
+cycle. Releases 1.1 to 1.3 left the RTL as it was, and release 1.2's ring
+status fix was made in metal. Release 2.0 changes the RTL twice, with the
+ring status fix (commit 52559f9) and ``FRAME_CYCLES`` (commit a298e85), the
+second after a review against the specification and the interface
+document (doc/design_review.rst). Closure at 800 ps needed no RTL change.
+The outline stays at 246.996 x 165.510 um die and 244.836 x 163.350 um
+core, as the specification derives.
+
+These are closed:
+
+- the RTL of every unit and the top at full size, with ``NUM_QUEUES`` = 4
+- the testbench, locked as it stands, whose twelve runs all pass under
+  the sign-off command at 888.8 ps and at 800 ps, including both exit
+  cases, each reset alone in mid-traffic with an access in the first cycle
+  after it, bursts of GFP events and ring accesses on the ring node's
+  reset edge and either side of it, with every lane-side bound in frames
+  or lane words (run 32)
+- seven interface runs of the top-level bench for the rules on
+  configuration writes near a period boundary and during a resize, cut
+  ring commands, overlapping ring and core resets and the ring node's
+  reset edge, each seen to fail on a faulty copy of the RTL (``make
+  interface-runs``, run 24), passing at both core clocks
+- the lane FIFO bench of every release order of one lane and the core,
+  also with every crossing delayed anew at each change, and unit benches
+  of the register file, GFP counting, the queues with the register file,
+  the four lanes with the deskew and the register file, the framer, GMP
+  demapper and resize controller with the register file, and the framer's
+  timers in frames with release 1.x's framer in lockstep (run 33), all at
+  both core clocks
+- the Murphi models of the resize handshake and pipeline and the Python
+  reference model, which takes the core period as a parameter
+- constraints for ``func`` and ``shift`` at each grade, in which the
+  resets are held inactive, the 1.25 GHz grade's held to the 1.125 GHz
+  grade's but for the core period (``make grade-sdc-check``)
+- the flow from synthesis to GDS at 800 ps with a checkpoint after every
+  stage, the power grid fed at every crossing of the chip's M8 straps (run
+  14), the CRC data term padded so that the routed placement routes again
+  with 7.5% of the capacity held back (run 36), and 20 scan chains flushed
+  in simulation
+- one layout signed off at both grades (run 37), with release 1.3's
+  abstract, pins, macros, boundary buffers, straps and spare clusters
+  (``make release-layout``)
+- one fixed BUFx4 within 3 um of every pin but the clocks (``make
+  check-ports``, run 18)
+- 604 spare cells in 54 clusters with a tie each, and spare scan flops in
+  every clock domain within one region pitch of a register of their
+  domain, outside the chains (``make check-spares``)
+- release 1.3 rebuilt from its commit to run 30's DEF, netlists and GDS
+  (run 31)
+- the metal-only ECO on spare cells, rehearsed on the 2.0 layout by ``make
+  eco-checks`` with the spare mapping, the stage, the DEF, GDS and LEF
+  comparisons and the patched netlist's equivalence with the RTL (run 37)
+- the clock, Gray bus, SLVT and floorplan reports, the four-state reset
+  check, and the equivalence of the placed netlist with the RTL with the
+  RTL's unknowns not taken as free
+- the hand-off views of each grade, with constraints that stand alone for
+  each mode and corner and Liberty models of both modes at both corners,
+  each written from its grade's constraints in a session of one corner,
+  which lie within their bands of the flat block at every port (``make
+  timing-model-check``, ``make grade-view-checks``), and the integration
+  notes (doc/integration.rst)
+- a trial top of three instances built from each grade's views alone,
+  which routes clean and is timed in both modes at both corners (``make
+  trial-top``, ``make grade-trial-top``, run 37)
+
 Open items
 ~~~~~~~~~~
 
-tb/pending, the sign-off command's list of open items, is empty. The open
-items outside its checks are listed in the README, section "Open items".
-The ones that concern the chip team are these:
+tb/pending, the sign-off command's list of open items, is empty. The items
+below are open outside the sign-off command's checks, or known to be weak.
+These concern the chip team:
 
 - At 1.25 GHz the block leaves 52.6 ps at SS on the pass-through inputs
-  and 50.5 ps on ``pkt_ready`` for the chip's wire beyond the budgets, about
-  80 um of open wire, and the trial top of three instances missed setup by
-  6.0 ps on a pass-through input with its own wires (run 37).
-- The 1.25 GHz product must write ``FRAME_CYCLES`` with 1,460 after every
-  core reset. Until then loss of frame comes after 21.6 frames.
-- SRAM timing and power rest on typical-only views, and the GDS holds the
-  SRAMs as black boxes.
-- The IR figures rest on the chip's M8 grid as the specification states
-  it.
+  and 50.5 ps on ``pkt_ready`` for the chip's wire beyond the budgets,
+  about 80 um of open wire. The trial top of three instances at 1.25 GHz
+  misses setup by 6.0 ps at SS on a pass-through input of its first
+  instance, because the top's wire from its port costs more than the
+  block's margin there. The budgets hold, and the integration notes give
+  the wire that each grade allows. At 1.125 GHz the same top meets setup
+  by +80.1 ps (run 37).
+- After a core reset the 1.25 GHz product runs on ``FRAME_CYCLES`` =
+  1,314, with loss of frame after 21.6 frames, until software writes
+  1,460, which it must do after every core reset. No pin can choose the
+  grade, so the reset value serves the 1.125 GHz product.
+- SRAM timing and power rest on the kit's typical-only views with a 10%
+  derate, and the kit has no layout for the SRAMs, so the GDS holds them as
+  black boxes.
+- The IR figures rest on the chip grid that the specification states (M8
+  rows 20 um apart, the block centred between a VDD and a VSS row). With
+  the rows at 20 and 40 um from the origin, the third grid read 1.20% and
+  2.33% on the layout of run 14, before the last RTL change.
+
+These concern the block's own flow and verification:
+
+- At the 1.0 GHz probe, a core slower than either grade, the ``registers``
+  run loses 2,060 of 66,000 short packets to the GFP delineator's error
+  drops, because at 80 slots its input then exceeds the 0.78 words a cycle
+  that it is rated for (run 35). The specification states the limit.
+- The deskew's settle of 15 core cycles and ``core_ready``'s 48 are minimum
+  waits for a far-side round trip, kept in core cycles. The specification
+  gives their margins at both grades and the fastest clocks at which they
+  hold (2.0 and 2.85 GHz).
+- The bench's clocks are generated with 1 ps resolution, so a run at
+  ``+period_ns=0.8888`` has a core period of 0.888 ns, 0.09% short. The
+  bench is locked, so this stays. The framer unit bench counts cycles and
+  is unaffected.
+- The framer's lockstep case compares with release 1.x's framer only at
+  the reset value, for about 5 million cycles a seed.
+- The routing reserve is a global route of the whole routed placement with
+  capacity held back, not the incremental route of a metal-only change,
+  and no detailed route was made with it. At 10% four edges are over
+  derated capacity, two at the CRC cluster and two at the west lane FIFOs
+  (run 36).
+- The trial top routes against the abstract with the router's own checks
+  only. No KLayout DRC, LVS, antenna or IR check of the top was run. With
+  the third instance stacked above the first (``TRIAL_ARRANGEMENT=stacked``)
+  the first one's pass-through ports end up to 223 um of unbuffered wire
+  away and miss setup by 160.1 ps at SS (layout of commit b41b1c9), which
+  the integration notes turn into placement advice. The stacked
+  arrangement was not run on the 2.0 views. The top with the router's
+  repeaters does not route clean in either arrangement (``make
+  trial-top-repeaters`` fails, a listed miss, run 20), and it was not run
+  on 2.0.
+- One metal-only fix was made for a release, on a spare 4.7 um from its
+  load in the ring node. No cluster stands over the bank row, so logic in
+  the bank channels lies up to about 93 um from a spare. The GFP CRC
+  cluster, padded since run 36, routes with 7.5% of the capacity held
+  back, but not 10%. A trial edit list across it routed clean with every
+  other net held on release 1.x's layout (run 25), but was no real
+  function, and the rehearsal of ``make eco-checks`` touches the ring node
+  only.
+- The metal-only stage routes the touched nets without timing, so their
+  slack is only read afterwards (``make eco-paths``), and it reroutes a
+  touched net whole, so the other loads of a net that gains a pin see a new
+  wire.
+- The sign-off command's frozen check cannot name a used spare alone. With
+  only base layers, pins, pin order, outline and ports kept, nothing that
+  it compares changes at the spare. Release 1.3's ECO configuration kept
+  the netlist as well, with the AO22 and the register whose D pin it drives
+  as exceptions (run 26), and a later ECO release needs the same.
+- The timing model reads ``ring_in_frame`` up to 21.3 ps pessimistic at
+  hold (SS), inside the ring clock's 200 ps band. The cause was not looked
+  into.
+- The hand-off check allows 2 ps, because two timers may take reference
+  registers a leaf buffer apart (1.3 ps at SS on the layout of release
+  1.0). On the 2.0 layout the files of both grades agree within 0.48 ps
+  (run 37).
+- Three mutants survive (runs 22, 27, 30, 35 and 37, at both grades). They
+  are the reset of ``lcr_valid``, which can differ only in the first cycle
+  of a core reset while its reader is held in reset too, a 16-bit
+  counter's saturation value stuck at 1, which changes nothing, and the
+  configuration clock gate's clock inverted, which loads a written
+  register half a cycle early, in a cycle that the interface leaves free.
+- Coverage misses the resize controller's prediction limit, one branch of
+  the delineator's output stage and the scan-mode branch of
+  ``reset_sync``.
+- The equivalence job finds a one-gate fault that reaches an output soon
+  after reset (``make equiv-test``, in CI), but ends without an answer on
+  two deeper ones (``make equiv-test-deep``). CI still fails on such a
+  netlist, because only a proof passes, but it gives no trace.
+- The top-level bench covers one release order of the six resets across
+  the lanes. The lane FIFO bench (``make lane-fifo``) runs every order of
+  one lane's reset, the core reset and a lane clock start, with one lane
+  standing in for all four at the deskew. In zero-delay simulation a
+  lane's two levels fall on the same edge, so only its ``crossing_delays``
+  case, which delays every level and pointer by up to 700 ps drawn anew
+  at each change, fails a core that ignores ``wr_ready`` in its clear.
+  The bench holds the settle times to the specification's minimums, which
+  the RTL exceeds by one edge.
+- Of the interface document's rules for requests that meet, the unit
+  benches check those of the register file, the GFP counters, the queues,
+  the lane resets, ``PAGE_LIMIT`` and ``CONTROL.realign`` writes, and
+  ``GMP_PERIOD`` and ``CONTROL.apply_mask`` writes near a period boundary.
+  The interface runs of the top-level bench (``make interface-runs``) check
+  those on configuration writes near a period boundary and during a
+  resize, cut ring commands, overlapping ring and core resets and a ring
+  command at the ring node's reset edge. The unit benches run without the
+  ring engine and only with ``NUM_QUEUES`` = 4. Each finds the cycle in
+  which the core performs a write from a counter cleared in the cycle of
+  its event.
+- The ``PAGE_LIMIT`` case places the write to the cycle against the takes
+  of a packet's pages, seen as the cycles in which ``PAGES`` counts them.
+  It uses one queue, packets of two and three pages and an idle reader. The
+  queue bench cannot see a take that the limit refuses, so it takes the
+  cycle from the same packet with the limit left at 256, and it sweeps the
+  phase between a free and a take for the other queue rules.
+- The ``CONTROL.realign`` case starts each realignment by a loss of frame.
+  It checks that a write less than 16 cycles after the start is not counted
+  and one from 32 cycles on is counted, and that every lane starts writing
+  after the write. Between the two bounds it only records the outcome,
+  which was counted from 16 cycles on with every seed. Realignments started by
+  a lane stop or the spread are not swept against the write.
+- The interface runs see the core only through the ring, so they check the
+  limit of 4 core cycles after a ``GMP_PERIOD`` or ``CONTROL.apply_mask``
+  write near a boundary only to the window of their reads. The period bench
+  checks it to the cycle, at P = 1 and 3 and with the resize controller in
+  IDLE, on the framer, GMP demapper, resize controller and register file
+  alone, fed with frame words in place of the lanes and the deskew. A
+  ``GMP_PERIOD`` write performed 3 cycles before a boundary still set the
+  new P from it. A ``CONTROL.apply_mask`` write set the new slot set from a
+  boundary 4 cycles after it but not 3, so it meets the limit with no
+  margin.
 
 Release 1.3
 -----------
@@ -186,8 +456,8 @@ Open items
 ~~~~~~~~~~
 
 Nothing is on the sign-off command's pending list. The open items outside
-its checks are listed in the README, section "Open items", each with its
-reason. The ones that concern the chip team are these:
+its checks are listed in the README of its commit, section "Open
+items", each with its reason. The ones that concern the chip team are these:
 
 - The metal-only stage routes the touched nets without timing, and the
   patch names its nets by release 1.1's netlist, which holds because the
@@ -289,8 +559,8 @@ Open items
 ~~~~~~~~~~
 
 Nothing is on the sign-off command's pending list. The open items outside
-its checks are listed in the README, section "Open items", each with its
-reason. The ones that concern the chip team are these:
+its checks are listed in the README of its commit, section "Open
+items", each with its reason. The ones that concern the chip team are these:
 
 - The metal-only stage routes the touched nets without timing, and the
   patch names its nets by release 1.1's netlist, which holds because
@@ -369,8 +639,8 @@ Open items
 ~~~~~~~~~~
 
 Nothing is on the sign-off command's pending list. The open items outside
-its checks are listed in the README, section "Open items", each with its
-reason. The ones that concern the chip team are these:
+its checks are listed in the README of its commit, section "Open
+items", each with its reason. The ones that concern the chip team are these:
 
 - The trial top was checked by the router's own rule and wiring checks
   only, not by the kit's DRC deck, LVS or an IR analysis, and the top
@@ -423,8 +693,8 @@ Open items
 ~~~~~~~~~~
 
 Nothing is on the sign-off command's pending list. The open items outside
-its checks are listed in the README, section "Open items", each with its
-reason. The ones that concern the chip team are these:
+its checks are listed in the README of its commit, section "Open
+items", each with its reason. The ones that concern the chip team are these:
 
 - The timing model reads the pass-through inputs' hold 3.9 ps (SS) and
   3.1 ps (FF) above the flat block, so a top that uses it keeps 4 ps of
