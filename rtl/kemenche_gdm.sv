@@ -197,16 +197,19 @@ module kemenche_gdm #(
   logic                    free_grant;
   logic [7:0]              free_page;
   logic [2:0]              free_queue;
+  logic [7:0]              bank_clock_enable;
   logic [7:0]              bank_enable;
   logic [7:0]              bank_write;
   logic [63:0]             bank_address;
   logic [127:0]            bank_write_data;
   logic [1023:0]           bank_read_data;
+  logic                    desc_clock_enable;
   logic                    desc_enable;
   logic                    desc_write;
   logic [7:0]              desc_address;
   logic [31:0]             desc_write_data;
   logic [31:0]             desc_read_data;
+  logic                    link_clock_enable;
   logic                    link_enable;
   logic                    link_write;
   logic [7:0]              link_address;
@@ -282,6 +285,7 @@ module kemenche_gdm #(
     .write_address (fifo_write_address[0]),
     .write_data    (fifo_write_data[0]),
     .read_clk      (core_clk),
+    .test_enable   (scan_en),
     .read_enable   (fifo_read_enable),
     .read_address  (fifo_read_address[0]),
     .read_data     (fifo_read_data[0])
@@ -321,6 +325,7 @@ module kemenche_gdm #(
     .write_address (fifo_write_address[1]),
     .write_data    (fifo_write_data[1]),
     .read_clk      (core_clk),
+    .test_enable   (scan_en),
     .read_enable   (fifo_read_enable),
     .read_address  (fifo_read_address[1]),
     .read_data     (fifo_read_data[1])
@@ -360,6 +365,7 @@ module kemenche_gdm #(
     .write_address (fifo_write_address[2]),
     .write_data    (fifo_write_data[2]),
     .read_clk      (core_clk),
+    .test_enable   (scan_en),
     .read_enable   (fifo_read_enable),
     .read_address  (fifo_read_address[2]),
     .read_data     (fifo_read_data[2])
@@ -399,6 +405,7 @@ module kemenche_gdm #(
     .write_address (fifo_write_address[3]),
     .write_data    (fifo_write_data[3]),
     .read_clk      (core_clk),
+    .test_enable   (scan_en),
     .read_enable   (fifo_read_enable),
     .read_address  (fifo_read_address[3]),
     .read_data     (fifo_read_data[3])
@@ -626,15 +633,18 @@ module kemenche_gdm #(
     .free_page         (free_page),
     .free_queue        (free_queue),
     .free_grant        (free_grant),
+    .bank_clock_enable (bank_clock_enable),
     .bank_enable       (bank_enable),
     .bank_write        (bank_write),
     .bank_address      (bank_address),
     .bank_write_data   (bank_write_data),
+    .desc_clock_enable (desc_clock_enable),
     .desc_enable       (desc_enable),
     .desc_write        (desc_write),
     .desc_address      (desc_address),
     .desc_write_data   (desc_write_data),
     .desc_read_data    (desc_read_data),
+    .link_clock_enable (link_clock_enable),
     .link_enable       (link_enable),
     .link_write        (link_write),
     .link_address      (link_address),
@@ -675,93 +685,113 @@ module kemenche_gdm #(
   );
 
   sram_sp_256x128 u_bank0 (
-    .clk        (core_clk),
-    .enable     (bank_enable[0]),
-    .write      (bank_write[0]),
-    .address    (bank_address[7:0]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[127:0])
+    .clk          (core_clk),
+    .clock_enable (bank_clock_enable[0]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[0]),
+    .write        (bank_write[0]),
+    .address      (bank_address[7:0]),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data[127:0])
   );
 
   sram_sp_256x128 u_bank1 (
-    .clk        (core_clk),
-    .enable     (bank_enable[1]),
-    .write      (bank_write[1]),
-    .address    (bank_address[15:8]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[255:128])
+    .clk          (core_clk),
+    .clock_enable (bank_clock_enable[1]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[1]),
+    .write        (bank_write[1]),
+    .address      (bank_address[15:8]),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data[255:128])
   );
 
   sram_sp_256x128 u_bank2 (
-    .clk        (core_clk),
-    .enable     (bank_enable[2]),
-    .write      (bank_write[2]),
-    .address    (bank_address[23:16]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[383:256])
+    .clk          (core_clk),
+    .clock_enable (bank_clock_enable[2]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[2]),
+    .write        (bank_write[2]),
+    .address      (bank_address[23:16]),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data[383:256])
   );
 
   sram_sp_256x128 u_bank3 (
-    .clk        (core_clk),
-    .enable     (bank_enable[3]),
-    .write      (bank_write[3]),
-    .address    (bank_address[31:24]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[511:384])
+    .clk          (core_clk),
+    .clock_enable (bank_clock_enable[3]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[3]),
+    .write        (bank_write[3]),
+    .address      (bank_address[31:24]),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data[511:384])
   );
 
   sram_sp_256x128 u_bank4 (
-    .clk        (core_clk),
-    .enable     (bank_enable[4]),
-    .write      (bank_write[4]),
-    .address    (bank_address[39:32]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[639:512])
+    .clk          (core_clk),
+    .clock_enable (bank_clock_enable[4]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[4]),
+    .write        (bank_write[4]),
+    .address      (bank_address[39:32]),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data[639:512])
   );
 
   sram_sp_256x128 u_bank5 (
-    .clk        (core_clk),
-    .enable     (bank_enable[5]),
-    .write      (bank_write[5]),
-    .address    (bank_address[47:40]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[767:640])
+    .clk          (core_clk),
+    .clock_enable (bank_clock_enable[5]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[5]),
+    .write        (bank_write[5]),
+    .address      (bank_address[47:40]),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data[767:640])
   );
 
   sram_sp_256x128 u_bank6 (
-    .clk        (core_clk),
-    .enable     (bank_enable[6]),
-    .write      (bank_write[6]),
-    .address    (bank_address[55:48]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[895:768])
+    .clk          (core_clk),
+    .clock_enable (bank_clock_enable[6]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[6]),
+    .write        (bank_write[6]),
+    .address      (bank_address[55:48]),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data[895:768])
   );
 
   sram_sp_256x128 u_bank7 (
-    .clk        (core_clk),
-    .enable     (bank_enable[7]),
-    .write      (bank_write[7]),
-    .address    (bank_address[63:56]),
-    .write_data (bank_write_data),
-    .read_data  (bank_read_data[1023:896])
+    .clk          (core_clk),
+    .clock_enable (bank_clock_enable[7]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[7]),
+    .write        (bank_write[7]),
+    .address      (bank_address[63:56]),
+    .write_data   (bank_write_data),
+    .read_data    (bank_read_data[1023:896])
   );
 
   sram_sp_256x32 u_desc_ram (
-    .clk        (core_clk),
-    .enable     (desc_enable),
-    .write      (desc_write),
-    .address    (desc_address),
-    .write_data (desc_write_data),
-    .read_data  (desc_read_data)
+    .clk          (core_clk),
+    .clock_enable (desc_clock_enable),
+    .test_enable  (scan_en),
+    .enable       (desc_enable),
+    .write        (desc_write),
+    .address      (desc_address),
+    .write_data   (desc_write_data),
+    .read_data    (desc_read_data)
   );
 
   sram_sp_256x32 u_link_ram (
-    .clk        (core_clk),
-    .enable     (link_enable),
-    .write      (link_write),
-    .address    (link_address),
-    .write_data (link_write_data),
-    .read_data  (link_read_data)
+    .clk          (core_clk),
+    .clock_enable (link_clock_enable),
+    .test_enable  (scan_en),
+    .enable       (link_enable),
+    .write        (link_write),
+    .address      (link_address),
+    .write_data   (link_write_data),
+    .read_data    (link_read_data)
   );
 
   // register ring

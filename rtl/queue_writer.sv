@@ -33,10 +33,12 @@ module queue_writer #(
   input  logic [7:0]              free_page,
   input  logic [2:0]              free_queue,
   output logic                    free_grant,
+  output logic [7:0]              bank_clock_enable,
   output logic [7:0]              bank_enable,
   output logic [7:0]              bank_write,
   output logic [63:0]             bank_address,
   output logic [127:0]            bank_write_data,
+  output logic                    desc_clock_enable,
   output logic                    desc_enable,
   output logic                    desc_write,
   output logic [7:0]              desc_address,
@@ -44,6 +46,7 @@ module queue_writer #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]             desc_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
+  output logic                    link_clock_enable,
   output logic                    link_enable,
   output logic                    link_write,
   output logic [7:0]              link_address,
@@ -93,6 +96,8 @@ module queue_writer #(
   logic                   second_valid;
   logic                   second_written;
   logic                   write_ahead;
+  logic [2:0]             write_bank_next;
+  logic                   ahead_possible;
   logic                   advance_two;
   logic [STAGE_BITS:0]    stage_pops;
   logic                   head_sop;
@@ -377,6 +382,20 @@ module queue_writer #(
     end
   end
 
+  // bank clocks
+  // Each bank's clock runs in the cycles in which the reader's issued word
+  // or the head word, or the word behind it, may go to that bank. The terms
+  // come from registers alone, so the late write decision stays off the
+  // clock gates, and they hold every cycle in which bank_enable is high.
+  assign write_bank_next = head_sop ? 3'd0 : packet_word;
+  assign ahead_possible = second_valid & ~head_sop & read_enable & (read_bank == packet_word);
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_clock_enable[b] = (read_enable & (read_bank == 3'(b))) | (head_valid & (write_bank_next == 3'(b))) | (ahead_possible & (packet_word + 3'd1 == 3'(b)));
+    end
+  end
+
   // free list
   // Up to two pages beyond the head are read ahead from the link macro, so a
   // page can be taken in two cycles in a row. Pages above fresh_page have
@@ -397,6 +416,9 @@ module queue_writer #(
   assign link_write = fresh_write | free_grant;
   assign link_address = writer_link_grant ? chain_end : (link_read_grant ? link_read_page : free_tail);
   assign link_write_data = {24'd0, writer_link_grant ? chain_end + 8'd1 : free_page};
+
+  // link clock, open for every request
+  assign link_clock_enable = prefetch_request | reader_link_request;
 
   // pages read ahead, shifted by a pop and extended by an arrival
   assign arrival = fresh_write ? chain_end + 8'd1 : link_read_data[7:0];
@@ -464,6 +486,9 @@ module queue_writer #(
   assign desc_write = commit_grant;
   assign desc_address = commit_grant ? (commit_linking ? commit_tail : commit_first) : take_page;
   assign desc_write_data = commit_linking ? {2'd0, commit_tail_length, 8'd0, commit_first} : {2'd0, commit_length, 16'd0};
+
+  // descriptor clock, open for every request
+  assign desc_clock_enable = commit_pending | take_request;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -621,5 +646,8 @@ module queue_writer #(
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~page_pop | (free_count != 9'd0));
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~(head_valid & ~head_sop) | packet_open);
   assert property (@(posedge clk) disable iff (reset_n !== 1'b1) error_backlog != 3'd7);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (bank_enable & ~bank_clock_enable) == 8'd0);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~desc_enable | desc_clock_enable);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ~link_enable | link_clock_enable);
 
 endmodule

@@ -1,5 +1,7 @@
 module sram_sp_256x128 (
   input  logic         clk,
+  input  logic         clock_enable,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,8 +9,19 @@ module sram_sp_256x128 (
   output logic [127:0] read_data
 );
 
+  logic gated_clk;
+
+  // The clock enable covers every cycle in which enable is high, and the
+  // macro holds its read data while its clock is stopped.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -11,7 +11,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tests" / "lane_fifo_tb.sv"
 MACRO = ROOT / "tb" / "macros" / "fakeregfile_64x64.v"
-RTL_FILES = ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/sram_2c_64x64.sv", "rtl/lane_rx.sv", "rtl/lane_deskew.sv"]
+ICG_MODEL = ROOT / "tb" / "cells" / "ICGx1_ASAP7_75t_R.sv"
+RTL_FILES = ["rtl/sync_bit.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "rtl/sram_2c_64x64.sv", "rtl/lane_rx.sv",
+             "rtl/lane_deskew.sv"]
 
 BENCH_NAME = "lane_fifo"
 
@@ -121,7 +123,7 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    sources = [Path(args.rtl_root).resolve() / name for name in RTL_FILES] + [MACRO, BENCH]
+    sources = [Path(args.rtl_root).resolve() / name for name in RTL_FILES] + [ICG_MODEL, MACRO, BENCH]
     missing = [str(source) for source in sources if not source.is_file()]
     if missing:
         print(f"lane fifo: missing {', '.join(missing)}")

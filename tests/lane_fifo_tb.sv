@@ -235,6 +235,7 @@ module lane_fifo_tb;
     .write_address (fifo_write_address),
     .write_data    (fifo_write_data),
     .read_clk      (core_clk),
+    .test_enable   (1'b0),
     .read_enable   (fifo_read_enable),
     .read_address  (fifo_read_address[0]),
     .read_data     (fifo_read_data)

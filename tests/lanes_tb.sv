@@ -159,6 +159,7 @@ module lanes_tb;
       .write_address (fifo_write_address[lane]),
       .write_data    (fifo_write_data[lane]),
       .read_clk      (core_clk),
+      .test_enable   (1'b0),
       .read_enable   (fifo_read_enable),
       .read_address  (fifo_read_address[lane]),
       .read_data     (fifo_read_data[lane])

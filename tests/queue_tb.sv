@@ -63,16 +63,19 @@ module queue_tb;
   logic [7:0]              free_page;
   logic [2:0]              free_queue;
   logic                    free_grant;
+  logic [7:0]              bank_clock_enable;
   logic [7:0]              bank_enable;
   logic [7:0]              bank_write;
   logic [63:0]             bank_address;
   logic [127:0]            bank_write_data;
   logic [1023:0]           bank_read_data;
+  logic                    desc_clock_enable;
   logic                    desc_enable;
   logic                    desc_write;
   logic [7:0]              desc_address;
   logic [31:0]             desc_write_data;
   logic [31:0]             desc_read_data;
+  logic                    link_clock_enable;
   logic                    link_enable;
   logic                    link_write;
   logic [7:0]              link_address;
@@ -120,15 +123,18 @@ module queue_tb;
     .free_page         (free_page),
     .free_queue        (free_queue),
     .free_grant        (free_grant),
+    .bank_clock_enable (bank_clock_enable),
     .bank_enable       (bank_enable),
     .bank_write        (bank_write),
     .bank_address      (bank_address),
     .bank_write_data   (bank_write_data),
+    .desc_clock_enable (desc_clock_enable),
     .desc_enable       (desc_enable),
     .desc_write        (desc_write),
     .desc_address      (desc_address),
     .desc_write_data   (desc_write_data),
     .desc_read_data    (desc_read_data),
+    .link_clock_enable (link_clock_enable),
     .link_enable       (link_enable),
     .link_write        (link_write),
     .link_address      (link_address),
@@ -268,31 +274,37 @@ module queue_tb;
 
   for (genvar bank = 0; bank < PAGE_WORDS; bank++) begin : g_bank
     sram_sp_256x128 u_bank (
-      .clk        (clk),
-      .enable     (bank_enable[bank]),
-      .write      (bank_write[bank]),
-      .address    (bank_address[8*bank +: 8]),
-      .write_data (bank_write_data),
-      .read_data  (bank_read_data[128*bank +: 128])
+      .clk          (clk),
+      .clock_enable (bank_clock_enable[bank]),
+      .test_enable  (1'b0),
+      .enable       (bank_enable[bank]),
+      .write        (bank_write[bank]),
+      .address      (bank_address[8*bank +: 8]),
+      .write_data   (bank_write_data),
+      .read_data    (bank_read_data[128*bank +: 128])
     );
   end
 
   sram_sp_256x32 u_desc_ram (
-    .clk        (clk),
-    .enable     (desc_enable),
-    .write      (desc_write),
-    .address    (desc_address),
-    .write_data (desc_write_data),
-    .read_data  (desc_read_data)
+    .clk          (clk),
+    .clock_enable (desc_clock_enable),
+    .test_enable  (1'b0),
+    .enable       (desc_enable),
+    .write        (desc_write),
+    .address      (desc_address),
+    .write_data   (desc_write_data),
+    .read_data    (desc_read_data)
   );
 
   sram_sp_256x32 u_link_ram (
-    .clk        (clk),
-    .enable     (link_enable),
-    .write      (link_write),
-    .address    (link_address),
-    .write_data (link_write_data),
-    .read_data  (link_read_data)
+    .clk          (clk),
+    .clock_enable (link_clock_enable),
+    .test_enable  (1'b0),
+    .enable       (link_enable),
+    .write        (link_write),
+    .address      (link_address),
+    .write_data   (link_write_data),
+    .read_data    (link_read_data)
   );
 
   // packets
