@@ -45,6 +45,12 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Registers that load under an enable get a gate for each set of at least eight bits that share it, and at most 32 a
+# gate, so that a gate drives its registers as a leaf buffer does and needs no tree behind it. The enable holds the
+# synchronous reset as well, under which the registers load too. Registers behind the RTL's own gates get none, so no
+# gate stands behind another. The gates' test enables are tied low here and moved onto scan_en at the scan swap.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 32 -not_behind_gates
+
 synthesize -effort high -stages $out_dir/stages
 report_results
 write_netlist -flat -noattr $out_dir/$top.v
