@@ -8,17 +8,24 @@ foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
 # macro clock pins
 # The tree builder would give the SRAMs a tree of their own, clocked well ahead of the registers, and hold repair then
 # pays for the difference at every macro input. Their clock pins are taken off here and hung on the register tree after.
+# A pin behind its own clock gate stays: the gate is a sink of the register tree, so the macro is balanced through it.
 set macro_clocks {}
+set gated_macro_clocks 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
         if {$pin eq "" || ![sta::is_clock $pin]} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            incr gated_macro_clocks
+            continue
+        }
         lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
         $iterm disconnect
     }
 }
-puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree, $gated_macro_clocks behind clock gates"
 
 # trees
 # Clock wires are estimated on M5, where the trunk runs, instead of the platform's far more resistive average.

@@ -1,6 +1,16 @@
 source [file dirname [info script]]/open.tcl
 set step $::env(FLOW_STEP)
 
+# clock gate lead
+# Once the tree is built, a gate's clock pin leads the registers behind it by the gate's delay and output net. The
+# clocks are still ideal here, so the gates' clock pins take that lead and their enables are timed as early as they
+# will be.
+set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+    set_clock_latency -$CLOCK_GATE_LEAD [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]
+}
+puts "place: [llength $clock_gates] clock gates timed $CLOCK_GATE_LEAD ps ahead of their registers"
+
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment

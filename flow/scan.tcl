@@ -64,6 +64,28 @@ if {$step eq "swap"} {
     }
     set plain [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { $inst getName } else continue }]
     puts "scan: $swapped flops swapped, [llength $plain] left without a scan twin"
+
+    # clock gate test enables
+    # Synthesis ties the test enable of each gate that it infers low, which would stop the gate's registers in shift.
+    # Every gate takes scan_en instead, and a tie cell left without a load goes.
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_enable [$inst findITerm SE]
+        set net [$test_enable getNet]
+        if {$net eq $scan_enable} continue
+        $test_enable disconnect
+        $test_enable connect $scan_enable
+        incr moved
+        if {$net eq "NULL"} continue
+        set left [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        set driver [driver_of $net]
+        if {![llength $left] && [llength [$net getBTerms]] == 0 && $driver ne "" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "scan: $moved clock gates moved onto scan_en"
     global_connect
     read_sdc $::env(FLOW_SDC)
     save_stage scan_swap

@@ -94,6 +94,9 @@ set CRC_TERM_REGISTERS {u_gfp.term_crc_q* u_gfp.term_check_q*}
 set CRC_TERM_PADDING 2
 set SETUP_SLACK_MARGIN 0
 
+# A clock gate's lead on its registers, its own delay and output net, which placement times its enable against.
+set CLOCK_GATE_LEAD 30
+
 # spare cells
 # A grid region takes a cluster when free rows, outside placement blockages, cover at least SPARE_MIN_ROW_SHARE of it.
 # Over the bank row only the pin strips are free, 4 to 15% of a region.
