@@ -60,11 +60,42 @@ SIGNOFF_FLAGS ?=
 
 LAYOUT_CHECKS := views backend-checks backend-checks-test scan-flush-final reset-x reset-x-test check-ports \
 	check-ports-test check-spares check-spares-test timing-model-check timing-model-check-test release-layout \
-	release-layout-test route-reserve route-reserve-test
+	release-layout-test route-reserve route-reserve-test clock-gating clock-gating-test power-by-class-test
 
 signoff: grade-sdc-check grade-sdc-check-test check-floorplan $(LAYOUT_CHECKS) grade-view-checks eco-checks
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN)_1g25
+	$(MAKE) power-by-class
+
+# power of each grade's sign-off run by class and unit, summed again to the run's own power_mw
+.PHONY: power-by-class power-by-class-test clock-gating clock-gating-test
+power-by-class:
+	@for grade in $(DESIGN) $(DESIGN)_1g25; do \
+		$(PYTHON) scripts/power_by_class.py --instances build/signoff/$$grade/power/instances.tsv \
+			--limits signoff/$$grade.limits.toml --report build/signoff/$$grade/report.json \
+			-o build/signoff/$$grade/power_by_class.txt || exit 1; \
+	done
+
+power-by-class-test:
+	@mkdir -p $(CHECK_DIR)/power_by_class_test
+	@log=$(CHECK_DIR)/power_by_class_test/check.log; \
+		if $(PYTHON) scripts/power_by_class.py --instances tests/cases/power_instances_missing_column.tsv \
+			--limits signoff/$(DESIGN).limits.toml > $$log 2>&1 || ! grep -q 'no column switching_w' $$log; then \
+			echo "power-by-class-test: tests/cases/power_instances_missing_column.tsv was not refused"; exit 1; fi; \
+		echo "power-by-class-test: refused tests/cases/power_instances_missing_column.tsv as it must"
+
+# clock gates of the final netlist: what each clocks, at least eight registers or one macro, and scan_en on its test input
+clock-gating: build/final/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)/clock_gating
+	$(PYTHON) scripts/clock_gating_report.py build/final/$(DESIGN).v -o $(CHECK_DIR)/clock_gating/report.txt
+
+clock-gating-test:
+	@mkdir -p $(CHECK_DIR)/clock_gating_test
+	@log=$(CHECK_DIR)/clock_gating_test/check.log; \
+		if $(PYTHON) scripts/clock_gating_report.py tests/cases/clock_gate_small_group.v > $$log 2>&1 \
+			|| ! grep -q 'not from port scan_en' $$log || ! grep -q 'fewer than 8' $$log; then \
+			echo "clock-gating-test: tests/cases/clock_gate_small_group.v was not refused on both gates"; exit 1; fi; \
+		echo "clock-gating-test: refused tests/cases/clock_gate_small_group.v as it must"
 
 # the 1.25 GHz grade's hand-off views and their checks, in build/views_1g25
 GRADE_VIEW_CHECKS := views handoff-check handoff-check-test timing-model-check timing-model-check-test
@@ -282,9 +313,15 @@ $(VIEWS)/$(VIEW_NAME).%.sdc: build/handoff$(VIEW_GRADE)/$$(subst .,/,$$*)/$(DESI
 	@mkdir -p $(@D)
 	cp $< $@
 
+# A chip that holds release 2.0 has balanced its own tree to the block's mean core clock arrival, which must stay within
+# 10 ps of release 2.0's at both corners: 212.1 ps at SS and 124.3 ps at FF, read on release 2.0 rebuilt from its
+# commit (run 39).
+CLOCK_MEAN_REFERENCE := core_clk slow 212.1 core_clk fast 124.3
+
 $(VIEWS)/$(DESIGN).clock_report.txt: build/final/$(DESIGN).odb scripts/clock_report.tcl flow/open.tcl $(SDC_FUNC)
 	@mkdir -p $(VIEWS)/reports
-	FLOW_THREADS=$(VIEW_THREADS) $(call LAYOUT_REPORT,scripts/clock_report.tcl,$(VIEWS)/reports) \
+	FLOW_THREADS=$(VIEW_THREADS) CLOCK_MEAN_REFERENCE="$(CLOCK_MEAN_REFERENCE)" \
+		$(call LAYOUT_REPORT,scripts/clock_report.tcl,$(VIEWS)/reports) \
 		> $(VIEWS)/reports/clock_report.log 2>&1 || { cat $(VIEWS)/reports/clock_report.txt; exit 1; }
 	cp $(VIEWS)/reports/clock_report.txt $@
 
@@ -518,6 +555,11 @@ backend-checks-test: build/final/$(DESIGN).odb
 		status=$$?; if [ $$status -ne 1 ] || ! grep -q 'rows miss a bound' build/final/test/clock.log; then \
 		echo "clock report: exit $$status with a 1 ps skew bound, where it must refuse"; exit 1; fi; \
 		echo "clock report: refused a 1 ps skew bound as it must"
+	@CLOCK_MEAN_REFERENCE="core_clk slow 100.0" $(call LAYOUT_REPORT,scripts/clock_report.tcl,build/final/test) \
+		> build/final/test/clock_mean.log 2>&1; status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -q '^core_clk  slow .* 100.0  FAIL' build/final/test/clock_mean.log; then \
+		echo "clock report: exit $$status with a mean insertion reference of 100 ps, where it must refuse"; exit 1; fi; \
+		echo "clock report: refused a mean insertion reference of 100 ps as it must"
 	@GRAY_MAX_SKEW_PS=1 $(call LAYOUT_REPORT,scripts/gray_report.tcl,build/final/test) > build/final/test/gray.log 2>&1; \
 		status=$$?; if [ $$status -ne 1 ] || ! grep -q '^gray_report: [0-9]* misses' build/final/test/gray.log; then \
 		echo "gray report: exit $$status with a 1 ps skew bound, where it must refuse"; exit 1; fi; \

@@ -65,6 +65,31 @@ if {!$macro_pins} {
     error "clock_report: no macro clock pin found"
 }
 
+# mean insertion
+# A chip balances its own tree to the mean arrival at the block's sinks, registers and macro pins alike, gated or not.
+set mean {}
+foreach clock $clocks {
+    set pins [all_registers -clock $clock -clock_pins]
+    if {![llength $pins]} {
+        error "clock_report: no sink of $clock"
+    }
+    foreach corner {slow fast} {
+        set total 0.0
+        foreach pin $pins {
+            with_output_to_variable text {report_arrival -scene $corner -digits 1 $pin}
+            if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} {
+                error "clock_report: no rising arrival of $clock at [get_full_name $pin]"
+            }
+            set total [expr {$total + $late}]
+        }
+        dict set mean $corner $clock [list [expr {$total / [llength $pins]}] [llength $pins]]
+    }
+}
+
+# Each reference, a clock, a corner and a mean insertion in ps, must be met within the tolerance.
+set mean_references [expr {[info exists ::env(CLOCK_MEAN_REFERENCE)] ? $::env(CLOCK_MEAN_REFERENCE) : {}}]
+set mean_tolerance [expr {[info exists ::env(CLOCK_MEAN_TOLERANCE_PS)] ? $::env(CLOCK_MEAN_TOLERANCE_PS) : 10.0}]
+
 set failed 0
 set table [open $stage_dir/clock_report.txt w]
 proc row {line} {
@@ -94,8 +119,30 @@ foreach clock $clocks {
 }
 row [format "bounds: skew %.1f ps, insertion %.1f ps" $max_skew $max_insertion]
 
+row [format "%-9s %-5s %9s %7s %11s  %s" clock corner "mean (ps)" sinks "reference" status]
+foreach clock $clocks {
+    foreach corner {slow fast} {
+        lassign [dict get $mean $corner $clock] value count
+        set reference -
+        set status -
+        foreach {ref_clock ref_corner ref_value} $mean_references {
+            if {$ref_clock ne $clock || $ref_corner ne $corner} continue
+            set reference [format %.1f $ref_value]
+            set status ok
+            if {abs($value - $ref_value) > $mean_tolerance} {
+                set status FAIL
+                incr failed
+            }
+        }
+        row [format "%-9s %-5s %9.1f %7d %11s  %s" $clock $corner $value $count $reference $status]
+    }
+}
+if {[llength $mean_references]} {
+    row [format "bound: mean insertion within %.1f ps of its reference" $mean_tolerance]
+}
+
 if {$failed} {
-    row "clock_report: $failed of [expr {2 * [llength $clocks]}] rows miss a bound or are missing"
+    row "clock_report: $failed rows miss a bound or are missing"
     close $table
     exit 1
 }
