@@ -1,5 +1,6 @@
-# release 1.3 layout: outline, pins, macros, spare cells, boundary buffers and the M5 to M7 supply straps
-RELEASE_LAYOUT_REFERENCE := release/1.3.layout.txt
+# release 2.0 layout: outline, pins, macros, spare cells, boundary buffers and the M5 to M7 supply straps, which 2.0
+# holds as release 1.3 did
+RELEASE_LAYOUT_REFERENCE := release/2.0.layout.txt
 RELEASE_LAYOUT_DEF := build/final/$(DESIGN).def
 RELEASE_LAYOUT_LEF := $(VIEWS)/$(DESIGN).lef
 RELEASE_LAYOUT_TEST_PIN := pkt_ready
@@ -17,7 +18,7 @@ release-layout: $(RELEASE_LAYOUT_DEF) $(RELEASE_LAYOUT_LEF) $(RELEASE_LAYOUT_REF
 	$(RELEASE_LAYOUT_COMPARE) $(RELEASE_LAYOUT_REFERENCE) --def $(RELEASE_LAYOUT_DEF) --lef $(RELEASE_LAYOUT_LEF)
 
 # The moved pin and the moved spare gate are judged against a reference taken from the same layout, so that the test
-# holds however far the layout has drifted from release 1.3. The layout must match that reference. The copy with the
+# holds however far the layout has drifted from release 2.0. The layout must match that reference. The copy with the
 # pin moved must be refused with exactly the pin's two lines, and the copy with the gate 25 um west of its cluster with
 # exactly the gate's line. The release reference with its spare cell section cut out must stop the comparison.
 release-layout-test: $(RELEASE_LAYOUT_DEF) $(RELEASE_LAYOUT_LEF) $(RELEASE_LAYOUT_REFERENCE) scripts/release_layout.py \

@@ -9,6 +9,11 @@ synth = "$build/synth/kemenche_gdm.v"
 def = "$build/final/kemenche_gdm.def"
 gds = "$build/final/kemenche_gdm.gds"
 
+# release 2.1's own power target, 25% below release 2.0's 112.1 mW on the same workload, fixed macro figures included
+[[goal]]
+figure = "power_mw"
+max = 84.1
+
 # modes; the shift constraints take nothing from the core period and serve both grades
 [[mode]]
 name = "func"
