@@ -96,6 +96,8 @@ if {$step eq "swap"} {
     # A synchronizer's two stages stay next to each other in a chain, so the first stage feeds only the second and no
     # chain ends on it.
     set domains {}
+    set gated {}
+    set gated_clock {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         set name [$inst getName]
@@ -108,9 +110,26 @@ if {$step eq "swap"} {
             }
             lappend members $partner
         }
-        set clock [clock_source [[$inst findITerm CLK] getNet]]
+        set clock_net [[$inst findITerm CLK] getNet]
+        set clock [clock_source $clock_net]
         lassign [$inst getLocation] x y
-        dict lappend domains $clock [list $x $y $members]
+        set gate [lmap iterm [$clock_net getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { $iterm getInst } else continue }]
+        if {[llength $gate] == 1 && [string match ICG* [[[lindex $gate 0] getMaster] getName]]} {
+            dict lappend gated [$clock_net getName] [list $x $y $members]
+            dict set gated_clock [$clock_net getName] $clock
+        } else {
+            dict lappend domains $clock [list $x $y $members]
+        }
+    }
+
+    # The registers behind one clock gate follow each other in a chain, placed as one unit at their centroid, so that
+    # few shift paths cross between branches of the tree that skew apart and need hold buffers.
+    dict for {net units} $gated {
+        set units [lsort -real -index 1 $units]
+        set members [concat {*}[lmap unit $units { lindex $unit 2 }]]
+        set x [expr {[tcl::mathop::+ {*}[lmap unit $units { lindex $unit 0 }]] / [llength $units]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap unit $units { lindex $unit 1 }]] / [llength $units]}]
+        dict lappend domains [dict get $gated_clock $net] [list $x $y $members]
     }
 
     # chains per domain, as in the port table
@@ -133,10 +152,17 @@ if {$step eq "swap"} {
         set across [expr {$clock in {core_clk ring_clk} ? 0 : 1}]
         set along [expr {1 - $across}]
         set units [lsort -real -index $across $units]
-        set per_chain [expr {int(ceil(double([llength $units]) / $count))}]
+        set flops [llength [concat {*}[lmap unit $units { lindex $unit 2 }]]]
+        set per_chain [expr {int(ceil(double($flops) / $count))}]
         foreach chain $chains {
-            set strip [lrange $units 0 [expr {$per_chain - 1}]]
-            set units [lrange $units $per_chain end]
+            set strip {}
+            set taken 0
+            while {[llength $units] && ($taken < $per_chain || $chain == [lindex $chains end])} {
+                set unit [lindex $units 0]
+                set units [lrange $units 1 end]
+                lappend strip $unit
+                incr taken [llength [lindex $unit 2]]
+            }
             set half [expr {[llength $strip] / 2}]
             set outward [lsort -real -index $along [lrange $strip 0 [expr {$half - 1}]]]
             set back [lsort -real -decreasing -index $along [lrange $strip $half end]]
