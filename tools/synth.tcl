@@ -49,7 +49,11 @@ if {[llength $gates]} {
 # gate, so that a gate drives its registers as a leaf buffer does and needs no tree behind it. The enable holds the
 # synchronous reset as well, under which the registers load too. Registers behind the RTL's own gates get none, so no
 # gate stands behind another. The gates' test enables are tied low here and moved onto scan_en at the scan swap.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 32 -not_behind_gates
+# The packet stream's output and skid registers load under an enable that pkt_ready makes, and a gate would put that
+# port onto its enable, behind the gate's lead, and clock the port registers away from the mean. The ring engine runs at
+# 100 MHz and draws too little to pay for a gate, which made the ring tree 24 ps later.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8 -max_bits 32 -not_behind_gates \
+    -except {u_ring.* u_queue_reader.pkt_* u_queue_reader.skid_*}
 
 synthesize -effort high -stages $out_dir/stages
 report_results
