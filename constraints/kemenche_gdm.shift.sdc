@@ -13,10 +13,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # mode
 # Shift holds test_mode high, so the resets come straight from their ports.
 set_case_analysis 1 [get_ports test_mode]
-# Shift also holds scan_en high, so that every scan flop takes its SI input and every clock gate is open. It is left
-# free here because the timer passes no rising edge through a clock gate whose test enable is held at 1, which would
-# leave the registers behind the gates untimed. The functional paths are then timed at the shift clock too, which only
-# adds checks.
+# Shift holds scan_en high, so every scan flop takes its SI input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
 # The tester holds every reset inactive for the whole of shift, so the test_mode bypass carries a constant and the resets
 # have no timing in this mode. The scan flush bench fails if a reset is asserted while it shifts.
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n rx_rst_n*}]

@@ -92,6 +92,7 @@ foreach entry $macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+aim_port_margins
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN

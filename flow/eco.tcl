@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
 set_propagated_clock [all_clocks]
+aim_port_margins
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {

@@ -40,6 +40,17 @@ set block [ord::get_db_block]
 set stage_dir $::env(FLOW_OUT)
 file mkdir $stage_dir
 
+# The repairs take the core port budgets less the margin that PORT_AIM keeps for the chip's wires. The sign-off and the
+# hand-off views read the budgets as they stand.
+proc aim_port_margins {} {
+    global PORT_AIM
+    set outside [at_mean_arrival core_clk]
+    foreach {ports direction budget setup hold} $PORT_AIM {
+        set_${direction}_delay {*}$outside -max [expr {$budget + $setup}] [get_ports $ports]
+        set_${direction}_delay {*}$outside -min [expr {-$hold}] [get_ports $ports]
+    }
+}
+
 # spare cells
 # Repair may remove cells that drive nothing, and the spare flops are not held, so each stage must end with every
 # spare that it started with.

@@ -10,6 +10,7 @@ if {[llength $clock_gates]} {
     set_clock_latency -$CLOCK_GATE_LEAD [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]
 }
 puts "place: [llength $clock_gates] clock gates timed $CLOCK_GATE_LEAD ps ahead of their registers"
+aim_port_margins
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
@@ -128,6 +129,10 @@ if {$step eq "global"} {
 
     source [file dirname [info script]]/spares.tcl
     estimate_parasitics -placement
+
+    # The constraints hold scan_en constant, so its net has no slew to repair, and the gates' test enables make it
+    # wider than the flops' alone. A fanout limit on the design bounds every net of its tree.
+    set_max_fanout $SCAN_ENABLE_FANOUT [current_design]
     repair_design
     detailed_placement
     improve_placement

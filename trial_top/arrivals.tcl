@@ -20,6 +20,11 @@ link_design $DESIGN_NAME
 read_spef $::env(TIMING_SPEF)
 read_sdc $::env(TIMING_SDC)
 
+# In shift the constraints hold scan_en at 1, the test enable of every clock gate, and the timer then passes no rising
+# edge through the open gate. Only clock arrivals are read here, and a gate's delay does not depend on its enable, so
+# scan_en is let free.
+unset_case_analysis [get_ports scan_en]
+
 proc rising_arrival {pin clock} {
     with_output_to_variable report [list report_arrival -digits 3 $pin]
     if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $report -> early late]} {
