@@ -470,10 +470,10 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/settings.
 
 .PHONY: check-floorplan check-floorplan-test flow-ci equiv-ci equiv-test equiv-test-deep picture
 check-floorplan: build/detail_place/detail_place.odb
-	$(CHECK_FLOORPLAN) --outline build/floorplan/outline.txt build/detail_place/detail_place.def
+	$(CHECK_FLOORPLAN) --outline build/floorplan/outline.txt --pending tb/pending build/detail_place/detail_place.def
 
 # The checker must refuse a known bad placement: a copy of a placed DEF excerpt with faults written in.
-check-floorplan-test:
+check-floorplan-test: build/detail_place/detail_place.odb
 	@mkdir -p build
 	@for case in tests/cases/floorplan_*.def; do \
 		$(CHECK_FLOORPLAN) --outline $${case%.def}.outline $$case > build/check_floorplan_test.log 2>&1; status=$$?; \
@@ -481,6 +481,19 @@ check-floorplan-test:
 		if [ $$status -ne 1 ]; then echo "$$case: exit $$status, where the checker must refuse it with 1"; exit 1; fi; \
 		echo "$$case: refused as it must be"; \
 	done
+	@# A pending row for an item that holds must be refused: the placed layout with the cell area that gives exactly
+	@# the settings' utilization, against a list that names the utilization item.
+	@awk -v target=$$(sed -n 's/^set CORE_UTILIZATION //p' flow/settings.tcl) \
+		'{ value[$$1] = $$2 } END { value["cell_area_um2"] = target / 100 * value["core_width_um"] * value["core_height_um"] \
+		- value["macro_area_um2"]; for (key in value) printf "%s %.3f\n", key, value[key] }' \
+		build/floorplan/outline.txt > build/check_floorplan_test.outline
+	@printf 'floorplan_utilization  a listed item that holds\n' > build/check_floorplan_test.pending
+	@$(CHECK_FLOORPLAN) --outline build/check_floorplan_test.outline --pending build/check_floorplan_test.pending \
+		build/detail_place/detail_place.def > build/check_floorplan_test.log 2>&1; status=$$?; \
+		grep 'FAIL\|LISTED' build/check_floorplan_test.log | sed 's/^/  /'; \
+		if [ $$status -ne 1 ] || ! grep -q 'floorplan_utilization is on the pending list but holds' build/check_floorplan_test.log; \
+		then echo "check-floorplan-test: exit $$status, where a pending row for an item that holds must be refused"; exit 1; fi; \
+		echo "check-floorplan-test: a pending row for an item that holds refused as it must be"
 
 # port nets of the routed block against the boundary buffer rules of flow/settings.tcl
 CHECK_PORTS = $(PYTHON) scripts/check_ports.py --settings flow/settings.tcl --spef build/final/$(DESIGN).slow.spef

@@ -11,6 +11,7 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
 CHAIN_COUNT = 20
 UTILIZATION_TOLERANCE = 1.0
+OWN_KEYS = ("floorplan_utilization",)
 ASPECT_TOLERANCE = 0.05
 
 
@@ -106,13 +107,33 @@ def unescape(name):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = []
+        self.listed = set(listed)
+        self.misses = []
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
+        """A failed expectation whose key stands on the pending list is a listed miss; a listed one that holds fails."""
+        if key in self.listed:
+            self.listed.discard(key)
+            if condition:
+                self.failures.append(f"{key} is on the pending list but holds, so its row must go")
+            else:
+                self.misses.append(f"{key}: {message}")
+            return condition
         if not condition:
             self.failures.append(message)
         return condition
+
+
+def read_pending(path, keys):
+    """Rows of the pending list whose key is one of this check's own."""
+    listed = []
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#") and words[0] in keys:
+            listed.append(words[0])
+    return listed
 
 
 def main():
@@ -122,6 +143,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms/asap7/lef"))
     parser.add_argument("--no-chains", action="store_true", help="the DEF is from before the scan stitch")
+    parser.add_argument("--pending", help="the pending list, whose rows may name this check's own items")
     parser.add_argument("def_file")
     args = parser.parse_args()
 
@@ -129,7 +151,7 @@ def main():
     masters = read_lefs(args.lef_dir)
     die, rows, components, pins, nets = read_def(args.def_file)
     outline = dict(line.split() for line in open(args.outline) if line.strip())
-    check = Check()
+    check = Check(read_pending(args.pending, OWN_KEYS) if args.pending else ())
 
     # outline
     if not rows:
@@ -143,7 +165,8 @@ def main():
     utilization = 100.0 * (float(outline["cell_area_um2"]) + macro_area) / (core_width * core_height)
     target = float(settings["CORE_UTILIZATION"])
     check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} point of {target}%")
+                 f"starting utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE} point of {target}%",
+                 "floorplan_utilization")
     aspect = core_height / core_width
     check.expect(abs(aspect - float(settings["CORE_ASPECT_RATIO"])) <= ASPECT_TOLERANCE and core_width > core_height,
                  f"core {core_width:.2f} x {core_height:.2f} um is not 3:2 with the long side east-west")
@@ -315,6 +338,8 @@ def main():
 
     print(f"core {core_width:.2f} x {core_height:.2f} um, height to width {aspect:.3f}, starting utilization {utilization:.2f}%, "
           f"west column {column_width:.1f} um, {len(macros)} macros, {len(pins)} ports")
+    for miss in check.misses:
+        print(f"LISTED: {miss}")
     for failure in check.failures:
         print(f"FAIL: {failure}")
     if check.failures:
