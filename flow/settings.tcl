@@ -96,13 +96,13 @@ set SETUP_SLACK_MARGIN 0
 
 # A chip may already spend the block's margin at its core ports on its wires, so the repairs aim at release 2.0's
 # margins at these ports: its setup margin at SS of the 1.25 GHz grade on top of each budget, and its hold margin at FF
-# below the minimum delay of 0, each with a few ps more for what extraction adds. Hold repair keeps HOLD_SLACK_MARGIN on
-# top, and on the pass-through outputs it overshot by 20 ps and took that much setup, so their hold aim is 10 ps lower
-# (run 41). Ports, input or output, budget, setup and hold margin, in ps.
+# below the minimum delay of 0, each with a few ps more for what extraction adds. The packet outputs' hold aim is 11 ps
+# more, because their hold margin at SS is the one that binds. Ports, input or output, budget, setup and hold margin,
+# in ps.
 set PORT_AIM {
     {pt_in_data* pt_in_ctrl*} input 490 58 20
     pkt_ready input 400 56 31
-    {pt_out_data* pt_out_ctrl*} output 445 97 30
+    {pt_out_data* pt_out_ctrl*} output 445 97 40
     {pkt_data* pkt_valid pkt_sop pkt_eop pkt_empty*} output 400 127 68
 }
 
