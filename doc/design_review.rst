@@ -529,3 +529,162 @@ layout signed off at both core clocks.
      - listed in the open items of doc/release.rst; the framer unit bench counts
        cycles and is unaffected
 
+
+Review of the power recovery
+----------------------------
+
+The power recovery of release 2.1 was reviewed by reading only, against
+the requirements, the plan and release 2.0's layout, for faults in
+ordinary operation, at resets and mode changes, and against the timing,
+power and clock budgets (rows P1 to P5). The RTL change was then read
+once against the specification and the interface document before it was
+written, and the layout of the first gated netlist was read against
+release 2.0's (rows G1 to G6). The change alters no latency, no register's
+value in any cycle and no port, so the bench stays as it was locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A gate adds 20 to 40 ps to its branch, and balancing adds the same
+       to every sink. A chip balanced to release 2.0's latency then sees
+       ``pt_out`` later and loses hold at ``pt_in`` and ``pkt_ready``.
+     - high
+     - The gates stand in place of leaf buffers: a macro gate beside its
+       pin, a register gate in front of at most 32 registers that it
+       drives without a tree. The core tree's mean insertion must stay
+       within 10 ps of release 2.0's at both corners.
+     - the clock report with the mean over every sink against 212.1 ps
+       (SS) and 124.3 ps (FF), in ``make signoff``, and its test; the
+       timing-model check of both grades; the trial top from the 2.1
+       views (run 42)
+   * - P2
+     - With ideal clocks the gate's lead on its sinks is not seen at
+       placement, and an exact bank enable computed a cycle early would
+       put ``pkt_ready`` onto a new path.
+     - high
+     - A bank's clock enable comes from registers: the reader's issued
+       bank, the head word's bank and the bank behind it while it may be
+       written ahead. ``ce_in`` and ``we_in`` are unchanged. Placement
+       times every gate's enable 30 ps early.
+     - assertions in ``queue_writer`` that every access lies inside its
+       clock enable, in every bench run; the sign-off slack of both
+       grades; the workload and resize runs at both clocks (run 42)
+   * - P3
+     - Hanging the macro clock pins on the register tree after the tree is
+       built would clock a gated macro a gate delay late, so hold into
+       some 1,500 macro inputs grows and the read data launch later.
+     - medium
+     - The clock tree stage leaves a gated macro pin on its gate, which
+       is a sink of the register tree, and hangs only the lane FIFOs'
+       write clocks on it.
+     - the clock report counting all 18 macro pins; macro clock arrivals,
+       hold buffers into macros and the read paths against release 2.0's
+       (run 41); hold at FF in the sign-off of both grades
+   * - P4
+     - A power target read on the report's instances alone would count
+       the macros twice or not at all.
+     - medium
+     - The target stands on the sign-off power figure with the fixed
+       macro figures in: at most 84.1 and 92.5 mW, goals of both
+       configurations.
+     - sign-off power and goals of both grades, and
+       ``make power-by-class`` with the table by class before and after
+       (runs 39 and 42)
+   * - P5
+     - A gate whose enable is the load condition alone stays closed
+       through a synchronous reset that comes while the load is low, and
+       in four states an unknown enable keeps its registers unknown.
+     - medium
+     - Every register gate's enable holds its registers' synchronous
+       reset. Synthesis derives it from the registers' load condition,
+       which the reset is part of, and the equivalence and rtl checks
+       prove it. The macros have no reset.
+     - the four-state reset check and the reset runs at both clocks;
+       bench runs ``core_reset`` and ``registers`` with a readback of
+       every register, on the RTL and both netlists (gatesim)
+   * - G1
+     - A macro gate closes while ``ce_in`` is unknown, where the macro
+       model would have filled the memory with unknowns. Only four-state
+       simulation can tell the two apart.
+     - low
+     - None needed. The gated macro is at least as well defined, and a
+       defined ``ce_in`` gives the same cycle-by-cycle result.
+     - the four-state reset check
+   * - G2
+     - The bank clock enable opens for the head word's bank while the
+       writer waits or drops the word, which clocks a bank with no access.
+     - low
+     - Kept, so that the enable stays off the late write decision. It
+       costs power only.
+     - sign-off power (run 42)
+   * - G3
+     - Synthesis ties the test enable of every gate that it infers low.
+       In shift those gates stay closed, so their registers neither
+       shift nor capture.
+     - high
+     - The scan swap moves every gate's test enable onto ``scan_en``.
+     - ``make clock-gating`` and its test; the scan flush of the placed
+       and final netlists
+   * - G4
+     - With the gate cell's own drive, synthesis split sets of registers
+       into gates of 5 to 7 bits (81 gates), under the eight that the
+       plan asks for.
+     - medium
+     - Sets of 8 to 32 bits keep one gate, and the layout sizes the gate.
+     - ``make clock-gating``, which fails on a register gate of fewer
+       than eight registers (run 40)
+   * - G5
+     - With up to 64 bits a gate, a gate needed a tree behind it, and the
+       core tree's mean insertion rose by 20.3 ps at SS and 14.1 ps at FF.
+     - high
+     - At most 32 bits a gate (row P1).
+     - the clock report's mean against release 2.0's (run 41)
+   * - G6
+     - Chains that pass between registers of different gates, and between
+       gated and free registers, need hold buffers on their scan inputs
+       in shift.
+     - low
+     - Kept. The hold buffers are counted against release 2.0's.
+     - hold at FF in mode shift in the sign-off of both grades; hold
+       buffer count (run 41)
+   * - G7
+     - The packet stream's output and skid registers load under
+       ``out_free``, which ``pkt_ready`` makes. Gated, they put
+       ``pkt_ready`` onto a gate's enable, behind its 30 ps lead and 58 ps
+       setup, and their clocks move off the mean: ``pkt_ready`` lost 5.3
+       ps of margin and the packet outputs 10.4 ps at SS.
+     - high
+     - These registers keep their clock (row P2), and so does the ring
+       engine, whose three gates made the ring tree 24 ps later for under
+       0.05 mW.
+     - the trial top's margins at every port against release 2.0's
+       (run 41)
+   * - G8
+     - The block's margins at the core ports moved by up to 10 ps either
+       way with each placement, though every target still held, while a
+       chip may already spend release 2.0's margin on its wires.
+     - high
+     - The repairs aim at release 2.0's setup and hold margins at the
+       pass-through and packet ports on top of their budgets.
+     - the trial top at both grades against release 2.0's (runs 41 and
+       42)
+   * - G9
+     - With ``scan_en`` held at 1 in shift, the open-source timer passes
+       no rising edge through a clock gate, so the registers behind the
+       gates go untimed there in plain timer sessions. Left free, ``scan_en``
+       becomes a crossing into every other domain and fails its 700 ps
+       bound.
+     - medium
+     - The shift constraints hold ``scan_en`` at 1. The sign-off command
+       and the router's timer time the gated registers in shift. The trial
+       top reads its clock arrivals with ``scan_en`` free, and the
+       integration notes name the limitation.
+     - the timing-model and hand-off checks of both grades in both modes;
+       the sign-off slack in mode shift

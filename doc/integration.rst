@@ -5,16 +5,42 @@ Kemenche-GDM is a hard block of 246.996 x 165.510 um in the ASAP7 kit,
 delivered as GDS, an abstract LEF, Liberty timing models at the slow and
 fast corners, the final netlist with SPEF, and stand-alone constraints for
 each mode and corner. The chip places twelve instances, one for each 100G
-tributary. Release 2.0 is one netlist and one layout for two products, the
-1.125 GHz grade (core clock 888.8 ps) and the 1.25 GHz grade (800 ps).
+tributary. Release 2.1 is one netlist and one layout for two products, the
+1.125 GHz grade (core clock 888.8 ps) and the 1.25 GHz grade (800 ps), as
+release 2.0 was, with its power recovered by clock gating.
 Both grades share the GDS, the abstract, the netlist and the SPEF. Each
 has its own constraints and timing models: ``make views`` builds the
 1.125 GHz grade's views into build/views/ and ``make grade-views`` the
 1.25 GHz grade's into build/views_1g25/, named ``kemenche_gdm_1g25``. The
 small text views are also kept in views/, and the whole sign-off run of
 each grade checks that they equal what the committed sources build.
-Figures below come from the 2.0 layout (run 37), the clock figures from
+Figures below come from the 2.1 layout (run 42), the clock figures from
 ``make clock-report`` on it, unless a run is named.
+
+Release 2.1 and release 2.0
+---------------------------
+
+Release 2.1 keeps release 2.0's outline, pins, macro placement, boundary
+buffers, supply straps, spare cell clusters and scan chain ports, and its
+abstract LEF equals release 2.0's byte for byte (``make release-layout``
+compares the layout with release 2.0's). The function, the register map
+(0x0200) and every latency are release 2.0's. Inside, 14 macro clock gates
+and 147 register clock gates stop the clocks of what does not load, so the
+netlist, the placement, the GDS below M8, the SPEF and the timing models
+are new. A chip that holds release 2.0 must:
+
+- replace the GDS, netlist, SPEF, timing models and constraints with those
+  of its grade, and time the block again from them;
+- take the new clock arrivals below. The core tree's mean moved by 1.5
+  ps (210.6 ps at SS against 212.1, 124.9 ps at FF against 124.3) and its
+  reference register's arrival by at most 3.7 ps, so a chip tree balanced
+  to release 2.0 stays within a few ps there. ``rx_clk2`` now arrives 15.9
+  ps earlier at SS, as early as the other lanes;
+- check its wires at the pass-through outputs, whose setup margin at SS is
+  5.2 ps smaller than release 2.0's (`Wiring to the pins`_);
+- take the lower power of `Power`_ for its own budgets. The IR analysis
+  still takes the specification's fixed macro power, so the chip's grid
+  needs no change.
 
 Release 2.0 and release 1.3
 ---------------------------
@@ -93,13 +119,19 @@ Clocks
 =========  ==================  =====================  =====================  =====================
 Clock      Period              Insertion at SS (ps)   Insertion at FF (ps)   Skew SS / FF (ps)
 =========  ==================  =====================  =====================  =====================
-core_clk   888.8 ps or 800 ps  190.5 to 223.1         112.4 to 134.1         32.6 / 21.7
-rx_clk0    2289.3 ps           70.4 to 97.7           38.9 to 53.1           27.3 / 14.2
-rx_clk1    2289.3 ps           70.7 to 98.9           39.3 to 54.2           28.2 / 14.9
-rx_clk2    2289.3 ps           100.1 to 127.0         52.2 to 67.8           26.9 / 15.6
-rx_clk3    2289.3 ps           72.1 to 99.4           39.8 to 54.3           27.3 / 14.5
-ring_clk   10 ns               85.5 to 94.3           50.0 to 55.5           8.8 / 5.5
+core_clk   888.8 ps or 800 ps  187.5 to 220.4         111.2 to 133.2         32.9 / 22.0
+rx_clk0    2289.3 ps           72.2 to 98.9           39.7 to 53.5           26.7 / 13.8
+rx_clk1    2289.3 ps           72.8 to 99.9           40.7 to 54.1           27.1 / 13.4
+rx_clk2    2289.3 ps           75.0 to 101.4          41.0 to 55.0           26.4 / 14.0
+rx_clk3    2289.3 ps           74.4 to 101.8          41.3 to 55.5           27.4 / 14.2
+ring_clk   10 ns               81.6 to 89.4           47.5 to 51.6           7.8 / 4.1
 =========  ==================  =====================  =====================  =====================
+
+The core tree's mean insertion over all its 12,556 sinks, registers and
+macro clock pins, gated or not, is 210.6 ps at SS and 124.9 ps at FF,
+against release 2.0's 212.1 and 124.3 ps. The 14 gated macro clock pins
+stand behind their own gates, which the tree balances like leaf buffers,
+and the 3,533 gated registers behind 148 gates of 8 to 172 registers each.
 
 Insertion runs from the clock pin to the registers' and macros' clock
 pins. The port budgets below count from the mean arrival at the
@@ -156,9 +188,9 @@ delay of whatever drives the pin, because the top's arrival at the pin
 already holds its own driver. The models carry the clock tree in their
 arcs but not the 5% derates on their clock-to-output arcs, which a top
 applies to the model as to its own cells. The arrivals below were read
-from the hand-off netlist and parasitics of release 2.0 with the derates of
+from the hand-off netlist and parasitics of release 2.1 with the derates of
 the hand-off SDC, from the clock port's load to the reference register,
-and are the same for both grades (run 37). ``make trial-top`` and ``make
+and are the same for both grades (run 42). ``make trial-top`` and ``make
 grade-trial-top`` write them for the current views in
 build/trial_top/timing/ and build/trial_top_1g25/timing/.
 
@@ -166,12 +198,12 @@ build/trial_top/timing/ and build/trial_top_1g25/timing/.
 Clock      SS early / late      FF early / late
            (ps)                 (ps)
 =========  ===================  ===================
-core_clk   181.0 / 213.5        108.2 / 125.4
-rx_clk0    54.3 / 65.4          31.1 / 36.5
-rx_clk1    58.3 / 69.8          34.2 / 40.1
-rx_clk2    69.7 / 81.8          39.0 / 45.3
-rx_clk3    55.1 / 66.2          31.6 / 37.1
-ring_clk   71.7 / 84.5          43.2 / 50.1
+core_clk   177.3 / 212.3        108.0 / 125.7
+rx_clk0    54.3 / 64.9          31.1 / 36.6
+rx_clk1    57.4 / 69.0          33.6 / 39.0
+rx_clk2    55.2 / 65.9          31.8 / 37.2
+rx_clk3    55.6 / 66.1          32.0 / 37.6
+ring_clk   69.7 / 82.0          41.4 / 48.0
 =========  ===================  ===================
 
 Timed under the hand-off constraints of its grade, every port of each
@@ -188,17 +220,24 @@ Wiring to the pins
 
 The budgets assume the driving BUFx2 at the pin, so the chip's share
 includes its own wire to the pin. With no such wire the block meets them
-at SS with the margins below (trial top without the top's wires, run 37),
-and the chip's wire must fit in that margin:
+with the margins below (trial top without the top's wires, runs 39 and
+41), and the chip's wire must fit in the setup margin at SS. Release
+2.0's margins are in brackets. The hold margins are the same at both
+grades.
 
-=========================  ===========  ===========
-Interface                  1.125 GHz    1.25 GHz
-=========================  ===========  ===========
-pass-through inputs        138.7 ps     52.6 ps
-``pkt_ready``              136.6 ps     50.5 ps
-pass-through outputs       202.7 ps     116.6 ps
-packet stream out          223.5 ps     137.4 ps
-=========================  ===========  ===========
+=====================  ===============  ===============  ===============  ===============
+Interface              setup at SS,     setup at SS,     hold at SS       hold at FF
+                       1.125 GHz        1.25 GHz
+=====================  ===============  ===============  ===============  ===============
+pass-through inputs    144.3 (138.7)    58.2 (52.6)      62.3 (42.5)      24.6 (17.1)
+``pkt_ready``          151.2 (136.6)    65.1 (50.5)      81.4 (62.2)      41.7 (27.7)
+pass-through outputs   197.5 (202.7)    111.4 (116.6)    146.6 (102.1)    70.4 (50.4)
+packet stream out      233.6 (223.5)    147.5 (137.4)    157.0 (151.0)    72.1 (65.8)
+=====================  ===============  ===============  ===============  ===============
+
+The layout's repairs aim at release 2.0's margins at these four
+interfaces. The pass-through outputs keep 5.2 ps less setup margin than
+release 2.0 at both grades, and 44.5 ps more hold margin at SS.
 
 The trial top of run 20 measured the cost of wire driven by a BUFx2,
 unbuffered unless said otherwise, at SS on the layout of commit b41b1c9:
@@ -220,8 +259,10 @@ therefore lie about 200 um of open wire from its driver, which leaves 20
 to 40 ps of the block's margin at SS. At 1.25 GHz the margin allows only
 about 80 um. The trial top of three instances at 1.25 GHz, whose wire
 from a top port to a pass-through input costs up to 42.5 ps at SS, with
-the input's slower slew on top, missed setup there by 6.0 ps at SS, and
-met it at every other port, in both modes and at both corners (run 37). Wire in a dense bundle or a
+the input's slower slew on top, missed setup there by 5.2 ps at SS (6.0
+ps on release 2.0), and met it at every other port, in both modes and at
+both corners (run 42). At 1.125 GHz it meets setup by 80.9 ps and hold by
+39.4 ps. Wire in a dense bundle or a
 narrow channel costs up to twice as much and must be kept short.
 
 The budgets alone, without the block's margin, leave 490 + 445 - 888.8 =
@@ -349,7 +390,19 @@ ports on the south edge. The scan flops have QN outputs, so a chain
 inverts its data an odd or even number of times; the flush test in the
 project knows each chain's parity. In functional mode ``test_mode`` and
 ``scan_en`` must be 0. In shift both are 1, every clock runs at 100 MHz
-at most and every reset port must be held at 1.
+at most and every reset port must be held at 1. ``scan_en`` is the test
+enable of every clock gate, so in shift every gate is open and the chains
+shift as in release 2.0. The registers of one gate follow each other in
+their chain.
+
+The open-source timer passes no rising edge through a clock gate whose
+test enable is held at 1. A top that times the block flat in mode shift,
+from its netlist and the shift constraints, therefore sees the 3,533
+gated registers without a clock. The timing models and hand-off
+constraints were written by a timer that times them, and so does the
+block's sign-off, so a top that takes the models is unaffected. A flat
+session in that timer may leave ``scan_en`` free in shift, as the trial
+top does for its clock arrivals.
 
 Routing keep-outs
 -----------------

@@ -860,7 +860,10 @@ The core tree is rooted at the south edge and reaches the west column, the
 240 um from the pin, so the trunk runs on wide upper-metal wires with LVT
 buffers. The SRAM clock pins are taken off before clock tree synthesis and
 hung on the register tree after it, so that macros and flops are balanced.
-Each lane tree is local to its lane. Skew within each domain is at most 80
+From release 2.1 only the lane FIFOs' write clocks are hung so. Every
+other macro clock pin stands behind its own clock gate, which is a sink of
+the register tree like a leaf buffer, and the tree builder balances the
+macro through it (`Clock gating`_). Each lane tree is local to its lane. Skew within each domain is at most 80
 ps and insertion delay at most 350 ps, by the project's own script.
 
 Timing budget
@@ -982,6 +985,83 @@ the constraints. The resize ramp's bound is the requirement's, in core
 cycles, and the figures seen are the bench's resize run at each grade (run 35).
 Below 1.08 GHz, a core slower than either grade, the GFP input at 80
 slots would exceed the delineator's rated 0.78 words a cycle.
+
+Clock gating
+------------
+
+Release 2.1 stops the clocks of the macros and of the registers that load
+under an enable in the cycles where nothing is loaded. Every gate is the
+kit's integrated clock gate, whose latch takes the enable while the clock
+is low, with ``scan_en`` on its test input, so each gate is open in shift
+and the 20 chains shift as before. The gates change no latency, no
+register's value in any cycle and no port.
+
+================================  =====  ===================================================
+Gate                              Count  Enable
+================================  =====  ===================================================
+buffer bank clock                 8      the reader's issued bank (``read_enable`` and
+                                         ``read_bank``), the head word's bank while the staging
+                                         FIFO holds a word, and the bank after the head's while
+                                         the next word may be written ahead
+descriptor macro clock            1      a commit pending or a take requested
+link macro clock                  1      a prefetch requested, or a link read or free requested
+                                         by the reader
+lane FIFO read clock              4      ``fifo_read_enable``, registered in ``lane_deskew``
+configuration registers           1      a register write, or the core reset
+registers under an enable         147    their load condition, reset included, one gate for
+                                         each set of 8 to 32 bits that share it (synthesis)
+================================  =====  ===================================================
+
+A macro gate's enable comes from registers and is a superset of the
+macro's accesses in that cycle, while ``ce_in`` and ``we_in`` stay exact.
+The late write decision of the queue writer therefore feeds no gate, and
+a bank may be clocked in a cycle in which the writer waits. Assertions in
+``queue_writer`` hold every access inside its clock enable. A macro holds
+its read data while its clock is stopped, as it does while ``ce_in`` is
+low, so the read paths see the same data in every cycle.
+
+A register gate is inferred in synthesis from the registers' load
+condition. The registers load under their synchronous reset too, so the
+reset is part of the enable and every register takes its reset value
+while its domain is in reset, gated or not. Registers that load in every
+cycle, such as the pass-through stages, keep their clock. So do the
+packet stream's output and skid registers, whose enable ``pkt_ready``
+makes, because a gate would put that port onto its enable, and the ring
+engine, which runs at 100 MHz and draws too little to pay for a gate. With
+the configuration gate, 3,533 of the 13,132 registers stand behind a gate,
+and no gate stands behind another.
+
+A gate's clock pin leads the registers behind it by its own delay and
+output net, about 30 ps. Placement, with ideal clocks, times every gate's
+enable against that lead. The tree builder balances each gate's branch
+against the rest, so the gates stand where leaf buffers would, and a
+register gate drives its registers without a tree of its own. The core
+tree's mean insertion over all its sinks, gated or not, must stay within
+10 ps of release 2.0's, 212.1 ps at SS and 124.3 ps at FF, because a chip
+that holds release 2.0 has balanced its own tree to it. The scan chains
+keep the registers of one gate together, so that few shift paths cross
+between gated branches.
+
+A chip that holds release 2.0 may already spend the block's margin at the
+core ports on its wires. The repairs of the layout therefore aim at
+release 2.0's setup margin at SS and hold margin at FF at the pass-through
+and packet ports, on top of their budgets (``PORT_AIM`` in the flow's
+settings). The sign-off and the hand-off views read the budgets as they
+stand.
+
+In shift the constraints hold ``test_mode`` and ``scan_en`` at 1. The
+open-source timer then passes no rising edge through a gate, though the
+gate is open, while the sign-off command and the router's timer time the
+registers behind it. Left free, ``scan_en`` would become a crossing into
+every other domain. The project's own flat sessions in that timer leave
+``scan_en`` free where they read clock arrivals in shift.
+
+The power target of release 2.1 is the sign-off power figure on the
+workload at TT, fixed macro figures included, at most 84.1 mW at 1.125
+GHz and 92.5 mW at 1.25 GHz, 25% below release 2.0's 112.1 and 123.4 mW.
+It stands as a goal of both sign-off configurations. The macros' power
+rests on their abstract views, which charge every clock edge the same
+energy, so the savings are estimates.
 
 Size
 ----
