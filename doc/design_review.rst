@@ -605,10 +605,14 @@ value in any cycle and no port, so the bench stays as it was locked.
      - Every register gate's enable holds its registers' synchronous
        reset. Synthesis derives it from the registers' load condition,
        which the reset is part of, and the equivalence and rtl checks
-       prove it. The macros have no reset.
-     - the four-state reset check and the reset runs at both clocks;
-       bench runs ``core_reset`` and ``registers`` with a readback of
-       every register, on the RTL and both netlists (gatesim)
+       prove it. The macros have no reset. On the 2.1 netlist synthesis
+       put its 147 gates in front of registers without a reset only, so
+       the configuration gate of the RTL, whose enable holds the core
+       reset, is the one gate in front of registers with a reset.
+     - the four-state reset check and the reset runs at both clocks, on
+       the RTL with its gates; bench runs ``core_reset`` and ``registers``
+       with a readback of every register on the RTL and on both netlists
+       (gatesim, from three random starts and from all ones)
    * - G1
      - A macro gate closes while ``ce_in`` is unknown, where the macro
        model would have filled the memory with unknowns. Only four-state

@@ -1023,7 +1023,9 @@ low, so the read paths see the same data in every cycle.
 A register gate is inferred in synthesis from the registers' load
 condition. The registers load under their synchronous reset too, so the
 reset is part of the enable and every register takes its reset value
-while its domain is in reset, gated or not. Registers that load in every
+while its domain is in reset, gated or not. In the 2.1 netlist synthesis
+gated only registers without a reset, so the configuration gate is the
+one gate in front of registers with a reset. Registers that load in every
 cycle, such as the pass-through stages, keep their clock. So do the
 packet stream's output and skid registers, whose enable ``pkt_ready``
 makes, because a gate would put that port onto its enable, and the ring
