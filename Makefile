@@ -37,7 +37,7 @@ ci-function-1g25:
 		--out build/signoff/ci-function-1g25
 
 ci-layout: grade-sdc-check grade-sdc-check-test flow-ci equiv-ci equiv-test early-ci scan-flush scan-flush-test reset-x reset-x-test lane-fifo \
-	lane-fifo-test unit-benches unit-benches-test reset-runs reset-runs-test check-model
+	lane-fifo-test unit-benches unit-benches-test reset-runs reset-runs-test check-model clock-gating-test power-by-class-test
 
 early-ci: build/detail_place/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early build/detail_place/detail_place.def --out build/signoff/ci-early
@@ -658,12 +658,16 @@ MODEL_COMPARE = $(PYTHON) scripts/compare_timing.py --kinds group,port --shown g
 	--pessimism-pct $(MODEL_PESSIMISM_PCT) --optimism-ps $(MODEL_OPTIMISM_PS) --names flat,model \
 	--periods $(HANDOFF_CHECK)/$(2)/func.handoff.txt $(4) $(HANDOFF_CHECK)/$(1).handoff.txt $(3)
 
+# A port that tb/pending names on its timing_model_ports row is a listed miss, and a row that no run needs must go.
 timing-model-check: $(foreach run,$(MODEL_RUNS),$(MODEL_CHECK)/$(run)/model.txt)
 	@failed=0; for run in $(MODEL_RUNS); do \
-		$(call MODEL_COMPARE,$$run,$${run%/*},$(MODEL_CHECK)/$$run/model.txt,--refusals $(MODEL_CHECK)/$$run/refused.txt) \
-			> $(MODEL_CHECK)/$$run/compare.txt || failed=1; \
+		$(call MODEL_COMPARE,$$run,$${run%/*},$(MODEL_CHECK)/$$run/model.txt,--refusals $(MODEL_CHECK)/$$run/refused.txt \
+			--pending tb/pending) > $(MODEL_CHECK)/$$run/compare.txt || failed=1; \
 		cat $(MODEL_CHECK)/$$run/compare.txt; \
-	done; exit $$failed
+	done; \
+	if grep -q '^timing_model_ports ' tb/pending && ! cat $(foreach run,$(MODEL_RUNS),$(MODEL_CHECK)/$(run)/compare.txt) \
+		| grep -q 'LISTED: '; then echo "timing-model-check: the timing_model_ports row of tb/pending names no miss"; \
+		failed=1; fi; exit $$failed
 
 # The check must refuse a copy of the slow functional model whose hold arc at one lane input is 60 ps shorter, more
 # than the widest band, at that port and at no port that the model itself passes.
@@ -686,6 +690,14 @@ timing-model-check-test: $(MODEL_CHECK)/slow/func/model.txt
 			echo "timing-model-check-test: it must refuse hold lanes:$(MODEL_TEST_PIN) alone with 1"; exit 1; \
 		fi; \
 		echo "timing-model-check-test: refused the shortened hold arc of $(MODEL_TEST_PIN) as it must"
+	@# The same refusals, all named on a pending row, are listed misses; without the row the shortened arc fails.
+	@printf 'timing_model_ports %s\n' "$$(tr '\n' ' ' < $(MODEL_CHECK)/test/refused.txt)" > $(MODEL_CHECK)/test/pending; \
+		$(call MODEL_COMPARE,slow/func,slow,$(MODEL_CHECK)/test/model.txt,--pending $(MODEL_CHECK)/test/pending) \
+		> $(MODEL_CHECK)/test/listed.txt; status=$$?; \
+		if [ $$status -ne 0 ] || ! grep -q -F 'LISTED: hold lanes:$(MODEL_TEST_PIN) ' $(MODEL_CHECK)/test/listed.txt; then \
+			echo "timing-model-check-test: exit $$status, where the listed refusals must pass as listed misses"; exit 1; \
+		fi; \
+		echo "timing-model-check-test: the refusals on a pending row passed as listed misses, as they must"
 
 # spare cells
 CHECK_SPARES = $(PYTHON) scripts/check_spares.py --settings flow/settings.tcl --chains $(FINAL_CHAINS)

@@ -112,6 +112,17 @@ def judge_ports(kind, keys, reference, candidate, arguments, label, unclocked, c
     return refused
 
 
+def pending_ports(path, key):
+    """The ports that the pending list's row of this key names, as 'CHECK PORT' pairs."""
+    ports = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == key:
+                ports |= {f"{check} {port}" for check, port in zip(words[1:], words[2:]) if check in ("setup", "hold")}
+    return ports
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
@@ -127,6 +138,8 @@ def main():
     parser.add_argument("--unclocked", default="",
                         help="groups of ports that the candidate must leave untimed, comma separated")
     parser.add_argument("--refusals", help="file to list every port outside its band in, one a line")
+    parser.add_argument("--pending", help="the pending list, whose row of --pending-key may name ports as 'CHECK PORT'")
+    parser.add_argument("--pending-key", default="timing_model_ports", help="the key of that row")
     parser.add_argument("--shown", default="", help="kinds of figure summed up but not judged, comma separated")
     parser.add_argument("--kinds", default="worst,group,port,endpoint", help="kinds of figure compared")
     parser.add_argument("--label", default="")
@@ -173,7 +186,11 @@ def main():
             if arguments.refusals:
                 with open(arguments.refusals, "w") as handle:
                     handle.write("".join(line + "\n" for line in refused))
-            failures += len(refused)
+            listed = pending_ports(arguments.pending, arguments.pending_key) if arguments.pending else ()
+            for port in refused:
+                if port in listed:
+                    print(f"{label}LISTED: {port} is outside its band, as {arguments.pending_key} states")
+            failures += len([port for port in refused if port not in listed])
             continue
 
         if kind in ("port", "endpoint"):
