@@ -211,7 +211,9 @@ model lies within 2% of its clock's functional period below the flat
 block's slack (17.8 ps on ``core_clk`` at 1.125 GHz and 16.0 ps at
 1.25 GHz, 45.8 ps on the lanes, 200 ps on ``ring_clk``) and at most 2 ps
 above it, in both modes and at both corners (``make timing-model-check``
-and ``make grade-view-checks``, run 37).
+and ``make grade-view-checks``, run 42). The one exception is the setup of
+``pkt_ready`` in the slow models of both grades and modes, which the model
+reads 6.3 ps above the flat block's (`Wiring to the pins`_).
 Every port but the clocks has a fixed buffer beside its pin, so the model
 sees each port net as it is.
 
@@ -230,14 +232,18 @@ Interface              setup at SS,     setup at SS,     hold at SS       hold a
                        1.125 GHz        1.25 GHz
 =====================  ===============  ===============  ===============  ===============
 pass-through inputs    144.3 (138.7)    58.2 (52.6)      62.3 (42.5)      24.6 (17.1)
-``pkt_ready``          151.2 (136.6)    65.1 (50.5)      81.4 (62.2)      41.7 (27.7)
+``pkt_ready``          144.8 (136.6)    58.7 (50.5)      81.4 (62.2)      41.7 (27.7)
 pass-through outputs   197.5 (202.7)    111.4 (116.6)    146.6 (102.1)    70.4 (50.4)
 packet stream out      233.6 (223.5)    147.5 (137.4)    157.0 (151.0)    72.1 (65.8)
 =====================  ===============  ===============  ===============  ===============
 
 The layout's repairs aim at release 2.0's margins at these four
 interfaces. The pass-through outputs keep 5.2 ps less setup margin than
-release 2.0 at both grades, and 44.5 ps more hold margin at SS.
+release 2.0 at both grades, and 44.5 ps more hold margin at SS. The
+``pkt_ready`` setup figures are the flat block's: the slow timing models
+read 6.3 ps more there (151.1 ps at 1.125 GHz), because their arc leaves
+out the worst path, to ``u_queue_reader.credit_count[0]``, and a top that
+times the models should allow that much at ``pkt_ready``.
 
 The trial top of run 20 measured the cost of wire driven by a BUFx2,
 unbuffered unless said otherwise, at SS on the layout of commit b41b1c9:

@@ -33,6 +33,95 @@ older commit, which has no signoff/kemenche_gdm_1g25.limits.toml (shown on
 738dba3 in run 31). The rest of an older release's CI and sign-off is
 unaffected.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with its power recovered by clock gating, for
+the same two products (``kemenche_gdm`` at 1.125 GHz and
+``kemenche_gdm_1g25`` at 1.25 GHz) on one netlist and one layout. It keeps
+the function, the locked testbench, the register map and release 2.0's
+outline, pins, macro placement, boundary buffers, supply straps, spare
+clusters and abstract, so that it drops into a chip that holds release
+2.0. The sign-off power on the workload at TT is 71.3 mW at 1.125 GHz and
+77.2 mW at 1.25 GHz, against release 2.0's 112.1 and 123.4 mW and the
+release's targets of 84.1 and 92.5 mW.
+
+At commit a4db271 ``make signoff`` built the layout from synthesis to GDS,
+ran the project's own checks, the comparison with release 2.0's layout
+and the metal-only ECO rehearsal, and the whole sign-off of both
+configurations ended in SIGNOFF PASS (run 42).
+
+What changed from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ==============================================
+Part                               Change
+=================================  ==============================================
+RTL                                a clock gate in the wrapper of each bank, the
+                                   descriptor and link macros and each lane FIFO's
+                                   read port, with ``scan_en`` on its test input;
+                                   the queue writer's bank, descriptor and link
+                                   clock enables from registers, with assertions
+                                   that every access lies inside its enable
+synthesis                          a clock gate in front of each set of 8 to 32
+                                   registers that load under one enable (147),
+                                   but the packet stream's output and skid
+                                   registers and the ring engine
+layout                             gated macro pins balanced through their gates,
+                                   the gates' lead timed from placement on, every
+                                   gate's test enable on ``scan_en``, chains that
+                                   keep each gate's registers together, repairs
+                                   that aim at release 2.0's margins at the core
+                                   ports, a fanout bound on the scan enable tree
+                                   (runs 40 and 41)
+checks                             the power report by class and the clock gating
+                                   report, the clock report's mean insertion
+                                   against release 2.0's, ``make release-layout``
+                                   against release 2.0's layout, the power
+                                   targets as goals of both configurations
+views                              the abstract LEF equal to release 2.0's byte for
+                                   byte, new GDS, netlist, SPEF, timing models and
+                                   constraints of both grades
+=================================  ==============================================
+
+A chip that holds release 2.0 keeps its floorplan, routing to the block's
+pins, supply grid and clock balance, and takes the new GDS, netlist, SPEF,
+models and constraints of its grade (doc/integration.rst, section
+"Release 2.1 and release 2.0").
+
+Open items
+~~~~~~~~~~
+
+tb/pending holds two items of the project's own checks:
+
+- The pass-through outputs' setup margin at SS is 197.5 ps at 1.125 GHz
+  and 111.4 ps at 1.25 GHz, 5.2 ps under release 2.0's, after ten layouts
+  (run 41). Outside the integration notes' table, the ring inputs' setup
+  (5,055 of 5,090 ps), the test inputs' hold and the scan outputs' hold in
+  mode func are also under release 2.0's.
+- The slow timing models read ``pkt_ready``'s setup 6.3 ps better than
+  the flat block, at both grades and in both modes. The cause in the
+  model writer was not found.
+
+Also open, or known to be weak:
+
+- Two control mutants survive that hold a term of a bank's clock enable at
+  1, where release 2.0 caught all 20 control mutants. They change no
+  function, the bench is locked, and no port shows a macro's clock.
+- The power saved on the macros rests on their abstract views, which
+  charge every clock edge the same energy.
+- The open-source timer passes no rising edge through a clock gate whose
+  test enable is held at 1, so a flat session of it in mode shift leaves
+  the gated registers untimed (doc/integration.rst, section "Scan").
+- The layout is near its routing limits at the GFP CRC term and in the
+  north corridor: trials that moved the port aims overflowed either
+  (run 41).
+- The hold buffers number 3,262, against 2,489 in release 2.0, for the
+  hold margins that the port aims keep.
+- The trial top at 1.25 GHz misses setup by 5.2 ps on a pass-through
+  input of the top's wire, as release 2.0's did by 6.0 ps.
+- Every open item of release 2.0 below that the gates do not touch.
+
 Release 2.0
 -----------
 

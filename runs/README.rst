@@ -400,6 +400,46 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 9,073
      - make signoff SIGNOFF PASS for both in 3,546 s; release runs SIGNOFF PASS, 30 passed each, in 1,300 and 1,307 s; DEF and netlist equal to run 37's byte for byte, every sign-off figure equal; CI of commit 96c1d90 passed in 498 s
      - Run 38: release 2.0
+   * - 39
+     - release 2.0 rebuilt from commit 1abc287 as the baseline of the power recovery
+     - +48.4
+     - 0
+     - +11.8
+     - 0 (0)
+     - 0
+     - 9,073
+     - DEF, netlist and GDS equal to release/2.0.sha256; power by class from release 2.0's sign-off; core tree mean 212.1 ps at SS, 124.3 ps at FF; 2,489 hold buffers
+     - Run 39: release 2.0 as the baseline of the power recovery
+   * - 40
+     - gates inferred in synthesis on the RTL of commit e427e2d, to the final DEF, with the sign-off's equiv, rtl, gatesim, mutants, crossings and structure
+     -
+     -
+     -
+     -
+     -
+     -
+     - 527 inferred gates; all six checks pass; every gate's test enable tied low and 81 gates under 8 bits
+     - Run 40: sign-off checks on clock gates inferred in synthesis
+   * - 41
+     - ten layouts of the gated design to the final DEF, setup at 800 ps after detailed route by the router's timer
+     - +26.5
+     - 0
+     - +12.5
+     - 0 (0)
+     - 0
+     - 8,812
+     - 162 gates, core mean 210.6 ps at SS; 3,262 hold buffers; pass-through outputs' setup margin 5.2 ps under release 2.0's
+     - Run 41: the clock-gated layout
+   * - 42
+     - make signoff of both configurations on the 2.1 layout at commit a4db271
+     - +31.6
+     - 0
+     - +11.9
+     - 0 (0)
+     - 0
+     - 8,812
+     - SIGNOFF PASS for both; power 71.3 and 77.2 mW against release 2.0's 112.1 and 123.4; setup +117.7 ps at 888.8 ps
+     - Run 42: the 2.1 layout signed off at both grades
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -427,4 +467,7 @@ respectively, and run 21 with the router's timer on the routed layout. Run 29 is
 run 30 is release 1.3 at that commit. Run 31
 rebuilds release 1.3 from its commit. Runs 32 to 35 are the 2.0 base at the commits that their records name. Run 36
 builds the one layout at 800 ps, reading setup and hold with the router's timer, and run 37 is its whole sign-off at
-both grades, whose figures runs/signoff.csv holds for both configurations. Run 38 is release 2.0 at commit 1abc287.
+both grades, whose figures runs/signoff.csv held for both configurations until run 42. Run 38 is release 2.0 at commit
+1abc287. Run 39 rebuilds release 2.0 from its commit. Run 40 is a checkout of commit e427e2d with gates inferred in
+synthesis. Run 41 reads its layouts with the router's timer, and run 42 is the whole sign-off of the 2.1 layout at both
+grades, whose figures runs/signoff.csv holds for both configurations.
