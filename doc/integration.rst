@@ -349,30 +349,39 @@ width, running the full height of the core. The chip must provide:
   straps of the same net.
 
 With that grid, and the chip's drop down to M7 counted in the chip's
-share, the block's own static drop is 1.49% on VDD and 1.40% on VSS at
-1.125 GHz, and 1.61% and 1.52% at 1.25 GHz with the macro power scaled
-with the clock (run 37). With the M8 rows at 20 and 40 um from the origin
+share, the block's own static drop is 0.91% on VDD and 0.87% on VSS at
+1.125 GHz, and 0.95% and 0.91% at 1.25 GHz with the macro power scaled
+with the clock (run 42), against 1.49% and 1.40%, and 1.61% and 1.52%, in
+release 2.0. With the M8 rows at 20 and 40 um from the origin
 instead, the same grid read 1.20% and 2.33% on the layout of run 14. The
 specification's limit is 3%.
 
 On the workload run of the testbench at TT, each grade at its own core
-clock, the block draws:
+clock, the block draws, by class of cell, with release 2.0's figures in
+brackets (run 42):
 
-===========================  ============  ============
-Group                        1.125 GHz     1.25 GHz
-===========================  ============  ============
-clock tree                   7.0 mW        7.7 mW
-registers                    18.9 mW       20.8 mW
-combinational logic          5.3 mW        5.5 mW
-macros                       81.0 mW       89.3 mW
-total                        112.1 mW      123.4 mW
-twelve instances             about 1.35 W  about 1.48 W
-===========================  ============  ============
+================================  ===============  ===============
+Class                             1.125 GHz (mW)   1.25 GHz (mW)
+================================  ===============  ===============
+8 buffer banks                    2.2 (25.3)       2.1 (27.9)
+4 lane FIFOs                      8.3 (17.4)       8.3 (18.7)
+descriptor and link macros        0.8 (6.3)        0.8 (7.0)
+clock gates                       0.5 (0.0)        0.5 (0.0)
+scan flops                        15.5 (18.9)      16.9 (20.8)
+clock tree buffers                6.6 (7.0)        7.3 (7.7)
+other buffers and logic           5.4 (5.3)        5.7 (5.5)
+fixed macro power                 32.0             35.6
+total                             71.3 (112.1)     77.2 (123.4)
+twelve instances                  about 0.86 W     about 0.93 W
+================================  ===============  ===============
 
 The macros' figure is their Liberty power at the workload's activity and
 the power that the specification adds for each macro (3 mW a bank, 1.5 mW
 a lane FIFO, 1 mW a 256x32 macro at 1.125 GHz, and 3.34, 1.67 and 1.12 mW
-at 1.25 GHz). Leakage is 1.8 mW in both grades.
+at 1.25 GHz). The Liberty views charge every clock edge the same energy,
+so the saving on the stopped macro clocks is an estimate. The workload's
+packets of 64 bytes use banks 0 to 3 only, so a traffic mix of longer
+packets clocks more banks. Leakage is 1.8 mW in both grades.
 
 SRAM views
 ----------
