@@ -103,12 +103,45 @@ through twelve full adders, launched and captured on one leaf buffer::
     0.8893 v _73241_/SN (FAx1_ASAP7_75t_L)
     0.9316 ^ u_gmp.entity_level_q[13]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)
 
-It is logic, not the gates: neither register stands behind a gate. Release
+Release 2.0's worst ran from ``pkt_ready`` through an AND2, three full
+adders and a NOR2 into the credit count, the same at both grades (+134.5
+and +48.4 ps)::
+
+    0.6257 ^ input external delay
+    0.6665 ^ pin_buffer_pkt_ready/Y (BUFx4_ASAP7_75t_R)
+    0.7212 ^ _76774_/Y (AND2x2_ASAP7_75t_R)
+    0.7614 v _82979_/CON (FAx1_ASAP7_75t_L)
+    0.8037 ^ _82982_/CON (FAx1_ASAP7_75t_L)
+    0.8705 v _82984_/SN (FAx1_ASAP7_75t_L)
+    0.8856 ^ _82985_/Y (NOR2x1_ASAP7_75t_L)
+    0.8857 ^ u_queue_reader.credit_count[2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
+
+The 2.1 path is logic, not the gates: neither register stands behind a gate. Release
 2.0's worst, ``pkt_ready`` to the credit count, now meets by 144.8 ps at
 1.125 GHz (the flat block in ``make timing-model-check``), since the
 repairs aim at release 2.0's margin there. The worst hold path is a
-lane input at the flow's 10 ps margin, as release 2.0's was a shift
-between two registers of one leaf.
+lane input at the flow's 10 ps margin, with one hold buffer behind the
+port's own, where release 2.0's was a shift between two registers of one
+leaf::
+
+    release 2.1, FF
+    0.0399 v input external delay
+    0.0409 v rx_data1[62] (in)
+    0.0570 v pin_buffer_rx_data1_62/Y (BUFx4_ASAP7_75t_R)
+    0.0736 v hold7795/Y (BUFx4_ASAP7_75t_R)
+    0.0737 v u_lane_rx1.data_q[62]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
+    0.0618   library hold time (data required time)
+    0.0119   slack (MET)
+
+    release 2.0, FF
+    0.1110 ^ u_gfp.walk_payload_q[1]$_DFF_P_/CLK (SDFHx4_ASAP7_75t_SL)
+    0.1353 v u_gfp.walk_payload_q[1]$_DFF_P_/QN (SDFHx4_ASAP7_75t_SL)
+    0.1354 v u_gfp.walk_payload_q[0]$_DFF_P_/SI (SDFHx4_ASAP7_75t_SL)
+    0.1236   library hold time (data required time)
+    0.0118   slack (MET)
+
+Both grades share the hold paths, since hold does not depend on the
+period.
 
 Clock gates and the tree
 ------------------------
