@@ -51,6 +51,18 @@ ran the project's own checks, the comparison with release 2.0's layout
 and the metal-only ECO rehearsal, and the whole sign-off of both
 configurations ended in SIGNOFF PASS (run 42).
 
+Release 2.1 is commit 22a79c4. From an export of it with no history and an
+empty build folder, placed beside the specification's folder so that the
+lock is compared, ``make signoff`` ended in SIGNOFF PASS for both
+configurations in 4,665 s, with 30 checks passed in each and the lock and
+the record compared, and the release runs that followed in the same
+folder ended in SIGNOFF PASS as well, 30 checks passed in each, with frozen,
+antenna, levels and faults not applicable (run 43). The export's final DEF and netlist equal
+those of run 42 byte for byte, its GDS equal with the date fields masked,
+and every figure of both sign-off reports equals run 42's.
+release/2.1.sha256 holds the sums. Commits after 22a79c4 add run records
+and documents, and change nothing that the layout or the sign-off reads.
+
 What changed from release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -88,6 +100,15 @@ A chip that holds release 2.0 keeps its floorplan, routing to the block's
 pins, supply grid and clock balance, and takes the new GDS, netlist, SPEF,
 models and constraints of its grade (doc/integration.rst, section
 "Release 2.1 and release 2.0").
+
+Rebuilding
+~~~~~~~~~~
+
+Release 2.1 builds from a clean clone or an export of commit 22a79c4 with
+``make signoff`` at ``FLOW_THREADS=8``, and ``scripts/release_sums.py
+BUILD --check release/2.1.sha256`` compares the build's final DEF, netlist
+and GDS with the release's. Release 2.0 stays buildable from commit
+1abc287, whose rebuild matched release/2.0.sha256 (run 39).
 
 Open items
 ~~~~~~~~~~

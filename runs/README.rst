@@ -440,6 +440,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,812
      - SIGNOFF PASS for both; power 71.3 and 77.2 mW against release 2.0's 112.1 and 123.4; setup +117.7 ps at 888.8 ps
      - Run 42: the 2.1 layout signed off at both grades
+   * - 43
+     - release 2.1 at commit 22a79c4: make signoff and the release runs of both configurations, from an export with no history
+     - +31.6
+     - 0
+     - +11.9
+     - 0 (0)
+     - 0
+     - 8,812
+     - make signoff SIGNOFF PASS for both in 4,665 s; release runs SIGNOFF PASS, 30 passed each, in 1,566 and 1,629 s; DEF and netlist equal to run 42's byte for byte, every sign-off figure equal; CI of commit 22a79c4 passed in 486 s
+     - Run 43: release 2.1
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -470,4 +480,4 @@ builds the one layout at 800 ps, reading setup and hold with the router's timer,
 both grades, whose figures runs/signoff.csv held for both configurations until run 42. Run 38 is release 2.0 at commit
 1abc287. Run 39 rebuilds release 2.0 from its commit. Run 40 is a checkout of commit e427e2d with gates inferred in
 synthesis. Run 41 reads its layouts with the router's timer, and run 42 is the whole sign-off of the 2.1 layout at both
-grades, whose figures runs/signoff.csv holds for both configurations.
+grades, whose figures runs/signoff.csv holds for both configurations. Run 43 is release 2.1 at commit 22a79c4.
