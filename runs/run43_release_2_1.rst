@@ -10,11 +10,11 @@ that folder, one after the other:
 ======================================  ==========  ==================================================
 Step                                    Time        Verdict
 ======================================  ==========  ==================================================
-``make signoff SIGNOFF_FLAGS="-j 8"``   4,665 s    both configurations SIGNOFF PASS, 30 passed each;
+``make signoff SIGNOFF_FLAGS="-j 8"``   4,665 s     both configurations SIGNOFF PASS, 30 passed each;
                                                     lock and record compared and passed
-release run of ``kemenche_gdm``         1,566 s      SIGNOFF PASS, 30 passed; not applicable: frozen,
+release run of ``kemenche_gdm``         1,566 s     SIGNOFF PASS, 30 passed; not applicable: frozen,
                                                     antenna, levels, faults
-release run of ``kemenche_gdm_1g25``    1,629 s      SIGNOFF PASS, 30 passed; not applicable: frozen,
+release run of ``kemenche_gdm_1g25``    1,629 s     SIGNOFF PASS, 30 passed; not applicable: frozen,
                                                     antenna, levels, faults
 ======================================  ==========  ==================================================
 
