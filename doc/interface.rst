@@ -49,7 +49,7 @@ of exactly two core cycles earlier. While the core is in reset
 ``pt_out_ctrl`` is 0, and it follows ``pt_in_ctrl`` again two cycles after
 the reset ends. The control of the ``pt_in`` words of the two cycles before
 the reset begins and of every cycle in the reset is therefore lost.
-``pt_out_data`` is not cleared.
+``pt_out_data`` goes on following ``pt_in_data`` two cycles late.
 
 Packet stream
 ~~~~~~~~~~~~~
@@ -151,8 +151,9 @@ Address  Name              Acc   Reset    Fields
 0x0001   VERSION           RO    0x0200   register map version
 0x0002   CONTROL           RW    0        bit 0 realign: write 1 to realign the lanes, reads 0;
                                           bit 1 apply_mask: write 1 to apply TS_MASK_NEW at the
-                                          next period boundary in IDLE (held during a resize),
-                                          reads 1 from the cycle after the write until applied
+                                          next period boundary (a write during a resize is held
+                                          until IDLE), reads 1 from the cycle after the write
+                                          until applied
 0x0003   NUM_QUEUES        RO    4        the number of queues
 0x0004   SCRATCH           RW    0        no function
 =======  ================  ====  =======  ==============================================
@@ -175,7 +176,9 @@ Address  Name              Acc   Reset    Fields
 W1C bits are set by their event and cleared by writing 1. Lane status and
 alarms are seen in the core domain through synchronizers, a few cycles
 after the event. The alignment that follows a core reset is not counted in
-``REALIGN_COUNT``.
+``REALIGN_COUNT``. A lane's bits of ``LANE_STATUS`` and ``LANE_ALARMS`` are
+undefined until the lane has been reset on its running clock, so software
+clears ``LANE_ALARMS`` once every lane has locked.
 
 Framer, GMP and resize
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,8 +190,11 @@ Address  Name              Acc   Reset    Fields
 0x0021   FRAMER_ALARMS     W1C   0        bit 0 OOF seen; bit 1 LOF seen; bit 2 OOM seen
 0x0022   OMFI              RO    0        bits 6:0 OMFI of the last frame
 0x0023   FRAME_CYCLES      RW    1314     bits 11:0 core cycles in one frame period, 1,024
-                                          to 4,095; other values are ignored
-0x0030   GMP_PERIOD        RW    80       bits 6:0 P, 1 to 80; other values are ignored
+                                          to 4,095; a written word outside this range,
+                                          judged on all 16 bits, is ignored without error
+0x0030   GMP_PERIOD        RW    80       bits 6:0 P, 1 to 80; a written word outside this
+                                          range, judged on all 16 bits, is ignored without
+                                          error
 0x0031   TS_MASK_NEW0      RW    0        slots 1 to 16 (bit 0 is slot 1)
 0x0032   TS_MASK_NEW1      RW    0        slots 17 to 32
 0x0033   TS_MASK_NEW2      RW    0        slots 33 to 48
@@ -240,7 +246,8 @@ Address  Name              Acc   Reset    Fields
 0x0074   GFP_TYPE_DROPS    CNT   0        control frames, other types and oversize frames
 0x0075   GFP_MGMT_FRAMES   CNT   0        client management frames removed
 0x0076   GFP_SYNC_LOSS     CNT   0        returns from SYNC to HUNT
-0x0077   GFP_PACKETS       CNT   0        client data frames passed to the queues
+0x0077   GFP_PACKETS       CNT   0        client data frames passed to the queues whole and
+                                          without error
 =======  ================  ====  =======  ==============================================
 
 Queues
@@ -250,7 +257,8 @@ Queues
 Address  Name              Acc   Reset    Fields
 =======  ================  ====  =======  ==============================================
 0x0080   FREE_PAGES        RO    256      bits 8:0 pages on the free list
-0x0081   ERROR_DROPS       CNT   0        packets dropped because they ended with error
+0x0081   ERROR_DROPS       CNT   0        packets dropped because they ended with error,
+                                          including frames that failed their pFCS
 0x0082   NO_PAGE_DROPS     CNT   0        packets dropped for lack of a free page
 =======  ================  ====  =======  ==============================================
 
@@ -336,7 +344,8 @@ Configuration and operation
        that begins 4 or more core cycles after the core performs the write.
        A boundary begins in the cycle in which ``PERIOD_COUNT`` counts it,
        and ``TS_MASK_ACTIVE`` reads the slot set of the new period from that
-       cycle.
+       cycle. A write taken in IDLE switches at the next boundary even if a
+       resize has begun by then.
    * - ``FRAME_CYCLES`` written while the framer's timers run
      - Each frame period, and each wait for a frame start, has the length
        that ``FRAME_CYCLES`` holds in the cycle in which it begins, and a
@@ -420,8 +429,10 @@ Register ring
    * - A write or read whose W3 arrives on the rising edge of ``ring_clk``
        at which the node enters reset (the third after ``ring_rst_n``
        falls, Resets)
-     - Nothing is performed, and W3 leaves with status 0, neither accepted
-       nor refused, so the command must be sent again. A W3 that arrives
+     - Nothing is performed. W3 leaves with bit 0 clear, and bits 1 and 2
+       are set as for any command (busy while an access is in flight, error
+       while the core is not ready). With the core in reset it leaves with
+       0004. The command must be sent again. A W3 that arrives
        one edge earlier is answered as usual, and an access that it starts
        is performed once. A W3 that arrives one edge later, during the
        reset, passes unchanged, because the reset has cut its command.

@@ -84,7 +84,9 @@ every lane, so the lanes' phase counters differ only by their skew. The
 lane is locked when the next marker arrives exactly at its expected phase.
 A locked lane loses lock after 5 consecutive expected markers that do not
 match, and then hunts again. A marker with the wrong logical number sets
-the lane order alarm and keeps the lane hunting.
+the lane order alarm and keeps the lane hunting. A locked lane takes a
+marker with the wrong logical number as one that does not match, and sets
+no alarm.
 
 FIFO handshake
 ~~~~~~~~~~~~~~
@@ -305,7 +307,8 @@ The CRC-8 gives each of the 24 single-bit errors of JC1 to JC3 its own
 non-zero syndrome. The demapper corrects a single-bit error and uses the
 corrected Cm, and counts it in ``JC_CORRECTED``. For any other non-zero
 syndrome it counts ``JC_UNCORRECTABLE`` and uses the predicted Cm of the
-rate loop for that period. Any error in Cm shifts the ODUflex stream, so
+rate loop for that period, which also stands as that period's sample of the
+loop. Any error in Cm shifts the ODUflex stream, so
 after an uncorrectable JC the ODUflex deframer and the GFP delineator are
 expected to lose and regain alignment, and a packet cut by that is
 dropped and counted by the queue writer. A packet that the shift corrupts
@@ -322,8 +325,10 @@ Rate loop
 The resize controller predicts the next period's Cm as ``Cm(n) + (Cm(n) -
 Cm(n-1))``, a first-order loop on the change of Cm. When the received Cm
 departs from the prediction by more than ``CM_STEP_MAX`` (reset 32), the
-``CM_ALARM`` counter counts one. The loop restarts when a new slot set is handed to the demapper, and
-the Cm received with NORM is the first sample of the new loop. At the switch the loop clears its history. With one sample the
+``CM_ALARM`` counter counts one. The loop clears its history when the controller writes a pending mask,
+at an accepted NORM or when ``CONTROL.apply_mask`` is taken in IDLE. The
+Cm received with NORM, or the first one received after an apply_mask, is
+the first sample of the new loop. With one sample the
 prediction is that sample, and with none it is 0. The alarm is checked
 only when two samples precede the received Cm. The first two Cm values after a
 restart or a reset raise no alarm. The prediction is limited to 0 to
@@ -344,7 +349,9 @@ Resize
 
 The sink follows the resize protocols of ITU-T G.7044. The source of the
 LCR protocol is upstream of the OTU4, and the block has no return path, so
-the sink never answers and only follows.
+the sink never answers and only follows. Software acknowledges ADD and
+REMOVE for it, from ``RESIZE_STATE``, and the source goes on to NORM only
+after that acknowledgement.
 
 LCR overhead
 ~~~~~~~~~~~~
@@ -603,10 +610,12 @@ list of descriptors with head and tail registers.
 A packet is stored whole before it is queued. Pages are taken from the free
 list as the packet's words arrive. The packet is dropped, its pages
 returned and the drop counted when the free list runs out, when the
-queue's page count would pass ``QUEUE_PAGE_LIMIT``, or when the packet ends
+queue's page count would pass ``PAGE_LIMIT``, or when the packet ends
 with ``error``. Packets of up to 9,600 bytes (75 pages) are accepted. A packet that needs
 more than 75 pages is dropped and counted in ``NO_PAGE_DROPS``. A dropped
-packet is counted once, by the first reason that applies. A packet whose
+packet is counted once, by the first reason that applies; a page that
+finds the free list empty and also passes ``PAGE_LIMIT`` counts in
+``NO_PAGE_DROPS``. A packet whose
 first word holds fewer than 15 bytes is taken as untagged. The descriptor
 holds the length in bits 29:16 and the next packet's first page in bits
 7:0, and a link entry holds the next page in bits 7:0.
@@ -1227,6 +1236,9 @@ Simplifications
 - Tributary slots are byte interleaved, 190 bytes of each slot in each
   frame, and an entity is one 80-byte round.
 - II and DI are ignored, and Cm is always taken whole.
+- The sink sends no acknowledgement upstream. Software acknowledges ADD
+  and REMOVE from ``RESIZE_STATE``, and the source goes on to NORM only
+  after that acknowledgement.
 - LCR overhead is read only from the frame that carries the JC.
 - LOF is declared after 24 frame periods of OOF, a period being
   ``FRAME_CYCLES`` core cycles.
