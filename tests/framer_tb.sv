@@ -24,6 +24,7 @@ module framer_tb;
 
   localparam logic [15:0] FRAMER_STATUS = 16'h0020;
   localparam logic [15:0] FRAME_CYCLES = 16'h0023;
+  localparam logic [15:0] GMP_PERIOD = 16'h0030;
 
   localparam logic [47:0] FAS = 48'hF6F6F6_282828;
 
@@ -64,6 +65,9 @@ module framer_tb;
   logic [255:0] frame_data = '0;
   logic         frame_valid = 1'b0;
   logic         frame_start = 1'b0;
+
+  // the deskew's alignment, for the framer's aligned input
+  logic         aligned = 1'b1;
 
   logic [11:0]  frame_cycles;
 
@@ -294,6 +298,20 @@ module framer_tb;
   logic [7:0] mfas_sent = 8'd0;
   int omfi_sent = 0;
 
+  // OMFI count of the frames and the values sent in place of the next frames' OMFI
+  int omfi_modulus = 80;
+  int omfi_carried [$];
+  int omfi_now = 0;
+
+  // frames followed through the framer, with the OMFI counted and the one carried
+  typedef struct {
+    int omfi;
+    int carried;
+  } sent_frame_t;
+
+  sent_frame_t frames_sent [$];
+  bit tracking = 1'b0;
+
   function automatic void set_lane_ppm(real ppm);
     word_step = LANE_PERIOD_NS * (1.0 + ppm * 1.0e-6) / period_ns;
   endfunction
@@ -343,7 +361,10 @@ module framer_tb;
     if (next_word == 0) begin
       corrupt = mfas_errors > 0;
       mfas_sent = mfas_sent + 8'd1;
-      omfi_sent = (omfi_sent + 1) % 80;
+      omfi_sent = (omfi_sent + 1) % omfi_modulus;
+      omfi_now = omfi_carried.size() > 0 ? omfi_carried.pop_front() : omfi_sent;
+      if (tracking)
+        frames_sent.push_back('{omfi_sent, omfi_now});
       if (fas_errors > 0) begin
         do
           flip = {$urandom, $urandom} & {$urandom, $urandom};
@@ -357,7 +378,7 @@ module framer_tb;
       if (mfas_errors > 0)
         mfas_errors--;
     end else if (next_word == OMFI_WORD) begin
-      value[7:0] = 8'(omfi_sent) ^ omfi_mask;
+      value[7:0] = 8'(omfi_now) ^ omfi_mask;
     end
     frame_data <= value;
     frame_valid <= 1'b1;
@@ -418,6 +439,128 @@ module framer_tb;
     end
   endfunction
 
+  // in-frame rule
+  // After a reset, an OOF or a fall of aligned, frame starts are marked not in frame until a frame that starts with
+  // OOF clear carries the successor of the OMFI received in the frame before it. The frames after it are in frame.
+
+  typedef struct {
+    int omfi;
+    int carried;
+    bit expected;
+    logic in_frame;
+  } tracked_frame_t;
+
+  tracked_frame_t frames_tracked [$];
+  int oom_rise_frames [$];
+  bit judging = 1'b0;
+  bit check_tags = 1'b1;
+  int track_period = 80;
+  bit hold = 1'b1;
+  string hold_reason = "after the reset";
+  longint hold_edge = 0;
+  logic aligned_before = 1'b1;
+  logic oof_tracked = 1'b1;
+  logic oom_tracked = 1'b0;
+  int omfi_before = -1;
+  int omfi_here = -1;
+  sent_frame_t frame_here;
+  logic oof_here = 1'b1;
+  longint start_here = 0;
+  bit oof_episode = 1'b0;
+  bit aligned_episode = 1'b0;
+
+  function automatic int successor(int value, int period);
+    if (value + 1 < period)
+      return value + 1;
+    if (value + 1 == period)
+      return 0;
+    return -1;
+  endfunction
+
+  function automatic void start_tracking(int period);
+    frames_sent.delete();
+    frames_tracked.delete();
+    oom_rise_frames.delete();
+    omfi_carried.delete();
+    tracking = 1'b1;
+    judging = 1'b0;
+    check_tags = 1'b1;
+    track_period = period;
+    hold = 1'b1;
+    hold_reason = "after the reset";
+    hold_edge = edge_count;
+    aligned_before = aligned;
+    oof_tracked = oof;
+    oom_tracked = oom;
+    omfi_before = -1;
+    omfi_here = -1;
+    oof_here = 1'b1;
+    oof_episode = 1'b0;
+    aligned_episode = 1'b0;
+  endfunction
+
+  function automatic void track_outputs();
+    tracked_frame_t seen;
+    if (judging && oof === 1'b1 && otu_in_frame !== 1'b0) begin
+      if (!oof_episode)
+        fail("otu_in_frame is 1 while OOF is declared");
+      oof_episode = 1'b1;
+    end else begin
+      oof_episode = 1'b0;
+    end
+    if (judging && aligned_before === 1'b0 && otu_in_frame !== 1'b0) begin
+      if (!aligned_episode)
+        fail("otu_in_frame is 1 in the cycle after aligned was 0");
+      aligned_episode = 1'b1;
+    end else begin
+      aligned_episode = 1'b0;
+    end
+
+    if (otu_valid === 1'b1 && otu_frame_start === 1'b1) begin
+      if (frames_sent.size() == 0)
+        $fatal(1, "framer: a frame start came out that the bench did not send, cycle %0d", edge_count);
+      frame_here = frames_sent.pop_front();
+      omfi_before = omfi_here;
+      omfi_here = -1;
+      oof_here = oof;
+      start_here = edge_count;
+      seen = '{frame_here.omfi, frame_here.carried, !hold && oof === 1'b0 && aligned_before === 1'b1, otu_in_frame};
+      frames_tracked.push_back(seen);
+      if (judging && otu_in_frame === 1'b1 && !seen.expected && oof === 1'b0 && aligned_before === 1'b1)
+        fail($sformatf("the frame of OMFI %0d is marked in frame %s, before a frame with OOF clear has carried the successor of the OMFI ahead of it",
+                       seen.omfi, hold_reason));
+      else if (judging && otu_in_frame !== 1'b1 && seen.expected)
+        fail($sformatf("the frame of OMFI %0d is not marked in frame, where the frame ahead of it carried the successor of the OMFI received before",
+                       seen.omfi));
+      if (judging && check_tags && otu_in_frame === 1'b1 && otu_omfi !== 7'(seen.omfi))
+        fail($sformatf("the frame of OMFI %0d carries expected OMFI %0d", seen.omfi, otu_omfi));
+    end
+
+    // The OMFI word of a frame that began before the last OOF or fall of aligned takes no frame back in frame.
+    if (otu_valid === 1'b1 && otu_word == OMFI_WORD && aligned_before === 1'b1 && frames_tracked.size() > 0) begin
+      omfi_here = frame_here.carried;
+      if (oof_here === 1'b0 && oof === 1'b0 && start_here > hold_edge && omfi_before >= 0 &&
+          omfi_here == successor(omfi_before, track_period))
+        hold = 1'b0;
+    end
+
+    if (oom === 1'b1 && oom_tracked !== 1'b1)
+      oom_rise_frames.push_back(frames_tracked.size() - 1);
+    if (oof === 1'b1 && oof_tracked !== 1'b1) begin
+      hold = 1'b1;
+      hold_reason = "after OOF";
+      hold_edge = edge_count;
+    end
+    if (aligned === 1'b0) begin
+      hold = 1'b1;
+      hold_reason = "after aligned fell";
+      hold_edge = edge_count;
+    end
+    oof_tracked = oof;
+    oom_tracked = oom;
+    aligned_before = aligned;
+  endfunction
+
   logic valid_before = 1'b0;
 
   always @(posedge clk) begin
@@ -448,6 +591,8 @@ module framer_tb;
         oom_events_seen++;
       if (compare_release)
         compare_outputs();
+      if (tracking)
+        track_outputs();
     end else begin
       oof_now = oof;
       lof_now = lof;
@@ -1252,9 +1397,203 @@ module framer_tb;
       fail("the lockstep saw no LOF, no timeout, no OOM or no core reset");
   endtask
 
+  // in frame after OOF, a realignment and errored OMFI
+
+  task automatic wait_frames(int count);
+    int target;
+    longint limit;
+    target = frames_tracked.size() + count;
+    limit = edge_count + longint'($ceil((count + 2) * WORDS_PER_FRAME * word_step)) + 64;
+    while (frames_tracked.size() < target && edge_count < limit)
+      @(negedge clk);
+    if (frames_tracked.size() < target)
+      fail($sformatf("%0d frames came out where %0d were awaited", count + frames_tracked.size() - target, count));
+  endtask
+
+  // the first frame marked in frame from frame first on, counted from first, or -1
+  function automatic int first_in_frame(int first);
+    for (int index = first; index < frames_tracked.size(); index++)
+      if (frames_tracked[index].in_frame === 1'b1)
+        return index - first;
+    return -1;
+  endfunction
+
+  // The lane words stop before word cut of a frame for cycles cycles and then go on at the same phase.
+  task automatic pause_stream(int cut, longint cycles);
+    while (!(stream_on && next_word == cut && word_edge(stream_words) > edge_count + 2))
+      @(negedge clk);
+    stream_base += cycles;
+  endtask
+
+  task automatic oof_in_frame_case();
+    int cut;
+    int resumed;
+    int first;
+    longint pause;
+    longint start;
+    longint declared;
+    longint cleared;
+    start_tracking(80);
+    set_frame_cycles(grade_cycles);
+    bring_in_frame(0.0, "before the lane words stop", cleared);
+    wait_frames(4);
+    judging = 1'b1;
+
+    cut = $urandom_range(20, WORDS_PER_FRAME - 20);
+    pause = longint'($ceil(16 * WORDS_PER_FRAME * word_step));
+    pause_stream(cut, pause);
+    start = last_start;
+    wait_oof(1'b1, wait_limit(), "with the lane words stopped in a frame", declared);
+    resumed = frames_tracked.size();
+    wait_oof(1'b0, pause + 4 * frame_cycles_now, "after the lane words went on", cleared);
+    wait_frames(4);
+    first = first_in_frame(resumed);
+    if (first < 0)
+      fail("no frame came back in frame after the lane words went on");
+    stop_frames();
+    case_summary = $sformatf("words stopped before word %0d for 16 frame periods, OOF declared %0d cycles after the last frame start, frame %0d after the cut frame the first in frame",
+                             cut, declared - start, first + 1);
+  endtask
+
+  // aligned falls after word cut - 1 of a frame, one more word comes from the deskew's read pipeline, frames go
+  // missing and a new frame start comes
+  task automatic realign_stream(int missing, output string result);
+    int cut;
+    int from;
+    int first;
+    int frames;
+    longint start;
+    longint restart;
+    real spread;
+    do
+      cut = $urandom_range(60, WORDS_PER_FRAME - 10);
+    while (cut == OMFI_WORD);
+    while (!(stream_on && next_word == cut && word_edge(stream_words - 1) <= edge_count))
+      @(negedge clk);
+    start = last_start;
+    aligned = 1'b0;
+    while (stream_on && next_word == cut)
+      @(negedge clk);
+    stream_on = 1'b0;
+
+    // A gap of under 1.5 frames from the cut frame's start declares no OOF, and one of over 2.2 frames does.
+    spread = real'(missing == 0 ? $urandom_range(10, 50) : $urandom_range(20, 50)) / 100.0;
+    restart = start + longint'($ceil((missing + 1 + spread) * WORDS_PER_FRAME * word_step));
+    if (restart < edge_count + 16)
+      restart = edge_count + 16;
+    omfi_sent = (omfi_sent + missing) % omfi_modulus;
+    mfas_sent = mfas_sent + 8'(missing);
+    from = frames_tracked.size();
+    start_stream(restart);
+    wait_edge(restart - 4);
+    aligned = 1'b1;
+    frames = $urandom_range(3, 6);
+    wait_frames(frames);
+    first = first_in_frame(from);
+    if (first < 0)
+      fail($sformatf("no frame in frame within %0d frames of a realignment with %0d frames missing", frames, missing));
+    result = $sformatf(" %0d:%0d:%0d", cut, missing, first + 1);
+  endtask
+
+  task automatic realign_in_frame_case();
+    int missing [3];
+    string result;
+    longint cleared;
+    start_tracking(80);
+    set_frame_cycles(grade_cycles);
+    bring_in_frame(0.0, "before the realignments", cleared);
+    wait_frames(3);
+    judging = 1'b1;
+    foreach (missing[round])
+      missing[round] = round % 2 == 0 ? 0 : $urandom_range(1, 2);
+    case_summary = "realignments (cut word:frames missing:first frame in frame)";
+    foreach (missing[round]) begin
+      realign_stream(missing[round], result);
+      case_summary = {case_summary, result};
+    end
+    stop_frames();
+  endtask
+
+  // The frames of OMFI 4 to 7 at P = 8 carry 9, 0, 0 and 0, five errored frames in a row, which declare OOM.
+  task automatic omfi_out_of_range_case();
+    int errored;
+    int rise;
+    longint cleared;
+    start_tracking(8);
+    check_tags = 1'b0;
+    set_frame_cycles(grade_cycles);
+    write_register(GMP_PERIOD, 16'd8);
+    omfi_modulus = 8;
+    omfi_sent = $urandom_range(0, 7);
+    bring_in_frame(0.0, "at P = 8", cleared);
+    wait_frames(10);
+    judging = 1'b1;
+    if (oom !== 1'b0)
+      fail("OOM is declared before the errored OMFI bytes");
+
+    while (!(stream_on && omfi_sent == 3 && next_word > 0))
+      @(negedge clk);
+    omfi_carried = '{9, 0, 0, 0};
+    wait_frames(9);
+    errored = -1;
+    foreach (frames_tracked[index])
+      if (errored < 0 && frames_tracked[index].carried == 9)
+        errored = index;
+    if (errored < 0) begin
+      fail("no frame came out with OMFI 9");
+      return;
+    end
+    rise = -1;
+    foreach (oom_rise_frames[index])
+      if (rise < 0 && oom_rise_frames[index] >= errored)
+        rise = oom_rise_frames[index] - errored;
+    if (rise < 0)
+      fail("OOM not declared after the OMFI bytes 9, 0, 0, 0 in the frames of OMFI 4 to 7 at P = 8, five errored frames in a row");
+    else if (rise < 4)
+      fail($sformatf("OOM declared in errored frame %0d of five", rise + 1));
+    else if (rise > 5)
+      fail($sformatf("OOM declared %0d frames after the fifth errored frame", rise - 4));
+    if (oom !== 1'b0)
+      fail("OOM not cleared by the good frames after the errored ones");
+    stop_frames();
+    case_summary = $sformatf("OMFI 9, 0, 0, 0 in place of 4 to 7 at P = 8: OOM declared in the frame %0d after the first errored one and cleared",
+                             rise);
+  endtask
+
+  // The frames of OMFI 2, 3, 0 and 1 at P = 4 carry 5, 0, 0 and 0, and every expected OMFI must stay the true one.
+  task automatic omfi_out_of_range_expected_case();
+    int checked;
+    int errored;
+    longint cleared;
+    start_tracking(4);
+    set_frame_cycles(grade_cycles);
+    write_register(GMP_PERIOD, 16'd4);
+    omfi_modulus = 4;
+    omfi_sent = $urandom_range(0, 3);
+    bring_in_frame(0.0, "at P = 4", cleared);
+    wait_frames(8);
+    judging = 1'b1;
+    errored = frames_tracked.size();
+
+    while (!(stream_on && omfi_sent == 1 && next_word > 0))
+      @(negedge clk);
+    omfi_carried = '{5, 0, 0, 0};
+    wait_frames(8);
+    checked = 0;
+    for (int index = errored; index < frames_tracked.size(); index++)
+      if (frames_tracked[index].in_frame === 1'b1)
+        checked++;
+    if (checked < 8)
+      fail($sformatf("only %0d frames in frame around the errored OMFI bytes", checked));
+    stop_frames();
+    case_summary = $sformatf("OMFI 5, 0, 0, 0 in place of 2, 3, 0, 1 at P = 4: %0d frames in frame, each with its own OMFI expected",
+                             checked);
+  endtask
+
   // plan
 
-  string plan [$] = '{"reset_value", "lockstep", "frames", "write_running", "ignored_values", "before_write"};
+  string plan [$] = '{"reset_value", "lockstep", "frames", "write_running", "ignored_values", "before_write",
+                      "oof_in_frame", "realign_in_frame", "omfi_out_of_range", "omfi_out_of_range_expected"};
 
   task automatic run_case(string name);
     case_name = name;
@@ -1263,6 +1602,7 @@ module framer_tb;
     case_summary = "";
     if (name != plan[0]) begin
       stream_on = 1'b0;
+      aligned = 1'b1;
       core_reset(RESET_HOLD);
       frame_cycles_now = RESET_FRAME_CYCLES;
     end
@@ -1273,8 +1613,17 @@ module framer_tb;
       "write_running": write_running_case();
       "ignored_values": ignored_values_case();
       "before_write": before_write_case();
+      "oof_in_frame": oof_in_frame_case();
+      "realign_in_frame": realign_in_frame_case();
+      "omfi_out_of_range": omfi_out_of_range_case();
+      "omfi_out_of_range_expected": omfi_out_of_range_expected_case();
       default: fail("no such case");
     endcase
+    tracking = 1'b0;
+    judging = 1'b0;
+    aligned = 1'b1;
+    omfi_modulus = 80;
+    omfi_carried.delete();
     if (case_failures == 0)
       $display("case %s PASS %s", name, case_summary);
     else
