@@ -16,8 +16,13 @@ module period_tb;
   localparam int FIRST_OFFSET = -10;
   localparam int LAST_OFFSET = 3;
   localparam real WATCHDOG_NS = 2.0e6;
+  localparam real RULE_FRAME_NS = 1167.70;
+  localparam int OMFI_BYTE = 3 * OTU_COLUMNS + 15;
+  localparam int OMFI_WORD = OMFI_BYTE / 32;
+  localparam int STOP_FRAMES = 16;
 
   localparam logic [15:0] CONTROL = 16'h0002;
+  localparam logic [15:0] FRAME_CYCLES = 16'h0023;
   localparam logic [15:0] GMP_PERIOD = 16'h0030;
   localparam logic [15:0] TS_MASK_NEW0 = 16'h0031;
   localparam logic [15:0] TS_MASK_ACTIVE0 = 16'h0036;
@@ -51,6 +56,9 @@ module period_tb;
   logic [255:0] frame_data = '0;
   logic         frame_valid = 1'b0;
   logic         frame_start = 1'b0;
+
+  // the deskew's alignment, for the framer's aligned input
+  logic         aligned = 1'b1;
 
   logic [255:0] otu_data;
   logic         otu_valid;
@@ -312,6 +320,10 @@ module period_tb;
   longint first_frame_edge = 200;
   longint current_frame = -1;
 
+  // cleared for the cases that drive frames of their own
+  bit free_running = 1'b1;
+  bit free_idle = 1'b0;
+
   // Frame k starts at a fixed edge, and its 510 words follow at most one in two cycles.
   function automatic longint frame_edge(longint frame);
     return first_frame_edge + longint'($floor(lane_frame_cycles * frame));
@@ -325,9 +337,11 @@ module period_tb;
     source = new();
     source.configure(1, {80{1'b1}}, 15000.0, 8'd0, 0);
     frame = 0;
-    forever begin
-      while (edge_count < frame_edge(frame) - 1)
+    while (free_running) begin
+      while (free_running && edge_count < frame_edge(frame) - 1)
         @(negedge clk);
+      if (!free_running)
+        break;
       source.build_frame();
       slot = (source.frame_count - 1) % 4;
       word = 0;
@@ -353,7 +367,86 @@ module period_tb;
       frame_start = 1'b0;
       frame++;
     end
+    free_idle = 1'b1;
   end
+
+  // frames of the cases that reset the core and drive a source of their own
+  // Each frame sent keeps its ODUflex bytes with the word of each, the edge of each word and the framer's tags.
+
+  class frame_record;
+    int number;
+    int slot;
+    int omfi;
+    int period;
+    bit free;
+    byte unsigned data [$];
+    int word_of [$];
+    longint word_edge [LANE_WORDS_PER_FRAME];
+    bit seen;
+    logic tag_in_frame;
+    logic tag_oof;
+    logic [6:0] tag_omfi;
+    bit boundary;
+    logic [6:0] boundary_period;
+    bit in_frame;
+    int demap_words;
+    string reason;
+
+    function new();
+      foreach (word_edge[word])
+        word_edge[word] = -1;
+      free = 1'b0;
+      seen = 1'b0;
+      boundary = 1'b0;
+      in_frame = 1'b0;
+      demap_words = 0;
+      reason = "";
+    endfunction
+
+    function int words_sent();
+      int count;
+      count = 0;
+      while (count < LANE_WORDS_PER_FRAME && word_edge[count] >= 0)
+        count++;
+      return count;
+    endfunction
+  endclass
+
+  otu_source feed;
+  real feed_edge = 0.0;
+  real feed_step = 2.0;
+  bit watching = 1'b0;
+  frame_record records [$];
+  frame_record awaiting_tags [$];
+  frame_record last_tagged;
+  longint oof_rises [$];
+  longint aligned_falls [$];
+  byte unsigned odu_stream [$];
+  logic oof_watched = 1'b1;
+  longint reset_edge = 0;
+
+  // tags of each frame start, period boundaries, OOF and the demapper's bytes
+  function automatic void watch_case();
+    frame_record record;
+    if (otu_valid === 1'b1 && otu_frame_start === 1'b1 && awaiting_tags.size() > 0) begin
+      record = awaiting_tags.pop_front();
+      record.seen = 1'b1;
+      record.tag_in_frame = otu_in_frame;
+      record.tag_oof = oof;
+      record.tag_omfi = otu_omfi;
+      last_tagged = record;
+    end
+    if (period_boundary === 1'b1 && last_tagged != null) begin
+      last_tagged.boundary = 1'b1;
+      last_tagged.boundary_period = otu_period;
+    end
+    if (oof === 1'b1 && oof_watched !== 1'b1)
+      oof_rises.push_back(edge_count);
+    oof_watched = oof;
+    if (odu_valid === 1'b1)
+      for (int index = 0; index < 16; index++)
+        odu_stream.push_back(odu_data[127 - 8 * index -: 8]);
+  endfunction
 
   // boundaries and slot sets, as the registers see them
   // Values seen at an edge are those of the cycle that the edge ends, which a register read performed at that edge
@@ -379,6 +472,8 @@ module period_tb;
         fail("unknown output of the demapper or the resize controller");
       if (resize_state !== 4'd0)
         fail($sformatf("the resize controller left IDLE for state %0d", resize_state));
+      if (watching)
+        watch_case();
     end
     mask_before = active_mask;
   end
@@ -676,18 +771,746 @@ module period_tb;
              apply_offset_last_same);
   endtask
 
+  // cases with frames of their own
+
+  int bench_seed = 1;
+  string case_summary = "";
+  int frame_cycles_value = int'($ceil(RULE_FRAME_NS / period_plusarg()));
+
+  task automatic own_frames();
+    free_running = 1'b0;
+    while (!free_idle)
+      @(negedge clk);
+    watching = 1'b1;
+  endtask
+
+  task automatic core_reset();
+    @(negedge clk);
+    reset_n = 1'b0;
+    repeat (RESET_HOLD) @(negedge clk);
+    records.delete();
+    awaiting_tags.delete();
+    last_tagged = null;
+    oof_rises.delete();
+    aligned_falls.delete();
+    odu_stream.delete();
+    oof_watched = 1'b1;
+    aligned = 1'b1;
+    reset_n = 1'b1;
+    reset_edge = edge_count;
+    wait_ready();
+  endtask
+
+  function automatic logic [79:0] random_mask(int count);
+    logic [79:0] mask;
+    mask = '0;
+    while (otu_source::count_slots(mask) < count)
+      mask[$urandom_range(0, 79)] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic apply_slots(logic [79:0] mask);
+    for (int word = 0; word < 5; word++)
+      write_now(TS_MASK_NEW0 + 16'(word), mask[16 * word +: 16]);
+    write_now(CONTROL, 16'h0002);
+  endtask
+
+  // FRAME_CYCLES for the core period, P when period is not 0, and a slot set when mask is not 0, applied at the
+  // first boundary
+  task automatic write_setup(int period, logic [79:0] mask);
+    write_now(FRAME_CYCLES, 16'(frame_cycles_value));
+    if (period != 0)
+      write_now(GMP_PERIOD, 16'(period));
+    if (mask != '0)
+      apply_slots(mask);
+  endtask
+
+  // A source of constant Cm whose first frame carries OMFI first_omfi and starts 200 edges from now. Its packets
+  // fill the ODUflex payload with data that differs from frame to frame.
+  task automatic start_source(int period, logic [79:0] mask, int cm, int first_omfi);
+    feed = new();
+    feed.traffic_on = 1'b1;
+    feed.configure(period, mask, (cm + 1.0e-6) * otu_source::count_slots(mask) / period, 8'($urandom), first_omfi);
+    if (feed.cm != cm)
+      $fatal(1, "period: the source's Cm is %0d, where the case set %0d", feed.cm, cm);
+    feed_step = (lane_frame_cycles - 8.0) / LANE_WORDS_PER_FRAME;
+    feed_edge = real'(edge_count + 200);
+  endtask
+
+  function automatic frame_record build_case_frame();
+    frame_record record;
+    longint entity;
+    int index;
+    int k;
+    bit data;
+    record = new();
+    feed.build_frame();
+    record.number = records.size();
+    record.slot = (feed.frame_count - 1) % 4;
+    record.omfi = feed.frames[record.slot][OMFI_BYTE] ^ feed.key[OMFI_BYTE];
+    record.period = feed.period;
+
+    // data entities of the frame's OMFI, with the period's Cm
+    k = 0;
+    data = 1'b0;
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 3800; column++) begin
+        if (k % 80 == 0) begin
+          entity = longint'(record.omfi) * ENTITIES_PER_FRAME + k / 80 + 1;
+          data = (entity * feed.cm) % (ENTITIES_PER_FRAME * feed.period) < feed.cm;
+        end
+        index = OTU_COLUMNS * row + 16 + column;
+        if (data && feed.mask[k % 80]) begin
+          record.data.push_back(feed.frames[record.slot][index] ^ feed.key[index]);
+          record.word_of.push_back(index / 32);
+        end
+        k++;
+      end
+    end
+    records.push_back(record);
+    return record;
+  endfunction
+
+  // words first to last - 1 of a frame whose first word is taken at edge feed_edge
+  task automatic feed_words(frame_record record, int first, int last);
+    longint at;
+    for (int word = first; word < last; word++) begin
+      at = longint'($floor(feed_edge + word * feed_step));
+      if (edge_count > at - 1)
+        $fatal(1, "period: word %0d of frame %0d missed its edge %0d at edge %0d", word, record.number, at, edge_count);
+      wait_edge(at - 1);
+      for (int index = 0; index < 32; index++)
+        frame_data[255 - 8 * index -: 8] = feed.frames[record.slot][32 * word + index];
+      frame_valid = 1'b1;
+      frame_start = word == 0;
+      if (word == 0)
+        awaiting_tags.push_back(record);
+      record.word_edge[word] = at;
+      @(negedge clk);
+      frame_valid = 1'b0;
+      frame_start = 1'b0;
+    end
+  endtask
+
+  task automatic feed_frame();
+    frame_record record;
+    record = build_case_frame();
+    feed_words(record, 0, LANE_WORDS_PER_FRAME);
+    feed_edge += lane_frame_cycles;
+  endtask
+
+  task automatic drain();
+    wait_edge(edge_count + 100);
+  endtask
+
+  task automatic write_later(logic [15:0] address, logic [15:0] data, longint request_edge);
+    fork
+      write_at(address, data, request_edge);
+    join_none
+  endtask
+
+  function automatic int successor(int value, int period);
+    if (value + 1 < period)
+      return value + 1;
+    if (value + 1 == period)
+      return 0;
+    return -1;
+  endfunction
+
+  function automatic bit oof_between(longint from_edge, longint to_edge);
+    foreach (oof_rises[index])
+      if (oof_rises[index] > from_edge && oof_rises[index] <= to_edge)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // in-frame rule
+  // After a reset, an OOF or a fall of aligned, frames are not in frame until one that starts with OOF clear
+  // carries the successor of the OMFI received in the frame ahead of it, and the frames after it are. A frame in
+  // frame gives the bytes of its words up to the first OOF or fall of aligned after its start.
+  function automatic void judge_in_frame();
+    frame_record record;
+    bit hold;
+    string reason;
+    int omfi_ahead;
+    int received;
+    longint previous;
+    longint start;
+    longint limit;
+    hold = 1'b1;
+    reason = "after the reset";
+    omfi_ahead = -1;
+    previous = -1;
+    foreach (records[index]) begin
+      record = records[index];
+      start = record.word_edge[0];
+      foreach (oof_rises[rise])
+        if (oof_rises[rise] > previous + 1 && oof_rises[rise] <= start + 1) begin
+          hold = 1'b1;
+          reason = "after OOF";
+        end
+      foreach (aligned_falls[fall])
+        if (aligned_falls[fall] > previous && aligned_falls[fall] <= start) begin
+          hold = 1'b1;
+          reason = "after aligned fell";
+        end
+      record.in_frame = record.seen && !hold && record.tag_oof === 1'b0;
+      record.reason = reason;
+
+      // An OOF seen at an edge was set at the edge before it, and holds back the words taken from then on.
+      limit = 64'h7FFF_FFFF_FFFF_FFFF;
+      foreach (oof_rises[rise])
+        if (oof_rises[rise] > start + 1 && oof_rises[rise] - 1 < limit)
+          limit = oof_rises[rise] - 1;
+      foreach (aligned_falls[fall])
+        if (aligned_falls[fall] > start && aligned_falls[fall] < limit)
+          limit = aligned_falls[fall];
+      record.demap_words = 0;
+      if (record.in_frame)
+        while (record.demap_words < LANE_WORDS_PER_FRAME && record.word_edge[record.demap_words] >= 0 &&
+               record.word_edge[record.demap_words] < limit)
+          record.demap_words++;
+      received = (record.word_edge[OMFI_WORD] >= 0 && record.word_edge[OMFI_WORD] < limit) ? record.omfi : -1;
+      if (record.tag_oof === 1'b0 && received >= 0 && omfi_ahead >= 0 && received == successor(omfi_ahead, record.period))
+        hold = 1'b0;
+      omfi_ahead = received;
+      previous = start;
+    end
+  endfunction
+
+  // the first frame from which every byte is judged, of OMFI 0 and in frame, with the frame ahead of it, which
+  // carries the JC, in frame as well
+  function automatic int first_judged();
+    for (int index = 1; index < records.size(); index++)
+      if (records[index].omfi == 0 && records[index].in_frame && records[index - 1].in_frame &&
+          records[index - 1].omfi == records[index - 1].period - 1)
+        return index;
+    return -1;
+  endfunction
+
+  // the ODUflex bytes of words first to last - 1 that were sent
+  function automatic byte_queue_t frame_bytes(frame_record record, int first, int last);
+    byte_queue_t bytes;
+    foreach (record.data[index])
+      if (record.word_of[index] >= first && record.word_of[index] < last && record.word_edge[record.word_of[index]] >= 0)
+        bytes.push_back(record.data[index]);
+    return bytes;
+  endfunction
+
+  // the number of leading bytes of wanted that the output holds from position at
+  function automatic int run_length(int at, byte_queue_t wanted);
+    int count;
+    count = 0;
+    while (count < wanted.size() && at + count < odu_stream.size() && odu_stream[at + count] == wanted[count])
+      count++;
+    return count;
+  endfunction
+
+  // the first position from first to last at which the output holds wanted, as far as the output goes
+  function automatic int find_run(int first, int last, byte_queue_t wanted);
+    int available;
+    for (int at = first; at <= last && at < odu_stream.size(); at++) begin
+      available = odu_stream.size() - at < wanted.size() ? odu_stream.size() - at : wanted.size();
+      if (available < 64)
+        return -1;
+      if (run_length(at, wanted) >= available)
+        return at;
+    end
+    return -1;
+  endfunction
+
+  function automatic string frame_name(frame_record record);
+    return $sformatf("frame %0d (OMFI %0d, expected OMFI %0d)", record.number, record.omfi, record.tag_omfi);
+  endfunction
+
+  function automatic string prefixed(string label, string message);
+    return label == "" ? message : {label, ": ", message};
+  endfunction
+
+  // A mismatch at byte offset of frame index. A frame ahead of it that the rule keeps out but the framer marked in
+  // frame, or the words of a frame after its cut, gave the bytes in between.
+  function automatic void diagnose(int first, int index, int offset, int position, string label);
+    frame_record record;
+    frame_record ahead;
+    byte_queue_t wanted;
+    record = records[index];
+    if (offset == 0) begin
+      for (int back = index - 1; back >= first && back >= index - 4; back--) begin
+        ahead = records[back];
+        if (!ahead.free && !ahead.in_frame && ahead.tag_in_frame === 1'b1) begin
+          fail(prefixed(label, $sformatf("%s was demapped at a position other than its own, though the in-frame rule keeps it out %s",
+                                         frame_name(ahead), ahead.reason)));
+          return;
+        end
+        if (!ahead.free && ahead.in_frame && ahead.demap_words < ahead.words_sent()) begin
+          fail(prefixed(label, $sformatf("the words of %s from word %0d on, which came after its cut, were demapped",
+                                         frame_name(ahead), ahead.demap_words)));
+          return;
+        end
+      end
+    end
+    wanted = frame_bytes(record, 0, record.demap_words);
+    fail(prefixed(label, $sformatf("%s is not demapped at its own position: its ODUflex byte %0d, in word %0d, came out as %02h where the source sent %02h",
+                                   frame_name(record), offset, record.word_of[offset], odu_stream[position + offset],
+                                   wanted[offset])));
+  endfunction
+
+  // The demapper's bytes, from frame first on, must be the ODUflex bytes of the words that the in-frame rule lets
+  // through, in order. Frames marked free may give any bytes, and the output is searched for the next frame after
+  // them. A frame that the rule keeps out but that was demapped at its own position is reported after the frames
+  // that follow it, so that a wrong position further on comes first.
+  function automatic void judge_bytes(int first, string label);
+    frame_record record;
+    byte_queue_t wanted;
+    byte_queue_t skipped;
+    string held [$];
+    string message;
+    int position;
+    int free_frames;
+    int found;
+    int count;
+    int matched;
+    bit elsewhere;
+    bit lost;
+    position = 0;
+    lost = 1'b1;
+    free_frames = first + 1;
+    for (int index = first; index < records.size(); index++) begin
+      record = records[index];
+      if (record.free) begin
+        lost = 1'b1;
+        free_frames++;
+        continue;
+      end
+      wanted = frame_bytes(record, 0, record.in_frame ? record.demap_words : 0);
+      if (wanted.size() > 0 && lost) begin
+        found = find_run(position, position + 2 * SLOT_AREA_BYTES * free_frames, wanted);
+        if (found < 0) begin
+          fail(prefixed(label, $sformatf("the bytes of %s are nowhere in the ODUflex output after the frames ahead of it",
+                                         frame_name(record))));
+          foreach (held[line])
+            fail(held[line]);
+          return;
+        end
+        position = found;
+        lost = 1'b0;
+        free_frames = 0;
+      end
+      if (lost)
+        continue;
+      count = run_length(position, wanted);
+      if (count < wanted.size() && position + count < odu_stream.size()) begin
+        diagnose(first, index, count, position, label);
+        foreach (held[line])
+          fail(held[line]);
+        return;
+      end
+      position += wanted.size();
+
+      // bytes that the frame must not give, of the words after its cut or of all its words out of frame
+      skipped = frame_bytes(record, record.in_frame ? record.demap_words : 0, LANE_WORDS_PER_FRAME);
+      if (skipped.size() >= 16 && run_length(position, skipped) >= 16) begin
+        matched = run_length(position, skipped);
+        elsewhere = matched < skipped.size() && position + matched < odu_stream.size();
+        if (record.in_frame) begin
+          fail(prefixed(label, $sformatf("the words of %s from word %0d on, which came %s, were demapped%s",
+                                         frame_name(record), record.demap_words,
+                                         oof_between(record.word_edge[0] + 1, record.word_edge[record.words_sent() - 1] + 1) ?
+                                         "after OOF" : "after aligned fell",
+                                         elsewhere ? " at a position other than their own" : "")));
+          foreach (held[line])
+            fail(held[line]);
+          return;
+        end
+        message = $sformatf("%s was demapped%s, though the in-frame rule keeps it out %s", frame_name(record),
+                            elsewhere ? " at a position other than its own" : "", record.reason);
+        if (elsewhere) begin
+          fail(prefixed(label, message));
+          foreach (held[line])
+            fail(held[line]);
+          return;
+        end
+        held.push_back(prefixed(label, message));
+        position += skipped.size();
+      end
+    end
+    foreach (held[line])
+      fail(held[line]);
+    if (lost)
+      return;
+    if (odu_stream.size() > position)
+      fail(prefixed(label, $sformatf("the demapper gave %0d bytes more than the frames in frame carry",
+                                     odu_stream.size() - position)));
+    else if (odu_stream.size() + 16 <= position)
+      fail(prefixed(label, $sformatf("the demapper gave %0d bytes fewer than the frames in frame carry",
+                                     position - odu_stream.size())));
+  endfunction
+
+  // framer tags of the frames from first on, which must follow the in-frame rule and carry their own OMFI
+  function automatic void judge_tags(int first, string label);
+    frame_record record;
+    for (int index = first; index < records.size(); index++) begin
+      record = records[index];
+      if (record.free)
+        continue;
+      if (!record.seen)
+        fail(prefixed(label, $sformatf("frame %0d never came out of the framer", record.number)));
+      else if (record.tag_in_frame === 1'b1 && !record.in_frame)
+        fail(prefixed(label, $sformatf("%s is marked in frame %s, before a frame with OOF clear has carried the successor of the OMFI ahead of it",
+                                       frame_name(record), record.reason)));
+      else if (record.tag_in_frame !== 1'b1 && record.in_frame)
+        fail(prefixed(label, $sformatf("%s is not marked in frame, where the frame ahead of it carried the successor of the OMFI before",
+                                       frame_name(record))));
+      if (record.seen && record.tag_in_frame === 1'b1 && record.tag_omfi != 7'(record.omfi))
+        fail(prefixed(label, $sformatf("frame %0d is demapped at OMFI %0d, where the source sent it at OMFI %0d",
+                                       record.number, record.tag_omfi, record.omfi)));
+    end
+  endfunction
+
+  // Frames in frame from first on start a period exactly when they carry OMFI 0, with the source's P.
+  function automatic void judge_boundaries(int first, int last, string label);
+    frame_record record;
+    for (int index = first; index < last && index < records.size(); index++) begin
+      record = records[index];
+      if (!record.in_frame)
+        continue;
+      if (record.omfi == 0 && !record.boundary)
+        fail(prefixed(label, $sformatf("frame %0d, OMFI 0 at P = %0d, is not a period start", record.number,
+                                       record.period)));
+      else if (record.omfi == 0 && record.boundary_period != 7'(record.period))
+        fail(prefixed(label, $sformatf("frame %0d, OMFI 0 at P = %0d, starts a period with P = %0d", record.number,
+                                       record.period, record.boundary_period)));
+      else if (record.omfi != 0 && record.boundary)
+        fail(prefixed(label, $sformatf("frame %0d, OMFI %0d at P = %0d, starts a period with P = %0d", record.number,
+                                       record.omfi, record.period, record.boundary_period)));
+    end
+  endfunction
+
+  // The lane words stop in a frame for 16 frame periods and go on at the same phase. OOF is declared while they
+  // stop, and the rest of the cut frame must not be demapped.
+  task automatic oof_cuts_frame_case();
+    frame_record record;
+    logic [79:0] mask;
+    int period;
+    int cut;
+    int first;
+    period = $urandom_range(2, 5);
+    mask = random_mask(50);
+    own_frames();
+    core_reset();
+    write_setup(period, mask);
+    start_source(period, mask, 171 * period - 1, $urandom_range(0, period - 1));
+    repeat (3 + 2 * period) feed_frame();
+
+    record = build_case_frame();
+    cut = $urandom_range(30, LANE_WORDS_PER_FRAME - 30);
+    feed_words(record, 0, cut);
+    feed_edge += STOP_FRAMES * lane_frame_cycles;
+    feed_words(record, cut, LANE_WORDS_PER_FRAME);
+    feed_edge += lane_frame_cycles;
+    repeat (5) feed_frame();
+    drain();
+
+    judge_in_frame();
+    first = first_judged();
+    if (!oof_between(record.word_edge[cut - 1], record.word_edge[cut]))
+      fail("set-up: OOF was not declared while the lane words stopped");
+    if (first < 0 || first >= record.number) begin
+      fail("set-up: no period start in frame ahead of the cut");
+      return;
+    end
+    judge_bytes(first, "");
+    judge_tags(first, "");
+    case_summary = $sformatf("P = %0d, Cm %0d, 50 slots: words stopped after word %0d for %0d frame periods, %0d bytes compared",
+                             period, 171 * period - 1, cut - 1, STOP_FRAMES, odu_stream.size());
+  endtask
+
+  // aligned falls after the last word before word cut, missing frames are lost and the deskew brings a new frame
+  // start later
+  task automatic realign_feed(int missing, output int cut);
+    frame_record record;
+    real spread;
+    record = build_case_frame();
+    do
+      cut = $urandom_range(20, LANE_WORDS_PER_FRAME - 10);
+    while (cut >= OMFI_WORD - 1 && cut <= OMFI_WORD + 1);
+    feed_words(record, 0, cut);
+    aligned = 1'b0;
+    aligned_falls.push_back(edge_count + 1);
+    repeat (missing) feed.build_frame();
+
+    // The frame start wait is about 2.0005 frames, so a gap of under 1.5 frames from the cut frame's start declares
+    // no OOF and one of over 2.2 declares it.
+    spread = real'(missing == 0 ? $urandom_range(10, 50) : $urandom_range(20, 50)) / 100.0;
+    feed_edge = real'(record.word_edge[0]) + (missing + 1 + spread) * lane_frame_cycles;
+    if (feed_edge < real'(edge_count + 16))
+      feed_edge = real'(edge_count + 16);
+    wait_edge(longint'($floor(feed_edge)) - 5);
+    aligned = 1'b1;
+    if (oof_between(record.word_edge[0] + 1, edge_count) != (missing > 0))
+      fail($sformatf("set-up: OOF %s in a realignment with %0d frames missing", missing > 0 ? "not declared" : "declared",
+                     missing));
+  endtask
+
+  // Realignments 3 to 6 frames apart at P of 2 to 5, with Cm not a multiple of P, so that the data entities of a
+  // frame depend on its OMFI.
+  task automatic realign_position_case();
+    logic [79:0] mask;
+    int missing [4];
+    int period;
+    int cut;
+    int first;
+    int frames;
+    string rounds;
+    period = 2 + (bench_seed - 1) % 4;
+    mask = random_mask(50);
+    own_frames();
+    core_reset();
+    write_setup(period, mask);
+    start_source(period, mask, 171 * period - 1, $urandom_range(0, period - 1));
+    repeat (3 + 2 * period) feed_frame();
+
+    foreach (missing[round])
+      missing[round] = round % 2 == 0 ? 0 : $urandom_range(1, 2);
+    rounds = "";
+    foreach (missing[round]) begin
+      realign_feed(missing[round], cut);
+      frames = $urandom_range(3, 6);
+      repeat (frames - 1) feed_frame();
+      rounds = {rounds, $sformatf(" %0d:%0d:%0d", cut, missing[round], frames)};
+    end
+    repeat (3) feed_frame();
+    drain();
+
+    judge_in_frame();
+    first = first_judged();
+    if (first < 0 || first > 3 + 2 * period) begin
+      fail("set-up: no period start in frame ahead of the first realignment");
+      return;
+    end
+    judge_bytes(first, "");
+    judge_tags(first, "");
+    case_summary = $sformatf("P = %0d, Cm %0d, 50 slots, realignments (cut word:frames missing:frames to the next)%s, %0d bytes compared",
+                             period, 171 * period - 1, rounds, odu_stream.size());
+  endtask
+
+  // From frame n on the source's OMFI runs one ahead. Frames n and n + 1 may be demapped wrong, and every frame
+  // from n + 2 on must be right.
+  task automatic omfi_jump_case();
+    int first;
+    int jump;
+    int frame;
+    own_frames();
+    core_reset();
+    write_setup(20, {80{1'b1}});
+    start_source(20, {80{1'b1}}, 3419, 16);
+    jump = $urandom_range(2, 12);
+    while (!(records.size() > 4 && feed.frame_in_period == jump))
+      feed_frame();
+    frame = records.size();
+    feed.frame_in_period++;
+    feed_frame();
+    feed_frame();
+    records[frame].free = 1'b1;
+    records[frame + 1].free = 1'b1;
+    repeat (6) feed_frame();
+    drain();
+
+    judge_in_frame();
+    first = first_judged();
+    if (first < 0 || first >= frame) begin
+      fail("set-up: no period start in frame ahead of the OMFI jump");
+      return;
+    end
+    judge_bytes(first, "after the OMFI jump");
+    judge_tags(first, "after the OMFI jump");
+    case_summary = $sformatf("P = 20, Cm 3419, 80 slots: OMFI %0d where %0d was due, %0d bytes compared", jump + 1, jump,
+                             odu_stream.size());
+  endtask
+
+  // the first frame from first on that starts a period with P period, or -1
+  function automatic int first_boundary(int first, int period);
+    for (int index = first; index < records.size(); index++)
+      if (records[index].boundary && records[index].boundary_period == 7'(period))
+        return index;
+    return -1;
+  endfunction
+
+  function automatic int frame_after(longint at);
+    foreach (records[index])
+      if (records[index].word_edge[0] > at)
+        return index;
+    return records.size();
+  endfunction
+
+  // The first period start with P = 3 must come within two multiframes of the GMP_PERIOD write, at OMFI 0, and
+  // no frame may start a period ahead of it.
+  function automatic int judge_new_period(longint write_edge, string label);
+    int first;
+    int after;
+    real frames;
+    after = frame_after(write_edge);
+    first = first_boundary(after, 3);
+    if (first < 0) begin
+      fail(prefixed(label, $sformatf("no period start with P = 3 in the %0d frames after the GMP_PERIOD write",
+                                     records.size() - after)));
+      return -1;
+    end
+    frames = real'(records[first].word_edge[0] - write_edge) / lane_frame_cycles;
+    if (frames > 6.0)
+      fail(prefixed(label, $sformatf("the first period start with P = 3 came %0.2f frames after the GMP_PERIOD write, more than two multiframes",
+                                     frames)));
+    for (int index = 0; index < first; index++)
+      if (records[index].boundary)
+        fail(prefixed(label, $sformatf("frame %0d, OMFI %0d, starts a period with P = %0d ahead of the first with P = 3",
+                                       index, records[index].omfi, records[index].boundary_period)));
+    judge_boundaries(first, records.size(), label);
+    return first;
+  endfunction
+
+  // The source sends P = 3 from the reset, and software writes GMP_PERIOD = 3 and the slot set once the framer is
+  // in frame.
+  task automatic period_after_in_frame(output string result);
+    logic [79:0] mask;
+    longint write_edge;
+    int first;
+    mask = random_mask(40);
+    own_frames();
+    core_reset();
+    write_setup(0, '0);
+    start_source(3, mask, 512, $urandom_range(0, 2));
+    repeat (2) feed_frame();
+    while (oof !== 1'b0 && records.size() < 6)
+      feed_frame();
+    write_edge = edge_count + 2 + longint'($urandom_range(0, 3 * int'(lane_frame_cycles)));
+    fork
+      begin
+        write_at(GMP_PERIOD, 16'd3, write_edge);
+        apply_slots(mask);
+      end
+    join_none
+    repeat (13) feed_frame();
+    drain();
+
+    judge_in_frame();
+    first = judge_new_period(write_edge, "P = 3 written in frame");
+    if (first >= 0 && active_mask !== mask)
+      fail("P = 3 written in frame: the slot set written with apply_mask is not active");
+    if (first >= 0 && first + 3 < records.size())
+      judge_bytes(first + 3, "P = 3 written in frame");
+    result = first < 0 ? "none" : $sformatf("%0.2f", real'(records[first].word_edge[0] - write_edge) / lane_frame_cycles);
+  endtask
+
+  // GMP_PERIOD = 3 written 0.4 us after the reset ends, before the first frame
+  task automatic period_before_frames(output string result);
+    logic [79:0] mask;
+    longint write_edge;
+    int first;
+    mask = random_mask(40);
+    own_frames();
+    core_reset();
+    write_edge = reset_edge + longint'($ceil(400.0 / period_ns));
+    write_at(GMP_PERIOD, 16'd3, write_edge);
+    write_setup(0, mask);
+    start_source(3, mask, 512, $urandom_range(0, 2));
+    repeat (10) feed_frame();
+    drain();
+
+    judge_in_frame();
+    first = judge_new_period(write_edge, "P = 3 written before the frames");
+    result = first < 0 ? "none" : $sformatf("%0.2f", real'(records[first].word_edge[0] - write_edge) / lane_frame_cycles);
+  endtask
+
+  // A planned change of GMP_PERIOD from from to to, written in the source's last period at P = from. The source's
+  // first frame at P = to must start a period with P = to.
+  task automatic planned_change(int from, int to, output string result);
+    logic [79:0] mask;
+    longint write_edge;
+    int target;
+    int first;
+    int write_omfi;
+    string label;
+    label = $sformatf("GMP_PERIOD %0d to %0d in the last period", from, to);
+    mask = random_mask(40);
+    own_frames();
+    core_reset();
+    write_setup(from == 80 ? 0 : from, mask);
+    // The write lands in the frame of OMFI 38 to 44 at P = 80, and anywhere in the last period after its first
+    // frame start at P = 4.
+    if (from == 80) begin
+      start_source(80, mask, 13660, 32);
+      feed.period_next = to;
+      write_omfi = $urandom_range(38, 44);
+      while (feed.frame_in_period < write_omfi)
+        feed_frame();
+      write_edge = longint'(feed_edge) + longint'($urandom_range(100, int'(lane_frame_cycles) - 100));
+      write_later(GMP_PERIOD, 16'(to), write_edge);
+    end else begin
+      start_source(from, mask, 683, $urandom_range(0, from - 1));
+      while (!(records.size() > 6 && (feed.frame_in_period == 0 || feed.frame_in_period >= feed.period)))
+        feed_frame();
+      write_edge = longint'(feed_edge) + 100 + longint'($urandom_range(0, int'((from - 0.2) * lane_frame_cycles) - 100));
+      write_later(GMP_PERIOD, 16'(to), write_edge);
+      feed_frame();
+      feed.period_next = to;
+    end
+    while (!(records.size() > 0 && records[$].period == to))
+      feed_frame();
+    repeat (to == 4 ? 12 : 4) feed_frame();
+    drain();
+
+    judge_in_frame();
+    target = -1;
+    foreach (records[index])
+      if (target < 0 && records[index].period == to)
+        target = index;
+    first = -1;
+    foreach (records[index])
+      if (first < 0 && records[index].in_frame)
+        first = index;
+    if (first < 0 || first >= target) begin
+      fail(prefixed(label, "set-up: no frame in frame ahead of the change"));
+      return;
+    end
+    if (records[target].omfi != 0)
+      $fatal(1, "period: the source's first frame at P = %0d carries OMFI %0d", to, records[target].omfi);
+    if (!records[target].boundary)
+      fail(prefixed(label, $sformatf("the source's first frame of its P = %0d multiframe is not a period start", to)));
+    judge_boundaries(first, records.size(), label);
+    result = $sformatf("%0.2f", real'(records[target].word_edge[0] - write_edge) / lane_frame_cycles);
+  endtask
+
+  task automatic period_from_source_case();
+    string in_frame_write;
+    string early_write;
+    string up;
+    string down;
+    period_after_in_frame(in_frame_write);
+    period_before_frames(early_write);
+    planned_change(4, 80, up);
+    planned_change(80, 4, down);
+    case_summary = $sformatf("P = 3 from the source: first period start %s frames after a write in frame, %s after a write before the frames; planned changes 4 to 80 and 80 to 4 written %s and %s frames ahead",
+                             in_frame_write, early_write, up, down);
+  endtask
+
   // plan
 
-  string plan [$] = '{"access_cycle", "gmp_period_boundary", "apply_mask_boundary"};
+  string plan [$] = '{"access_cycle", "gmp_period_boundary", "apply_mask_boundary", "oof_cuts_frame",
+                      "realign_position", "omfi_jump", "period_from_source"};
 
   task automatic run_case(string name);
     case_name = name;
     case_failures = 0;
     first_failure = "";
+    case_summary = "";
     case (name)
       "access_cycle": find_access_cycle();
       "gmp_period_boundary": period_sweep();
       "apply_mask_boundary": apply_sweep();
+      "oof_cuts_frame": oof_cuts_frame_case();
+      "realign_position": realign_position_case();
+      "omfi_jump": omfi_jump_case();
+      "period_from_source": period_from_source_case();
       default: fail("no such case");
     endcase
     if (case_failures == 0 && name == "gmp_period_boundary")
@@ -696,6 +1519,8 @@ module period_tb;
     else if (case_failures == 0 && name == "apply_mask_boundary")
       $display("case %s PASS %0d writes, the switch at the boundary of the write up to an offset of %0d edges", name,
                LAST_OFFSET - FIRST_OFFSET + 1, apply_offset_last_same);
+    else if (case_failures == 0 && case_summary != "")
+      $display("case %s PASS %s", name, case_summary);
     else if (case_failures == 0)
       $display("case %s PASS", name);
     else
@@ -718,6 +1543,7 @@ module period_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    bench_seed = seed;
     names = "";
     foreach (plan[index])
       names = {names, " ", plan[index]};
