@@ -346,6 +346,12 @@ Configuration and operation
        and ``TS_MASK_ACTIVE`` reads the slot set of the new period from that
        cycle. A write taken in IDLE switches at the next boundary even if a
        resize has begun by then.
+   * - ``GMP_PERIOD`` written to the ``P`` that the source already sends,
+       while the framer runs another
+     - The framer takes the new ``P`` once two received OMFI values are in
+       sequence under it and not under the old one (specification, Framer),
+       so a period boundary with the new ``P`` comes within two multiframes
+       of the write.
    * - ``FRAME_CYCLES`` written while the framer's timers run
      - Each frame period, and each wait for a frame start, has the length
        that ``FRAME_CYCLES`` holds in the cycle in which it begins, and a

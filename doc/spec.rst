@@ -247,15 +247,33 @@ frame that is not in frame are not demapped and give no period boundary
 and no JC, so ``PERIOD_COUNT`` stops while OOF.
 
 The descrambled MFAS must equal the previous frame's received MFAS plus
-one, and the OMFI the previous frame's received OMFI plus one, modulo
-``P``. A frame with either mismatch is one errored frame, and only frames
-in frame are counted. Five consecutive errored frames declare
-out-of-multiframe (OOM), and two good ones clear it. The expected OMFI
-that the framer passes to the demapper counts on by itself each frame and
-takes the received value plus one after two received values in sequence,
-so one errored OMFI moves no period boundary. The first frame after a
-reset is taken as a multiframe start, and ``P`` is sampled from
-``GMP_PERIOD`` at each multiframe start.
+one, and the OMFI the successor of the previous frame's received OMFI
+under the ``P`` in use. The successor of ``v`` is ``v + 1``, or 0 when
+``v + 1 = P``. A received value of ``P`` or more has no successor, so the
+frame after it is errored as well. A frame with either mismatch is one
+errored frame, and only frames in frame are counted. Five consecutive
+errored frames declare out-of-multiframe (OOM), and two good ones clear it.
+The expected OMFI that the framer passes to the demapper counts on by
+itself each frame and takes the successor of the received value after two
+received values in sequence, so one errored OMFI moves no period boundary.
+The first frame after a reset is taken as a multiframe start, and ``P`` is
+sampled from ``GMP_PERIOD`` at each frame whose expected OMFI is 0.
+
+After a loss of alignment or an OOF no frame is demapped until the
+expected OMFI has taken a received value. The frame after the one that
+completes the pair is the first in frame again. ``GMP_PERIOD`` replaces
+the ``P`` in use when two received values are in sequence under
+``GMP_PERIOD`` and either the pair before them was in sequence under the
+``P`` in use and they are not, or they are the first such pair after a
+loss of alignment or an OOF. The next frame then carries the new ``P``,
+and the expected OMFI takes the successor under it, so a source that
+already runs a newly written ``P`` reaches a period boundary within two of
+its multiframes. A source whose values are never in sequence under the
+``P`` in use leaves the framer counting on its own, and a new ``P`` then
+takes effect at the framer's own boundary. A planned change, written in
+the period before the source changes, takes effect at the boundary,
+because the source's values stay in sequence under the ``P`` in use
+until the expected OMFI wraps to 0 there.
 
 GMP period and compressed format
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,7 +310,10 @@ taken in ascending slot order. A frame holds 190 entities and a period of
 Entity ``j`` carries data when ``(j * Cm) mod Pserver < Cm`` (ITU-T G.709,
 Annex D) and stuff otherwise. The demapper keeps ``(j * Cm) mod Pserver``
 as a running sum that adds ``Cm`` and subtracts ``Pserver`` when it
-overflows. The ODUflex byte stream is the data entities' bytes in order.
+overflows. The running sum starts each frame at ``(190 * o * Cm) mod
+Pserver`` for the frame's expected OMFI ``o``, which is ``190 * ((o * Cm)
+mod P)``, so a frame after a gap or a jump is demapped at its own
+position. The ODUflex byte stream is the data entities' bytes in order.
 
 Justification control
 ~~~~~~~~~~~~~~~~~~~~~
@@ -313,7 +334,9 @@ after an uncorrectable JC the ODUflex deframer and the GFP delineator are
 expected to lose and regain alignment, and a packet cut by that is
 dropped and counted by the queue writer. A packet that the shift corrupts
 without cutting it is passed unless its frame carries a pFCS, because the
-Ethernet FCS is not checked. A Cm above ``190 * P`` of the period in which it is read is treated as
+Ethernet FCS is not checked. When the received OMFI jumps, the two frames
+before the framer takes the new position are demapped at the old one, with
+the effect of a wrong Cm. A Cm above ``190 * P`` of the period in which it is read is treated as
 uncorrectable, so the first Cm after ``GMP_PERIOD`` is raised can be
 flagged wrongly (a case of the test format only). Cm is 0 after a reset, and a period in which no JC is read keeps the
 previous Cm. A prediction above ``Pserver`` corrupts

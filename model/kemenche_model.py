@@ -659,6 +659,13 @@ def omfi_increment(value, period):
     return 0 if value + 1 >= period else value + 1
 
 
+# a received value of P or more has no successor
+def omfi_successor(value, period):
+    if value >= period:
+        return None
+    return 0 if value + 1 == period else value + 1
+
+
 class OtuFramer:
     def __init__(self, period, frame_period=FRAME_PERIOD_RESET):
         self.period = period
@@ -673,7 +680,8 @@ class OtuFramer:
         self.last_start = None
         self.changed = 0
         self.expected_omfi = 0
-        self.follow_omfi = 0
+        self.follow_omfi = None
+        self.position = True
         self.last_mfas = 0
         self.oof_count = 0
         self.lof_count = 0
@@ -687,6 +695,11 @@ class OtuFramer:
             self.events.append((time, "OOF" if value else "in frame"))
             if value:
                 self.oof_count += 1
+                self.position = False
+
+    # After a loss of alignment no frame is in frame until the expected OMFI has taken a received value.
+    def lose_alignment(self):
+        self.position = False
 
     # timers that run whether frames arrive or not
     def advance(self, time):
@@ -721,17 +734,20 @@ class OtuFramer:
         # The expected OMFI runs on by itself and follows the received one after two in sequence.
         plain = data ^ OTU_KEY
         omfi = self.expected_omfi
+        in_frame = not self.oof and self.position
         self.expected_omfi = omfi_increment(omfi, self.period)
         received = int(plain[OTU_COLUMNS * 3 + 15])
-        omfi_in_sequence = received == self.follow_omfi
-        self.follow_omfi = omfi_increment(received, self.period)
-        if omfi_in_sequence:
+        omfi_in_sequence = self.follow_omfi is not None and received == self.follow_omfi
+        self.follow_omfi = omfi_successor(received, self.period)
+        if omfi_in_sequence and self.follow_omfi is not None:
             self.expected_omfi = self.follow_omfi
+            if not self.oof:
+                self.position = True
         mfas = int(plain[6])
         errored = mfas != (self.last_mfas + 1) & 0xFF or not omfi_in_sequence
         self.last_mfas = mfas
 
-        if not self.oof:
+        if in_frame:
             if self.oom == errored:
                 self.oom_run = 0
             elif self.oom and self.oom_run == 1:
@@ -743,7 +759,7 @@ class OtuFramer:
                 self.oom_count += 1
             else:
                 self.oom_run += 1
-        return (None if self.oof else plain), omfi, realign
+        return (plain if in_frame else None), omfi, realign
 
 
 # sink: resize controller
@@ -1282,6 +1298,8 @@ class Sink:
             words = self.deskew.read(self.slot)
             if words is None:
                 self.framer.advance(time)
+                if self.framer.last_start is not None:
+                    self.framer.lose_alignment()
                 self.gap()
             else:
                 self.frame(words, time)

@@ -8,6 +8,8 @@ module gmp_demap (
   input  logic [6:0]   otu_omfi,
   input  logic [6:0]   otu_period,
   input  logic         otu_in_frame,
+  input  logic [6:0]   next_omfi,
+  input  logic [6:0]   next_period,
   input  logic [79:0]  mask_pending,
   input  logic         mask_pending_valid,
   input  logic [13:0]  predicted_cm,
@@ -70,7 +72,22 @@ module gmp_demap (
 
   logic             word_start;
   logic             period_start;
+  logic             frame_load;
   logic [13:0]      pserver_q;
+
+  logic [6:0]       offset_omfi_q;
+  logic [6:0]       offset_period_q;
+  logic [13:0]      offset_cm_q;
+  logic             offset_busy_q;
+  logic             offset_scale_q;
+  logic [3:0]       offset_bit_q;
+  logic [6:0]       offset_residue_q;
+  logic [7:0]       residue_sum;
+  logic [6:0]       residue_less;
+  logic [6:0]       residue_least;
+  logic [6:0]       residue_next;
+  logic [13:0]      frame_offset_q;
+  logic [13:0]      start_offset_q;
 
   logic [3:0]       halves_ahead_q;
   logic [3:0]       halves;
@@ -143,7 +160,8 @@ module gmp_demap (
 
   // period boundary
   assign word_start = otu_valid && otu_frame_start;
-  assign period_start = word_start && otu_in_frame && otu_omfi == 7'd0;
+  assign frame_load = word_start && otu_in_frame;
+  assign period_start = frame_load && otu_omfi == 7'd0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -264,12 +282,64 @@ module gmp_demap (
     end
   end
 
+  // start of the running sum of the next frame
+  // Frame o of a period ends with entity 190 o, and (190 o Cm) mod Pserver is
+  // 190 ((o Cm) mod P). The residue is built one bit of Cm a cycle for the
+  // framer's next frame, well before that frame's first word, and kept until
+  // the inputs change.
+  assign residue_sum = {offset_residue_q, 1'b0} + (offset_cm_q[offset_bit_q] ? {1'b0, offset_omfi_q} : 8'd0);
+  assign residue_less = residue_sum[6:0] - offset_period_q;
+  assign residue_least = residue_sum[6:0] - {offset_period_q[5:0], 1'b0};
+  assign residue_next = (residue_sum >= {offset_period_q, 1'b0}) ? residue_least :
+                        (residue_sum >= {1'b0, offset_period_q}) ? residue_less : residue_sum[6:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offset_omfi_q <= 7'd0;
+      offset_period_q <= FULL_PERIOD;
+      offset_cm_q <= 14'd0;
+      offset_busy_q <= 1'b0;
+      offset_scale_q <= 1'b0;
+      offset_bit_q <= 4'd0;
+      offset_residue_q <= 7'd0;
+      frame_offset_q <= 14'd0;
+    end else if (next_omfi != offset_omfi_q || next_period != offset_period_q || cm_current != offset_cm_q) begin
+      offset_omfi_q <= next_omfi;
+      offset_period_q <= next_period;
+      offset_cm_q <= cm_current;
+      offset_busy_q <= 1'b1;
+      offset_scale_q <= 1'b0;
+      offset_bit_q <= 4'd13;
+      offset_residue_q <= 7'd0;
+    end else if (offset_busy_q) begin
+      offset_residue_q <= residue_next;
+      offset_bit_q <= offset_bit_q - 4'd1;
+      if (offset_bit_q == 4'd0) begin
+        offset_busy_q <= 1'b0;
+        offset_scale_q <= 1'b1;
+      end
+    end else if (offset_scale_q) begin
+      offset_scale_q <= 1'b0;
+      frame_offset_q <= offset_residue_q * 14'd190;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+                   frame_load && otu_omfi != 7'd0 |-> !offset_busy_q && !offset_scale_q && offset_omfi_q == otu_omfi &&
+                   offset_period_q == otu_period && offset_cm_q == cm_current);
+
+  always_ff @(posedge clk) begin
+    if (frame_load) begin
+      start_offset_q <= (otu_omfi == 7'd0) ? 14'd0 : frame_offset_q;
+    end
+  end
+
   // data or stuff of each entity
   // The level is (j Cm mod Pserver) + Cm - Pserver for the last entity j that
   // was decided, so entity j + 1 carries data when it is not negative. It
   // advances in the cycle after a boundary, and boundaries are at least four
-  // cycles apart. At a period start it is loaded one cycle ahead of the lower
-  // half of word 0, which begins entity 1.
+  // cycles apart. At each frame start in frame it is loaded one cycle ahead
+  // of the lower half of word 0, which begins the frame's first entity.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       current_data_q <= 1'b0;
@@ -281,11 +351,11 @@ module gmp_demap (
       if (boundary_taken) begin
         current_data_q <= !entity_level_q[14];
       end
-      if (period_start) begin
+      if (frame_load) begin
         entity_first_q <= 1'b1;
         entity_pending_q <= 1'b0;
       end else if (entity_first_q) begin
-        entity_level_q <= {1'b0, cm_current} - {1'b0, pserver_q};
+        entity_level_q <= {1'b0, start_offset_q} + {1'b0, cm_current} - {1'b0, pserver_q};
         data_step_q <= {1'b0, cm_current} - {1'b0, pserver_q};
         entity_first_q <= 1'b0;
         entity_pending_q <= boundary_taken;

@@ -97,6 +97,8 @@ module kemenche_gdm #(
   logic [6:0]   otu_omfi;
   logic [6:0]   otu_period;
   logic         otu_in_frame;
+  logic [6:0]   next_omfi;
+  logic [6:0]   next_period;
   logic         oof;
   logic         lof;
   logic         oom;
@@ -464,6 +466,7 @@ module kemenche_gdm #(
     .frame_start     (frame_start),
     .gmp_period      (gmp_period),
     .frame_cycles    (frame_cycles),
+    .aligned         (aligned),
     .otu_data        (otu_data),
     .otu_valid       (otu_valid),
     .otu_word        (otu_word),
@@ -479,7 +482,9 @@ module kemenche_gdm #(
     .oof_event       (oof_event),
     .lof_event       (lof_event),
     .oom_event       (oom_event),
-    .framer_realign  (framer_realign)
+    .framer_realign  (framer_realign),
+    .next_omfi       (next_omfi),
+    .next_period     (next_period)
   );
 
   gmp_demap u_gmp (
@@ -492,6 +497,8 @@ module kemenche_gdm #(
     .otu_omfi           (otu_omfi),
     .otu_period         (otu_period),
     .otu_in_frame       (otu_in_frame),
+    .next_omfi          (next_omfi),
+    .next_period        (next_period),
     .mask_pending       (mask_pending),
     .mask_pending_valid (mask_pending_valid),
     .predicted_cm       (predicted_cm),

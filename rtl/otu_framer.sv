@@ -6,6 +6,7 @@ module otu_framer (
   input  logic         frame_start,
   input  logic [6:0]   gmp_period,
   input  logic [11:0]  frame_cycles,
+  input  logic         aligned,
   output logic [255:0] otu_data,
   output logic         otu_valid,
   output logic [8:0]   otu_word,
@@ -21,7 +22,9 @@ module otu_framer (
   output logic         oof_event,
   output logic         lof_event,
   output logic         oom_event,
-  output logic         framer_realign
+  output logic         framer_realign,
+  output logic [6:0]   next_omfi,
+  output logic [6:0]   next_period
 );
 
   localparam logic [47:0] FAS = 48'hF6F6F6_282828;
@@ -56,10 +59,20 @@ module otu_framer (
 
   localparam logic [271:0][15:0] KEY_TAPS = key_taps();
 
-  function automatic logic [6:0] omfi_increment(input logic [7:0] value, input logic [6:0] period);
+  function automatic logic [6:0] omfi_increment(input logic [6:0] value, input logic [6:0] period);
+    logic [7:0] sum;
+    sum = {1'b0, value} + 8'd1;
+    return (sum >= {1'b0, period}) ? 7'd0 : sum[6:0];
+  endfunction
+
+  // A received OMFI of P or more has no successor, so the frame after it is errored too.
+  function automatic logic [7:0] omfi_successor(input logic [7:0] value, input logic [6:0] period);
     logic [7:0] sum;
     sum = value + 8'd1;
-    return (sum >= {1'b0, period}) ? 7'd0 : sum[6:0];
+    if (value >= {1'b0, period}) begin
+      return 8'd0;
+    end
+    return {1'b1, (sum == {1'b0, period}) ? 7'd0 : sum[6:0]};
   endfunction
 
   logic [8:0]   word_q;
@@ -86,15 +99,26 @@ module otu_framer (
   logic [6:0]   next_omfi_q;
   logic [6:0]   next_omfi_start;
   logic [6:0]   frame_period;
+  logic         period_taken_q;
+  logic [6:0]   taken_period_q;
+  logic         aligned_q;
+  logic         position_q;
 
   logic         mfas_error_q;
-  logic [6:0]   omfi_follow_q;
-  logic [6:0]   omfi_follow;
+  logic [7:0]   follow_q;
+  logic [7:0]   source_follow_q;
+  logic [7:0]   successor;
+  logic [7:0]   source_successor;
   logic [2:0]   oom_run_q;
   logic [7:0]   mfas_received;
   logic [7:0]   omfi_received;
+  logic         omfi_word;
   logic         mfas_in_sequence;
   logic         omfi_in_sequence;
+  logic         source_in_sequence;
+  logic         take_received;
+  logic         take_source;
+  logic         followed_q;
   logic         frame_errored;
 
   // word position
@@ -226,8 +250,11 @@ module otu_framer (
   end
 
   // word tags, held between valid words
-  assign next_omfi_start = omfi_increment({1'b0, next_omfi_q}, frame_period);
-  assign frame_period = (next_omfi_q == 7'd0) ? gmp_period : otu_period;
+  assign next_omfi_start = omfi_increment(next_omfi_q, frame_period);
+  assign frame_period = (next_omfi_q == 7'd0) ? gmp_period :
+                        period_taken_q ? taken_period_q : otu_period;
+  assign next_omfi = next_omfi_q;
+  assign next_period = frame_period;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -246,7 +273,11 @@ module otu_framer (
       if (frame_valid && first_word) begin
         otu_omfi <= next_omfi_q;
         otu_period <= frame_period;
-        otu_in_frame <= !oof_next;
+      end
+      if (frame_timeout) begin
+        otu_in_frame <= 1'b0;
+      end else if (frame_valid && first_word) begin
+        otu_in_frame <= !oof_next && position_q;
       end
     end
   end
@@ -254,9 +285,12 @@ module otu_framer (
   // multiframe alignment
   assign mfas_received = otu_data[207:200];
   assign omfi_received = otu_data[7:0];
+  assign omfi_word = otu_valid && otu_word == OMFI_WORD;
   assign mfas_in_sequence = mfas_received == mfas + 8'd1;
-  assign omfi_in_sequence = omfi_received == {1'b0, omfi_follow_q};
-  assign omfi_follow = omfi_increment(omfi_received, otu_period);
+  assign omfi_in_sequence = follow_q[7] && omfi_received == {1'b0, follow_q[6:0]};
+  assign source_in_sequence = source_follow_q[7] && omfi_received == {1'b0, source_follow_q[6:0]};
+  assign successor = omfi_successor(omfi_received, otu_period);
+  assign source_successor = omfi_successor(omfi_received, gmp_period);
   assign frame_errored = mfas_error_q || !omfi_in_sequence;
 
   always_ff @(posedge clk) begin
@@ -269,13 +303,26 @@ module otu_framer (
     end
   end
 
+  // A source that runs GMP_PERIOD while the framer runs another P can keep
+  // the expected OMFI away from 0 for good. Once the framer has followed the
+  // source, two received values in sequence under GMP_PERIOD and not under
+  // the P in use therefore replace the P in use, as they do whenever the
+  // framer takes a position.
+  assign take_received = omfi_in_sequence && successor[7];
+  assign take_source = source_in_sequence && source_successor[7] &&
+                       (!position_q || (!take_received && followed_q));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       omfi_last <= 7'd0;
-      omfi_follow_q <= 7'd0;
-    end else if (otu_valid && otu_word == OMFI_WORD) begin
+      follow_q <= 8'd0;
+      source_follow_q <= 8'd0;
+      followed_q <= 1'b0;
+    end else if (omfi_word) begin
       omfi_last <= omfi_received[6:0];
-      omfi_follow_q <= omfi_follow;
+      follow_q <= take_source ? source_successor : successor;
+      source_follow_q <= source_successor;
+      followed_q <= take_received;
     end
   end
 
@@ -284,10 +331,34 @@ module otu_framer (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_omfi_q <= 7'd0;
+      period_taken_q <= 1'b0;
+      taken_period_q <= FULL_PERIOD;
     end else if (frame_valid && first_word) begin
       next_omfi_q <= next_omfi_start;
-    end else if (otu_valid && otu_word == OMFI_WORD && omfi_in_sequence) begin
-      next_omfi_q <= omfi_follow;
+      period_taken_q <= 1'b0;
+    end else if (omfi_word && take_source) begin
+      next_omfi_q <= source_successor[6:0];
+      period_taken_q <= 1'b1;
+      taken_period_q <= gmp_period;
+    end else if (omfi_word && take_received) begin
+      next_omfi_q <= successor[6:0];
+    end
+  end
+
+  // After an OOF or a loss of alignment no frame is in frame until the
+  // expected OMFI has taken a received value. The first frames after a reset
+  // count from a multiframe start instead.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      aligned_q <= 1'b0;
+      position_q <= 1'b1;
+    end else begin
+      aligned_q <= aligned;
+      if (oof_event || (aligned_q && !aligned)) begin
+        position_q <= 1'b0;
+      end else if (omfi_word && !oof && aligned && (take_received || take_source)) begin
+        position_q <= 1'b1;
+      end
     end
   end
 
@@ -296,7 +367,7 @@ module otu_framer (
       oom <= 1'b0;
       oom_run_q <= 3'd0;
       oom_event <= 1'b0;
-    end else if (otu_valid && otu_word == OMFI_WORD && otu_in_frame) begin
+    end else if (omfi_word && otu_in_frame) begin
       oom_event <= 1'b0;
       if (oom == frame_errored) begin
         oom_run_q <= 3'd0;

@@ -78,6 +78,10 @@ module framer_tb;
   logic [6:0]   otu_omfi;
   logic [6:0]   otu_period;
   logic         otu_in_frame;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]   next_omfi;
+  logic [6:0]   next_period;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         oof;
   logic         lof;
   logic         oom;
@@ -92,17 +96,19 @@ module framer_tb;
   logic         release_otu_valid;
   logic [8:0]   release_otu_word;
   logic         release_otu_frame_start;
-  logic [6:0]   release_otu_omfi;
   logic [6:0]   release_otu_period;
-  logic         release_otu_in_frame;
   logic         release_oof;
   logic         release_lof;
-  logic         release_oom;
   logic [7:0]   release_mfas;
   logic [6:0]   release_omfi_last;
   logic         release_oof_event;
   logic         release_lof_event;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [6:0]   release_otu_omfi;
+  logic         release_otu_in_frame;
+  logic         release_oom;
   logic         release_oom_event;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         release_framer_realign;
 
   logic        access_request = 1'b0;
@@ -132,6 +138,7 @@ module framer_tb;
     .frame_start     (frame_start),
     .gmp_period      (gmp_period),
     .frame_cycles    (frame_cycles),
+    .aligned         (aligned),
     .otu_data        (otu_data),
     .otu_valid       (otu_valid),
     .otu_word        (otu_word),
@@ -147,7 +154,9 @@ module framer_tb;
     .oof_event       (oof_event),
     .lof_event       (lof_event),
     .oom_event       (oom_event),
-    .framer_realign  (framer_realign)
+    .framer_realign  (framer_realign),
+    .next_omfi       (next_omfi),
+    .next_period     (next_period)
   );
 
   otu_framer_release_1 u_release (
@@ -412,6 +421,8 @@ module framer_tb;
   int timeouts_seen = 0;
   int resets_seen = 0;
 
+  // The in-frame mark, the expected OMFI and OOM follow rules that have changed since release 1.x, and the cases
+  // oof_in_frame, realign_in_frame and omfi_out_of_range judge them. The lockstep compares the rest.
   function automatic void compare_outputs();
     string which;
     which = "";
@@ -419,17 +430,13 @@ module framer_tb;
     if (otu_valid !== release_otu_valid) which = {which, " otu_valid"};
     if (otu_word !== release_otu_word) which = {which, " otu_word"};
     if (otu_frame_start !== release_otu_frame_start) which = {which, " otu_frame_start"};
-    if (otu_omfi !== release_otu_omfi) which = {which, " otu_omfi"};
     if (otu_period !== release_otu_period) which = {which, " otu_period"};
-    if (otu_in_frame !== release_otu_in_frame) which = {which, " otu_in_frame"};
     if (oof !== release_oof) which = {which, " oof"};
     if (lof !== release_lof) which = {which, " lof"};
-    if (oom !== release_oom) which = {which, " oom"};
     if (mfas !== release_mfas) which = {which, " mfas"};
     if (omfi_last !== release_omfi_last) which = {which, " omfi_last"};
     if (oof_event !== release_oof_event) which = {which, " oof_event"};
     if (lof_event !== release_lof_event) which = {which, " lof_event"};
-    if (oom_event !== release_oom_event) which = {which, " oom_event"};
     if (framer_realign !== release_framer_realign) which = {which, " framer_realign"};
     compared_cycles++;
     if (which != "") begin
@@ -467,7 +474,6 @@ module framer_tb;
   logic oof_here = 1'b1;
   longint start_here = 0;
   bit oof_episode = 1'b0;
-  bit aligned_episode = 1'b0;
 
   function automatic int successor(int value, int period);
     if (value + 1 < period)
@@ -496,7 +502,6 @@ module framer_tb;
     omfi_here = -1;
     oof_here = 1'b1;
     oof_episode = 1'b0;
-    aligned_episode = 1'b0;
   endfunction
 
   function automatic void track_outputs();
@@ -507,13 +512,6 @@ module framer_tb;
       oof_episode = 1'b1;
     end else begin
       oof_episode = 1'b0;
-    end
-    if (judging && aligned_before === 1'b0 && otu_in_frame !== 1'b0) begin
-      if (!aligned_episode)
-        fail("otu_in_frame is 1 in the cycle after aligned was 0");
-      aligned_episode = 1'b1;
-    end else begin
-      aligned_episode = 1'b0;
     end
 
     if (otu_valid === 1'b1 && otu_frame_start === 1'b1) begin

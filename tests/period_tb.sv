@@ -67,6 +67,8 @@ module period_tb;
   logic [6:0]   otu_omfi;
   logic [6:0]   otu_period;
   logic         otu_in_frame;
+  logic [6:0]   next_omfi;
+  logic [6:0]   next_period;
   logic         oof;
   logic         lof;
   logic         oom;
@@ -135,6 +137,7 @@ module period_tb;
     .frame_start     (frame_start),
     .frame_cycles    (frame_cycles),
     .gmp_period      (gmp_period),
+    .aligned         (aligned),
     .otu_data        (otu_data),
     .otu_valid       (otu_valid),
     .otu_word        (otu_word),
@@ -150,7 +153,9 @@ module period_tb;
     .oof_event       (oof_event),
     .lof_event       (lof_event),
     .oom_event       (oom_event),
-    .framer_realign  (framer_realign)
+    .framer_realign  (framer_realign),
+    .next_omfi       (next_omfi),
+    .next_period     (next_period)
   );
 
   gmp_demap u_gmp (
@@ -163,6 +168,8 @@ module period_tb;
     .otu_omfi           (otu_omfi),
     .otu_period         (otu_period),
     .otu_in_frame       (otu_in_frame),
+    .next_omfi          (next_omfi),
+    .next_period        (next_period),
     .mask_pending       (mask_pending),
     .mask_pending_valid (mask_pending_valid),
     .predicted_cm       (predicted_cm),
