@@ -30,8 +30,11 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree, $gated_m
 # trees
 # Clock wires are estimated on M5, where the trunk runs, instead of the platform's far more resistive average.
 set_wire_rc -clock -layer M5
+# Clusters of 32 sinks keep the leaf buffers large. Left to itself, the builder cut the core tree into clusters of 17
+# to 28 sinks, sized most leaves down to BUFx6f and added 15 ps to the mean insertion.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 40 -apply_ndr root_only
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 40 -sink_clustering_size 32 \
+    -apply_ndr root_only
 
 # macro clock pins onto the register tree
 # A macro clock pin loads a net as much as 40 registers do, so each pin gets a buffer of its own beside it, driven from
