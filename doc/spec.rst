@@ -895,8 +895,11 @@ hung on the register tree after it, so that macros and flops are balanced.
 From release 2.1 only the lane FIFOs' write clocks are hung so. Every
 other macro clock pin stands behind its own clock gate, which is a sink of
 the register tree like a leaf buffer, and the tree builder balances the
-macro through it (`Clock gating`_). Each lane tree is local to its lane. Skew within each domain is at most 80
-ps and insertion delay at most 350 ps, by the project's own script.
+macro through it (`Clock gating`_). The core tree's leaf clusters hold up
+to 32 sinks, so that its leaf buffers stay large and its mean insertion
+stays within 10 ps of release 2.0's. Each lane tree is local to its lane.
+Skew within each domain is at most 80 ps and insertion delay at most 350
+ps, by the project's own script.
 
 Timing budget
 -------------

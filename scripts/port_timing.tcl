@@ -24,6 +24,14 @@ if {[info exists ::env(TIMING_SPEF)]} {
     read_spef $::env(TIMING_SPEF)
 }
 
+# An integrated clock gate whose test enable is held at 1 passes no rising edge in this timer, which leaves its
+# registers untimed in shift. The test enable is held at 0 at the gate instead, with the enable left free, which
+# passes the clock by the same arc. It is held before the SDC is read, so that the project SDC's mean clock arrival
+# in shift counts the gated registers, as the router's timer does when it writes the hand-off SDC.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+}
+
 # The project SDC measures its port budgets on the built tree and leaves the clocks to the flow. The hand-off SDC is
 # read with nothing added.
 if {[info exists ::env(TIMING_PROJECT_SDC)]} {
@@ -32,16 +40,6 @@ if {[info exists ::env(TIMING_PROJECT_SDC)]} {
     set_propagated_clock [all_clocks]
 } else {
     read_sdc $::env(TIMING_SDC)
-}
-
-# An integrated clock gate whose test enable is held at 1 passes no rising edge in this timer, which leaves its
-# registers untimed in shift. The test enable is held at 0 at the gate instead, with the enable left free, which
-# passes the clock by the same arc.
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
-    if {[sta::pin_sim_logic_value [sta::find_pin [get_full_name $enable]]] eq "1"} {
-        set_case_analysis 0 $enable
-    }
 }
 
 set figures {}
