@@ -82,6 +82,7 @@ module gmp_demap (
   logic             offset_scale_q;
   logic [3:0]       offset_bit_q;
   logic [6:0]       offset_residue_q;
+  logic [15:0]      offset_cm_bits;
   logic [7:0]       residue_sum;
   logic [6:0]       residue_less;
   logic [6:0]       residue_least;
@@ -287,7 +288,8 @@ module gmp_demap (
   // 190 ((o Cm) mod P). The residue is built one bit of Cm a cycle for the
   // framer's next frame, well before that frame's first word, and kept until
   // the inputs change.
-  assign residue_sum = {offset_residue_q, 1'b0} + (offset_cm_q[offset_bit_q] ? {1'b0, offset_omfi_q} : 8'd0);
+  assign offset_cm_bits = {2'd0, offset_cm_q};
+  assign residue_sum = {offset_residue_q, 1'b0} + (offset_cm_bits[offset_bit_q] ? {1'b0, offset_omfi_q} : 8'd0);
   assign residue_less = residue_sum[6:0] - offset_period_q;
   assign residue_least = residue_sum[6:0] - {offset_period_q[5:0], 1'b0};
   assign residue_next = (residue_sum >= {offset_period_q, 1'b0}) ? residue_least :
@@ -329,7 +331,9 @@ module gmp_demap (
                    offset_period_q == otu_period && offset_cm_q == cm_current);
 
   always_ff @(posedge clk) begin
-    if (frame_load) begin
+    if (!reset_n) begin
+      start_offset_q <= 14'd0;
+    end else if (frame_load) begin
       start_offset_q <= (otu_omfi == 7'd0) ? 14'd0 : frame_offset_q;
     end
   end
