@@ -87,22 +87,27 @@ proc report_stage {checks} {
 
 if {$step eq "global"} {
 
-    # CRC data term padding
-    set term_cells {}
-    foreach pattern $CRC_TERM_REGISTERS {
-        set registers [get_cells $pattern]
-        if {![llength $registers]} {
-            error "no register matches $pattern"
-        }
-        foreach cell [get_cells [get_fanin -to [get_pins -of_objects $registers -filter "direction == input"] -flat -only_cells]] {
-            if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-                lappend term_cells [get_full_name $cell]
+    # padding of dense logic
+    proc pad_fanin {what patterns sites} {
+        set logic {}
+        foreach pattern $patterns {
+            set registers [get_cells $pattern]
+            if {![llength $registers]} {
+                error "no register matches $pattern"
+            }
+            foreach cell [get_cells [get_fanin -to [get_pins -of_objects $registers -filter "direction == input"] \
+                    -flat -only_cells]] {
+                if {![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+                    lappend logic [get_full_name $cell]
+                }
             }
         }
+        set logic [lsort -unique $logic]
+        set_placement_padding -instances [get_cells $logic] -left $sites -right $sites
+        puts "place: [llength $logic] cells of the $what padded by $sites sites on each side"
     }
-    set term_cells [lsort -unique $term_cells]
-    set_placement_padding -instances [get_cells $term_cells] -left $CRC_TERM_PADDING -right $CRC_TERM_PADDING
-    puts "place: [llength $term_cells] cells of the CRC data term padded by $CRC_TERM_PADDING sites on each side"
+    pad_fanin "CRC data term" $CRC_TERM_REGISTERS $CRC_TERM_PADDING
+    pad_fanin "deskew's lane rotation" $ROTATION_REGISTERS $ROTATION_PADDING
 
     global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
     global_connect

@@ -92,6 +92,12 @@ set HOLD_SLACK_MARGIN 10
 # its gcells (run 36), so its cells are padded in global placement by this many sites on each side.
 set CRC_TERM_REGISTERS {u_gfp.term_crc_q* u_gfp.term_check_q*}
 set CRC_TERM_PADDING 2
+
+# The deskew's lane rotation is a 4:1 multiplexer on 256 bits beside the lane FIFO column at the west edge, whose
+# two select nets each reach 256 cells. Packed at the placement density, it took the last vertical tracks of a gcell
+# when the routing reserve was taken off (run 44), so its cells are padded too.
+set ROTATION_REGISTERS {u_deskew.frame_data_q*}
+set ROTATION_PADDING 2
 set SETUP_SLACK_MARGIN 0
 
 # A chip may already spend the block's margin at its core ports on its wires, so the repairs aim at release 2.0's
