@@ -5,17 +5,38 @@ Kemenche-GDM is a hard block of 246.996 x 165.510 um in the ASAP7 kit,
 delivered as GDS, an abstract LEF, Liberty timing models at the slow and
 fast corners, the final netlist with SPEF, and stand-alone constraints for
 each mode and corner. The chip places twelve instances, one for each 100G
-tributary. Release 2.1 is one netlist and one layout for two products, the
+tributary. Release 2.2 is one netlist and one layout for two products, the
 1.125 GHz grade (core clock 888.8 ps) and the 1.25 GHz grade (800 ps), as
-release 2.0 was, with its power recovered by clock gating.
+releases 2.0 and 2.1 were, with release 2.1's clock gating.
 Both grades share the GDS, the abstract, the netlist and the SPEF. Each
 has its own constraints and timing models: ``make views`` builds the
 1.125 GHz grade's views into build/views/ and ``make grade-views`` the
 1.25 GHz grade's into build/views_1g25/, named ``kemenche_gdm_1g25``. The
 small text views are also kept in views/, and the whole sign-off run of
 each grade checks that they equal what the committed sources build.
-Figures below come from the 2.1 layout (run 42), the clock figures from
+Figures below come from the 2.2 layout (run 44), the clock figures from
 ``make clock-report`` on it, unless a run is named.
+
+Release 2.2 and release 2.1
+---------------------------
+
+Release 2.2 mends four faults of release 2.1's framer and GMP demapper
+(doc/release.rst, section Release 2.2). It keeps release 2.1's outline,
+pins, macro placement, boundary buffers, supply straps, spare cell
+clusters and scan chain ports, and its abstract LEF equals release 2.0's
+and 2.1's byte for byte. The register map (0x0200) and every latency are
+unchanged. The netlist, the placement, the GDS below M8, the SPEF and the
+timing models are new. A chip that holds release 2.1 must:
+
+- replace the GDS, netlist, SPEF, timing models and constraints with those
+  of its grade, and time the block again from them;
+- take the new clock arrivals below. The core tree's mean insertion is
+  208.6 ps at SS and 124.1 ps at FF, against release 2.1's 210.6 and 124.9
+  ps and release 2.0's 212.1 and 124.3 ps;
+- check its wires at the packet stream outputs, whose hold margin at SS is
+  145.4 ps, against 157.0 ps in release 2.1 and 151.0 ps in release 2.0,
+  and at the pass-through inputs, whose setup margin at 1.25 GHz is 2.2 ps
+  smaller than release 2.1's (`Wiring to the pins`_).
 
 Release 2.1 and release 2.0
 ---------------------------
@@ -119,19 +140,19 @@ Clocks
 =========  ==================  =====================  =====================  =====================
 Clock      Period              Insertion at SS (ps)   Insertion at FF (ps)   Skew SS / FF (ps)
 =========  ==================  =====================  =====================  =====================
-core_clk   888.8 ps or 800 ps  187.5 to 220.4         111.2 to 133.2         32.9 / 22.0
-rx_clk0    2289.3 ps           72.2 to 98.9           39.7 to 53.5           26.7 / 13.8
-rx_clk1    2289.3 ps           72.8 to 99.9           40.7 to 54.1           27.1 / 13.4
-rx_clk2    2289.3 ps           75.0 to 101.4          41.0 to 55.0           26.4 / 14.0
-rx_clk3    2289.3 ps           74.4 to 101.8          41.3 to 55.5           27.4 / 14.2
-ring_clk   10 ns               81.6 to 89.4           47.5 to 51.6           7.8 / 4.1
+core_clk   888.8 ps or 800 ps  185.6 to 219.0         112.1 to 132.9         33.4 / 20.8
+rx_clk0    2289.3 ps           70.5 to 98.0           38.4 to 52.8           27.5 / 14.4
+rx_clk1    2289.3 ps           76.9 to 103.1          42.3 to 56.0           26.2 / 13.7
+rx_clk2    2289.3 ps           74.6 to 102.4          40.9 to 55.8           27.8 / 14.9
+rx_clk3    2289.3 ps           69.9 to 97.0           38.3 to 53.0           27.1 / 14.7
+ring_clk   10 ns               87.2 to 95.3           51.1 to 55.2           8.1 / 4.1
 =========  ==================  =====================  =====================  =====================
 
-The core tree's mean insertion over all its 12,556 sinks, registers and
-macro clock pins, gated or not, is 210.6 ps at SS and 124.9 ps at FF,
+The core tree's mean insertion over all its 12,645 sinks, registers and
+macro clock pins, gated or not, is 208.6 ps at SS and 124.1 ps at FF,
 against release 2.0's 212.1 and 124.3 ps. The 14 gated macro clock pins
 stand behind their own gates, which the tree balances like leaf buffers,
-and the 3,533 gated registers behind 148 gates of 8 to 172 registers each.
+and the 3,561 gated registers behind 149 gates of 8 to 172 registers each.
 
 Insertion runs from the clock pin to the registers' and macros' clock
 pins. The port budgets below count from the mean arrival at the
@@ -188,9 +209,9 @@ delay of whatever drives the pin, because the top's arrival at the pin
 already holds its own driver. The models carry the clock tree in their
 arcs but not the 5% derates on their clock-to-output arcs, which a top
 applies to the model as to its own cells. The arrivals below were read
-from the hand-off netlist and parasitics of release 2.1 with the derates of
+from the hand-off netlist and parasitics of release 2.2 with the derates of
 the hand-off SDC, from the clock port's load to the reference register,
-and are the same for both grades (run 42). ``make trial-top`` and ``make
+and are the same for both grades (run 44). ``make trial-top`` and ``make
 grade-trial-top`` write them for the current views in
 build/trial_top/timing/ and build/trial_top_1g25/timing/.
 
@@ -198,12 +219,12 @@ build/trial_top/timing/ and build/trial_top_1g25/timing/.
 Clock      SS early / late      FF early / late
            (ps)                 (ps)
 =========  ===================  ===================
-core_clk   177.3 / 212.3        108.0 / 125.7
-rx_clk0    54.3 / 64.9          31.1 / 36.6
-rx_clk1    57.4 / 69.0          33.6 / 39.0
-rx_clk2    55.2 / 65.9          31.8 / 37.2
-rx_clk3    55.6 / 66.1          32.0 / 37.6
-ring_clk   69.7 / 82.0          41.4 / 48.0
+core_clk   177.1 / 208.8        107.5 / 124.9
+rx_clk0    53.6 / 64.2          30.3 / 35.7
+rx_clk1    56.9 / 67.5          32.2 / 37.6
+rx_clk2    55.9 / 66.6          31.5 / 36.9
+rx_clk3    53.7 / 64.6          30.6 / 36.0
+ring_clk   74.2 / 87.1          44.2 / 51.2
 =========  ===================  ===================
 
 Timed under the hand-off constraints of its grade, every port of each
@@ -211,9 +232,9 @@ model lies within 2% of its clock's functional period below the flat
 block's slack (17.8 ps on ``core_clk`` at 1.125 GHz and 16.0 ps at
 1.25 GHz, 45.8 ps on the lanes, 200 ps on ``ring_clk``) and at most 2 ps
 above it, in both modes and at both corners (``make timing-model-check``
-and ``make grade-view-checks``, run 42). The one exception is the setup of
-``pkt_ready`` in the slow models of both grades and modes, which the model
-reads 6.3 ps above the flat block's (`Wiring to the pins`_).
+and ``make grade-view-checks``, run 44). The one exception is the setup of
+``pt_in_ctrl[5]`` in the slow shift-mode models of both grades, which the
+model reads 2.036 ps above the flat block's, 0.036 ps beyond the band.
 Every port but the clocks has a fixed buffer beside its pin, so the model
 sees each port net as it is.
 
@@ -223,7 +244,7 @@ Wiring to the pins
 The budgets assume the driving BUFx2 at the pin, so the chip's share
 includes its own wire to the pin. With no such wire the block meets them
 with the margins below (trial top without the top's wires, runs 39 and
-41), and the chip's wire must fit in the setup margin at SS. Release
+44), and the chip's wire must fit in the setup margin at SS. Release
 2.0's margins are in brackets. The hold margins are the same at both
 grades.
 
@@ -231,19 +252,16 @@ grades.
 Interface              setup at SS,     setup at SS,     hold at SS       hold at FF
                        1.125 GHz        1.25 GHz
 =====================  ===============  ===============  ===============  ===============
-pass-through inputs    144.3 (138.7)    58.2 (52.6)      62.3 (42.5)      24.6 (17.1)
-``pkt_ready``          144.8 (136.6)    58.7 (50.5)      81.4 (62.2)      41.7 (27.7)
-pass-through outputs   197.5 (202.7)    111.4 (116.6)    146.6 (102.1)    70.4 (50.4)
-packet stream out      233.6 (223.5)    147.5 (137.4)    157.0 (151.0)    72.1 (65.8)
+pass-through inputs    142.1 (138.7)    56.0 (52.6)      71.2 (42.5)      26.2 (17.1)
+``pkt_ready``          144.3 (136.6)    58.2 (50.5)      84.5 (62.2)      43.5 (27.7)
+pass-through outputs   203.2 (202.7)    117.1 (116.6)    140.5 (102.1)    65.1 (50.4)
+packet stream out      239.5 (223.5)    153.4 (137.4)    145.4 (151.0)    68.0 (65.8)
 =====================  ===============  ===============  ===============  ===============
 
 The layout's repairs aim at release 2.0's margins at these four
-interfaces. The pass-through outputs keep 5.2 ps less setup margin than
-release 2.0 at both grades, and 44.5 ps more hold margin at SS. The
-``pkt_ready`` setup figures are the flat block's: the slow timing models
-read 6.3 ps more there (151.1 ps at 1.125 GHz), because their arc leaves
-out the worst path, to ``u_queue_reader.credit_count[0]``, and a top that
-times the models should allow that much at ``pkt_ready``.
+interfaces. Every margin in the table is at or above release 2.0's except
+the packet stream outputs' hold at SS, which is 5.6 ps below it, while at
+FF it is 2.2 ps above.
 
 The trial top of run 20 measured the cost of wire driven by a BUFx2,
 unbuffered unless said otherwise, at SS on the layout of commit b41b1c9:
@@ -265,10 +283,10 @@ therefore lie about 200 um of open wire from its driver, which leaves 20
 to 40 ps of the block's margin at SS. At 1.25 GHz the margin allows only
 about 80 um. The trial top of three instances at 1.25 GHz, whose wire
 from a top port to a pass-through input costs up to 42.5 ps at SS, with
-the input's slower slew on top, missed setup there by 5.2 ps at SS (6.0
-ps on release 2.0), and met it at every other port, in both modes and at
-both corners (run 42). At 1.125 GHz it meets setup by 80.9 ps and hold by
-39.4 ps. Wire in a dense bundle or a
+the input's slower slew on top, missed setup there by 7.7 ps at SS (5.2
+ps on release 2.1, 6.0 ps on release 2.0), and met it at every other port,
+in both modes and at both corners (run 44). At 1.125 GHz it meets setup by
+78.4 ps and hold by 36.5 ps. Wire in a dense bundle or a
 narrow channel costs up to twice as much and must be kept short.
 
 The budgets alone, without the block's margin, leave 490 + 445 - 888.8 =
@@ -351,14 +369,14 @@ width, running the full height of the core. The chip must provide:
 With that grid, and the chip's drop down to M7 counted in the chip's
 share, the block's own static drop is 0.91% on VDD and 0.87% on VSS at
 1.125 GHz, and 0.95% and 0.91% at 1.25 GHz with the macro power scaled
-with the clock (run 42), against 1.49% and 1.40%, and 1.61% and 1.52%, in
+with the clock (run 44), against 1.49% and 1.40%, and 1.61% and 1.52%, in
 release 2.0. With the M8 rows at 20 and 40 um from the origin
 instead, the same grid read 1.20% and 2.33% on the layout of run 14. The
 specification's limit is 3%.
 
 On the workload run of the testbench at TT, each grade at its own core
 clock, the block draws, by class of cell, with release 2.0's figures in
-brackets (run 42):
+brackets (run 44):
 
 ================================  ===============  ===============
 Class                             1.125 GHz (mW)   1.25 GHz (mW)
@@ -367,11 +385,11 @@ Class                             1.125 GHz (mW)   1.25 GHz (mW)
 4 lane FIFOs                      8.3 (17.4)       8.3 (18.7)
 descriptor and link macros        0.8 (6.3)        0.8 (7.0)
 clock gates                       0.5 (0.0)        0.5 (0.0)
-scan flops                        15.5 (18.9)      16.9 (20.8)
-clock tree buffers                6.6 (7.0)        7.3 (7.7)
+scan flops                        15.6 (18.9)      17.0 (20.8)
+clock tree buffers                7.1 (7.0)        7.9 (7.7)
 other buffers and logic           5.4 (5.3)        5.7 (5.5)
 fixed macro power                 32.0             35.6
-total                             71.3 (112.1)     77.2 (123.4)
+total                             71.9 (112.1)     77.9 (123.4)
 twelve instances                  about 0.86 W     about 0.93 W
 ================================  ===============  ===============
 
@@ -400,7 +418,7 @@ Scan
 
 Twenty chains, each within one clock domain. Chains 0 to 3 are the lanes'
 (122 flops each, rx_clk0 to 3, ports on the west edge), chain 4 is the
-ring's (82 flops) and chains 5 to 19 are the core's (816 to 857 flops),
+ring's (82 flops) and chains 5 to 19 are the core's (682 to 903 flops),
 ports on the south edge. The scan flops have QN outputs, so a chain
 inverts its data an odd or even number of times; the flush test in the
 project knows each chain's parity. In functional mode ``test_mode`` and
@@ -412,7 +430,7 @@ their chain.
 
 The open-source timer passes no rising edge through a clock gate whose
 test enable is held at 1. A top that times the block flat in mode shift,
-from its netlist and the shift constraints, therefore sees the 3,533
+from its netlist and the shift constraints, therefore sees the 3,561
 gated registers without a clock. The timing models and hand-off
 constraints were written by a timer that times them, and so does the
 block's sign-off, so a top that takes the models is unaffected. A flat

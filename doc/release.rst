@@ -33,6 +33,67 @@ older commit, which has no signoff/kemenche_gdm_1g25.limits.toml (shown on
 738dba3 in run 31). The rest of an older release's CI and sign-off is
 unaffected.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with four faults of the framer and the GMP
+demapper mended, for the same two products on one netlist and one layout.
+After an OOF on missing frame starts the output is now marked out of frame
+at once. After an OOF or a loss of alignment no frame is demapped until
+the expected OMFI has taken a received value, and the demapper starts each
+frame's running sum from that frame's expected OMFI, so a gap or an OMFI
+jump no longer shifts the frames after it. A received OMFI of P or more
+has no successor, and a source that already runs a newly written
+``GMP_PERIOD`` no longer keeps the period boundary away
+(specification, Framer). The register map, the locked testbench and the
+bench's figures are release 2.1's. The sign-off power on the workload at
+TT is 71.9 mW at 1.125 GHz and 77.9 mW at 1.25 GHz.
+
+The layout keeps release 2.0's and 2.1's outline, pins, macro placement,
+boundary buffers, supply straps, spare clusters and abstract. Its clock
+tree builds leaf clusters of up to 32 sinks, and global placement pads the
+deskew's lane rotation as it pads the GFP CRC data term, which keep the
+core tree's mean insertion and the routing reserve at release 2.1's
+(run 44).
+
+At commit 3c9512c ``make signoff`` built the layout from synthesis to
+GDS, ran the project's own checks, the comparison with release 2.0's
+layout and the metal-only ECO rehearsal, and the whole sign-off of both
+configurations ended in SIGNOFF PASS (run 44). release/2.2.sha256 holds
+the sums of that build's final DEF, netlist and GDS. Release 2.2 was not
+rebuilt from an export, as releases 2.0 and 2.1 were.
+
+Open items
+~~~~~~~~~~
+
+tb/pending holds two items of the project's own checks:
+
+- The packet stream outputs' hold margin at SS is 145.4 ps, 5.6 ps under
+  release 2.0's 151.0 ps. Every setup margin of the four core interfaces
+  is now at or above release 2.0's at both grades, the pass-through
+  outputs' included. Outside the integration notes' table, the ring
+  inputs' setup (5,020 of 5,090 ps) and the scan outputs' hold in mode func
+  are under release 2.0's.
+- The slow shift-mode timing models of both grades read the setup
+  of ``pt_in_ctrl[5]`` 2.036 ps better than the flat block, 0.036 ps beyond
+  the check's 2 ps. The slow models' 6.3 ps at ``pkt_ready`` of release 2.1
+  is gone: every other port lies within its band.
+
+Also open, or known to be weak:
+
+- The top-level bench leaves alive a mutant of the demapper's residue step
+  that never subtracts 2P, because its only P = 80 run carries a Cm within
+  two entities of Pserver. The period unit bench catches it
+  (tests/cases/unit_period_residue_high.patch). Of the other survivors,
+  three hold a bank's clock enable term at 1, two a reset at 1 on
+  registers that take a defined value before any use, and one a counter's
+  saturation value, which the bench never reaches.
+- The trial top at 1.25 GHz misses setup by 7.7 ps on a pass-through input
+  of its own wire, against 5.2 ps in release 2.1.
+- The top-level bench takes no P from the source in the middle of a
+  period, so only the unit benches reach that branch of the framer.
+- Every open item of release 2.1 below that the mend does not touch.
+
 Release 2.1
 -----------
 

@@ -450,6 +450,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,812
      - make signoff SIGNOFF PASS for both in 4,665 s; release runs SIGNOFF PASS, 30 passed each, in 1,566 and 1,629 s; DEF and netlist equal to run 42's byte for byte, every sign-off figure equal; CI of commit 22a79c4 passed in 486 s
      - Run 43: release 2.1
+   * - 44
+     - make signoff of both configurations on the layout of the mended framer and demapper at commit 3c9512c
+     - +30.1
+     - 0
+     - +11.2
+     - 0 (0)
+     - 0
+     - 8,923
+     - SIGNOFF PASS for both; power 71.9 and 77.9 mW; setup +116.2 ps at 888.8 ps; core mean 208.6 ps at SS; 3,321 hold buffers
+     - Run 44: the mended framer and demapper, laid out and signed off at both grades
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -480,4 +490,6 @@ builds the one layout at 800 ps, reading setup and hold with the router's timer,
 both grades, whose figures runs/signoff.csv held for both configurations until run 42. Run 38 is release 2.0 at commit
 1abc287. Run 39 rebuilds release 2.0 from its commit. Run 40 is a checkout of commit e427e2d with gates inferred in
 synthesis. Run 41 reads its layouts with the router's timer, and run 42 is the whole sign-off of the 2.1 layout at both
-grades, whose figures runs/signoff.csv holds for both configurations. Run 43 is release 2.1 at commit 22a79c4.
+grades, whose figures runs/signoff.csv held for both configurations until run 44. Run 43 is release 2.1 at commit 22a79c4. Run 44 is the whole sign-off of
+the layout of the mended framer and demapper at both grades, whose figures runs/signoff.csv holds for both
+configurations.
