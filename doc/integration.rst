@@ -320,9 +320,9 @@ document, section "Resets". In short, a lane reset drops that lane's
 lock and the core realigns without it, a core reset stops the data path,
 empties the queues and refuses ring accesses until ``core_ready`` returns,
 and a ring reset loses the commands in transit. A write or read whose W3
-meets the ring node's reset edge returns status 0 and is not performed,
-so ring software sends a command again when its status shows neither
-accepted nor refused. From release 2.0 on, the 1.25 GHz product writes
+meets the ring node's reset edge is not performed, and its W3 leaves
+with bit 0 clear (interface document, Register ring), so ring software
+sends a command again whenever bit 0 is clear. From release 2.0 on, the 1.25 GHz product writes
 ``FRAME_CYCLES`` with 1,460 after every core reset, before the lanes come
 in frame, because the register returns to the 1.125 GHz grade's 1,314.
 Until that write its loss of frame comes after 21.6 frames and its frame

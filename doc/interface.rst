@@ -348,10 +348,12 @@ Configuration and operation
        resize has begun by then.
    * - ``GMP_PERIOD`` written to the ``P`` that the source already sends,
        while the framer runs another
-     - The framer takes the new ``P`` once two received OMFI values are in
-       sequence under it and not under the old one (specification, Framer),
-       so a period boundary with the new ``P`` comes within two multiframes
-       of the write.
+     - The framer takes the new ``P`` as the specification's Framer section
+       states, so at ``P`` of 2 or more a period boundary with it comes
+       within two multiframes of the write. A source at ``P`` = 1 is never
+       in sequence under another ``P``, so the new ``P`` takes effect at the
+       framer's own boundary, up to the old ``P`` frames after the write,
+       and OOM may be declared before it.
    * - ``FRAME_CYCLES`` written while the framer's timers run
      - Each frame period, and each wait for a frame start, has the length
        that ``FRAME_CYCLES`` holds in the cycle in which it begins, and a
