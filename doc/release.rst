@@ -43,8 +43,8 @@ at once. After an OOF or a loss of alignment no frame is demapped until
 the expected OMFI has taken a received value, and the demapper starts each
 frame's running sum from that frame's expected OMFI, so a gap or an OMFI
 jump no longer shifts the frames after it. A received OMFI of P or more
-has no successor, and a source that already runs a newly written
-``GMP_PERIOD`` no longer keeps the period boundary away
+has no successor, and a source at ``P`` of 2 or more that already runs a
+newly written ``GMP_PERIOD`` no longer keeps the period boundary away
 (specification, Framer). The register map, the locked testbench and the
 bench's figures are release 2.1's. The sign-off power on the workload at
 TT is 71.9 mW at 1.125 GHz and 77.9 mW at 1.25 GHz.

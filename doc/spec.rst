@@ -266,11 +266,12 @@ the ``P`` in use when two received values are in sequence under
 ``GMP_PERIOD`` and either the pair before them was in sequence under the
 ``P`` in use and they are not, or they are the first such pair after a
 loss of alignment or an OOF. The next frame then carries the new ``P``,
-and the expected OMFI takes the successor under it, so a source that
-already runs a newly written ``P`` reaches a period boundary within two of
-its multiframes. A source whose values are never in sequence under the
-``P`` in use leaves the framer counting on its own, and a new ``P`` then
-takes effect at the framer's own boundary. A planned change, written in
+and the expected OMFI takes the successor under it, so a source at ``P``
+of 2 or more that already runs a newly written ``P`` reaches a period
+boundary within two of its multiframes. A source whose values are never
+in sequence under the ``P`` in use leaves the framer counting on its own,
+and a new ``P`` then takes effect at the framer's own boundary. A source
+at ``P`` = 1 is such a source under any other ``P``. A planned change, written in
 the period before the source changes, takes effect at the boundary,
 because the source's values stay in sequence under the ``P`` in use
 until the expected OMFI wraps to 0 there.
