@@ -68,11 +68,22 @@ if {$step eq "views"} {
     set source [open $::env(FLOW_SDC)]
     set lines [split [read $source] \n]
     close $source
+    # Shift mode holds the resets at 1. Where a held reset makes the side input of a data gate constant (the reset
+    # bypass of test mode feeds the synchronous resets), the model writer gave setup arcs about 2 ps shorter than the
+    # flat block's paths through that gate, which are the same with the resets held or free (pt_in_ctrl[5] through
+    # its reset AND). The model is therefore written with the resets free and false paths from them: every
+    # data path of the held case is still there, and a reset port keeps no arc, as with the hold.
     set constraints {}
     set unclocked 0
+    set released 0
     foreach line $lines {
         if {[regexp {^\s*set_driving_cell\s} $line]} {
             continue
+        }
+        if {[regexp {^\s*set_case_analysis\s+1\s+(\[get_ports\s+\{[^\]]*rst_n[^\]]*\])\s*$} $line -> ports]} {
+            lappend constraints "# resets held at 1 in this mode: free in the model, with no arc"
+            set line "set_false_path -from $ports"
+            incr released
         }
         if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency} $line]
                 && ![regexp {\s-(to|through)\s} $line]
@@ -87,6 +98,7 @@ if {$step eq "views"} {
     puts $copy [join $constraints \n]
     close $copy
     puts "finish: $mode model constraints with $unclocked asynchronous port bounds made false paths"
+    puts "finish: $mode model constraints with $released reset holds made false paths"
 
     set ::clock_tree_built 1
     read_sdc $stage_dir/model.sdc
