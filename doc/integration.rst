@@ -232,9 +232,11 @@ model lies within 2% of its clock's functional period below the flat
 block's slack (17.8 ps on ``core_clk`` at 1.125 GHz and 16.0 ps at
 1.25 GHz, 45.8 ps on the lanes, 200 ps on ``ring_clk``) and at most 2 ps
 above it, in both modes and at both corners (``make timing-model-check``
-and ``make grade-view-checks``, run 44). The one exception is the setup of
-``pt_in_ctrl[5]`` in the slow shift-mode models of both grades, which the
-model reads 2.036 ps above the flat block's, 0.036 ps beyond the band.
+and ``make grade-view-checks``, run 46). The shift-mode models are
+written with the resets as free inputs that have no arcs, where the shift
+constraints hold them at 1: with them held, the model writer gave the ports
+whose paths pass a synchronous-reset gate setup arcs up to 2.25 ps short.
+A top's shift mode may hold the resets at 1 with these models.
 Every port but the clocks has a fixed buffer beside its pin, so the model
 sees each port net as it is.
 

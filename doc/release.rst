@@ -60,13 +60,27 @@ At commit 3c9512c ``make signoff`` built the layout from synthesis to
 GDS, ran the project's own checks, the comparison with release 2.0's
 layout and the metal-only ECO rehearsal, and the whole sign-off of both
 configurations ended in SIGNOFF PASS (run 44). release/2.2.sha256 holds
-the sums of that build's final DEF, netlist and GDS. Release 2.2 was not
-rebuilt from an export, as releases 2.0 and 2.1 were.
+the sums of that build's final DEF, netlist and GDS.
+
+An export of commit 40c2674, which changes only documents after 3c9512c,
+rebuilt the layout with no history and an empty build folder beside the
+specification's folder: its final DEF, netlist and GDS match
+release/2.2.sha256, ``make signoff`` ended in SIGNOFF PASS for both
+configurations with 30 checks passed in each and the lock and the record
+compared, and the release run of ``kemenche_gdm`` ended in SIGNOFF PASS,
+30 passed (run 45).
+
+The shift-mode timing models are then written with the resets free and
+false paths from them, in place of the shift constraints' hold at 1, under
+which the model writer gave ports whose paths pass a synchronous-reset
+gate setup arcs up to 2.25 ps short. Only the four shift-mode models in
+views/ change, on the same layout, and every port of every model lies
+within the timing model check's band (run 46).
 
 Open items
 ~~~~~~~~~~
 
-tb/pending holds two items of the project's own checks:
+tb/pending holds one item of the project's own checks:
 
 - The packet stream outputs' hold margin at SS is 145.4 ps, 5.6 ps under
   release 2.0's 151.0 ps. Every setup margin of the four core interfaces
@@ -74,10 +88,11 @@ tb/pending holds two items of the project's own checks:
   outputs' included. Outside the integration notes' table, the ring
   inputs' setup (5,020 of 5,090 ps) and the scan outputs' hold in mode func
   are under release 2.0's.
-- The slow shift-mode timing models of both grades read the setup
-  of ``pt_in_ctrl[5]`` 2.036 ps better than the flat block, 0.036 ps beyond
-  the check's 2 ps. The slow models' 6.3 ps at ``pkt_ready`` of release 2.1
-  is gone: every other port lies within its band.
+
+Every port of every timing model of both grades lies within its band
+(``make timing-model-check`` and ``make grade-view-checks``, run 46): the
+slow models' 6.3 ps at ``pkt_ready`` of release 2.1 is gone, and so is the
+slow shift-mode models' 2.036 ps at ``pt_in_ctrl[5]`` of run 44.
 
 Also open, or known to be weak:
 

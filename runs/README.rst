@@ -460,6 +460,26 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,923
      - SIGNOFF PASS for both; power 71.9 and 77.9 mW; setup +116.2 ps at 888.8 ps; core mean 208.6 ps at SS; 3,321 hold buffers
      - Run 44: the mended framer and demapper, laid out and signed off at both grades
+   * - 45
+     - an export of commit 40c2674 (run 44's sources, documents changed): make signoff of both configurations and the release run of the first
+     - +30.1
+     - 0
+     - +11.2
+     - 0 (0)
+     - 0
+     - 8,923
+     - make signoff SIGNOFF PASS for both in 4,988 s; release run of kemenche_gdm SIGNOFF PASS, 30 passed, in 1,799 s; DEF, netlist and GDS match release/2.2.sha256; CI of 40c2674 passed in 550 s
+     - Run 45: an export of commit 40c2674 rebuilt and signed off
+   * - 46
+     - the shift-mode timing models written with the resets free, on run 45's layout (commits 1af7fc1, b0bd4d1)
+     - +30.1
+     - 0
+     - +11.2
+     - 0 (0)
+     - 0
+     - 8,923
+     - timing model check of both grades: 2,004 port slacks in each of 8 runs, 0 outside their bands; pt_in_ctrl[5] +0.034 ps
+     - Run 46: the shift-mode timing models with the resets free
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -492,4 +512,5 @@ both grades, whose figures runs/signoff.csv held for both configurations until r
 synthesis. Run 41 reads its layouts with the router's timer, and run 42 is the whole sign-off of the 2.1 layout at both
 grades, whose figures runs/signoff.csv held for both configurations until run 44. Run 43 is release 2.1 at commit 22a79c4. Run 44 is the whole sign-off of
 the layout of the mended framer and demapper at both grades, whose figures runs/signoff.csv holds for both
-configurations.
+configurations. Run 45 rebuilds and signs off an export of commit 40c2674, and run 46 checks the shift-mode timing
+models written with the resets free on that layout.
