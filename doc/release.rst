@@ -77,6 +77,24 @@ gate setup arcs up to 2.25 ps short. Only the four shift-mode models in
 views/ change, on the same layout, and every port of every model lies
 within the timing model check's band (run 46).
 
+Release 2.2 is commit d3e349e. From an export of it with no history and an
+empty build folder, placed beside the specification's folder so that the
+lock is compared, ``make signoff`` ended in SIGNOFF PASS for both
+configurations in 4,832 s, with 30 checks passed in each and the lock and
+the record compared, and the release runs that followed in the same
+folder ended in SIGNOFF PASS as well, 30 checks passed in each, with
+frozen, antenna, levels and faults not applicable (run 47). The export's
+final DEF and netlist equal those of run 44 byte for byte, its GDS equal
+with the date fields masked, its timing models equal those in views/, and
+every figure of both sign-off reports equals run 45's. Commits after
+d3e349e add run records and documents, and change nothing that the layout
+or the sign-off reads.
+
+Release 2.2 builds from a clean clone or an export of commit d3e349e with
+``make signoff`` at ``FLOW_THREADS=8``, and ``scripts/release_sums.py
+BUILD --check release/2.2.sha256`` compares the build's final DEF, netlist
+and GDS with the release's.
+
 Open items
 ~~~~~~~~~~
 

@@ -480,6 +480,16 @@ are blank until the router runs. Area is the standard-cell area without taps and
      - 8,923
      - timing model check of both grades: 2,004 port slacks in each of 8 runs, 0 outside their bands; pt_in_ctrl[5] +0.034 ps
      - Run 46: the shift-mode timing models with the resets free
+   * - 47
+     - release 2.2 at commit d3e349e: make signoff and the release runs of both configurations, from an export with no history
+     - +30.1
+     - 0
+     - +11.2
+     - 0 (0)
+     - 0
+     - 8,923
+     - make signoff SIGNOFF PASS for both in 4,832 s; release runs SIGNOFF PASS, 30 passed each, in 1,701 and 1,650 s; DEF and netlist equal to run 44's byte for byte, every sign-off figure equal to run 45's
+     - Run 47: release 2.2
 
 Runs 1 to 4 had all pass-through pins stacked at one point of each edge (run 5), so their figures for the
 pass-through interface do not hold, and the placements themselves could not be routed.
@@ -513,4 +523,4 @@ synthesis. Run 41 reads its layouts with the router's timer, and run 42 is the w
 grades, whose figures runs/signoff.csv held for both configurations until run 44. Run 43 is release 2.1 at commit 22a79c4. Run 44 is the whole sign-off of
 the layout of the mended framer and demapper at both grades, whose figures runs/signoff.csv holds for both
 configurations. Run 45 rebuilds and signs off an export of commit 40c2674, and run 46 checks the shift-mode timing
-models written with the resets free on that layout.
+models written with the resets free on that layout. Run 47 is release 2.2 at commit d3e349e.
